@@ -46,7 +46,7 @@ Member slot ``m3`` holds the spare after reset. The board must pull every ``P_fr
 ==============
 
 Every port is an 8-bit half-duplex SDR bus. Each side launches data and ``P_frame`` from its own 100 MHz clock and
-forwards that clock. A byte launched with forwarded edge N is sampled by the receiver on forwarded edge N+1.
+forwards that clock. A far end's clock must lie within 1,000 ppm of ``io_clk``. A byte launched with forwarded edge N is sampled by the receiver on forwarded edge N+1.
 
 The input and output windows are given in the following table, measured at the chip's pins against the forwarded
 clock's rising edge.
@@ -60,7 +60,7 @@ Output change after P_tx_clk edge  1.05        5.2
 
 The output window corresponds to output delays of 4.5 ns (setup at the far end plus flight) and -1.0 ns (hold) into
 10 pF. The chip launches data, ``P_frame`` and the pad enables on the falling edge of ``io_clk``. The forwarded clock
-passes a fixed delay of about 1 ns, so the data change lies near the middle of the window at every corner and at both
+passes a fixed delay of about 1.5 ns (typical), so the data change stays inside the window at every corner and at both
 ends of the ``io_clk`` duty-cycle range.
 
 3. Bus Token
@@ -76,12 +76,15 @@ back at once, so an idle port exchanges ``TURN`` markers continuously.
 
 ``P_frame`` is high on every byte of a packet and low for at least one cycle between two packets. The packet type in the
 first byte fixes the packet's length. A packet whose ``P_frame`` falls early, or stays high past its length, is
-discarded, and the port's protocol error is flagged (``ALERT_FLAGS`` bit 6).
+discarded, and the port's protocol error is flagged (``ALERT_FLAGS`` bit 6). The order of the chip's packets within one
+hold is not specified, except that every data packet of a command precedes its ``STATUS``.
 
 3.2 Turnaround
 --------------
 
-Cycle numbers below count cycles of the forwarded clock at the pins, with the ``TURN`` byte in cycle T.
+Cycle numbers below count cycles at the pins, with the ``TURN`` byte in cycle T. The old holder's events count in its
+own forwarded clock and the new holder's in its own, so a window edge may move by one cycle between two clocks of
+slightly different phase.
 
 ========================================  ====================
 Event                                     Cycle
@@ -103,8 +106,12 @@ Between T+2 and the new holder's first drive, the bus floats. The receiver ignor
 After ``rst_n`` or a port reset (section 8), the chip drives no port until the logic behind it has left reset. On a
 member port it then waits until ``P_frame`` has been low for 600 consecutive cycles, which is longer than the longest
 packet, and only then takes the token and drives ``P_frame`` low. On the host port it never drives first: it waits for
-the host's next packet. The host must reclaim the token after its own reset or a host port reset by leaving the bus
-quiet for at least 700 cycles and then sending any packet (usually ``TURN``).
+the host's next packet, and it accepts a packet only after it has seen ``P_frame`` low. The host must reclaim the token
+after its own reset or a host port reset by leaving the bus quiet for at least 700 cycles and then sending any packet
+(usually ``TURN``).
+
+The chip also takes a member port's token back whenever it is listening and ``P_frame`` has been low for 600
+consecutive cycles, so a far end that stops answering cannot hold the port.
 
 4. Host Port Packets
 ====================
@@ -133,14 +140,17 @@ CFG_RESP    0x22    6       address, data[31:0]
 TURN        0xF0    1       none
 ==========  ======  ======  ================================================================
 
-A packet with an unknown type or a tag of 32 or more is discarded and flags a protocol error.
+A packet with an unknown type or a tag of 32 or more is discarded and flags a protocol error, and so does a ``WDATA``
+that was not requested or carries another tag. In one token hold the host must send at most four ``CMD`` packets and at
+most eight configuration packets. The chip serves every packet within these limits. Beyond them the outcome is not
+specified: a packet may be served, or discarded with a protocol error.
 
 4.1 Commands
 ------------
 
 A command addresses 1 to 65,536 sectors of 512 bytes (count-1 from 0 to 65,535). Opcode 0x01 is a read and 0x02 a
 write. Tags range from 0 to 31, and the host must not reuse a tag before its STATUS has arrived. The chip holds up to
-``CMD_DEPTH`` commands (16). Status codes are listed in the following table.
+``CMD_DEPTH`` commands (8). Status codes are listed in the following table.
 
 ======  ===========  ======================================================================
 Code    Name         Meaning
@@ -196,17 +206,27 @@ Write, P = F                      O                          D (new), S (O ^ new
 Write, O = F                      D, P                       D, P (P' = P ^ D ^ new)
 ================================  =========================  ======================================
 
-A member read that fails is reconstructed from the other two members when no member has failed. A member whose write
+A member read that fails is reconstructed from the other two members when no member has failed. A read error in the
+read phase of a write makes the step read the other data chunk instead, and write D (new) and P (O ^ new). If O has
+failed, that write completes with MEDIUM and writes nothing. The targets of a write phase are chosen when
+the phase starts, so a target that has failed by then is replaced by the spare. A member whose write
 fails, or which is lost after a timeout (section 6), is marked failed in ``MEMBER_MAP`` if no member has failed yet, so
 the stripe stays consistent and the write completes with OK. With a member already failed, such an error leaves the
-stripe without redundancy: the step completes with MEDIUM and ``ALERT_FLAGS`` bit 5 is set.
+stripe without redundancy: the step completes with MEDIUM and ``ALERT_FLAGS`` bit 5 is set. Marking a member failed
+ends every operation outstanding on it, and a write to it that is lost that way is ignored.
+
+A spare whose write fails, or which is lost after a timeout, stops the rebuild and clears the map, because the bits
+set so far may no longer be true of it. ``STATUS`` bit 6 shows the spare failed until the next sweep start, and
+``ALERT_FLAGS`` bit 3 is set. A host write that met it completes with OK, since the three members still hold
+the data.
 
 5.3 Order
 ---------
 
 Steps on different stripes may execute in any order. A step may start only when no older command still has an
-unfinished part of its range on the step's stripe, and no sweep window is open or waiting there. Each command therefore
-reserves every stripe of its remaining range against younger commands. Commands that touch one stripe take effect in
+unfinished part of its range on the step's stripe, and no sweep window that entered before the step's command arrived
+is open or waiting there. Each command therefore reserves every stripe of its remaining range against younger
+commands, including pieces that wait for their map lookup. Commands that touch one stripe take effect in
 arrival order: a read returns the data of the last write that arrived before it, and of two writes to one sector the
 later one stays. Their ``STATUS`` packets may still leave in any order.
 
@@ -215,8 +235,9 @@ later one stays. Their ``STATUS`` packets may still leave in any order.
 
 The sweep walks member windows (1 KiB, window index w = member LBA >> 1) from ``SWEEP_POS`` up to ``SWEEP_END``. A window
 is on stripe w >> 6. When the sweep opens a window it enters the stripe order as the youngest entry: it waits for every
-older command with range on that stripe, and it holds every younger step there until the window's member writes have
-completed.
+older command with range on that stripe, and it holds every step of a later command there until the window's member
+writes have completed. The set of older commands is taken when the window enters, and a command registered in the same
+cycle counts as younger.
 
 A scrub reads all three members of the window and XORs them. A non-zero result increments ``MISMATCH_COUNT``, records the
 window in ``MISMATCH_LAST``, and sets ``ALERT_FLAGS`` bit 1. A scrub corrects nothing.
@@ -229,13 +250,16 @@ resumed rebuild) was rebuilt. Every write whose data or parity member is F also 
 stripe behind the sweep never goes stale.
 
 A rebuild started without ``resume`` first holds host commands (BUSY), clears the whole map, then starts at window 0.
-With ``resume`` it keeps the map and starts at ``SWEEP_POS``. The map is also cleared after ``rst_n`` before the first
+With ``resume`` it keeps the map and starts at ``SWEEP_POS``, and the windows of the starting region below
+``SWEEP_POS`` are taken as rebuilt. The host must therefore resume only from a position that an earlier rebuild of the
+same failure reached. The map is also cleared after ``rst_n`` before the first
 command is accepted, because the SRAM powers up random, and it is clear after MBIST.
 
 The sweep takes each member's bus time only up to ``SHARE.share``/256 of every accounting window, and a sweep operation
 that has waited a whole accounting window is granted next. Foreground operations win every tie. A share of zero pauses
-the sweep once its current window completes. When ``SWEEP_POS`` reaches ``SWEEP_END`` the sweep stops, and
-``ALERT_FLAGS`` bit 0 is set.
+the sweep once its current window completes. When ``SWEEP_POS`` reaches ``SWEEP_END`` the sweep stops and
+``ALERT_FLAGS`` bit 0 is set, and a rebuild also sets ``STATUS`` bit 5 until the next sweep start. A sweep stop
+(``CONTROL`` bit 1) ends the sweep at the next window boundary without setting either.
 
 The XOR of a rebuilt window takes at most 512 core cycles, from the first survivor read to the last write into a window
 SRAM. ``XOR_CYCLES`` holds that count for the last rebuilt window.
@@ -243,8 +267,10 @@ SRAM. ``XOR_CYCLES`` holds that count for the last rebuilt window.
 5.5 Map decision
 ----------------
 
-A step's map decision uses the map bit as it stands when the step is registered in the core domain, including every bit
-set by a window that completed before. It is made within five core cycles of that registration, without contention.
+A step's map decision uses the map bit as it stands when the step starts, including every bit set by a window that
+completed before and every clear made by a rebuild start. Every map update is applied to each step already waiting
+for that region. The decision is made within five core cycles of the step's registration in the core domain, without
+contention.
 
 6. Member Port Packets
 ======================
@@ -272,13 +298,17 @@ TURN        0xF0    1       none
 
 The chip keeps at most one operation outstanding on each member port. A write's ``MCMD`` is followed by its ``MWDATA``
 packets in the same token hold. The link chip answers a read with its ``MRDATA`` packets and then ``MSTATUS``, and a write
-with ``MSTATUS``, in any later hold. The operation id increases by one for every operation on the port, and is cleared
-only by ``rst_n``. A packet whose id is not that of the outstanding operation is discarded, so a late reply is never
-taken for another operation.
+with ``MSTATUS``, in any later hold. The operation id is 0 for the first operation after ``rst_n`` and increases by one
+for every ``MCMD`` sent on the port. It is cleared only by ``rst_n``. A packet whose id is not that of the outstanding
+operation is discarded, so a late reply is never taken for another operation. A read whose ``MSTATUS`` reports OK after
+fewer ``MRDATA`` packets than requested counts as failed. The link chip must send the packets of its operations in
+request order and answer an ``MABORT`` with an ``MSTATUS`` sent after every packet of the aborted operation, so nothing
+with an aborted id arrives after its abort status. An unknown packet type flags a protocol error.
 
-An operation that has not completed within ``TIMEOUT`` x 256 ``io_clk`` cycles of its ``MCMD`` is aborted: the chip
-sends ``MABORT`` in its next hold and keeps the stripe locked until the link chip's ``MSTATUS`` for that id arrives. The
-operation then completes as failed. If no such status arrives within a second ``TIMEOUT`` period, the member is lost: it
+An operation that has not completed within ``TIMEOUT`` x 256 ``io_clk`` cycles of its ``MCMD`` is aborted (a
+``TIMEOUT`` of zero acts as one). The chip sends ``MABORT`` in its next hold and keeps the stripe locked until the link
+chip's ``MSTATUS`` for that id arrives. The operation then completes as failed, whatever the status code. Data of a read that ends with an error status is
+discarded. If no such status arrives within a second ``TIMEOUT`` period, the member is lost: it
 is treated as a failed write (section 5.2), and ``ALERT_FLAGS`` bit 3 is set.
 
 7. Registers
@@ -301,8 +331,10 @@ Addr     Name                Access  Reset         Fields
 0x06     SWEEP_END           RW      0x80000000    Window index at which the sweep stops
 0x07     STATUS              RO      0             [0] sweep busy, [1] map clearing, [2] MBIST busy,
                                                    [3] MBIST done, [4] fence, [5] rebuild complete,
+                                                   [6] spare failed,
                                                    [12:8] port reset busy (host, m0 to m3),
-                                                   [16] MBIST refused
+                                                   [16] MBIST refused (until the next
+                                                   accepted MBIST request)
 0x08     ALERT_FLAGS         RW1C    0             [0] sweep done, [1] scrub mismatch, [2] MBIST done,
                                                    [3] member lost, [4] window unreadable,
                                                    [5] stripe without redundancy, [6] protocol error
@@ -336,9 +368,14 @@ port's receive, transmit and link logic in the ``io_clk`` and ``P_rx_clk`` domai
 handshake of that port, and ``STATUS`` shows the port busy until both sides are released.
 
 On a member port reset, the core stops granting the port. An operation in flight there is aborted as in section 6, and
-completes as failed once the link chip confirms the abort or the member is lost. A sweep window affected by it is
-retried. On a host port reset, commands that have not started a step are dropped without status, steps in flight
-complete on the members, and no further data or status is sent for the dropped commands. The host must reissue them.
+completes as failed once the link chip confirms the abort or the member is lost. The record of that operation, its id
+counter and its timer are therefore kept through a member port reset and cleared only by ``rst_n``. An operation whose
+``MCMD`` had not reached the bus when the reset came fails at once, without ``MABORT``. A sweep window affected by it is
+retried. On a host port reset, every outstanding command ends without data or status. Steps already in flight complete on the
+members, and a write step writes the members only if all its ``WDATA`` had arrived. The host must reissue the commands.
+
+A port reset and ``rst_n`` release the port's pad drivers at once, without waiting for ``io_clk``, so the output window
+of section 2 does not apply to that release.
 
 9. Shared Resources
 ===================

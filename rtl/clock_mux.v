@@ -1,0 +1,20 @@
+// ============================================================================
+// clock_mux.v
+// Two-input clock multiplexer cell wrapper
+// ============================================================================
+
+module clock_mux (
+  input  wire clk0,
+  input  wire clk1,
+  input  wire select,
+  output wire clk_out
+);
+
+sg13g2_mux2_1 u_cell (
+  .A0 (clk0),
+  .A1 (clk1),
+  .S  (select),
+  .X  (clk_out)
+);
+
+endmodule

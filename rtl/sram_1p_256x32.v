@@ -1,0 +1,117 @@
+// ============================================================================
+// sram_1p_256x32.v
+// Single-port 256x32 SRAM with BIST access
+// ============================================================================
+
+module sram_1p_256x32 (
+  input  wire        clk,
+  input  wire        rst_n,
+  input  wire        en,
+  input  wire        write,
+  input  wire [7:0]  addr,
+  input  wire [31:0] wdata,
+  output wire [31:0] rdata,
+  input  wire [15:0] bist_bus,
+  output wire        bist_fail
+);
+
+// BIST bus fields
+localparam BIST_WIDTH  = 16;
+localparam BIST_ACCESS = 8;
+localparam BIST_WRITE  = 9;
+localparam BIST_DATA   = 10;
+localparam BIST_PORT_B = 11;
+localparam BIST_SELECT = 12;
+localparam BIST_CLEAR  = 13;
+
+// ----------------------------------------------------------------------------
+// BIST bus register
+// ----------------------------------------------------------------------------
+
+reg [BIST_WIDTH-1:0] bist_q;
+
+always @(posedge clk or negedge rst_n) begin
+  if (!rst_n)
+    bist_q <= {BIST_WIDTH{1'b0}};
+  else
+    bist_q <= bist_bus;
+end
+
+wire bist_access;
+
+assign bist_access = bist_q[BIST_ACCESS] & ~bist_q[BIST_PORT_B];
+
+// ----------------------------------------------------------------------------
+// Macro
+// ----------------------------------------------------------------------------
+
+wire [31:0] dout;
+
+RM_IHPSG13_1P_256x32_c2_bm_bist u_sram (
+  .A_CLK       (clk),
+  .A_MEN       (en),
+  .A_WEN       (en & write),
+  .A_REN       (en & ~write),
+  .A_ADDR      (addr),
+  .A_DIN       (wdata),
+  .A_DLY       (1'b1),
+  .A_DOUT      (dout),
+  .A_BM        ({32{1'b1}}),
+  .A_BIST_CLK  (clk),
+  .A_BIST_EN   (bist_q[BIST_SELECT]),
+  .A_BIST_MEN  (bist_access),
+  .A_BIST_WEN  (bist_access & bist_q[BIST_WRITE]),
+  .A_BIST_REN  (bist_access & ~bist_q[BIST_WRITE]),
+  .A_BIST_ADDR (bist_q[7:0]),
+  .A_BIST_DIN  ({32{bist_q[BIST_DATA]}}),
+  .A_BIST_BM   ({32{1'b1}})
+);
+
+// Read register, straight on the macro output
+reg [31:0] dout_q;
+
+always @(posedge clk) begin
+  dout_q <= dout;
+end
+
+assign rdata = dout_q;
+
+// ----------------------------------------------------------------------------
+// Compare
+// ----------------------------------------------------------------------------
+
+reg        check_p1;
+reg        check_p2;
+reg        expect_p1;
+reg        expect_p2;
+reg        fail_q;
+wire       mismatch;
+
+always @(posedge clk or negedge rst_n) begin
+  if (!rst_n) begin
+    check_p1  <= 1'b0;
+    check_p2  <= 1'b0;
+    expect_p1 <= 1'b0;
+    expect_p2 <= 1'b0;
+  end else begin
+    check_p1  <= bist_q[BIST_SELECT] & bist_access & ~bist_q[BIST_WRITE];
+    check_p2  <= check_p1;
+    expect_p1 <= bist_q[BIST_DATA];
+    expect_p2 <= expect_p1;
+  end
+end
+
+assign mismatch = |(dout_q ^ {32{expect_p2}});
+
+always @(posedge clk or negedge rst_n) begin
+  if (!rst_n)
+    fail_q <= 1'b0;
+  else if (bist_q[BIST_CLEAR])
+    fail_q <= 1'b0;
+  else if (check_p2 & mismatch)
+    fail_q <= 1'b1;
+end
+
+assign bist_fail = fail_q;
+
+endmodule

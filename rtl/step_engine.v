@@ -1,0 +1,724 @@
+// ============================================================================
+// step_engine.v
+// Step slot for member reads, XOR and member writes
+// ============================================================================
+
+module step_engine #(
+  parameter KIND = 0
+) (
+  input  wire        clk,
+  input  wire        rst_n,
+
+  // Step start, on the edge that registers the step
+  input  wire        start,
+  input  wire        start_two,
+  input  wire [4:0]  start_tag,
+  input  wire [30:0] start_window,
+  input  wire        start_rebuild,
+  output wire        idle,
+  input  wire        dropped,
+
+  // Map decision
+  input  wire        stripe_valid,
+  input  wire        stripe_slot,
+  input  wire [1:0]  data_member,
+  input  wire [1:0]  parity_member,
+  input  wire [1:0]  other_member,
+  input  wire [31:0] member_lba,
+  input  wire        map_valid,
+  input  wire        map_slot,
+  input  wire        map_bit,
+
+  // Array configuration
+  input  wire [10:0] member_map,
+
+  // Failed member marking
+  output reg         mark_request,
+  output reg  [1:0]  mark_member,
+  input  wire        mark_ack,
+  input  wire        mark_won,
+  output reg         alert_lost,
+  output reg         alert_redundancy,
+
+  // Staging buffer grant
+  output wire        grant_request,
+  output reg  [3:0]  grant_mask,
+  input  wire        grant,
+  output reg         release_valid,
+  output reg  [3:0]  release_mask,
+
+  // Member operations
+  output reg  [3:0]  op_request,
+  output reg         op_write,
+  output reg  [31:0] op_lba,
+  output reg  [1:0]  op_sectors,
+  input  wire [3:0]  op_accept,
+  input  wire [3:0]  op_done,
+  input  wire [7:0]  op_status,
+  input  wire [3:0]  port_resetting,
+
+  // Data mover job
+  output wire        job_request,
+  output reg  [5:0]  job_source,
+  output reg  [5:0]  job_window_dest,
+  output reg  [5:0]  job_host_dest,
+  output wire        job_two,
+  output wire        job_check,
+  output wire        job_measure,
+  input  wire        job_grant,
+  input  wire        fill_done,
+  input  wire        fill_nonzero,
+  input  wire        drain_done,
+
+  // Host data
+  output wire        wreq_valid,
+  input  wire        wreq_ready,
+  output wire [4:0]  wreq_tag,
+  output wire [1:0]  wreq_sectors,
+  input  wire        wdata_done,
+  input  wire        wdata_aborted,
+  input  wire        host_read_free,
+
+  // Completion
+  output reg         done,
+  output reg         done_medium,
+  output reg         done_mismatch,
+  output reg         done_bad,
+  output reg         done_write_failed
+);
+
+localparam KIND_READ  = 0;
+localparam KIND_WRITE = 1;
+localparam KIND_SWEEP = 2;
+
+localparam SLOT = (KIND == KIND_WRITE) ? 1'b1 : 1'b0;
+
+// Buffer bits of data mover masks
+localparam BUF_HOST_WRITE = 0;
+localparam BUF_HOST_READ  = 1;
+
+// Plans
+localparam PLAN_READ_DATA     = 4'd0;
+localparam PLAN_READ_SPARE    = 4'd1;
+localparam PLAN_READ_REBUILD  = 4'd2;
+localparam PLAN_WRITE_NORMAL  = 4'd3;
+localparam PLAN_WRITE_DATA_F  = 4'd4;
+localparam PLAN_WRITE_PARITY_F = 4'd5;
+localparam PLAN_WRITE_RECOMP  = 4'd6;
+localparam PLAN_REBUILD       = 4'd7;
+localparam PLAN_SCRUB         = 4'd8;
+
+// States
+localparam S_IDLE   = 4'd0;
+localparam S_MAP    = 4'd1;
+localparam S_PLAN   = 4'd2;
+localparam S_GRANT  = 4'd3;
+localparam S_READ   = 4'd4;
+localparam S_CHECK  = 4'd5;
+localparam S_MARK   = 4'd6;
+localparam S_FILL   = 4'd7;
+localparam S_DRAIN  = 4'd8;
+localparam S_WRITE  = 4'd9;
+localparam S_WCHECK = 4'd10;
+localparam S_HOST   = 4'd11;
+localparam S_FINISH = 4'd12;
+
+// ----------------------------------------------------------------------------
+// Step registers
+// ----------------------------------------------------------------------------
+
+reg [3:0]  state;
+reg [1:0]  map_count;
+reg        step_two;
+reg [4:0]  step_tag;
+reg [10:0] map_q;
+reg [1:0]  role_data;
+reg [1:0]  role_parity;
+reg [1:0]  role_other;
+reg        data_failed;
+reg        parity_failed;
+reg [3:0]  plan;
+reg        replanned;
+reg        step_medium;
+
+wire [1:0] failed_member;
+wire       failed_valid;
+wire [1:0] survivor_a;
+wire [1:0] survivor_b;
+
+assign failed_valid  = map_q[8];
+assign failed_member = map_q[10:9];
+assign survivor_a    = (failed_member == 2'd0) ? 2'd1 : 2'd0;
+assign survivor_b    = (failed_member == 2'd2) ? 2'd1 : 2'd2;
+assign idle          = (state == S_IDLE);
+
+function [1:0] port_of;
+  input [5:0] ports;
+  input [1:0] member;
+  begin
+    case (member)
+      2'd0:    port_of = ports[1:0];
+      2'd1:    port_of = ports[3:2];
+      default: port_of = ports[5:4];
+    endcase
+  end
+endfunction
+
+function [3:0] port_bit;
+  input [1:0] port;
+  begin
+    port_bit = 4'd1 << port;
+  end
+endfunction
+
+// Port bits moved into data mover buffer positions
+function [5:0] buffers_of;
+  input [3:0] ports;
+  begin
+    buffers_of = {ports, 2'b00};
+  end
+endfunction
+
+// ----------------------------------------------------------------------------
+// Plan decode
+// ----------------------------------------------------------------------------
+
+wire [3:0] data_port;
+wire [3:0] parity_port;
+wire [3:0] other_port;
+wire [3:0] spare_port;
+wire [3:0] survivor_ports;
+wire [3:0] member_ports;
+
+assign data_port      = port_bit(port_of(map_q[5:0], role_data));
+assign parity_port    = port_bit(port_of(map_q[5:0], role_parity));
+assign other_port     = port_bit(port_of(map_q[5:0], role_other));
+assign spare_port     = port_bit(map_q[7:6]);
+assign survivor_ports = port_bit(port_of(map_q[5:0], survivor_a)) | port_bit(port_of(map_q[5:0], survivor_b));
+assign member_ports   = port_bit(map_q[1:0]) | port_bit(map_q[3:2]) | port_bit(map_q[5:4]);
+
+reg [3:0] plan_read;
+reg [3:0] plan_write;
+reg [5:0] plan_source;
+reg [5:0] plan_window_dest;
+reg [5:0] plan_host_dest;
+
+always @(*) begin
+  plan_read        = 4'd0;
+  plan_write       = 4'd0;
+  plan_source      = 6'd0;
+  plan_window_dest = 6'd0;
+  plan_host_dest   = 6'd0;
+  case (plan)
+    PLAN_READ_DATA: begin
+      plan_read        = data_port;
+      plan_window_dest = 6'd1 << BUF_HOST_READ;
+    end
+    PLAN_READ_SPARE: begin
+      plan_read        = spare_port;
+      plan_window_dest = 6'd1 << BUF_HOST_READ;
+    end
+    PLAN_READ_REBUILD: begin
+      plan_read        = other_port | parity_port;
+      plan_window_dest = 6'd1 << BUF_HOST_READ;
+    end
+    PLAN_WRITE_NORMAL: begin
+      plan_read        = data_port | parity_port;
+      plan_write       = data_port | parity_port;
+      plan_window_dest = buffers_of(parity_port);
+      plan_host_dest   = buffers_of(data_port);
+    end
+    PLAN_WRITE_DATA_F: begin
+      plan_read        = other_port;
+      plan_write       = parity_port | spare_port;
+      plan_window_dest = buffers_of(parity_port);
+      plan_host_dest   = buffers_of(spare_port);
+    end
+    PLAN_WRITE_PARITY_F: begin
+      plan_read        = other_port;
+      plan_write       = data_port | spare_port;
+      plan_window_dest = buffers_of(spare_port);
+      plan_host_dest   = buffers_of(data_port);
+    end
+    PLAN_WRITE_RECOMP: begin
+      plan_read        = other_port;
+      plan_write       = data_port | parity_port;
+      plan_window_dest = buffers_of(parity_port);
+      plan_host_dest   = buffers_of(data_port);
+    end
+    PLAN_REBUILD: begin
+      plan_read        = survivor_ports;
+      plan_write       = spare_port;
+      plan_window_dest = buffers_of(spare_port);
+    end
+    default: begin
+      plan_read        = member_ports;
+    end
+  endcase
+  plan_source = buffers_of(plan_read) | ((KIND == KIND_WRITE) ? 6'd1 << BUF_HOST_WRITE : 6'd0);
+end
+
+reg [3:0] read_ports;
+reg [3:0] write_ports;
+
+// ----------------------------------------------------------------------------
+// Operation tracking
+// ----------------------------------------------------------------------------
+
+reg [3:0] op_pending;
+reg [3:0] op_failed;
+reg [3:0] op_lost;
+reg       reset_hit;
+reg [1:0] attempts;
+reg       wreq_pending;
+reg       wdata_pending;
+reg       have_data;
+reg       data_bad;
+reg       job_pending;
+reg       fill_pending;
+reg       drain_pending;
+reg       nonzero;
+reg [3:0] mark_remaining;
+reg       mark_in_write;
+reg       mark_requested;
+reg       mark_any_won;
+
+wire [3:0] op_error;
+wire [3:0] op_lost_now;
+wire       ops_idle;
+wire [3:0] bad_ports;
+
+genvar g;
+
+generate
+  for (g = 0; g < 4; g = g + 1) begin : g_status
+    assign op_error[g]    = op_done[g] & (op_status[2*g+1:2*g] != 2'd0);
+    assign op_lost_now[g] = op_done[g] & (op_status[2*g+1:2*g] == 2'd2);
+  end
+endgenerate
+
+assign ops_idle  = (op_request == 4'd0) & (op_pending == 4'd0);
+assign bad_ports = op_failed | op_lost;
+
+// Member index behind a port; the spare has none
+reg [1:0] mark_port;
+reg       mark_is_member;
+reg [1:0] mark_index;
+
+always @(*) begin
+  mark_port = 2'd0;
+  if (mark_remaining[3])
+    mark_port = 2'd3;
+  if (mark_remaining[2])
+    mark_port = 2'd2;
+  if (mark_remaining[1])
+    mark_port = 2'd1;
+  if (mark_remaining[0])
+    mark_port = 2'd0;
+  mark_is_member = 1'b1;
+  mark_index     = 2'd0;
+  if (map_q[1:0] == mark_port)
+    mark_index = 2'd0;
+  else if (map_q[3:2] == mark_port)
+    mark_index = 2'd1;
+  else if (map_q[5:4] == mark_port)
+    mark_index = 2'd2;
+  else
+    mark_is_member = 1'b0;
+end
+
+// A dropped command stops before it touches the host again
+wire dropped_stop;
+
+assign dropped_stop = (KIND != KIND_SWEEP) & dropped & ~have_data;
+
+assign grant_request = (state == S_GRANT) & ~dropped_stop;
+assign job_request   = (state == S_FILL) & job_pending;
+assign job_two       = step_two;
+assign job_check     = (plan == PLAN_SCRUB);
+assign job_measure   = (plan == PLAN_REBUILD);
+
+assign wreq_valid    = (KIND == KIND_WRITE) & wreq_pending & ~dropped;
+assign wreq_tag      = step_tag;
+assign wreq_sectors  = step_two ? 2'd2 : 2'd1;
+
+// ----------------------------------------------------------------------------
+// Recovery after member reads
+// ----------------------------------------------------------------------------
+
+// Reads fall back to the other two members once; anything beyond that ends
+// the step with MEDIUM.
+reg [3:0] recover_plan;
+reg       recover_ok;
+
+always @(*) begin
+  recover_plan = plan;
+  recover_ok   = 1'b0;
+  if (!replanned) begin
+    case (plan)
+      PLAN_READ_DATA: begin
+        recover_plan = PLAN_READ_REBUILD;
+        recover_ok   = (op_lost == 4'd0) ? ~member_map[8] : mark_any_won;
+      end
+      PLAN_READ_SPARE: begin
+        recover_plan = PLAN_READ_REBUILD;
+        recover_ok   = (op_lost == 4'd0);
+      end
+      PLAN_WRITE_NORMAL: begin
+        if (op_lost != 4'd0) begin
+          recover_plan = ((op_lost & data_port) != 4'd0) ? PLAN_WRITE_DATA_F : PLAN_WRITE_PARITY_F;
+          recover_ok   = mark_any_won;
+        end else begin
+          recover_plan = PLAN_WRITE_RECOMP;
+          recover_ok   = ~member_map[8];
+        end
+      end
+      default: begin
+        recover_ok = 1'b0;
+      end
+    endcase
+  end
+end
+
+// ----------------------------------------------------------------------------
+// Sequencer
+// ----------------------------------------------------------------------------
+
+always @(posedge clk or negedge rst_n) begin
+  if (!rst_n) begin
+    state             <= S_IDLE;
+    map_count         <= 2'd0;
+    step_two          <= 1'b0;
+    step_tag          <= 5'd0;
+    map_q             <= 11'd0;
+    role_data         <= 2'd0;
+    role_parity       <= 2'd0;
+    role_other        <= 2'd0;
+    data_failed       <= 1'b0;
+    parity_failed     <= 1'b0;
+    plan              <= 4'd0;
+    replanned         <= 1'b0;
+    step_medium       <= 1'b0;
+    read_ports        <= 4'd0;
+    write_ports       <= 4'd0;
+    grant_mask        <= 4'd0;
+    release_valid     <= 1'b0;
+    release_mask      <= 4'd0;
+    op_request        <= 4'd0;
+    op_write          <= 1'b0;
+    op_lba            <= 32'd0;
+    op_sectors        <= 2'd0;
+    op_pending        <= 4'd0;
+    op_failed         <= 4'd0;
+    op_lost           <= 4'd0;
+    reset_hit         <= 1'b0;
+    attempts          <= 2'd0;
+    wreq_pending      <= 1'b0;
+    wdata_pending     <= 1'b0;
+    have_data         <= 1'b0;
+    data_bad          <= 1'b0;
+    job_pending       <= 1'b0;
+    job_source        <= 6'd0;
+    job_window_dest   <= 6'd0;
+    job_host_dest     <= 6'd0;
+    fill_pending      <= 1'b0;
+    drain_pending     <= 1'b0;
+    nonzero           <= 1'b0;
+    mark_request      <= 1'b0;
+    mark_member       <= 2'd0;
+    mark_remaining    <= 4'd0;
+    mark_in_write     <= 1'b0;
+    mark_requested    <= 1'b0;
+    mark_any_won      <= 1'b0;
+    alert_lost        <= 1'b0;
+    alert_redundancy  <= 1'b0;
+    done              <= 1'b0;
+    done_medium       <= 1'b0;
+    done_mismatch     <= 1'b0;
+    done_bad          <= 1'b0;
+    done_write_failed <= 1'b0;
+  end else begin
+    release_valid    <= 1'b0;
+    alert_lost       <= 1'b0;
+    alert_redundancy <= 1'b0;
+    done             <= 1'b0;
+
+    // Member operation handshakes
+    op_request <= op_request & ~op_accept;
+    op_pending <= (op_pending | (op_request & op_accept)) & ~op_done;
+    op_failed  <= op_failed | (op_error & ~op_lost_now);
+    op_lost    <= op_lost | op_lost_now;
+    if ((port_resetting & grant_mask) != 4'd0)
+      reset_hit <= 1'b1;
+    if (op_lost_now != 4'd0)
+      alert_lost <= 1'b1;
+
+    // Host handshakes
+    if (wreq_valid & wreq_ready) begin
+      wreq_pending  <= 1'b0;
+      wdata_pending <= 1'b1;
+    end
+    if (wdata_done) begin
+      wdata_pending <= 1'b0;
+      have_data     <= ~wdata_aborted;
+      data_bad      <= wdata_aborted;
+    end
+
+    // A dropped command never reaches the host again
+    if (dropped)
+      wreq_pending <= 1'b0;
+
+    // Data mover handshakes
+    if (job_request & job_grant) begin
+      job_pending   <= 1'b0;
+      fill_pending  <= 1'b1;
+      drain_pending <= (job_window_dest != 6'd0) | (job_host_dest != 6'd0);
+    end
+    if (fill_done) begin
+      fill_pending <= 1'b0;
+      nonzero      <= fill_nonzero;
+    end
+    if (drain_done)
+      drain_pending <= 1'b0;
+
+    case (state)
+      S_IDLE: begin
+        if (start) begin
+          map_q         <= member_map;
+          step_two      <= start_two;
+          step_tag      <= start_tag;
+          replanned     <= 1'b0;
+          step_medium   <= 1'b0;
+          attempts      <= 2'd0;
+          have_data     <= 1'b0;
+          data_bad      <= 1'b0;
+          nonzero       <= 1'b0;
+          op_failed     <= 4'd0;
+          op_lost       <= 4'd0;
+          reset_hit     <= 1'b0;
+          mark_any_won  <= 1'b0;
+          map_count     <= 2'd0;
+          if (KIND == KIND_SWEEP) begin
+            state      <= S_PLAN;
+            step_two   <= 1'b1;
+            plan       <= start_rebuild ? PLAN_REBUILD : PLAN_SCRUB;
+            op_lba     <= {start_window, 1'b0};
+            op_sectors <= 2'd2;
+          end else begin
+            state      <= S_MAP;
+            op_sectors <= start_two ? 2'd2 : 2'd1;
+          end
+        end
+      end
+
+      // Fixed lookup latency: stripe fields two cycles after the step
+      // registers, map bit three cycles after.
+      S_MAP: begin
+        map_count <= map_count + 2'd1;
+        if (map_count == 2'd2) begin
+          role_data     <= data_member;
+          role_parity   <= parity_member;
+          role_other    <= other_member;
+          op_lba        <= member_lba;
+          data_failed   <= failed_valid & (data_member == failed_member);
+          parity_failed <= failed_valid & (parity_member == failed_member);
+        end
+        if (map_count == 2'd3) begin
+          state <= S_PLAN;
+          if (KIND == KIND_READ)
+            plan <= ~data_failed ? PLAN_READ_DATA :
+                    map_bit      ? PLAN_READ_SPARE : PLAN_READ_REBUILD;
+          else
+            plan <= data_failed   ? PLAN_WRITE_DATA_F :
+                    parity_failed ? PLAN_WRITE_PARITY_F : PLAN_WRITE_NORMAL;
+        end
+      end
+
+      S_PLAN: begin
+        state           <= S_GRANT;
+        read_ports      <= plan_read;
+        write_ports     <= plan_write;
+        grant_mask      <= plan_read | plan_write;
+        job_source      <= plan_source;
+        job_window_dest <= plan_window_dest;
+        job_host_dest   <= plan_host_dest;
+      end
+
+      S_GRANT: begin
+        if (dropped_stop) begin
+          state <= S_FINISH;
+        end else if (grant) begin
+          state      <= S_READ;
+          op_request <= read_ports;
+          op_write   <= 1'b0;
+          op_failed  <= 4'd0;
+          op_lost    <= 4'd0;
+          if ((KIND == KIND_WRITE) & ~have_data)
+            wreq_pending <= 1'b1;
+        end
+      end
+
+      S_READ: begin
+        if (ops_idle & ~wreq_pending & ~wdata_pending)
+          state <= S_CHECK;
+      end
+
+      S_CHECK: begin
+        if ((op_lost != 4'd0) & ~mark_requested) begin
+          state          <= S_MARK;
+          mark_remaining <= op_lost;
+          mark_in_write  <= 1'b0;
+        end else if ((KIND != KIND_SWEEP) & (dropped_stop | data_bad)) begin
+          state         <= S_FINISH;
+          release_valid <= 1'b1;
+          release_mask  <= grant_mask;
+        end else if (bad_ports == 4'd0) begin
+          state       <= S_FILL;
+          job_pending <= 1'b1;
+        end else if (KIND == KIND_SWEEP) begin
+          // Retry the failed reads; a port reset during the attempt costs
+          // no retry.
+          if (reset_hit | (attempts != 2'd2)) begin
+            state      <= S_READ;
+            op_request <= bad_ports;
+            op_failed  <= 4'd0;
+            op_lost    <= 4'd0;
+            reset_hit  <= 1'b0;
+            if (!reset_hit)
+              attempts <= attempts + 2'd1;
+          end else begin
+            state         <= S_FINISH;
+            done_bad      <= 1'b1;
+            release_valid <= 1'b1;
+            release_mask  <= grant_mask;
+          end
+        end else if (recover_ok) begin
+          state         <= S_PLAN;
+          plan          <= recover_plan;
+          replanned     <= 1'b1;
+          release_valid <= 1'b1;
+          release_mask  <= grant_mask;
+        end else begin
+          step_medium   <= 1'b1;
+          release_valid <= 1'b1;
+          release_mask  <= grant_mask;
+          if (op_lost != 4'd0)
+            alert_redundancy <= 1'b1;
+          state <= (KIND == KIND_READ) ? S_HOST : S_FINISH;
+        end
+        mark_requested <= 1'b0;
+      end
+
+      // One failing member at a time; the first one found becomes the failed
+      // member if none is marked yet.
+      S_MARK: begin
+        if (mark_remaining == 4'd0) begin
+          state          <= mark_in_write ? S_WCHECK : S_CHECK;
+          mark_requested <= 1'b1;
+        end else if (!mark_is_member) begin
+          mark_remaining[mark_port] <= 1'b0;
+          if (KIND != KIND_SWEEP) begin
+            if (mark_in_write) begin
+              step_medium      <= 1'b1;
+              alert_redundancy <= 1'b1;
+            end
+          end
+        end else if (!mark_request) begin
+          mark_request <= 1'b1;
+          mark_member  <= mark_index;
+        end else if (mark_ack) begin
+          mark_request              <= 1'b0;
+          mark_remaining[mark_port] <= 1'b0;
+          if (mark_won) begin
+            mark_any_won <= 1'b1;
+          end else if ((KIND == KIND_SWEEP) | mark_in_write) begin
+            alert_redundancy <= 1'b1;
+            if (KIND != KIND_SWEEP)
+              step_medium <= 1'b1;
+          end
+        end
+      end
+
+      S_FILL: begin
+        if (~job_pending & ~fill_pending) begin
+          if (drain_pending) begin
+            state <= S_DRAIN;
+          end else begin
+            state         <= S_FINISH;
+            release_valid <= 1'b1;
+            release_mask  <= grant_mask;
+            done_mismatch <= nonzero;
+          end
+          // Buffers that are only read go back as soon as the window holds
+          // their data.
+          if (drain_pending & ((grant_mask & ~write_ports) != 4'd0)) begin
+            release_valid <= 1'b1;
+            release_mask  <= grant_mask & ~write_ports;
+          end
+        end
+      end
+
+      S_DRAIN: begin
+        if (!drain_pending) begin
+          if (write_ports != 4'd0) begin
+            state      <= S_WRITE;
+            op_request <= write_ports;
+            op_write   <= 1'b1;
+            op_failed  <= 4'd0;
+            op_lost    <= 4'd0;
+          end else begin
+            state <= S_FINISH;
+          end
+        end
+      end
+
+      S_WRITE: begin
+        if (ops_idle)
+          state <= S_WCHECK;
+      end
+
+      S_WCHECK: begin
+        if ((bad_ports != 4'd0) & ~mark_requested & (KIND != KIND_SWEEP)) begin
+          state          <= S_MARK;
+          mark_remaining <= bad_ports;
+          mark_in_write  <= 1'b1;
+        end else begin
+          state             <= S_FINISH;
+          release_valid     <= 1'b1;
+          release_mask      <= write_ports;
+          done_write_failed <= (bad_ports != 4'd0);
+        end
+        mark_requested <= 1'b0;
+      end
+
+      // Read data without a fill still waits its turn for host read staging
+      S_HOST: begin
+        if (host_read_free | dropped)
+          state <= S_FINISH;
+      end
+
+      default: begin
+        state          <= S_IDLE;
+        done           <= 1'b1;
+        done_medium    <= step_medium;
+        wreq_pending   <= 1'b0;
+        mark_requested <= 1'b0;
+      end
+    endcase
+
+    // The map decision must land a fixed three cycles after the step
+    // registers, inside the five-cycle bound.
+    if ((KIND != KIND_SWEEP) & (state == S_MAP) & (map_count == 2'd2))
+      assert (stripe_valid & (stripe_slot == SLOT));
+    if ((KIND != KIND_SWEEP) & (state == S_MAP) & (map_count == 2'd3))
+      assert (map_valid & (map_slot == SLOT));
+
+    if (state == S_IDLE) begin
+      done_bad          <= 1'b0;
+      done_mismatch     <= 1'b0;
+      done_write_failed <= 1'b0;
+    end
+  end
+end
+
+endmodule

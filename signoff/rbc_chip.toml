@@ -1,0 +1,152 @@
+# ============================================================================
+# rbc_chip.toml
+# Sign-off configuration of the flat Pennant-RBC chip
+# ============================================================================
+
+include = "signoff/rbc_chip.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/synth.v"
+odb = "build/flow/final.odb"
+gds = "build/flow/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/mbist.sdc"]
+
+# ----------------------------------------------------------------------------
+# Corners and macros
+# ----------------------------------------------------------------------------
+
+# The kit's slow, typical and fast corners, each with the pad library of the
+# same core supply and temperature.
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+stage = "layout"
+reason = "scan flops, chain stitching and lockup latches are added after the floorplan, and are compared in functional mode"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup*"]
+reason = "each scan chain ends on a lockup latch, open while the clock is low, so that the scan output changes half a cycle after the last flop"
+
+# ----------------------------------------------------------------------------
+# Pads
+# ----------------------------------------------------------------------------
+
+[[timing.macro_pin]]
+name = ["u_pad_*_data*/pad", "u_pad_*_frame/pad", "u_pad_*_tx_clk/pad", "u_pad_alert/pad"]
+reason = "the board load of 10 pF lies above the output pads' Liberty limit of about 2.1 pF but inside their delay tables, which reach 15 pF"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "mbist"]
+reason = "rst_n asserts asynchronously in every domain and is released by the reset_sync of each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in test mode each reset_sync passes rst_n straight to its flops, so that the tester controls every reset, and the shift constraints time rst_n against the scan clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_host_link.reset_hold", "u_core.u_member_link*.reset_hold"]
+reason = "a port reset asserts the io and capture domain resets of its port from a core register, and the reset_sync of each domain releases them"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_port_*.u_rx_fifo.wr_gray", "u_core.u_port_*.u_rx_fifo.rd_gray", "u_core.u_host_link.u_*_fifo.wr_gray", "u_core.u_host_link.u_*_fifo.rd_gray"]
+reason = "Gray pointers of the receive FIFOs and of the host link's command, configuration and status FIFOs"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_host_link.*_toggle", "u_core.u_member_link*.*_toggle"]
+reason = "request and acknowledge toggles of the handshakes between core_clk and io_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_port_*.rx_alive", "u_core.u_host_link.io_alive", "u_core.u_member_link*.io_alive"]
+reason = "levels that report a domain out of reset after a port reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_port_*.u_rx_fifo.backlog"]
+reason = "level that lets the capture side drop repeated idle samples while the read side has a backlog"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_stage_*.u_clock_switch.core_enable"]
+reason = "core-side enable of the glitch-free stage clock switch, seen by its io side (the io enable is held by the mode in func and mbist)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_port_*.u_rx_fifo.store", "u_core.u_host_link.u_*_fifo.store"]
+reason = "FIFO words, read only where the synchronized Gray write pointer has passed"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_host_link.*_hold", "u_core.u_member_link*.*_hold"]
+reason = "payloads held stable from a request toggle until its acknowledge, and taken when the synchronized toggle arrives"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_port_*.launch_byte", "u_core.u_port_*.launch_frame", "u_core.u_port_*.launch_frame_oe"]
+to = ["u_core.u_port_*.capture_byte", "u_core.u_port_*.capture_frame"]
+reason = "a port hears its own drive through its inout pads, and the link takes the receive stream only while listening, which starts 15 cycles after the pads are released"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# The core supply enters at the three VDD and three VSS pads. Each feed point
+# is the middle of the TopMetal2 strap that joins the core ring to the pad row
+# nearest that pad, for the die of 2,299 x 2,915 um of the current floorplan.
+# The points move with the pad ring whenever the die changes.
+[power]
+sources.VDD = [["TopMetal2", 1078.99, 2601.30], ["TopMetal2", 549.50, 311.50], ["TopMetal2", 1851.49, 311.50]]
+sources.VSS = [["TopMetal2", 1378.65, 2591.30], ["TopMetal2", 720.65, 321.50], ["TopMetal2", 1588.65, 321.50]]
