@@ -1,6 +1,6 @@
 # ============================================================================
 # checks.tcl
-# Database queries shared by stages and floorplan check
+# Database queries used by the stages and the floorplan check
 # ============================================================================
 
 proc dbu {microns} {
@@ -135,4 +135,15 @@ proc capture_messages {script} {
     error $result
   }
   return $messages
+}
+
+# Supply nets that check_power_grid finds broken, with its message.
+proc supply_faults {nets args} {
+  set faults {}
+  foreach net $nets {
+    if {[catch {check_power_grid -net $net {*}$args} message]} {
+      lappend faults "$net: $message"
+    }
+  }
+  return $faults
 }

@@ -27,7 +27,7 @@ set ring_depth  [expr {$seal_offset + $bond_pad_size + $pad_length + $core_margi
 # fractional gap, and the core origin on the Metal2 and Metal1 track grid.
 set die_width   [expr {ceil($core_width + 2 * $ring_depth)}]
 set die_height  [expr {ceil($core_height + 2 * $ring_depth)}]
-set core_x      [expr {floor(($die_width - $core_width) / 2 / 0.48) * 0.48}]
+set core_x      [expr {floor(($die_width - $core_width) / 2 / $site_width) * $site_width}]
 set core_y      [expr {floor(($die_height - $core_height) / 2 / $row_height) * $row_height}]
 
 initialize_floorplan \
@@ -127,7 +127,7 @@ set stage_master [[ord::get_db] findMaster RM_IHPSG13_2P_256x32_c2_bm_bist]
 set map_master   [[ord::get_db] findMaster RM_IHPSG13_1P_256x64_c2_bm_bist]
 set win_master   [[ord::get_db] findMaster RM_IHPSG13_1P_256x32_c2_bm_bist]
 lassign [master_size $stage_master 1] wall_width wall_height
-lassign [master_size $stage_master 0] row_width row_height_macro
+lassign [master_size $stage_master 0] north_width north_height
 lassign [master_size $map_master 0] map_width map_height
 lassign [master_size $win_master 0] window_width window_height
 
@@ -146,12 +146,12 @@ set spots [dict create \
 # Host staging SRAMs: along the north edge with their pins facing south, or
 # upright and back to back north of centre with their pins facing the walls.
 if {$core_width >= $north_row_min_width} {
-  set north_y [snap_y [expr {$core_height - $row_height_macro - $row_height / 2}]]
-  if {$north_y + $row_height_macro > $core_height} {
+  set north_y [snap_y [expr {$core_height - $north_height - $row_height / 2}]]
+  if {$north_y + $north_height > $core_height} {
     set north_y [expr {$north_y - $row_height}]
   }
   dict set spots north_west [list 0 $north_y R0]
-  dict set spots north_east [list [snap_x [expr {$core_width - $row_width - $site_width}]] $north_y R0]
+  dict set spots north_east [list [snap_x [expr {$core_width - $north_width - $site_width}]] $north_y R0]
   set centre_top [expr {$north_y - $pin_channel}]
 } else {
   set north_y [snap_y [expr {$core_height - $wall_height - 2 * $pin_channel}]]

@@ -16,7 +16,8 @@ OPENROAD  := openroad -no_init -exit -threads $(THREADS)
 KIT       := flow/kit.tcl flow/checks.tcl
 SDC_FILES := $(wildcard constraints/*.sdc constraints/*.tcl)
 
-.PHONY: synth floorplan scan pdn place-db place timing check-floorplan check-floorplan-cases flow-times flow-clean
+.PHONY: synth floorplan scan pdn place-db place timing check-floorplan check-cases check-floorplan-cases \
+        flow-times flow-clean
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -74,14 +75,17 @@ timing-%:
 check-floorplan: place-db
 	$(OPENROAD) scripts/check_floorplan.tcl
 
-# Each case spoils a copy of the placed database and must make the check fail
-# with the fault that it names.
-FLOOR_CASES := $(wildcard tests/cases/floorplan_*.tcl tests/cases/settings_*.tcl)
+# Each case spoils a copy of the placed database, the settings or the
+# constraints, and the check that it names must then fail.
+CASES := $(wildcard tests/cases/floorplan_*.tcl tests/cases/settings_*.tcl \
+                    tests/cases/supply_*.tcl tests/cases/sdc_*.sdc)
 
-check-floorplan-cases: place-db
-	@for case in $(FLOOR_CASES); do \
-	  scripts/check_floorplan_case.sh $$case || exit 1; \
+check-cases: place-db
+	@for case in $(CASES); do \
+	  scripts/check_case.sh $$case || exit 1; \
 	done
+
+check-floorplan-cases: check-cases
 
 # ----------------------------------------------------------------------------
 # Housekeeping
@@ -99,6 +103,8 @@ flow-clean:
 # Pictures
 # ----------------------------------------------------------------------------
 
+# A full-size picture and a small one for the run records
 %-image:
 	QT_QPA_PLATFORM=offscreen STAGE=$* openroad -no_init -gui flow/layout_image.tcl > $(FLOW_DIR)/logs/$*-image.log 2>&1
-	@echo "picture in $(FLOW_DIR)/$*.png"
+	convert $(FLOW_DIR)/$*.png -resize 480x -colors 32 $(FLOW_DIR)/$*-small.png
+	@echo "pictures in $(FLOW_DIR)/$*.png and $(FLOW_DIR)/$*-small.png"

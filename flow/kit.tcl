@@ -56,7 +56,6 @@ proc macro_libs {corner} {
 
 set tie_high    {sg13g2_tiehi L_HI}
 set tie_low     {sg13g2_tielo L_LO}
-set scan_flop   sg13g2_sdfrbp_1
 set lockup_cell sg13g2_dllrq_1
 
 set dont_use_cells {

@@ -16,15 +16,12 @@ read_db $flow_dir/scan.odb
 # Supply nets
 # ----------------------------------------------------------------------------
 
+# The pad supply rules were stored with the floorplan.
 add_global_connection -net VDD   -pin_pattern {^VDD$}       -power
 add_global_connection -net VDD   -pin_pattern {^VDD!$}      -power
 add_global_connection -net VDD   -pin_pattern {^VDDARRAY!$} -power
 add_global_connection -net VSS   -pin_pattern {^VSS$}       -ground
 add_global_connection -net VSS   -pin_pattern {^VSS!$}      -ground
-add_global_connection -net VDD   -pin_pattern {^vdd$}       -power
-add_global_connection -net VSS   -pin_pattern {^vss$}       -ground
-add_global_connection -net IOVDD -pin_pattern {^iovdd$}     -power
-add_global_connection -net IOVSS -pin_pattern {^iovss$}     -ground
 global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
@@ -121,6 +118,8 @@ pdngen
 
 write_db $flow_dir/pdn.odb
 
-foreach net {VDD VSS} {
-  check_power_grid -net $net -floorplanning -error_file $flow_dir/pdn_$net.rpt
+# Cells are not legal yet, so only the grid, pads and macros are held here.
+set faults [supply_faults {VDD VSS} -floorplanning]
+if {[llength $faults] > 0} {
+  utl::error FLW 12 "unconnected supply:\n  [join $faults "\n  "]"
 }

@@ -68,8 +68,9 @@ detailed_placement
 check_placement -verbose
 global_connect
 
-foreach net {VDD VSS} {
-  check_power_grid -net $net -error_file $flow_dir/place_$net.rpt
+set faults [supply_faults {VDD VSS}]
+if {[llength $faults] > 0} {
+  utl::error FLW 32 "unconnected supply:\n  [join $faults "\n  "]"
 }
 
 estimate_parasitics -placement

@@ -20,8 +20,8 @@ proc pin_net {inst_name pin} {
 # ----------------------------------------------------------------------------
 
 # Every domain runs on core_clk in shift mode, so a flop behind an odd number
-# of inverting cells captures on the falling edge. Falling-edge flops lead
-# each chain, so that no bit is passed on twice in one shift cycle.
+# of inverting cells captures on the falling edge. Falling-edge flops come
+# first in each chain, so that no bit is passed on twice in one shift cycle.
 set inverting_cells {sg13g2_inv_* sg13g2_nand* sg13g2_nor* sg13g2_*oi_* sg13g2_o21ai_* sg13g2_xnor*}
 set clock_inputs    {CLK A A0 A1 B}
 set polarity_of_net [dict create]
@@ -47,7 +47,7 @@ proc clock_polarity {net} {
     if {![string match CORE* [[$inst getMaster] getType]]} {
       break
     }
-    if {[string match sg13g2_*df* $master] || [string match sg13g2_dl* $master]} {
+    if {[string match sg13g2_*df* $master] || [string match sg13g2_dl\[hl\]* $master]} {
       break
     }
     foreach pattern $::inverting_cells {

@@ -118,5 +118,6 @@ set scan_in_gates       {u_scan_in_gate0 u_scan_in_gate1 u_scan_in_gate2 u_scan_
 set scan_out_muxes      {u_scan_out_mux0 u_scan_out_mux1 u_scan_out_mux2 u_scan_out_mux3 u_scan_out_mux4 u_scan_out_mux5 u_scan_out_mux6 u_scan_out_mux7}
 set scan_enable_pad     u_pad_scan_en
 
-# Flops of the synchronizer wrappers never end a chain.
-set sync_patterns       {*sync*}
+# No chain ends on a synchronizer flop. Both synchronizer wrappers name
+# their first flop stage1.
+set sync_patterns       {*sync* *.stage1*}

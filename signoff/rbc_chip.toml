@@ -144,9 +144,9 @@ reason = "a port hears its own drive through its inout pads, and the link takes 
 # ----------------------------------------------------------------------------
 
 # The core supply enters at the three VDD and three VSS pads. Each feed point
-# is the middle of the TopMetal2 strap that joins the core ring to the pad row
-# nearest that pad, for the die of 2,299 x 2,915 um of the current floorplan.
-# The points move with the pad ring whenever the die changes.
+# lies on the core ring's TopMetal2 side right in front of its pad, for the
+# die of 2,241 x 2,832 um of the current floorplan. The points move with the
+# pad ring whenever the die changes.
 [power]
-sources.VDD = [["TopMetal2", 1078.99, 2601.30], ["TopMetal2", 549.50, 311.50], ["TopMetal2", 1851.49, 311.50]]
-sources.VSS = [["TopMetal2", 1378.65, 2591.30], ["TopMetal2", 720.65, 321.50], ["TopMetal2", 1588.65, 321.50]]
+sources.VDD = [["TopMetal2", 984.00, 2474.44], ["TopMetal2", 490.00, 353.00], ["TopMetal2", 1750.00, 353.00]]
+sources.VSS = [["TopMetal2", 1336.00, 2459.44], ["TopMetal2", 700.00, 368.00], ["TopMetal2", 1540.00, 368.00]]

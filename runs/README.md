@@ -1,0 +1,28 @@
+# Runs
+
+Each row is one run of the flow on the full design, at the slow corner. Slack
+is the functional mode's core_clk setup and hold before the clock tree (ideal
+clocks, placement parasitics). Area is the placed standard-cell area with
+utilization over the core (cells and SRAMs). Routing and DRC have not been
+reached yet.
+
+| Run | Core (um) | Stage reached | WNS (ns) | TNS (ns) | Hold WNS (ns) | Overflow | DRC | Area (um2), utilization | Record |
+|---|---|---|---|---|---|---|---|---|---|
+| place-01 | 1488.96 x 2086.56 | place (failed: VSS rail) | - | - | - | - | - | - | [place-01](place-01-keepout-rail.rst) |
+| place-02 | 1488.96 x 2086.56 | place | -1.280 | -77.286 | -0.587 | - | - | - | [place-02](place-02-held-nets.rst) |
+| place-03 | 1488.96 x 2086.56 | place | -0.560 | -40.174 | -0.611 | - | - | 986,096, 56.5% | [place-03](place-03-core-size.rst) |
+| place-04 | 1538.40 x 2154.60 | place | -0.920 | -5.483 | -0.572 | - | - | 980,224, 52.8% | [place-03](place-03-core-size.rst) |
+| place-05 | 1538.40 x 2154.60 | place | -0.599 | -1.797 | -0.599 | - | - | 857,451, 49.1% | [place-05](place-05-scan-inputs.rst) |
+| place-06 | 1480.80 x 2071.44 | place | -1.220 | -4.960 | -0.566 | - | - | 856,925, 53.0% | [place-06](place-06-resized-core.rst) |
+| place-07 | 1480.80 x 2071.44 | place | 0.303 | 0.000 | -0.555 | - | - | 873,942, 53.6% | - |
+| place-08 | 1480.80 x 2071.44 | place | 0.357 | 0.000 | -0.641 | - | - | 882,040, 53.9% | - |
+
+The RTL changed between runs: 42,818 cells at place-02, 43,564 at place-03,
+43,393 at place-04, 36,713 at place-05 and place-06, 37,043 at place-07 and
+37,343 at place-08 (synthesized counts with pads and SRAMs, ABC buffers
+removed). From place-06 on, make place passes: no constraint matches
+nothing, no endpoint is unconstrained, the macros are legal and both
+supplies are connected. Setup and hold misses are reported, not failed,
+before the clock tree.
+
+![place-08](place-08.png)
