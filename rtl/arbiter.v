@@ -122,26 +122,29 @@ always @(posedge clk or negedge rst_n) begin
 end
 
 // Budget in sixteenths of a cycle: share x window units, by shift and add
-// over eight cycles
+// over eight cycles. The addend shifts along with the step, so that no
+// barrel shifter sits in front of the adder.
 reg [2:0]  budget_step;
 reg [23:0] budget_sum;
+reg [23:0] budget_addend;
 reg [23:0] budget;
-wire [23:0] budget_total;
-
-assign budget_total = budget_sum + (share[7] ? {1'b0, share[23:8], 7'd0} : 24'd0);
 
 always @(posedge clk or negedge rst_n) begin
   if (!rst_n) begin
-    budget_step <= 3'd0;
-    budget_sum  <= 24'd0;
-    budget      <= 24'd0;
+    budget_step   <= 3'd0;
+    budget_sum    <= 24'd0;
+    budget_addend <= 24'd0;
+    budget        <= 24'd0;
   end else begin
     budget_step <= budget_step + 3'd1;
     if (budget_step == 3'd7) begin
-      budget     <= budget_total;
-      budget_sum <= 24'd0;
-    end else if (share[{2'd0, budget_step}]) begin
-      budget_sum <= budget_sum + ({8'd0, share[23:8]} << budget_step);
+      budget        <= budget_sum + (share[7] ? budget_addend : 24'd0);
+      budget_sum    <= 24'd0;
+      budget_addend <= {8'd0, share[23:8]};
+    end else begin
+      if (share[{2'd0, budget_step}])
+        budget_sum <= budget_sum + budget_addend;
+      budget_addend <= {budget_addend[22:0], 1'b0};
     end
   end
 end

@@ -36,6 +36,7 @@ module cfg_regs (
 
   // Alert events
   input  wire        event_member_lost,
+  input  wire        event_spare_failed,
   input  wire        event_no_redundancy,
   input  wire        event_sweep_done,
   input  wire        event_mismatch,
@@ -50,6 +51,7 @@ module cfg_regs (
   output reg         sweep_end_write,
   output reg  [31:0] sweep_write_data,
   input  wire        sweep_busy,
+  input  wire        sweep_started,
   input  wire [1:0]  sweep_mode,
   input  wire [31:0] sweep_position,
   input  wire [31:0] sweep_end,
@@ -252,8 +254,21 @@ reg  [6:0] alert_flags;
 reg  [6:0] alert_mask;
 wire [6:0] alert_events;
 
-assign alert_events = {(|protocol_error), event_no_redundancy, event_unreadable, event_member_lost,
+assign alert_events = {(|protocol_error), event_no_redundancy, event_unreadable,
+                       event_member_lost | event_spare_failed,
                        (fence_state == FENCE_RUN) & mbist_done, event_mismatch, event_sweep_done};
+
+// Spare failed, shown until the next sweep start
+reg spare_failed;
+
+always @(posedge clk or negedge rst_n) begin
+  if (!rst_n)
+    spare_failed <= 1'b0;
+  else if (event_spare_failed)
+    spare_failed <= 1'b1;
+  else if (sweep_started)
+    spare_failed <= 1'b0;
+end
 
 always @(posedge clk or negedge rst_n) begin
   if (!rst_n) begin
@@ -320,7 +335,7 @@ reg        response_pending;
 reg [7:0]  response_addr;
 wire [31:0] status_word;
 
-assign status_word = {15'd0, mbist_refused, 3'd0, port_reset_busy, 2'd0,
+assign status_word = {15'd0, mbist_refused, 3'd0, port_reset_busy, 1'b0, spare_failed,
                       rebuild_complete, fence, mbist_done_flag, mbist_busy | mbist_active,
                       map_clearing, sweep_busy};
 

@@ -117,17 +117,20 @@ endgenerate
 // Host reset edge
 // ----------------------------------------------------------------------------
 
-reg  host_reset_seen;
-wire drop;
+// The drop is registered, because it reaches most of the table. A command
+// that moves in the cycle before it is dropped all the same.
+reg host_reset_seen;
+reg drop;
 
 always @(posedge clk or negedge rst_n) begin
-  if (!rst_n)
+  if (!rst_n) begin
     host_reset_seen <= 1'b0;
-  else
+    drop            <= 1'b0;
+  end else begin
     host_reset_seen <= host_reset;
+    drop            <= host_reset & ~host_reset_seen;
+  end
 end
-
-assign drop = host_reset & ~host_reset_seen;
 
 // ----------------------------------------------------------------------------
 // Command intake: capture, check, commit
@@ -327,7 +330,7 @@ reg [SCAN_BITS-1:0] scan1_index;
 wire                scan_kill;
 wire                candidate_ready;
 
-assign scan_kill       = allocate | drop;
+assign scan_kill       = drop;
 assign candidate_ready = (scan_index == WINDOW_SLOT) ? (window_state == WINDOW_WAITING) :
                          (entry_state[scan_index[ENTRY_BITS-1:0]] == STATE_WAIT);
 
@@ -361,6 +364,8 @@ reg [ENTRY_BITS-1:0] scan2_index;
 reg                  scan2_window;
 reg [24:0]           scan2_stripe;
 reg [32:0]           scan2_current;
+reg                  scan2_low_full;
+reg                  scan2_same_pair;
 reg [32:0]           scan2_last;
 reg [CMD_DEPTH-1:0]  scan2_older;
 reg                  scan2_window_older;
@@ -372,6 +377,8 @@ always @(posedge clk or negedge rst_n) begin
     scan2_window       <= 1'b0;
     scan2_stripe       <= 25'd0;
     scan2_current      <= 33'd0;
+    scan2_low_full     <= 1'b0;
+    scan2_same_pair    <= 1'b0;
     scan2_last         <= 33'd0;
     scan2_older        <= {CMD_DEPTH{1'b0}};
     scan2_window_older <= 1'b0;
@@ -379,17 +386,22 @@ always @(posedge clk or negedge rst_n) begin
     scan2_valid  <= scan1_valid & ~scan_kill;
     scan2_index  <= scan1_entry;
     scan2_window <= scan1_window;
+    // Only entries holding a range now count as older. A free slot may
+    // still carry an older bit of its last command, and may be taken by a
+    // new command before the compare.
     if (scan1_window) begin
       scan2_stripe       <= window_stripe;
-      scan2_older        <= window_older;
+      scan2_older        <= window_older & entry_in_range;
       scan2_window_older <= 1'b1;
     end else begin
       scan2_stripe       <= entry_current[scan1_entry][32:8];
-      scan2_older        <= entry_older[scan1_entry];
+      scan2_older        <= entry_older[scan1_entry] & entry_in_range;
       scan2_window_older <= window_older[scan1_entry];
     end
-    scan2_current <= entry_current[scan1_entry];
-    scan2_last    <= entry_last[scan1_entry];
+    scan2_current   <= entry_current[scan1_entry];
+    scan2_low_full  <= &entry_current[scan1_entry][16:1];
+    scan2_same_pair <= (entry_current[scan1_entry][32:1] == entry_last[scan1_entry][32:1]);
+    scan2_last      <= entry_last[scan1_entry];
   end
 end
 
@@ -417,16 +429,15 @@ assign scan2_write     = entry_write[scan2_index];
 assign scan2_slot_free = scan2_write ? (write_slot_idle & ~(entry_fire & scan3_write)) :
                                        (read_slot_idle & ~(entry_fire & ~scan3_write));
 
-// Start of the next sector pair, as two half-width increments in parallel
+// Start of the next sector pair, as two half-width increments in parallel.
+// The carry between them is registered with the candidate.
 wire [15:0] pair_low;
 wire [15:0] pair_high;
-wire        pair_low_full;
 wire [31:0] pair_next;
 
-assign pair_low      = scan2_current[16:1] + 16'd1;
-assign pair_high     = scan2_current[32:17] + 16'd1;
-assign pair_low_full = &scan2_current[16:1];
-assign pair_next     = {pair_low_full ? pair_high : scan2_current[32:17], pair_low};
+assign pair_low  = scan2_current[16:1] + 16'd1;
+assign pair_high = scan2_current[32:17] + 16'd1;
+assign pair_next = {scan2_low_full ? pair_high : scan2_current[32:17], pair_low};
 
 wire window_blocks;
 wire same_pair;
@@ -436,7 +447,7 @@ wire step_last;
 // Steps cover one aligned pair of sectors at most
 assign window_blocks = (window_state != WINDOW_IDLE) & ~scan2_window_older &
                        (window_stripe == scan2_stripe);
-assign same_pair     = (scan2_current[32:1] == scan2_last[32:1]);
+assign same_pair     = scan2_same_pair;
 assign step_two      = ~scan2_current[0] & ~(same_pair & ~scan2_last[0]);
 assign step_last     = same_pair & (step_two | (scan2_current[0] == scan2_last[0]));
 
@@ -486,9 +497,10 @@ end
 wire [ENTRY_BITS-1:0] scan3_entry;
 wire                  scan3_clear;
 
-// A candidate stays waiting between stage 1 and here (only its own issue,
-// an allocation or a drop can change it, and the last two flush the scan), so
-// the issue needs no second look at the entry.
+// A candidate stays waiting between stage 1 and here (only its own issue or
+// a drop can change it, and a drop flushes the scan), so the issue needs no
+// second look at the entry. A command allocated meanwhile is younger than
+// every candidate and blocks none of them.
 assign scan3_entry = scan3_index;
 assign scan3_clear = scan3_valid & ~scan_kill & ~(|scan3_hit) & ~scan3_window_hit;
 assign window_fire = scan3_clear & scan3_window;
@@ -547,8 +559,22 @@ always @(posedge clk or negedge rst_n) begin
     read_older_q <= write_row[read_entry];
 end
 
-assign read_step_dropped  = entry_dropped[read_entry];
-assign write_step_dropped = entry_dropped[write_entry];
+// Dropped flags of the slots' entries, registered for the grant logic
+reg read_dropped_q;
+reg write_dropped_q;
+
+always @(posedge clk or negedge rst_n) begin
+  if (!rst_n) begin
+    read_dropped_q  <= 1'b0;
+    write_dropped_q <= 1'b0;
+  end else begin
+    read_dropped_q  <= entry_dropped[read_entry];
+    write_dropped_q <= entry_dropped[write_entry];
+  end
+end
+
+assign read_step_dropped  = read_dropped_q;
+assign write_step_dropped = write_dropped_q;
 
 // ----------------------------------------------------------------------------
 // Read data sender

@@ -59,6 +59,7 @@ tx_clock_delay u_tx_delay (
 
 wire rx_rst_n;
 wire io_rst_n;
+wire launch_rst_n;
 
 reset_sync u_rx_reset (
   .clk       (rx_clk_muxed),
@@ -72,6 +73,16 @@ reset_sync u_io_reset (
   .rst_n_in  (port_rst_n),
   .test_mode (test_mode),
   .rst_n_out (io_rst_n)
+);
+
+// The launch flops get their own release on the falling edge. Sharing the
+// link's io_clk release left half a period for a net of several hundred
+// loads.
+reset_sync u_launch_reset (
+  .clk       (launch_clk),
+  .rst_n_in  (port_rst_n),
+  .test_mode (test_mode),
+  .rst_n_out (launch_rst_n)
 );
 
 // Capture domain out of reset, seen from io_clk
@@ -129,8 +140,8 @@ reg       launch_frame;
 reg       launch_data_oe;
 reg       launch_frame_oe;
 
-always @(posedge launch_clk or negedge io_rst_n) begin
-  if (!io_rst_n) begin
+always @(posedge launch_clk or negedge launch_rst_n) begin
+  if (!launch_rst_n) begin
     launch_byte     <= 8'd0;
     launch_frame    <= 1'b0;
     launch_data_oe  <= 1'b0;

@@ -662,6 +662,7 @@ stage_buf u_stage_m3 (
 
 wire        fence;
 wire        map_clearing;
+wire        map_refusing;
 wire        table_empty;
 wire        map_clear_after_bist;
 wire [2:0]  mark_request;
@@ -672,6 +673,11 @@ wire [2:0]  mark_ack;
 wire        mark_won;
 wire [2:0]  alert_lost;
 wire [2:0]  alert_redundancy;
+wire [2:0]  spare_failed;
+wire        spare_failed_any;
+wire        sweep_started;
+
+assign spare_failed_any = |spare_failed;
 wire        sweep_start;
 wire        sweep_stop;
 wire        sweep_mode_write;
@@ -715,6 +721,7 @@ cfg_regs u_cfg_regs (
   .mark_ack             (mark_ack),
   .mark_won             (mark_won),
   .event_member_lost    (|alert_lost),
+  .event_spare_failed   (spare_failed_any),
   .event_no_redundancy  (|alert_redundancy),
   .event_sweep_done     (sweep_alert_done),
   .event_mismatch       (sweep_alert_mismatch),
@@ -727,6 +734,7 @@ cfg_regs u_cfg_regs (
   .sweep_end_write      (sweep_end_write),
   .sweep_write_data     (sweep_write_data),
   .sweep_busy           (sweep_busy),
+  .sweep_started        (sweep_started),
   .sweep_mode           (sweep_mode),
   .sweep_position       (sweep_position),
   .sweep_end            (sweep_end),
@@ -799,7 +807,7 @@ cmd_table #(
   .status_ready       (status_ready),
   .status_tag         (status_tag),
   .status_code        (status_code),
-  .accept_hold        (fence | map_clearing),
+  .accept_hold        (fence | map_refusing),
   .issue_hold         (map_clearing),
   .host_reset         (port_reset_busy[0]),
   .read_slot_idle     (read_slot_idle),
@@ -850,33 +858,41 @@ stripe_map u_stripe_map (
   .member_lba    (member_lba)
 );
 
-wire       map_valid;
-wire       map_slot;
-wire       map_bit;
-wire       map_set_valid;
-wire       map_set_ready;
-wire [7:0] map_set_row;
-wire [5:0] map_set_bit;
-wire       sweep_clear_request;
+wire        map_valid;
+wire        map_slot;
+wire        map_bit;
+wire        map_set_valid;
+wire        map_set_ready;
+wire [7:0]  map_set_row;
+wire [5:0]  map_set_bit;
+wire        sweep_clear_request;
+wire        map_update_valid;
+wire        map_update_clear;
+wire [13:0] map_update_region;
 
 region_map u_region_map (
-  .clk          (core_clk),
-  .rst_n        (core_rst_n),
-  .lookup_valid (issue_valid),
-  .lookup_slot  (issue_write),
-  .lookup_row   (issue_lba[32:25]),
-  .lookup_bit   (issue_lba[24:19]),
-  .result_valid (map_valid),
-  .result_slot  (map_slot),
-  .result_bit   (map_bit),
-  .set_valid    (map_set_valid),
-  .set_ready    (map_set_ready),
-  .set_row      (map_set_row),
-  .set_bit      (map_set_bit),
-  .clear_start  (sweep_clear_request | map_clear_after_bist),
-  .clearing     (map_clearing),
-  .bist_bus     (bist_bus),
-  .bist_fail    (bist_fail[8])
+  .clk           (core_clk),
+  .rst_n         (core_rst_n),
+  .lookup_valid  (issue_valid),
+  .lookup_slot   (issue_write),
+  .lookup_row    (issue_lba[32:25]),
+  .lookup_bit    (issue_lba[24:19]),
+  .result_valid  (map_valid),
+  .result_slot   (map_slot),
+  .result_bit    (map_bit),
+  .set_valid     (map_set_valid),
+  .set_ready     (map_set_ready),
+  .set_row       (map_set_row),
+  .set_bit       (map_set_bit),
+  .clear_start   (sweep_clear_request | map_clear_after_bist | spare_failed_any),
+  .clear_refuse  (sweep_clear_request | map_clear_after_bist),
+  .clearing      (map_clearing),
+  .refusing      (map_refusing),
+  .update_valid  (map_update_valid),
+  .update_clear  (map_update_clear),
+  .update_region (map_update_region),
+  .bist_bus      (bist_bus),
+  .bist_fail     (bist_fail[8])
 );
 
 // ----------------------------------------------------------------------------
@@ -901,8 +917,10 @@ sweep_seq u_sweep_seq (
   .write_data        (sweep_write_data),
   .failed_valid      (member_map[8]),
   .start_blocked     (fence),
+  .spare_failed      (spare_failed_any),
   .share             (share[7:0]),
   .busy              (sweep_busy),
+  .started           (sweep_started),
   .mode              (sweep_mode),
   .position          (sweep_position),
   .end_position      (sweep_end),
@@ -1006,6 +1024,7 @@ step_engine #(
   .start_tag         (issue_tag),
   .start_window      (31'd0),
   .start_rebuild     (1'b0),
+  .start_region      (issue_lba[32:19]),
   .idle              (read_slot_idle),
   .dropped           (read_step_dropped),
   .stripe_valid      (stripe_valid),
@@ -1017,6 +1036,9 @@ step_engine #(
   .map_valid         (map_valid),
   .map_slot          (map_slot),
   .map_bit           (map_bit),
+  .update_valid      (map_update_valid),
+  .update_clear      (map_update_clear),
+  .update_region     (map_update_region),
   .member_map        (member_map),
   .mark_request      (mark_request[0]),
   .mark_member       (read_mark_member),
@@ -1024,6 +1046,7 @@ step_engine #(
   .mark_won          (mark_won),
   .alert_lost        (alert_lost[0]),
   .alert_redundancy  (alert_redundancy[0]),
+  .spare_failed      (spare_failed[0]),
   .grant_request     (read_grant_request),
   .grant_mask        (read_grant_mask),
   .grant             (read_grant),
@@ -1072,6 +1095,7 @@ step_engine #(
   .start_tag         (issue_tag),
   .start_window      (31'd0),
   .start_rebuild     (1'b0),
+  .start_region      (issue_lba[32:19]),
   .idle              (write_slot_idle),
   .dropped           (write_step_dropped),
   .stripe_valid      (stripe_valid),
@@ -1083,6 +1107,9 @@ step_engine #(
   .map_valid         (map_valid),
   .map_slot          (map_slot),
   .map_bit           (map_bit),
+  .update_valid      (map_update_valid),
+  .update_clear      (map_update_clear),
+  .update_region     (map_update_region),
   .member_map        (member_map),
   .mark_request      (mark_request[1]),
   .mark_member       (write_mark_member),
@@ -1090,6 +1117,7 @@ step_engine #(
   .mark_won          (mark_won),
   .alert_lost        (alert_lost[1]),
   .alert_redundancy  (alert_redundancy[1]),
+  .spare_failed      (spare_failed[1]),
   .grant_request     (write_grant_request),
   .grant_mask        (write_grant_mask),
   .grant             (write_grant),
@@ -1138,6 +1166,7 @@ step_engine #(
   .start_tag         (5'd0),
   .start_window      (sweep_window),
   .start_rebuild     (sweep_rebuild),
+  .start_region      (14'd0),
   .idle              (),
   .dropped           (1'b0),
   .stripe_valid      (1'b0),
@@ -1149,6 +1178,9 @@ step_engine #(
   .map_valid         (1'b0),
   .map_slot          (1'b0),
   .map_bit           (1'b0),
+  .update_valid      (1'b0),
+  .update_clear      (1'b0),
+  .update_region     (14'd0),
   .member_map        (member_map),
   .mark_request      (mark_request[2]),
   .mark_member       (sweep_mark_member),
@@ -1156,6 +1188,7 @@ step_engine #(
   .mark_won          (mark_won),
   .alert_lost        (alert_lost[2]),
   .alert_redundancy  (alert_redundancy[2]),
+  .spare_failed      (spare_failed[2]),
   .grant_request     (sweep_grant_request),
   .grant_mask        (sweep_grant_mask),
   .grant             (sweep_grant),

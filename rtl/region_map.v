@@ -22,9 +22,16 @@ module region_map (
   input  wire [7:0]  set_row,
   input  wire [5:0]  set_bit,
 
-  // Whole-map clear
+  // Whole-map clear, with or without refusing new commands meanwhile
   input  wire        clear_start,
+  input  wire        clear_refuse,
   output wire        clearing,
+  output wire        refusing,
+
+  // Every set and clear, on the edge at which it is requested
+  output wire        update_valid,
+  output wire        update_clear,
+  output wire [13:0] update_region,
 
   input  wire [15:0] bist_bus,
   output wire        bist_fail
@@ -38,6 +45,7 @@ reg       set_pending;
 reg [7:0] pending_row;
 reg [5:0] pending_bit;
 reg       clear_active;
+reg       clear_refusing;
 reg [7:0] clear_row;
 
 wire set_accept;
@@ -45,19 +53,26 @@ wire set_issue;
 wire clear_issue;
 
 assign set_ready   = ~set_pending;
-assign set_accept  = set_valid & ~set_pending;
+assign set_accept  = set_valid & ~set_pending & ~clear_start;
 assign clear_issue = clear_active & ~lookup_valid;
 assign set_issue   = set_pending & ~lookup_valid & ~clear_active;
 assign clearing    = clear_active;
+assign refusing    = clear_active & clear_refusing;
+
+assign update_valid  = set_accept | clear_start;
+assign update_clear  = clear_start;
+assign update_region = {set_row, set_bit};
 
 // The map powers up random, so the clear runs straight out of reset
 always @(posedge clk or negedge rst_n) begin
   if (!rst_n) begin
-    clear_active <= 1'b1;
-    clear_row    <= 8'd0;
+    clear_active   <= 1'b1;
+    clear_refusing <= 1'b1;
+    clear_row      <= 8'd0;
   end else if (clear_start) begin
-    clear_active <= 1'b1;
-    clear_row    <= 8'd0;
+    clear_active   <= 1'b1;
+    clear_refusing <= clear_refuse | (clear_active & clear_refusing);
+    clear_row      <= 8'd0;
   end else if (clear_issue) begin
     clear_row <= clear_row + 8'd1;
     if (clear_row == 8'd255)
@@ -70,6 +85,8 @@ always @(posedge clk or negedge rst_n) begin
     set_pending <= 1'b0;
     pending_row <= 8'd0;
     pending_bit <= 6'd0;
+  end else if (clear_start) begin
+    set_pending <= 1'b0;
   end else if (set_accept) begin
     set_pending <= 1'b1;
     pending_row <= set_row;
@@ -138,7 +155,8 @@ sram_1p_256x64 u_map_ram (
 // ----------------------------------------------------------------------------
 
 // A set still pending when the lookup is registered has not reached the
-// array before the read, so it is carried along and merged at the end.
+// array before the read, so it is carried along and merged at the end. A
+// clear drops a set still pending, since the bit it sets is no longer true.
 wire lookup_bypass;
 
 assign lookup_bypass = (set_pending & (pending_row == lookup_row) & (pending_bit == lookup_bit)) |

@@ -17,7 +17,6 @@ module sram_1p_256x64 (
 );
 
 // BIST bus fields
-localparam BIST_WIDTH  = 16;
 localparam BIST_ACCESS = 8;
 localparam BIST_WRITE  = 9;
 localparam BIST_DATA   = 10;
@@ -29,14 +28,35 @@ localparam BIST_CLEAR  = 13;
 // BIST bus register
 // ----------------------------------------------------------------------------
 
-reg [BIST_WIDTH-1:0] bist_q;
+reg [BIST_CLEAR:0] bist_q;
 
+// Every wrapper keeps its own copy of the bus register and compare pipeline,
+// so that synthesis does not merge them into one far from the macros.
+(* keep *)
 always @(posedge clk or negedge rst_n) begin
   if (!rst_n)
-    bist_q <= {BIST_WIDTH{1'b0}};
+    bist_q <= {(BIST_CLEAR + 1){1'b0}};
   else
-    bist_q <= bist_bus;
+    bist_q <= bist_bus[BIST_CLEAR:0];
 end
+
+// The bus data bit has one copy for every 16 data pins, so that no single
+// flop drives the whole macro edge.
+reg [3:0] bist_data_q;
+
+genvar copy;
+
+generate
+  for (copy = 0; copy < 4; copy = copy + 1) begin : g_bist_data
+    (* keep *)
+    always @(posedge clk or negedge rst_n) begin
+      if (!rst_n)
+        bist_data_q[copy] <= 1'b0;
+      else
+        bist_data_q[copy] <= bist_bus[BIST_DATA];
+    end
+  end
+endgenerate
 
 wire bist_access;
 
@@ -64,7 +84,7 @@ RM_IHPSG13_1P_256x64_c2_bm_bist u_sram (
   .A_BIST_WEN  (bist_access & bist_q[BIST_WRITE]),
   .A_BIST_REN  (bist_access & ~bist_q[BIST_WRITE]),
   .A_BIST_ADDR (bist_q[7:0]),
-  .A_BIST_DIN  ({64{bist_q[BIST_DATA]}}),
+  .A_BIST_DIN  ({{16{bist_data_q[3]}}, {16{bist_data_q[2]}}, {16{bist_data_q[1]}}, {16{bist_data_q[0]}}}),
   .A_BIST_BM   ({64{1'b1}})
 );
 
@@ -88,6 +108,7 @@ reg        expect_p2;
 reg        fail_q;
 wire       mismatch;
 
+(* keep *)
 always @(posedge clk or negedge rst_n) begin
   if (!rst_n) begin
     check_p1  <= 1'b0;

@@ -31,7 +31,6 @@ module stage_buf (
 );
 
 // BIST bus fields
-localparam BIST_WIDTH  = 16;
 localparam BIST_ACCESS = 8;
 localparam BIST_WRITE  = 9;
 localparam BIST_DATA   = 10;
@@ -81,14 +80,35 @@ stage_clock_switch u_clock_switch (
 // BIST bus register
 // ----------------------------------------------------------------------------
 
-reg [BIST_WIDTH-1:0] bist_q;
+reg [BIST_CLEAR:0] bist_q;
 
+// Every wrapper keeps its own copy of the bus register and compare pipeline,
+// so that synthesis does not merge them into one far from the macros.
+(* keep *)
 always @(posedge core_clk or negedge core_rst_n) begin
   if (!core_rst_n)
-    bist_q <= {BIST_WIDTH{1'b0}};
+    bist_q <= {(BIST_CLEAR + 1){1'b0}};
   else
-    bist_q <= bist_bus;
+    bist_q <= bist_bus[BIST_CLEAR:0];
 end
+
+// The bus data bit has one copy for every 16 data pins, so that no single
+// flop drives the whole macro edge.
+reg [3:0] bist_data_q;
+
+genvar copy;
+
+generate
+  for (copy = 0; copy < 4; copy = copy + 1) begin : g_bist_data
+    (* keep *)
+    always @(posedge core_clk or negedge core_rst_n) begin
+      if (!core_rst_n)
+        bist_data_q[copy] <= 1'b0;
+      else
+        bist_data_q[copy] <= bist_bus[BIST_DATA];
+    end
+  end
+endgenerate
 
 wire bist_a_access;
 wire bist_b_access;
@@ -135,7 +155,7 @@ RM_IHPSG13_2P_256x32_c2_bm_bist u_sram (
   .A_BIST_WEN  (bist_a_access & bist_q[BIST_WRITE]),
   .A_BIST_REN  (bist_a_access & ~bist_q[BIST_WRITE]),
   .A_BIST_ADDR (bist_q[7:0]),
-  .A_BIST_DIN  ({32{bist_q[BIST_DATA]}}),
+  .A_BIST_DIN  ({{16{bist_data_q[1]}}, {16{bist_data_q[0]}}}),
   .A_BIST_BM   ({32{1'b1}}),
   .B_CLK       (b_clk),
   .B_MEN       (b_men),
@@ -152,7 +172,7 @@ RM_IHPSG13_2P_256x32_c2_bm_bist u_sram (
   .B_BIST_WEN  (bist_b_access & bist_q[BIST_WRITE]),
   .B_BIST_REN  (bist_b_access & ~bist_q[BIST_WRITE]),
   .B_BIST_ADDR (bist_q[7:0]),
-  .B_BIST_DIN  ({32{bist_q[BIST_DATA]}}),
+  .B_BIST_DIN  ({{16{bist_data_q[3]}}, {16{bist_data_q[2]}}}),
   .B_BIST_BM   ({32{1'b1}})
 );
 
@@ -192,6 +212,7 @@ wire mismatch_b;
 wire fail_a;
 wire fail_b;
 
+(* keep *)
 always @(posedge core_clk or negedge core_rst_n) begin
   if (!core_rst_n) begin
     check_a_p1 <= 1'b0;

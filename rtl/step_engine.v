@@ -15,6 +15,7 @@ module step_engine #(
   input  wire [4:0]  start_tag,
   input  wire [30:0] start_window,
   input  wire        start_rebuild,
+  input  wire [13:0] start_region,
   output wire        idle,
   input  wire        dropped,
 
@@ -29,6 +30,11 @@ module step_engine #(
   input  wire        map_slot,
   input  wire        map_bit,
 
+  // Map bit updates, on the edge at which each is requested
+  input  wire        update_valid,
+  input  wire        update_clear,
+  input  wire [13:0] update_region,
+
   // Array configuration
   input  wire [10:0] member_map,
 
@@ -39,6 +45,7 @@ module step_engine #(
   input  wire        mark_won,
   output reg         alert_lost,
   output reg         alert_redundancy,
+  output reg         spare_failed,
 
   // Staging buffer grant
   output wire        grant_request,
@@ -140,14 +147,22 @@ reg        parity_failed;
 reg [3:0]  plan;
 reg        replanned;
 reg        step_medium;
+reg [13:0] step_region;
+reg        update_seen;
+reg        update_value;
+reg        decision;
 
 wire [1:0] failed_member;
 wire       failed_valid;
 wire [1:0] survivor_a;
 wire [1:0] survivor_b;
+wire       failed_now;
+wire [1:0] failed_index;
 
 assign failed_valid  = map_q[8];
 assign failed_member = map_q[10:9];
+assign failed_now    = member_map[8];
+assign failed_index  = member_map[10:9];
 assign survivor_a    = (failed_member == 2'd0) ? 2'd1 : 2'd0;
 assign survivor_b    = (failed_member == 2'd2) ? 2'd1 : 2'd2;
 assign idle          = (state == S_IDLE);
@@ -196,6 +211,17 @@ assign other_port     = port_bit(port_of(map_q[5:0], role_other));
 assign spare_port     = port_bit(map_q[7:6]);
 assign survivor_ports = port_bit(port_of(map_q[5:0], survivor_a)) | port_bit(port_of(map_q[5:0], survivor_b));
 assign member_ports   = port_bit(map_q[1:0]) | port_bit(map_q[3:2]) | port_bit(map_q[5:4]);
+
+// Failed member as it stands now, against the step's roles
+wire       data_failed_now;
+wire       parity_failed_now;
+wire       other_failed_now;
+wire [3:0] failed_port_now;
+
+assign data_failed_now   = failed_now & (failed_index == role_data);
+assign parity_failed_now = failed_now & (failed_index == role_parity);
+assign other_failed_now  = failed_now & (failed_index == role_other);
+assign failed_port_now   = failed_now ? port_bit(port_of(map_q[5:0], failed_index)) : 4'd0;
 
 reg [3:0] plan_read;
 reg [3:0] plan_write;
@@ -281,7 +307,6 @@ reg       nonzero;
 reg [3:0] mark_remaining;
 reg       mark_in_write;
 reg       mark_requested;
-reg       mark_any_won;
 
 wire [3:0] op_error;
 wire [3:0] op_lost_now;
@@ -347,9 +372,13 @@ assign wreq_sectors  = step_two ? 2'd2 : 2'd1;
 // ----------------------------------------------------------------------------
 
 // Reads fall back to the other two members once; anything beyond that ends
-// the step with MEDIUM.
+// the step with MEDIUM. A member lost here has been marked failed by now, and
+// a lost member that is not the failed one is a second failure.
 reg [3:0] recover_plan;
 reg       recover_ok;
+wire      lost_elsewhere;
+
+assign lost_elsewhere = ((op_lost & member_ports & ~failed_port_now) != 4'd0);
 
 always @(*) begin
   recover_plan = plan;
@@ -358,20 +387,16 @@ always @(*) begin
     case (plan)
       PLAN_READ_DATA: begin
         recover_plan = PLAN_READ_REBUILD;
-        recover_ok   = (op_lost == 4'd0) ? ~member_map[8] : mark_any_won;
+        recover_ok   = ~lost_elsewhere & (~failed_now | data_failed_now);
       end
       PLAN_READ_SPARE: begin
         recover_plan = PLAN_READ_REBUILD;
-        recover_ok   = (op_lost == 4'd0);
+        recover_ok   = 1'b1;
       end
       PLAN_WRITE_NORMAL: begin
-        if (op_lost != 4'd0) begin
-          recover_plan = ((op_lost & data_port) != 4'd0) ? PLAN_WRITE_DATA_F : PLAN_WRITE_PARITY_F;
-          recover_ok   = mark_any_won;
-        end else begin
-          recover_plan = PLAN_WRITE_RECOMP;
-          recover_ok   = ~member_map[8];
-        end
+        recover_plan = data_failed_now   ? PLAN_WRITE_DATA_F :
+                       parity_failed_now ? PLAN_WRITE_PARITY_F : PLAN_WRITE_RECOMP;
+        recover_ok   = ~lost_elsewhere & ~other_failed_now;
       end
       default: begin
         recover_ok = 1'b0;
@@ -379,6 +404,35 @@ always @(*) begin
     endcase
   end
 end
+
+// Map updates for the step's region, tracked from the edge that registers
+// the step, so that a lookup already in flight does not miss them.
+wire update_at_start;
+wire update_here;
+wire decision_now;
+wire decision_next;
+
+assign update_at_start = update_valid & (update_clear | (update_region == start_region));
+assign update_here     = update_valid & (update_clear | (update_region == step_region));
+assign decision_now    = update_here ? ~update_clear :
+                         update_seen ? update_value  : map_bit;
+assign decision_next   = update_here ? ~update_clear : decision;
+
+// Plan from the failed member and the map bit as they stand now. A step
+// that waited for its grant is planned again if either has moved since.
+reg [3:0] fresh_plan;
+wire      plan_stale;
+
+always @(*) begin
+  if (KIND == KIND_READ)
+    fresh_plan = ~data_failed_now ? PLAN_READ_DATA :
+                 decision_next    ? PLAN_READ_SPARE : PLAN_READ_REBUILD;
+  else
+    fresh_plan = data_failed_now   ? PLAN_WRITE_DATA_F :
+                 parity_failed_now ? PLAN_WRITE_PARITY_F : PLAN_WRITE_NORMAL;
+end
+
+assign plan_stale = (KIND != KIND_SWEEP) & ~replanned & (fresh_plan != plan);
 
 // ----------------------------------------------------------------------------
 // Sequencer
@@ -399,6 +453,10 @@ always @(posedge clk or negedge rst_n) begin
     plan              <= 4'd0;
     replanned         <= 1'b0;
     step_medium       <= 1'b0;
+    step_region       <= 14'd0;
+    update_seen       <= 1'b0;
+    update_value      <= 1'b0;
+    decision          <= 1'b0;
     read_ports        <= 4'd0;
     write_ports       <= 4'd0;
     grant_mask        <= 4'd0;
@@ -429,9 +487,9 @@ always @(posedge clk or negedge rst_n) begin
     mark_remaining    <= 4'd0;
     mark_in_write     <= 1'b0;
     mark_requested    <= 1'b0;
-    mark_any_won      <= 1'b0;
     alert_lost        <= 1'b0;
     alert_redundancy  <= 1'b0;
+    spare_failed      <= 1'b0;
     done              <= 1'b0;
     done_medium       <= 1'b0;
     done_mismatch     <= 1'b0;
@@ -441,6 +499,7 @@ always @(posedge clk or negedge rst_n) begin
     release_valid    <= 1'b0;
     alert_lost       <= 1'b0;
     alert_redundancy <= 1'b0;
+    spare_failed     <= 1'b0;
     done             <= 1'b0;
 
     // Member operation handshakes
@@ -496,8 +555,10 @@ always @(posedge clk or negedge rst_n) begin
           op_failed     <= 4'd0;
           op_lost       <= 4'd0;
           reset_hit     <= 1'b0;
-          mark_any_won  <= 1'b0;
           map_count     <= 2'd0;
+          step_region   <= start_region;
+          update_seen   <= update_at_start;
+          update_value  <= ~update_clear;
           if (KIND == KIND_SWEEP) begin
             state      <= S_PLAN;
             step_two   <= 1'b1;
@@ -515,6 +576,10 @@ always @(posedge clk or negedge rst_n) begin
       // registers, map bit three cycles after.
       S_MAP: begin
         map_count <= map_count + 2'd1;
+        if (update_here) begin
+          update_seen  <= 1'b1;
+          update_value <= ~update_clear;
+        end
         if (map_count == 2'd2) begin
           role_data     <= data_member;
           role_parity   <= parity_member;
@@ -524,10 +589,11 @@ always @(posedge clk or negedge rst_n) begin
           parity_failed <= failed_valid & (parity_member == failed_member);
         end
         if (map_count == 2'd3) begin
-          state <= S_PLAN;
+          state    <= S_PLAN;
+          decision <= decision_now;
           if (KIND == KIND_READ)
             plan <= ~data_failed ? PLAN_READ_DATA :
-                    map_bit      ? PLAN_READ_SPARE : PLAN_READ_REBUILD;
+                    decision_now ? PLAN_READ_SPARE : PLAN_READ_REBUILD;
           else
             plan <= data_failed   ? PLAN_WRITE_DATA_F :
                     parity_failed ? PLAN_WRITE_PARITY_F : PLAN_WRITE_NORMAL;
@@ -545,8 +611,18 @@ always @(posedge clk or negedge rst_n) begin
       end
 
       S_GRANT: begin
+        // A grant can land in the cycle the request is withdrawn, and is
+        // then handed back.
         if (dropped_stop) begin
-          state <= S_FINISH;
+          state         <= S_FINISH;
+          release_valid <= grant;
+          release_mask  <= grant_mask;
+        end else if (grant & plan_stale) begin
+          state         <= S_PLAN;
+          plan          <= fresh_plan;
+          map_q[10:8]   <= member_map[10:8];
+          release_valid <= 1'b1;
+          release_mask  <= grant_mask;
         end else if (grant) begin
           state      <= S_READ;
           op_request <= read_ports;
@@ -616,22 +692,16 @@ always @(posedge clk or negedge rst_n) begin
           state          <= mark_in_write ? S_WCHECK : S_CHECK;
           mark_requested <= 1'b1;
         end else if (!mark_is_member) begin
+          // The spare: the members still hold the data
           mark_remaining[mark_port] <= 1'b0;
-          if (KIND != KIND_SWEEP) begin
-            if (mark_in_write) begin
-              step_medium      <= 1'b1;
-              alert_redundancy <= 1'b1;
-            end
-          end
+          spare_failed              <= 1'b1;
         end else if (!mark_request) begin
           mark_request <= 1'b1;
           mark_member  <= mark_index;
         end else if (mark_ack) begin
           mark_request              <= 1'b0;
           mark_remaining[mark_port] <= 1'b0;
-          if (mark_won) begin
-            mark_any_won <= 1'b1;
-          end else if ((KIND == KIND_SWEEP) | mark_in_write) begin
+          if (~mark_won & ((KIND == KIND_SWEEP) | mark_in_write)) begin
             alert_redundancy <= 1'b1;
             if (KIND != KIND_SWEEP)
               step_medium <= 1'b1;
@@ -666,6 +736,7 @@ always @(posedge clk or negedge rst_n) begin
             op_write   <= 1'b1;
             op_failed  <= 4'd0;
             op_lost    <= 4'd0;
+            reset_hit  <= 1'b0;
           end else begin
             state <= S_FINISH;
           end
@@ -677,16 +748,26 @@ always @(posedge clk or negedge rst_n) begin
           state <= S_WCHECK;
       end
 
+      // A rebuild window writes only the spare. Its write is tried again
+      // after a port reset, and otherwise a failure fails the spare.
       S_WCHECK: begin
         if ((bad_ports != 4'd0) & ~mark_requested & (KIND != KIND_SWEEP)) begin
           state          <= S_MARK;
           mark_remaining <= bad_ports;
           mark_in_write  <= 1'b1;
+        end else if ((bad_ports != 4'd0) & reset_hit & (KIND == KIND_SWEEP)) begin
+          state      <= S_WRITE;
+          op_request <= bad_ports;
+          op_failed  <= 4'd0;
+          op_lost    <= 4'd0;
+          reset_hit  <= 1'b0;
         end else begin
           state             <= S_FINISH;
           release_valid     <= 1'b1;
           release_mask      <= write_ports;
           done_write_failed <= (bad_ports != 4'd0);
+          if ((KIND == KIND_SWEEP) & (bad_ports != 4'd0))
+            spare_failed <= 1'b1;
         end
         mark_requested <= 1'b0;
       end
@@ -705,6 +786,10 @@ always @(posedge clk or negedge rst_n) begin
         mark_requested <= 1'b0;
       end
     endcase
+
+    // A decision already taken follows every later update of its region
+    if ((state != S_IDLE) & (state != S_MAP))
+      decision <= decision_next;
 
     // The map decision must land a fixed three cycles after the step
     // registers, inside the five-cycle bound.

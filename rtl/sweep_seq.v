@@ -16,9 +16,11 @@ module sweep_seq (
   input  wire [31:0] write_data,
   input  wire        failed_valid,
   input  wire        start_blocked,
+  input  wire        spare_failed,
   input  wire [7:0]  share,
 
   output wire        busy,
+  output reg         started,
   output reg  [1:0]  mode,
   output reg  [31:0] position,
   output reg  [31:0] end_position,
@@ -92,6 +94,41 @@ always @(posedge clk or negedge rst_n) begin
     at_end <= (position >= end_position);
 end
 
+// Counter increments are computed ahead in registers, each in two halves
+// with the carry between them registered too. The results are ready two
+// cycles after a counter moves, and a counter moves at most once a window.
+reg [15:0] position_low_next;
+reg [15:0] position_high_next;
+reg        position_low_full;
+reg        mismatch_low_full;
+reg        bad_low_full;
+reg [31:0] mismatch_next;
+reg [31:0] bad_next;
+
+wire [31:0] position_next;
+
+always @(posedge clk or negedge rst_n) begin
+  if (!rst_n) begin
+    position_low_next  <= 16'd1;
+    position_high_next <= 16'd1;
+    position_low_full  <= 1'b0;
+    mismatch_low_full  <= 1'b0;
+    bad_low_full       <= 1'b0;
+    mismatch_next      <= 32'd1;
+    bad_next           <= 32'd1;
+  end else begin
+    position_low_next  <= position[15:0] + 16'd1;
+    position_high_next <= position[31:16] + 16'd1;
+    position_low_full  <= &position[15:0];
+    mismatch_low_full  <= &mismatch_count[15:0];
+    bad_low_full       <= &bad_count[15:0];
+    mismatch_next      <= {mismatch_count[31:16] + {15'd0, mismatch_low_full}, mismatch_count[15:0] + 16'd1};
+    bad_next           <= {bad_count[31:16] + {15'd0, bad_low_full}, bad_count[15:0] + 16'd1};
+  end
+end
+
+assign position_next = {position_low_full ? position_high_next : position[31:16], position_low_next};
+
 always @(posedge clk or negedge rst_n) begin
   if (!rst_n) begin
     state            <= S_IDLE;
@@ -110,7 +147,9 @@ always @(posedge clk or negedge rst_n) begin
     window_close     <= 1'b0;
     stop_pending     <= 1'b0;
     region_clean     <= 1'b0;
+    started          <= 1'b0;
   end else begin
+    started          <= 1'b0;
     alert_done       <= 1'b0;
     alert_mismatch   <= 1'b0;
     alert_unreadable <= 1'b0;
@@ -130,10 +169,18 @@ always @(posedge clk or negedge rst_n) begin
     if (stop_request & busy)
       stop_pending <= 1'b1;
 
+    // A failed spare ends the rebuild at the window boundary, and no region
+    // bit is set from then on.
+    if (spare_failed & busy & mode[0]) begin
+      stop_pending <= 1'b1;
+      region_clean <= 1'b0;
+    end
+
     case (state)
       S_IDLE: begin
         stop_pending <= 1'b0;
         if (starting) begin
+          started          <= 1'b1;
           mismatch_count   <= 32'd0;
           bad_count        <= 32'd0;
           rebuild_complete <= 1'b0;
@@ -185,16 +232,16 @@ always @(posedge clk or negedge rst_n) begin
       S_RUN: begin
         if (slot_done) begin
           if (slot_mismatch) begin
-            mismatch_count <= mismatch_count + 32'd1;
+            mismatch_count <= mismatch_next;
             mismatch_last  <= position;
             alert_mismatch <= 1'b1;
           end
           if (slot_bad) begin
-            bad_count        <= bad_count + 32'd1;
+            bad_count        <= bad_next;
             bad_last         <= position;
             alert_unreadable <= 1'b1;
           end
-          if (mode[0] & region_last & region_clean & ~slot_bad & ~slot_write_failed) begin
+          if (mode[0] & region_last & region_clean & ~slot_bad & ~slot_write_failed & ~spare_failed) begin
             state <= S_SET;
           end else begin
             state <= S_CLOSE;
@@ -206,14 +253,14 @@ always @(posedge clk or negedge rst_n) begin
 
       // The bit is handed to the map before the window lets younger steps in
       S_SET: begin
-        if (set_ready)
+        if (set_ready | spare_failed)
           state <= S_CLOSE;
       end
 
       default: begin
         state        <= S_SETTLE;
         window_close <= 1'b1;
-        position     <= position + 32'd1;
+        position     <= position_next;
         if (region_last)
           region_clean <= 1'b1;
       end

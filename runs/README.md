@@ -8,6 +8,7 @@ reached yet.
 
 | Run | Core (um) | Stage reached | WNS (ns) | TNS (ns) | Hold WNS (ns) | Overflow | DRC | Area (um2), utilization | Record |
 |---|---|---|---|---|---|---|---|---|---|
+| synth-depth | - | synth at CMD_DEPTH 8, 12, 16, 24 | - | - | - | - | - | 36,705 to 51,198 cells | [synth-depth](synth-depth.rst) |
 | place-01 | 1488.96 x 2086.56 | place (failed: VSS rail) | - | - | - | - | - | - | [place-01](place-01-keepout-rail.rst) |
 | place-02 | 1488.96 x 2086.56 | place | -1.280 | -77.286 | -0.587 | - | - | - | [place-02](place-02-held-nets.rst) |
 | place-03 | 1488.96 x 2086.56 | place | -0.560 | -40.174 | -0.611 | - | - | 986,096, 56.5% | [place-03](place-03-core-size.rst) |
