@@ -78,7 +78,9 @@ Total                                                                           
 ===============  ===========================  ========  ==================================================  ==========
 
 The total lies 5% above the requirements' estimate of 32,000 cells. ``cmd_table`` holds over a quarter of it, so
-``CMD_DEPTH`` is the sizing parameter (8 to 24 accepted). SRAMs, clock gates, clock muxes, the stage clock switch,
+``CMD_DEPTH`` is the sizing parameter (8 to 24 accepted). The first synthesis gave 43,421 cells at a depth of 16 and
+36,705 at 8, with about 760 cells for each entry, so the depth is set to 8, the value nearest the planned 32,000 cells
+(run synth-depth). SRAMs, clock gates, clock muxes, the stage clock switch,
 synchronizers and reset synchronizers stand behind wrapper modules.
 
 3. Data Layout and Map Decision
@@ -272,6 +274,7 @@ Domain                  Synchronizer                                  Release
 ``core_clk``            ``reset_sync`` in the core and each wrapper   Within 3 ``core_clk`` cycles
 ``io_clk_muxed``        ``reset_sync`` in each link and wrapper       Within 3 ``io_clk`` cycles
 ``P_rx_clk`` (5)        ``reset_sync`` in each ``port_phy``           Within 3 cycles of that clock
+Launch flops (5)        ``reset_sync`` on the inverted ``io_clk``     Within 3 ``io_clk`` cycles
 Stage clock switch (6)  One ``reset_sync`` for each input clock       Within 3 cycles of each clock
 ======================  ============================================  =================================
 
