@@ -35,7 +35,7 @@ section 6).
      - The window enters the stripe compare as the youngest entry, waits for
        every older piece on the stripe and holds every later one until its
        member completions.
-     - test=ordering (C1), model A
+     - test=ordering (C1, C8, C12), model A
    * - R2
      - Two read-modify-writes with crossed data and parity members each hold
        a buffer the other needs, host write staging included, and neither
@@ -66,7 +66,7 @@ section 6).
      - The new holder drives ``P_frame`` low within a fixed number of
        cycles, the receiver ignores it until then, and the board has a
        pull-down.
-     - test=turnaround (X and Z on the bus at every turnaround)
+     - test=turnaround (random bus values at every turnaround)
    * - R6
      - After a port reset or timeout both sides drive a member port, or both
        wait on the host port.
@@ -146,7 +146,9 @@ section 6).
      - high
      - The map is cleared after reset before the first command, and at a new
        rebuild start with host commands held.
-     - test=degraded (C3, C10)
+     - test=resets and test=ordering (C3), test=degraded (C7, C9,
+       C10), gate-level starts with random and all-ones SRAM
+       contents (C3), model B (C10, C11)
    * - S4
      - A late reply to a timed-out member operation is taken as the reply
        of the next operation on that member.

@@ -208,8 +208,11 @@ Write, O = F                      D, P                       D, P (P' = P ^ D ^ 
 
 A member read that fails is reconstructed from the other two members when no member has failed. A read error in the
 read phase of a write makes the step read the other data chunk instead, and write D (new) and P (O ^ new). If O has
-failed, that write completes with MEDIUM and writes nothing. The targets of a write phase are chosen when
-the phase starts, so a target that has failed by then is replaced by the spare. A member whose write
+failed, that write completes with MEDIUM and writes nothing. The targets of a step are chosen when it is granted its members. A member
+that the chip marks failed during the step's own read phase makes the step plan again with the spare. A failure that
+the host declares through ``MEMBER_MAP`` takes effect for steps granted after the write (section 7), and a step already
+granted still writes that member. This is safe because a rebuild starts later and rebuilds that stripe from the
+survivors. A member whose write
 fails, or which is lost after a timeout (section 6), is marked failed in ``MEMBER_MAP`` if no member has failed yet, so
 the stripe stays consistent and the write completes with OK. With a member already failed, such an error leaves the
 stripe without redundancy: the step completes with MEDIUM and ``ALERT_FLAGS`` bit 5 is set. Marking a member failed

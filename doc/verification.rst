@@ -36,21 +36,27 @@ runs written as module tasks formed one coroutine that took 25 minutes to compil
 1.2 Clocks and reset
 --------------------
 
-The clocks are listed in the following table. The far ends share two clocks 200 ppm apart, so that every port is
-asynchronous to ``io_clk`` and ``core_clk`` while the number of distinct time steps, which sets Verilator's speed, stays
-low.
+The clocks are listed in the following table. The far ends share two clocks at the limits of the specified 1,000 ppm,
+one fast and one slow, so that every port is asynchronous to ``io_clk`` and ``core_clk`` while the number of distinct
+time steps, which sets Verilator's speed, stays low. A slow far end makes the chip's receive FIFO run empty once in
+1,000 cycles, and a fast one makes it drop idle samples.
 
-=============================  ===========  ===========  =========================================
+=============================  ===========  ===========  ==================================================
 Clock                          Period (ns)  Duty         Source
-=============================  ===========  ===========  =========================================
+=============================  ===========  ===========  ==================================================
 ``core_clk``                   7.299        50%          ``+period_ns`` when given
 ``io_clk``                     10.000       50%, 45/55%  45% and 55% in the turnaround run
-``host_rx_clk``, m1, m3        9.999        50%          far-end clock A, launch 1.0 ns after edge
-``m0_rx_clk``, m2              10.001       50%          far-end clock B, launch 4.5 ns after edge
-=============================  ===========  ===========  =========================================
+``m1_rx_clk``, m3              9.990        50%          far-end clock A, launch 1.0 ns after the edge
+``m0_rx_clk``, m2              10.010       50%          far-end clock B, launch 4.5 ns after the edge
+``host_rx_clk``                10.010       50%          clock B, launch 4.5 ns after the edge (clock A and
+                                                         1.0 ns in the turnaround run)
+=============================  ===========  ===========  ==================================================
 
-``rst_n`` starts high and is asserted at 1 ns, so that its first assertion is an edge for every asynchronous reset.
-``test_mode`` and ``scan_en`` stay low.
+``rst_n`` starts high and is asserted at 2 ns, so that its first assertion is an edge for every asynchronous reset.
+``test_mode`` and ``scan_en`` stay low. In the resets run one ``rst_n`` pulse is applied while the chip sends a data
+packet to a member, with ``io_clk`` and both far-end clocks stopped from 30 ns before its assertion until 300 ns after
+its release, so that the port domains must enter reset without a clock edge and stay in reset until their clocks
+return.
 
 1.3 Bus model
 -------------
@@ -82,7 +88,9 @@ rebuild nor a write has reached the spare's sector, because the chip then serves
 
 For each host command the model lists the member sector operations of every step (section 5.2 of the Interface
 Specification), and for each sweep window those of a rebuild or a scrub. A run compares these lists with the operations
-that the link chips saw, as multisets of (port, read or write, member LBA).
+that the link chips saw, as multisets of (port, read or write, member LBA). The link chips also log the time of every
+``MCMD`` and of every answer, so that a run can check that a step started only after an older operation on its stripe
+had completed.
 
 At the end of every run the model checks the disks. Every sector written on a healthy member must hold its role's
 contents (the host data, or the XOR of the stripe's two data chunks), and every sector written on the spare must hold
@@ -100,6 +108,7 @@ following table, each for a given member LBA or for the next operation.
 Behaviour              Effect at the port
 =====================  ===================================================================================
 Error status           ``MSTATUS`` error without data, for reads or writes of a given sector
+Error after data       Wrong ``MRDATA`` for every sector of the read, then ``MSTATUS`` error
 Silent operation       No answer, so the chip's timeout sends ``MABORT``; the link chip answers it with
                        an aborted status after 1.5 us
 Lost member            No answer to the operation nor to its ``MABORT``
@@ -123,19 +132,24 @@ Framing                Every chip packet has a known type, ``P_frame`` high for 
 Token, chip old        After a chip ``TURN`` in cycle T, ``P_frame`` is driven low at T+1 and the bus is released
 holder                 (frame and data read the weak probe) at T+2
 Token, chip new        After a far-end ``TURN``, the chip's first drive of ``P_frame`` lies in T+3 to T+13, and
-holder                 its first packet starts at T+14 or later (T+13 allows for the phase between the clocks)
+holder                 its first packet starts at T+14 or later
 Noise in the gaps      With noise on, data and ``P_frame`` take random values in every gap before the new holder
                        drives; ``ALERT_FLAGS`` bit 6 must stay clear
 Output window          Every change of a chip output (data, frame, pad enables) lies 1.05 to 5.2 ns after the
-                       port's ``P_tx_clk`` edge, except across rst_n and a port reset
+                       port's ``P_tx_clk`` edge, except across ``rst_n`` and a port reset
+Reset release          Every pad of every port reads the weak probe 0.1 ns after each assertion of ``rst_n``
+                       but the first, with no clock edge needed
 Resets                 No data driven during ``rst_n``; a member port taken only after 600 cycles of low
-                       ``P_frame``; the host port never driven after its reset before the host's packet
+                       ``P_frame``, and within 616 cycles of the release of ``rst_n`` (630 after a ``TURN`` that
+                       the link chip never answers); the host port never driven after its reset before the host's
+                       packet
 Member protocol        One operation outstanding per port; ids 0, 1, 2 and so on from ``rst_n``, kept through
                        port resets; ``MWDATA`` in the hold of its ``MCMD``; two-sector operations at even LBAs;
                        ``MABORT`` only for the last id
 Host protocol          ``XFER_RDY`` of one sector or an aligned pair, never beyond the command; ``RDATA`` in LBA
                        order; ``STATUS`` after the last data packet; no data for refused commands; ``CFG_RESP``
-                       for the right address, in arrival order
+                       for the right address, in arrival order; no packet for a command that a host port reset
+                       has ended
 Data                   Every ``RDATA`` sector equals the model's, unless MEDIUM was allowed or the sector is
                        undefined
 Status                 Every ``STATUS`` code is the expected one
@@ -143,95 +157,198 @@ Disks                  Final consistency of every written member sector (section
 Watchdog               A run that exceeds its time, or waits forever for a packet, fails and names the wait
 =====================  ========================================================================================
 
-The far end adds one cycle of grace at the assertion of ``rst_n``, because a gate-level start leaves flops random until
-their first clock edge.
+Turnaround cycles are counted per side, as section 3.2 of the Interface Specification states. The chip's events as old
+holder are sampled on its own forwarded clock, so T+1 and T+2 are exact. As new holder, cycle T is the chip's
+``P_tx_clk`` cycle in which the far end's ``TURN`` byte reaches the pins. That is the earliest choice, so the lower
+bounds T+3 and T+14 hold exactly, and the upper bound of the first drive moves by one cycle to T+13. The far-end models
+count their own events on their own clocks from the sample of the chip's ``TURN``, which places them at or after the
+specified cycle.
 
-The checks were seen to fail on scratch copies of the bench with one deliberate fault each, as listed in the following
-table. During development the framing, data, traffic and output window checks also failed on real faults of the bench.
+The far end adds one cycle of grace to its sampled check of the data bus at the assertion of ``rst_n``, because a
+gate-level start leaves flops random until their first clock edge. The first assertion in each run is left out of the
+reset release check for the same reason.
 
-=============================================  =========  ===================================================
-Fault in the copy                              Run        Result
-=============================================  =========  ===================================================
-Output window limit 4.9 ns instead of 5.2 ns   rw_normal  Fails at the first chip output (5.0 ns)
-One bit flipped in m1's read data              rw_normal  14 failures: ``RDATA`` differs from the model
-Parity rotation s mod 3 in the model           degraded   32 failures: traffic and data differ
-=============================================  =========  ===================================================
+The checks made at given points of the runs are listed in the following table.
+
+=====================  ========================================================================================
+Area                   Check
+=====================  ========================================================================================
+Sweep status           ``STATUS`` bit 5 set after a rebuild reaches ``SWEEP_END`` and clear after a scrub, after
+                       a stopped sweep and from the next sweep start; bit 6 set after a spare write fails and
+                       clear from the next sweep start; ``ALERT_FLAGS`` bit 0 set only when ``SWEEP_POS``
+                       reaches ``SWEEP_END``, never by a sweep stop
+MBIST status           ``STATUS`` bit 16 set by a refused request, kept through the stop of the sweep, clear as
+                       soon as a later request is accepted; a refused request sets neither ``STATUS`` bit 3 nor
+                       ``ALERT_FLAGS`` bit 2
+Spare failure          A spare write error, from a host write or from a rebuild window, stops the rebuild before
+                       ``SWEEP_END``, sets ``STATUS`` bit 6 and ``ALERT_FLAGS`` bit 3, leaves the host write OK,
+                       and clears the map, so reads of the failed member are rebuilt from the survivors
+Stripe order           A read of the other chunk of an older write's stripe, which shares no member with it,
+                       sends its ``MCMD`` only after the write's member writes have been answered; a command that
+                       arrives after a rebuild window has entered its stripe sends its ``MCMD`` only after the
+                       window's spare writes have been answered
+Map decision           A read waiting behind an older read on its stripe follows the map as it stands when the read
+                       starts: rebuilt from the survivors after a rebuild start cleared the map, read from the
+                       spare after its region's last window set the bit; a read waiting for a member's port when
+                       ``MEMBER_MAP`` marks that member failed is rebuilt from the other two
+Host port reset        No packet of a command open at the reset's ``CFG_RESP`` arrives afterwards, and no member
+                       write reaches a sector whose ``WDATA`` never left the host
+Error after data       A read whose link chip sends data and then an error status returns the sector rebuilt
+                       from the other two members
+Stopped clocks         With the port clocks stopped, no pad is driven after ``rst_n`` rises; after they restart
+                       every member port is taken after 600 quiet cycles and operation ids start at 0 again
+=====================  ========================================================================================
+
+The checks were seen to fail on scratch copies of the bench or the RTL with one deliberate fault each, and on mutants
+of the sign-off mutant check, as listed in the following table. During development the framing, data, traffic and output window checks also failed on real faults of
+the bench, and the sweep status and spare failure checks failed on the RTL before the spare failure was handled as
+specified.
+
+=================================================  =============  ==================================================
+Fault in the copy                                  Run            Result
+=================================================  =============  ==================================================
+Output window limit 4.9 ns instead of 5.2 ns       rw_normal      Fails at the first chip output (5.0 ns)
+One bit flipped in m1's read data                  rw_normal      14 failures: ``RDATA`` differs from the model
+Parity rotation s mod 3 in the model               degraded       32 failures: traffic and data differ
+Launch flops of ``port_phy`` reset on the clock    resets         Pads of m0, m2 and m3 still driven 0.1 ns after
+edge only                                                         ``rst_n`` and while the clocks are stopped
+Host commands ended 1.8 us before the host port    resets         ``XFER_RDY`` for tag 0 after the reset ended it
+reset is sent
+Every write sector counted as without ``WDATA``    resets         Member writes of sectors whose ``WDATA`` was sent
+at the host port reset
+Link chip answers an error read's wrong data with  member_errors  ``RDATA`` differs from the model, and the traffic
+an OK status                                                      shows no rebuild from m1 and m2
+Take latency of 4 cycles instead of 16             rw_normal      Every member port taken after 606 or 607 cycles
+Step issue ignores older ranges on its stripe      ordering       Read of stripe 15 started at 6,432 ns, before the
+(mutant)                                                          older write's member writes completed at 32,579 ns
+No map clear at a rebuild start (mutant)           degraded       ``RDATA`` of the read waiting across the rebuild
+                                                                  start differs from the model
+Host receive FIFO valid when empty (mutant)        mbist          The slow host clock makes the chip miss its first
+                                                                  drive after a ``TURN``
+Protocol error of m3 never flagged (mutant)        member_errors  No ``ALERT_FLAGS`` bit 6 after the unknown packet
+                                                                  from m3
+=================================================  =============  ==================================================
 
 3. Runs
 =======
 
 The runs are the ``plusargs`` entries of ``design.json``, each started with ``+test=NAME``. They are listed in the
-following table with their simulated time and the wall time measured on the development machine.
+following table with their simulated time and the wall time of one run under sign-off on the development machine.
 
 =================  ==========================================================  ===========  ======  =====
 Run                Covers                                                      Cases        Sim     Wall
 =================  ==========================================================  ===========  ======  =====
-``workload``       Resumed rebuild of the last four windows of region 0 and    R4           450 us  3.3 s
+``workload``       Resumed rebuild of the last four windows of region 0 and    R4           404 us  4.0 s
                    the first two of region 1 beside host reads and writes,
                    ``FIGURE xor_window_cycles``; afterwards reads of the
                    failed member in region 0 come from the spare (one read),
                    in region 1 from the survivors (two)
-``mbist``          MBIST refused while a scrub runs; MBIST under load: older   R8, S3       250 us  1.9 s
-                   commands complete, younger ones get BUSY, commands during
-                   MBIST get BUSY, configuration is served; ``MBIST_RESULT``
-                   0, ``FIGURE mbist_cycles`` within 30,000; the map is clear
+``mbist``          MBIST refused while a scrub runs, the refusal kept until    R8, S3       260 us  1.8 s
+                   a request is accepted; MBIST under load: older commands
+                   complete, younger ones get BUSY, commands during MBIST
+                   get BUSY, configuration is served; ``MBIST_RESULT`` 0,
+                   ``FIGURE mbist_cycles`` within 30,000; the map is clear
                    afterwards
-``rw_normal``      Reset values and access rules of every register; reads on   none         320 us  1.6 s
+``rw_normal``      Reset values and access rules of every register; reads on   none         321 us  2.1 s
                    all parity rotations; writes of one sector and of aligned
                    and unaligned pairs with their traffic; six tags at once;
                    discarded packets (unknown type, tag 40, too long, cut
-                   short, unrequested ``WDATA``); alert mask
-``degraded``       ``MEMBER_MAP`` port fields held while a command is open;    R3, S3, C3,  560 us  3.5 s
-                   members swapped between ports; every read and write case    C7, C9
+                   short, unrequested ``WDATA``, two bad packets back to
+                   back); alert mask
+``degraded``       ``MEMBER_MAP`` port fields held while a command is open;    R3, S3, C7,  794 us  5.7 s
+                   members swapped between ports; a read waiting for m1 when   C9, C10
+                   member 1 is marked failed; every read and write case
                    of section 5.2 with member 1 failed, and D = F with
                    members 0 and 2; a write behind a running rebuild also
                    writes the spare, which serves it once the region is
-                   complete; a spare write error stops the rebuild and clears
-                   the map while the host write completes
-``scrub``          Scrub with one corrupted member sector: traffic (three      none         300 us  1.6 s
+                   complete; reads waiting behind an older read across a
+                   rebuild start and across their region's last window; a
+                   spare write error from a host write and from a rebuild
+                   window stops the rebuild and clears the map while the
+                   host write completes
+``scrub``          Scrub with one corrupted member sector: traffic (three      none         299 us  2.0 s
                    reads a window, no writes), ``MISMATCH_COUNT``, ``_LAST``,
-                   flags, alert, mask; a scrub beside writes on its stripe
-                   finds nothing; sweep registers held while busy; share of
-                   zero pauses; stop
-``boundaries``     Commands across a chunk, a stripe and a region; the last    R3           270 us  1.3 s
+                   flags, alert, mask, no rebuild-complete bit; a scrub
+                   beside writes on its stripe finds nothing; sweep
+                   registers held while busy; share of zero pauses; stop
+                   sets no flag
+``boundaries``     Commands across a chunk, a stripe and a region; the last    R3           273 us  2.0 s
                    LBA; RANGE at 2^33 and beyond, with counts of 300 and
                    65,536; INVALID opcodes; a 10-sector command split at a
                    chunk
-``member_errors``  Error status rebuilt from two members; a read error in a    S1, S4, S5,  450 us  2.5 s
-                   write's read phase; timeout with ``MABORT`` timed against   C4, C5, C6
-                   ``TIMEOUT``; an aborted operation answered with its own
-                   late data and an OK status still fails; a short read; an
-                   unknown member packet; a link chip that keeps the token
-                   silent loses it after 600 cycles; second timeout: member
-                   lost, marked failed, alert; a late reply while a write
-                   waits on the member; write error: member marked failed,
-                   write OK; double failures: MEDIUM and bit 5; unreadable
-                   survivor during a rebuild read three times, ``BAD_COUNT``,
-                   ``BAD_LAST``, MEDIUM there, region bit not set
-``resets``         ``rst_n`` then a command (BUSY, map clearing) in the first  R6, R7, S3   470 us  4.4 s
-                   legal cycle; port resets of m0 (reads in flight), m1 (link
+``member_errors``  Error status rebuilt from two members, also after wrong     S1, S4, S5,  590 us  3.8 s
+                   data; a read error in a write's read phase while an older   C4, C5, C6
+                   read holds the member it replans to; timeout with
+                   ``MABORT`` timed against ``TIMEOUT``; an aborted operation
+                   answered with its own late data and an OK status still
+                   fails; a short read; an unknown packet on every member
+                   port, a cut-short ``MSTATUS``, two bad packets back to
+                   back; a link chip that keeps the token silent loses it
+                   after 600 cycles; second timeout in a write's read phase,
+                   on its data member and on its parity member, and in a
+                   read: member lost, marked failed, write OK; a late reply
+                   while a write waits on the member; write error: member
+                   marked failed, write OK; double failures: MEDIUM and bit
+                   5; unreadable survivor during a rebuild read three times,
+                   ``BAD_COUNT``, ``BAD_LAST``, MEDIUM there, region bit not
+                   set
+``resets``         ``rst_n`` then a command (BUSY, map clearing) in the first  R6, R7, S3,  495 us  4.6 s
+                   legal cycle; port resets of m0 (reads in flight), m1 (link  C3
                    chip sending data), m2 (in a rebuild window), m3 (then a
-                   write that needs it) and the host (reclaim after 700 quiet
-                   cycles, first packet at once); ``rst_n`` in mid-traffic
-                   clears the region map
-``ordering``       Overlapping commands in arrival order; a command over two   R1, R2, S2,  660 us  4.7 s
-                   stripes with its first stripe held, against a younger       S3, C1, C2,
-                   write and a scrub window on its second stripe; crossed      C8, C12,
-                   read-modify-writes (data m0 and parity m2, and the          C13
-                   reverse) with the table full and a ninth command BUSY; a
-                   rebuild window entering behind a held degraded write, with
-                   a read and writes queued around it; a rebuild without
-                   resume clears the map
-``turnaround``     Random bus values in every turnaround gap, random launch    R5, S6       300 us  2.6 s
+                   write that needs it) and the host (no data or status of
+                   the ended commands, no member write without ``WDATA``,
+                   reclaim after 700 quiet cycles); ``rst_n`` during a data
+                   packet with the port clocks stopped: pads released at
+                   once, the region map of a rebuilt region cleared
+``ordering``       Overlapping commands in arrival order, a read of the other  R1, R2, S2,  793 us  5.9 s
+                   chunk held until an older write's member writes complete;   S3, C1, C2,
+                   a command over two stripes with its first stripe held,      C3, C8,
+                   against a younger write and a scrub window on its second    C12, C13
+                   stripe; crossed read-modify-writes (data m0 and parity m2,
+                   and the reverse) with the table full and a ninth command
+                   BUSY; a rebuild window entering behind a held degraded
+                   write, with a read and writes queued around it; a command
+                   in a reused table slot held until the window's spare
+                   writes complete; a rebuild without resume clears the map
+                   and the rebuild-complete bit, and its stop sets no flag
+``turnaround``     Random bus values in every turnaround gap, random launch    R5, S6       264 us  2.3 s
                    delays, random first drive (T+3 to T+12) and first packet
                    (T+14 to T+20) of the far ends, at ``io_clk`` duty 45% and
-                   55%
+                   55%, with the host far end fast
 =================  ==========================================================  ===========  ======  =====
 
-The runs take about 28 s together, one after another on one core. The cases are those of the Pennant-RBC design
-review: the R cases of the plan review, the S cases of the second review, and the C cases, which are the counterexamples
-of the protocol models. Cases whose stimulus needs control finer than the pins give are driven in a nearby form: the
-member replies that the models delay are held back by the link chip, and long commands are shortened.
+The runs take 35 s together as sign-off counts them (34.1 s to 35.1 s on a loaded machine). The cases are those of the
+Pennant-RBC design review: the R cases of the plan review, the S cases of the second review, and the C cases, which are
+the counterexamples of the protocol models. Cases whose stimulus needs control finer than the pins give are driven in a
+nearby form: the member replies that the models delay are held back by the link chip, and long commands are shortened.
+Each C case is placed as listed in the following table.
+
+======  ===============  ===================================================================================
+Case    Where            Form
+======  ===============  ===================================================================================
+C1      ordering         Member 2 failed, write to chunk 1 of stripe 0 with its read of m0 held, window 0
+                         entering; the final disk check covers the spare
+C2      ordering         A four-sector write over stripes 0 and 1 with its stripe-0 replies held, younger
+                         commands on stripe 1; data read back
+C3      resets,          A map bit set by a rebuild, then ``rst_n``; and a rebuild start after a finished
+        ordering         rebuild. Reads of the failed member are checked to be rebuilt from the survivors.
+                         A map SRAM that powers up with ones is reached by the gate-level runs, which start
+                         memories from random values and from all ones
+C4      member_errors    As stated, with the late reply sent in answer to ``MABORT``
+C5      member_errors    Unreadable survivor window at the end of region 0
+C6      member_errors    As stated
+C7      degraded         Write behind a running rebuild of region 0's last windows, read back from the spare
+C8      ordering         A write and a read of chunk 0 of stripe 0 queued when window 0 enters
+C9      degraded         Spare write error from a host write during a rebuild, and from a rebuild window
+C10     degraded         A read of the failed member's data held behind an older read on its stripe while a
+                         rebuild start clears the map, and while its region's last window sets the bit
+C11     model B          The cycle of registration against the cycle of the map update cannot be set from the
+                         pins. The workload run reads the failed member while region 0 completes and accepts
+                         either source, then checks that the spare serves it
+C12     ordering         Table full, window 0 entering behind an older read of stripe 0, a new command for
+                         stripe 0 taking the freed slot while the window waits for m1
+C13     ordering         As C2, with a scrub window of stripe 1 entering behind the older command
+======  ===============  ===================================================================================
 
 4. Figures
 ==========
@@ -245,10 +362,116 @@ Figure                       Run             Source                             
 ``mbist_cycles``             ``mbist``       ``MBIST_CYCLES`` after MBIST                               30,000
 ===========================  ==============  =========================================================  ======
 
-5. Not Covered
+5. Mutants and Coverage
+=======================
+
+5.1 Mutants
+-----------
+
+The sign-off mutant check draws 30 mutants over all modules and 20 more in control logic, and reruns the bench for
+each. Its results for the bench of this document are listed in the following table.
+
+==============  ========  ==========  ======  =========
+Draw            Caught    Equivalent  Bar     Result
+==============  ========  ==========  ======  =========
+All modules     24 of 30  1 replaced  26      missed
+Control logic   16 of 20  1 replaced  14      met
+==============  ========  ==========  ======  =========
+
+The survivors of the draw over all modules are listed in the following table with the reason why no run at the pins
+sees them.
+
+====================================================  ===============================================================
+Mutant                                                Why it survives
+====================================================  ===============================================================
+``host_link``: ``wreq_active`` kept set after the     The next ``WDATA`` is refused anyway, because the sector count
+last requested ``WDATA``                              is reached, and the next request sets the flag again
+``u_stage_m3``: port A compare of MBIST stuck off     Only a failing macro would show it; the kit's SRAM models do not
+                                                      fail and the bench cannot reach the macros
+``arbiter``: ``last_unit`` not reset                  A registered compare that is computed again in the first cycle
+                                                      after reset, before it is used
+``u_member_link1.u_io_reset``: second stage not       It holds its value only until the first ``io_clk`` edge in
+reset                                                 reset, which comes before the domain is released even with the
+                                                      clock stopped; the port's pads have their own reset
+``u_host_link.u_cmd_fifo``: read pointer              Flushed by the first edge of the write clock, two edges before
+synchronizer stage not reset                          the write side leaves reset
+``u_step_write``: port 2 released by a failed read    The member link keeps one operation per port, so the port
+phase that does not hold it                           taken early waits for the operation of its owner. A read that
+                                                      holds m2 while a write replans to m2 shows no change
+====================================================  ===============================================================
+
+The survivors in control logic are ``u_member_link2.u_reader.word_limit`` loaded outside the start of a transfer (the
+sector count does not change during one), ``arbiter`` usage not reset (cleared at the end of the first accounting
+window, which the runs shorten to at most 7.5 us before their first sweep, and the grant ratio is not measured), a
+``wreq_pending`` value in the cycle of a dropped command (masked by the drop and cleared when the step finishes), and
+the window-free term of ``xor_unit`` (only one window SRAM in use, which costs rebuild throughput, and that is not
+specified).
+
+Survivors found on earlier versions of the bench were answered with the tests listed in the following table.
+
+====================================================  ===============================================================
+Mutant                                                Test added
+====================================================  ===============================================================
+Host receive FIFO valid when empty                    The host far end runs 1,000 ppm slow
+Stripe compare ignored at step issue                  A read of the other chunk of an older write's stripe is held
+                                                      until the write's member writes are answered (ordering)
+Protocol error of m3 never flagged                    An unknown packet on every member port (member_errors)
+Quiet count of m2 ending 128 cycles late              The port must be taken within 616 cycles of the release of
+                                                      ``rst_n``; m2 is now seen taken after 735
+Recovery plan of a lost write inverted                Member lost in a write's read phase, once on its data member
+                                                      and once on its parity member (member_errors); the second
+                                                      now returns wrong data
+====================================================  ===============================================================
+
+5.2 Coverage
+------------
+
+The sign-off coverage check counts the RTL lines and branches reached by all runs together. Its results are listed in
+the following table.
+
+==========  ==================  ==========  ======
+Measure     Covered             Share       Bar
+==========  ==================  ==========  ======
+Lines       2,325 of 2,371      98.1%       90%
+Branches    1,000 of 1,023      97.8%       90%
+==========  ==================  ==========  ======
+
+The places not reached are listed in the following table with the reason. The first three rows cannot be reached by a
+functional run at the pins, and an exclusion with that reason is proposed for each. The others are reachable in
+principle but need a timing that the pins do not set.
+
+=============================================  ===================================================================
+Place                                          Reason
+=============================================  ===================================================================
+``reset_sync``: the ``test_mode`` arm          ``test_mode`` is low in every functional run; scan is simulated
+                                               separately
+``sram_1p_256x32``, ``sram_1p_256x64``,        MBIST mismatch arms; the kit's SRAM models never fail
+``stage_buf``: the fail arm of the compare
+``step_engine`` lines 418 and 579: a map       A map update in one of the three cycles of a lookup; the cycle is
+update during the lookup                       not set from the pins, and model B covers it (C11)
+``cfg_regs``: two engines marking a member in  Two member failures in the same core cycle
+one cycle, and the sweep marking first
+``cmd_table``: intake, status and drop hold    A host port reset or a full status path in the one cycle that
+arms                                           would hold them
+``host_link``: port reset against a pending    A host port reset in the cycle of a data request
+data request
+``member_link``: abort before the ``MCMD``     A member port reset between the operation's handshake and its
+left                                           ``MCMD`` on the bus
+``step_engine``: dropped or aborted write in   A host port reset while a write step waits in its read phase,
+its read phase; lost operation with no         a member lost while another has failed, a spare port reset
+recovery; sweep mark after a failure; spare    during a window's spare write, and host read staging still busy
+write retried after a port reset; host read    when a read step ends
+staging busy
+``step_engine`` line 620: a plan found stale   A ``MEMBER_MAP`` write between a step's plan and its grant; the
+at the grant                                   read that waits for m1 while member 1 is marked failed is
+                                               rebuilt, but through an earlier path
+``sweep_seq``: waiting for the map set         The map write port busy in the cycle the window closes
+=============================================  ===================================================================
+
+6. Not Covered
 ==============
 
-The RTL simulates at about 140 us of chip time per second, and all runs together must stay under 40 s. Long transfers
+The RTL simulates at about 130 us of chip time per second, and all runs together must stay under 40 s. Long transfers
 are therefore left out or shortened, as listed in the following table with the other gaps.
 
 ===================================================  ==============================================================
@@ -268,17 +491,23 @@ MBIST with a failing macro                           Not injected; ``MBIST_RESUL
 ``TIMEOUT`` of zero                                  Not run: every operation would time out
 More than four commands or eight configuration       The outcome is not specified; the host model keeps to the
 packets in one hold                                  limits
-Map bit set in the cycle of a step's registration    Not reached from the pins (C10, C11); ``workload`` reads the
-                                                     failed member's data while region 0 completes and accepts
-                                                     either source, then checks the spare serves it
+Map bit set in the cycle of a step's registration    Not reached from the pins (C11), and covered by model B;
+                                                     ``workload`` reads the failed member's data while region 0
+                                                     completes and accepts either source, then checks the spare
+                                                     serves it; ``degraded`` covers steps that wait (C10)
 Sweep share and accounting window, quantitatively    A share of zero pauses the sweep; the rebuild completes under
                                                      host load; the grant ratio is not measured
 Scan (``test_mode`` high)                            Covered by the scan shift simulation, not by this bench
-Far-end clocks up to 1,000 ppm                       Run at 100 ppm from ``io_clk``, the two far-end clocks 200 ppm
-                                                     apart
+Far-end clocks between the limits                    Run at the two limits of 1,000 ppm only
+Moment at which a port reset takes effect            Not timed; the output window is not checked across it, and the
+                                                     far end accepts cut packets until the chip takes the port
+A write step with only part of its ``WDATA`` at a    Not forced; the bench checks that sectors whose ``WDATA``
+host port reset                                      never left the host reach no member
+Rebuild throughput and the alternation of the two    Not specified; only ``XOR_CYCLES`` is checked against 512
+window SRAMs
 ===================================================  ==============================================================
 
-6. Running
+7. Running
 ==========
 
 The bench runs under sign-off::

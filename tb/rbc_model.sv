@@ -74,13 +74,20 @@ package rbc_model;
   localparam int STS_MAP_CLEARING = 1;
   localparam int STS_MBIST_BUSY   = 2;
   localparam int STS_MBIST_DONE   = 3;
+  localparam int STS_FENCE        = 4;
+  localparam int STS_REBUILT      = 5;
+  localparam int STS_SPARE_FAILED = 6;
   localparam int STS_MBIST_REFUSE = 16;
+
+  // Sweep bits of STATUS: busy, map clearing, rebuild complete, spare failed
+  localparam bit [31:0] SWEEP_STATUS = 32'h0000_0063;
 
   localparam lba_t LBA_LIMIT          = 64'd1 << 33;
   localparam int   WINDOWS_PER_REGION = 1 << 17;
   localparam int   MBIST_CYCLE_LIMIT  = 30000;
   localparam int   XOR_CYCLE_LIMIT    = 512;
   localparam int   MEMBER_QUIET       = 600;
+  localparam int   TAKE_LATENCY       = 16;
   localparam int   CMD_DEPTH          = 8;
   localparam int   HOLD_COMMANDS      = 4;
   localparam int   HOLD_CONFIGS       = 8;
@@ -110,10 +117,12 @@ package rbc_model;
     bit [7:0] b[$];
     realtime  seen_at;
     int       tag;
+    bit       started;
 
     function new();
       seen_at = 0.0;
       tag = -1;
+      started = 1'b0;
     endfunction
 
     function void put32(bit [31:0] value);
@@ -192,6 +201,7 @@ package rbc_model;
     real       window_max;
     bit        op_open;
     bit        sending_data;
+    bit        chip_sending;
     bit [7:0]  last_id;
     int        turns_seen;
     bit        reset_expected;
@@ -205,6 +215,7 @@ package rbc_model;
     int        first_drive_max;
     int        take_checks;
     real       quiet_min;
+    real       quiet_max;
 
     function new();
       noise = 1'b0;
@@ -212,6 +223,7 @@ package rbc_model;
       window_max = 5.2;
       op_open = 1'b0;
       sending_data = 1'b0;
+      chip_sending = 1'b0;
       last_id = 8'h00;
       turns_seen = 0;
       reset_expected = 1'b0;
@@ -225,6 +237,7 @@ package rbc_model;
       first_drive_max = -1;
       take_checks = 0;
       quiet_min = 1.0e9;
+      quiet_max = 0.0;
     endfunction
 
     function string summary();
@@ -234,8 +247,8 @@ package rbc_model;
       text = {text, $sformatf("%0d first drives at T+%0d..T+%0d, ", drive_checks, first_drive_min,
                               first_drive_max)};
       if (take_checks != 0)
-        text = {text, $sformatf("%0d takes after at least %0.1f quiet cycles", take_checks,
-                                quiet_min)};
+        text = {text, $sformatf("%0d takes after %0.1f to %0.1f quiet cycles", take_checks,
+                                quiet_min, quiet_max)};
       else
         text = {text, "no takes after quiet"};
       return text;
@@ -250,6 +263,11 @@ package rbc_model;
 
   port_link links[5];
   event     reset_changed;
+  event     pin_changed;
+  bit       pin_released        = 1'b0;
+  bit       port_clocks_stopped = 1'b0;
+  event     port_clocks_restart;
+  realtime  quiet_origin        = 0.0;
   event     host_event;
   bit       reset_level = 1'b1;
   real      io_duty     = 0.5;
@@ -448,6 +466,7 @@ package rbc_model;
   real abort_delay_ns[4]    = '{1500.0, 1500.0, 1500.0, 1500.0};
   bit  late_reply[4]        = '{0, 0, 0, 0};
   int  short_reads[4]       = '{0, 0, 0, 0};
+  int  error_data[4]        = '{0, 0, 0, 0};
   int  silent_turns[4]      = '{0, 0, 0, 0};
   real hold_reply_ns[4]     = '{0.0, 0.0, 0.0, 0.0};
   int  reads_seen[4][bit [31:0]];
@@ -464,6 +483,7 @@ package rbc_model;
   endclass
 
   sector_op traffic[$];
+  sector_op replies[$];
 
   function automatic void log_traffic(int port, bit write, bit [31:0] mlba, int count);
     sector_op op;
@@ -475,6 +495,46 @@ package rbc_model;
       op.at = $realtime;
       traffic.push_back(op);
     end
+  endfunction
+
+  function automatic void log_reply(int port, bit write, bit [31:0] mlba, int count);
+    sector_op op;
+    for (int i = 0; i < count; i++) begin
+      op = new();
+      op.port = port;
+      op.write = write;
+      op.mlba = mlba + i;
+      op.at = $realtime;
+      replies.push_back(op);
+    end
+  endfunction
+
+  // First MCMD (or reply) of a kind at or after a time, -1 if none
+  function automatic realtime first_mcmd(int port, bit write, bit [31:0] mlba, realtime from);
+    foreach (traffic[i])
+      if (traffic[i].port == port && traffic[i].write == write && traffic[i].mlba == mlba &&
+          traffic[i].at >= from)
+        return traffic[i].at;
+    return -1.0;
+  endfunction
+
+  function automatic realtime first_reply(int port, bit write, bit [31:0] mlba, realtime from);
+    foreach (replies[i])
+      if (replies[i].port == port && replies[i].write == write && replies[i].mlba == mlba &&
+          replies[i].at >= from)
+        return replies[i].at;
+    return -1.0;
+  endfunction
+
+  // Traffic inside a member LBA range against a plan, as multisets
+  function automatic int compare_traffic_range(string plan[$], bit [31:0] low, bit [31:0] high,
+                                               string what);
+    sector_op kept[$];
+    foreach (traffic[i])
+      if (traffic[i].mlba >= low && traffic[i].mlba < high)
+        kept.push_back(traffic[i]);
+    traffic = kept;
+    return compare_traffic(plan, what);
   endfunction
 
   function automatic string op_text(int port, bit write, bit [31:0] mlba);

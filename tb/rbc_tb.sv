@@ -23,7 +23,9 @@ class host_command;
   int       status;
   int       allowed;
   int       mismatches;
+  realtime  issued_at;
   sector_t  wdata[$];
+  rbc_packet wdata_packets[$];
 
   function new();
     received = 0;
@@ -134,6 +136,7 @@ class rbc_bench;
     c.count = count;
     c.allowed = allowed;
     c.seq = take_seq();
+    c.issued_at = $realtime;
     field = 16'(count - 1);
     p = new();
     p.b.push_back(PKT_CMD);
@@ -203,6 +206,7 @@ class rbc_bench;
       p.b.push_back(PKT_WDATA);
       p.b.push_back(8'(c.tag));
       p.put_sector(c.wdata[c.requested + i]);
+      c.wdata_packets.push_back(p);
       links[HOST_LINK].urgent_q.push_back(p);
     end
     c.requested += count;
@@ -281,8 +285,10 @@ class rbc_bench;
         fail($sformatf("CFG_RESP for address 0x%02h, expected 0x%02h", p.b[1], r.addr));
       r.value = p.get32(2);
       r.done = 1'b1;
-      if (r.host_reset)
+      if (r.host_reset) begin
+        host_reset_taken();
         links[HOST_LINK].reclaim = 1'b1;
+      end
       return;
     end
     if (tag > 31) begin
@@ -291,7 +297,10 @@ class rbc_bench;
     end
     c = by_tag[tag];
     if (c == null) begin
-      if (!retired[tag])
+      if (retired[tag])
+        fail($sformatf("chip packet 0x%02h for tag %0d after the host port reset ended it",
+                       p.b[0], tag));
+      else
         fail($sformatf("chip packet 0x%02h for tag %0d, which has no command", p.b[0], tag));
       return;
     end
@@ -504,7 +513,39 @@ class rbc_bench;
     outstanding.delete();
   endfunction
 
-  static task chip_reset(realtime low_ns);
+  // The host port reset ends every open command without data or status. A
+  // write sector whose WDATA never left the host must not reach a member.
+  static host_command unsent_cmd[$];
+  static lba_t        unsent_lba[$];
+
+  static function void host_reset_taken();
+    foreach (outstanding[i])
+      if (outstanding[i].write)
+        for (int k = 0; k < outstanding[i].count; k++)
+          if (k >= outstanding[i].wdata_packets.size() || !outstanding[i].wdata_packets[k].started) begin
+            unsent_cmd.push_back(outstanding[i]);
+            unsent_lba.push_back(outstanding[i].lba + k);
+          end
+    abandon_all();
+  endfunction
+
+  static function void check_unsent_writes();
+    bit [31:0] m;
+    foreach (unsent_lba[i]) begin
+      m = member_lba(unsent_lba[i]);
+      foreach (traffic[k])
+        if (traffic[k].write && traffic[k].mlba == m && traffic[k].at >= unsent_cmd[i].issued_at)
+          fail($sformatf("m%0d written at 0x%08h, LBA 0x%0h, whose WDATA never left the host",
+                         traffic[k].port, m, unsent_lba[i]));
+    end
+    note($sformatf("%0d write sectors without WDATA at the host port reset", unsent_lba.size()));
+    if (unsent_lba.size() == 0)
+      fail("no write was waiting for its WDATA at the host port reset");
+    unsent_cmd.delete();
+    unsent_lba.delete();
+  endfunction
+
+  static task chip_reset(realtime low_ns, bit hold = 1'b0);
     all_ends_window(1'b0);
     #(1.0);
     reset_level = 1'b0;
@@ -520,8 +561,31 @@ class rbc_bench;
       late_reply[p] = 1'b0;
     end
     #(low_ns);
+    if (!hold) begin
+      reset_level = 1'b1;
+      ->reset_changed;
+    end
+  endtask
+
+  // rst_n with io_clk and the far-end clocks stopped from before its
+  // assertion until after its release. The far ends see the reset end only
+  // once the clocks run again.
+  static task chip_reset_stopped(realtime low_ns, realtime stopped_ns);
+    port_clocks_stopped = 1'b1;
+    #(30.0);
+    chip_reset(low_ns, 1'b1);
+    pin_released = 1'b1;
+    ->pin_changed;
+    #(stopped_ns);
+    port_clocks_stopped = 1'b0;
+    ->port_clocks_restart;
+    quiet_origin = $realtime;
+    #(100.0);
     reset_level = 1'b1;
+    pin_released = 1'b0;
     ->reset_changed;
+    #(1.0);
+    quiet_origin = 0.0;
   endtask
 
   // Reset, the first checks after it, and settings common to every run
@@ -557,6 +621,7 @@ class rbc_bench;
     if (value != 32'(WINDOWS_PER_REGION))
       fail($sformatf("SWEEP_POS 0x%08h after the rebuild", value));
     expect_flags(7'h01, 7'h01, "rebuild done");
+    cfg_expect(REG_STATUS, 32'h1 << STS_REBUILT, SWEEP_STATUS, "rebuild done");
     region_done[0] = 1'b1;
   endtask
 
@@ -698,6 +763,8 @@ class rbc_bench;
     for (int i = 0; i < 512; i++)
       unrequested.push_back(8'(i));
     protocol_error(unrequested, "WDATA that was not requested");
+    send_raw('{8'h55});
+    protocol_error('{8'h56}, "two unknown packets back to back");
 
     phase("a masked flag leaves alert low");
     cfg_set(REG_ALERT_MASK, 32'h3f);
@@ -732,7 +799,11 @@ class rbc_bench;
     cfg_request r;
     member_disk moved;
     lba_t lba;
-    watchdog_ns = 7.0e5;
+    lba_t older;
+    host_command waiter;
+    string plan[$];
+    bit [31:0] low;
+    watchdog_ns = 1.0e6;
     bring_up();
 
     phase("port fields hold while a command is open");
@@ -758,8 +829,31 @@ class rbc_bench;
     disk[1] = moved;
     read_cmd(host_lba(1, 1, 7), 1);
 
-    phase("member 1 failed: every read and write case");
+    // A write holds m1 in its read phase while a read waits for m1, when
+    // member 1 is marked failed. The read starts after that and is rebuilt
+    // from the other two members. The write started before it, and only its
+    // data is checked.
+    phase("member 1 marked failed while a write holds it and a read waits for it");
+    settle();
+    traffic.delete();
+    hold_reply_ns[1] = 6000.0;
+    older = lba_on(1, 12, 3);
+    c = issue(OP_WRITE, older, 1);
+    #(1500.0);
+    lba = lba_on(1, 18, 3);
+    waiter = issue(OP_READ, lba, 1);
+    #(1000.0);
     set_failed(1'b1, 1);
+    wait_all();
+    settle();
+    low = member_lba(lba) & ~32'h7f;
+    plan = '{op_text(member_port[other_member(lba)], 1'b0, member_lba(lba)),
+             op_text(member_port[parity_member(stripe_of(lba))], 1'b0, member_lba(lba))};
+    void'(compare_traffic_range(plan, low, low + 128, "read that waited for a member marked failed"));
+    traffic.delete();
+    read_cmd(older, 1);
+
+    phase("member 1 failed: every read and write case");
     lba = lba_on(1, 0, 9);
     traffic_cmd(1'b0, lba, 2, "read, D = F");
     traffic_cmd(1'b0, lba_on(0, 0, 9), 1, "read, D healthy");
@@ -783,7 +877,7 @@ class rbc_bench;
     c = issue(OP_WRITE, host_lba(3, 0, 127), 2);
     c = issue(OP_READ, host_lba(4, 1, 5), 2);
     c = issue(OP_WRITE, host_lba(5, 0, 9), 1);
-    c = issue(OP_READ, host_lba(3, 0, 126), 4);
+    c = issue(OP_READ, host_lba(3, 0, 126), 3);
     wait_all();
 
     // A write behind the rebuild in a region not yet complete still writes
@@ -801,10 +895,66 @@ class rbc_bench;
     region_done[0] = 1'b1;
     traffic_cmd(1'b0, region0_lba(2, 122), 2, "read of a sector written behind the rebuild");
 
+    // A read of the failed member's data waits behind an older read on its
+    // stripe (data on m1, reply held) while the map changes, and must follow
+    // the map as it stands when the read starts.
+    phase("a waiting read follows the clear at a rebuild start");
+    cfg_set(REG_TIMEOUT, 32'd40);
+    low = 32'(2045 * 128);
+    older = host_lba(2045, 0, 40);
+    lba = host_lba(2045, 1, 40);
+    settle();
+    traffic.delete();
+    hold_reply_ns[1] = 7000.0;
+    c = issue(OP_READ, older, 1);
+    waiter = issue(OP_READ, lba, 1);
+    #(2000.0);
+    cfg_set(REG_SWEEP_MODE, 32'h1);
+    cfg_set(REG_CONTROL, 32'h1 << CTL_SWEEP_START);
+    region_done.delete();
+    status_wait(STS_MAP_CLEARING, 1'b0, 20000.0, "map clear with a read waiting");
+    if (!links[1].op_open)
+      fail("setup: the older read was answered before the map clear ended");
+    cfg_set(REG_CONTROL, 32'h1 << CTL_SWEEP_STOP);
+    wait_all();
+    sweep_wait(100000.0, "stop of a rebuild started with a read waiting");
+    settle();
+    plan = '{op_text(1, 1'b0, member_lba(older)), op_text(1, 1'b0, member_lba(lba)),
+             op_text(0, 1'b0, member_lba(lba))};
+    void'(compare_traffic_range(plan, low, low + 128, "read waiting across a rebuild start"));
+
+    phase("a waiting read follows the bit set by its region's last window");
+    older = host_lba(2045, 0, 44);
+    lba = host_lba(2045, 1, 44);
+    write_cmd(lba, 1);
+    settle();
+    traffic.delete();
+    hold_reply_ns[3] = 2000.0;
+    sweep_run(1'b1, 1'b1, 32'(WINDOWS_PER_REGION - 1), 32'(WINDOWS_PER_REGION));
+    deadline = $realtime + 60000.0;
+    while (!links[3].op_open && $realtime < deadline)
+      #(100.0);
+    hold_reply_ns[1] = 17000.0;
+    c = issue(OP_READ, older, 1);
+    waiter = issue(OP_READ, lba, 1);
+    while (links[3].op_open && $realtime < deadline)
+      #(100.0);
+    if (!links[1].op_open || waiter.status >= 0)
+      fail("setup: the older read was answered before the region's last window completed");
+    region_done[0] = 1'b1;
+    wait_all();
+    sweep_wait(100000.0, "rebuild of region 0's last window");
+    cfg_expect(REG_STATUS, 32'h1 << STS_REBUILT, SWEEP_STATUS, "rebuild of region 0's last window");
+    settle();
+    plan = '{op_text(1, 1'b0, member_lba(older)), op_text(3, 1'b0, member_lba(lba))};
+    void'(compare_traffic_range(plan, low, low + 128, "read waiting while its region completes"));
+    cfg_set(REG_TIMEOUT, 32'd8);
+
     // A failed spare write stops the rebuild and clears the map; the host
     // write still completes, as the members hold its data.
     phase("spare write error during a rebuild");
     cfg_set(REG_SHARE, 32'h0000_1008);
+    clear_flags();
     sweep_run(1'b1, 1'b1, 32'd100, 32'd160);
     lba = region0_lba(2, 126);
     write_error[spare_port][member_lba(lba)] = 1;
@@ -814,9 +964,32 @@ class rbc_bench;
     cfg_read(REG_SWEEP_POS, value);
     if (value >= 32'd160)
       fail("the rebuild ran on after its spare failed");
+    cfg_expect(REG_STATUS, 32'h1 << STS_SPARE_FAILED, 32'h61, "spare failed");
+    expect_flags(7'h08, 7'h09, "spare failed");
+    status_wait(STS_MAP_CLEARING, 1'b0, 20000.0, "map clear after the spare failed");
+    check_alert("spare failed");
     region_done.delete();
     traffic_cmd(1'b0, region0_lba(2, 125), 1, "read after the spare failed, map cleared");
     read_cmd(lba, 1);
+
+    // Its start also clears the previous spare failure
+    phase("spare write error in a rebuild window");
+    cfg_set(REG_SHARE, 32'h0000_10ff);
+    clear_flags();
+    low = 32'(WINDOWS_PER_REGION - 6);
+    write_error[spare_port][{low[30:0], 1'b0}] = 1;
+    exclude_sector(spare_port, {low[30:0], 1'b0});
+    exclude_sector(spare_port, {low[30:0], 1'b1});
+    sweep_run(1'b1, 1'b1, low, 32'(WINDOWS_PER_REGION));
+    cfg_expect(REG_STATUS, 32'h1, SWEEP_STATUS, "sweep started after a spare failure");
+    sweep_wait(100000.0, "rebuild with a spare write error");
+    cfg_read(REG_SWEEP_POS, value);
+    if (value >= 32'(WINDOWS_PER_REGION))
+      fail("the rebuild reached its end after its spare failed");
+    cfg_expect(REG_STATUS, 32'h1 << STS_SPARE_FAILED, 32'h61, "spare failed in a window");
+    expect_flags(7'h08, 7'h09, "spare failed in a window");
+    status_wait(STS_MAP_CLEARING, 1'b0, 20000.0, "map clear after the spare failed in a window");
+    traffic_cmd(1'b0, region0_lba(2, 120), 1, "read after the spare failed in a window");
   endtask
 
   // ==========================================================================
@@ -862,6 +1035,7 @@ class rbc_bench;
     cfg_expect(REG_BAD_COUNT, 32'd0, '1, "scrub unreadable count");
     cfg_expect(REG_SWEEP_POS, 32'h805, '1, "SWEEP_POS after the scrub");
     expect_flags(7'h03, 7'h7f, "scrub with a mismatch");
+    cfg_expect(REG_STATUS, 32'h0, SWEEP_STATUS, "scrub done");
     check_alert("scrub with a mismatch");
     if (disk[1].read(bad_lba) != bad_data)
       fail("scrub changed the corrupted sector");
@@ -888,9 +1062,9 @@ class rbc_bench;
     sweep_run(1'b0, 1'b0, 32'h100, 32'h180);
     #(6000.0);
     cfg_set(REG_SHARE, 32'h0000_1000);
-    #(15000.0);
+    #(12000.0);
     cfg_read(REG_SWEEP_POS, position);
-    #(15000.0);
+    #(12000.0);
     cfg_expect(REG_SWEEP_POS, position, '1, "sweep paused by a share of zero");
     cfg_expect(REG_STATUS, 32'h1, 32'h1, "paused sweep stays busy");
     cfg_set(REG_SHARE, 32'h0000_10ff);
@@ -903,6 +1077,8 @@ class rbc_bench;
     cfg_read(REG_SWEEP_POS, value);
     if (value >= 32'h180)
       fail($sformatf("stopped sweep ran to 0x%08h", value));
+    expect_flags(7'h00, 7'h01, "scrub stopped");
+    cfg_expect(REG_STATUS, 32'h0, SWEEP_STATUS, "scrub stopped");
     read_cmd(host_lba(1, 0, 0), 2);
   endtask
 
@@ -981,10 +1157,34 @@ class rbc_bench;
     void'(compare_traffic(plan, "read error rebuilt"));
     cfg_expect(REG_MEMBER_MAP, 32'h0e4, 32'h7ff, "read error leaves the map");
 
+    phase("read error status after its data: the data is discarded");
+    lba = host_lba(0, 0, 12);
+    read_error[0][member_lba(lba)] = 1;
+    error_data[0] = 1;
+    settle();
+    traffic.delete();
+    read_cmd(lba, 1);
+    settle();
+    if (error_data[0] != 0)
+      fail("m0 sent no data before its error status");
+    plan = '{op_text(0, 1'b0, member_lba(lba)), op_text(1, 1'b0, member_lba(lba)),
+             op_text(2, 1'b0, member_lba(lba))};
+    void'(compare_traffic(plan, "error status after data"));
+
+    // The write replans to read m2, which an older read holds meanwhile
     phase("read error in the read phase of a write");
     lba = host_lba(2, 0, 14);
     read_error[1][member_lba(lba)] = 1;
+    settle();
+    traffic.delete();
+    hold_reply_ns[2] = 7500.0;
+    c = issue(OP_READ, host_lba(1, 0, 90), 1);
+    #(200.0);
     write_cmd(lba, 1);
+    wait_all();
+    settle();
+    plan = '{op_text(2, 1'b0, member_lba(host_lba(1, 0, 90)))};
+    void'(compare_traffic_range(plan, 32'd128, 32'd256, "read holding m2 while a write replans"));
     read_cmd(lba, 1);
     cfg_expect(REG_MEMBER_MAP, 32'h0e4, 32'h7ff, "read error in a write leaves the map");
 
@@ -1023,15 +1223,32 @@ class rbc_bench;
     if (short_reads[1] != 0)
       fail("no two-sector read reached m1");
     cfg_expect(REG_MEMBER_MAP, 32'h0e4, 32'h7ff, "short read leaves the map");
-    begin
+    for (int port = 0; port < 4; port++) begin
       rbc_packet p;
       p = new();
       p.b = '{8'h77, 8'h00, 8'h00};
-      links[2].normal_q.push_back(p);
+      links[port].normal_q.push_back(p);
+      #(3000.0);
+      expect_flags(7'h40, 7'h40, $sformatf("unknown packet type from m%0d", port));
+      clear_flags();
     end
-    #(3000.0);
-    expect_flags(7'h40, 7'h40, "unknown packet type from a member");
-    clear_flags();
+    begin
+      rbc_packet p;
+      p = new();
+      p.b = '{PKT_MSTATUS, 8'h00};
+      links[1].normal_q.push_back(p);
+      #(3000.0);
+      expect_flags(7'h40, 7'h40, "MSTATUS cut short from m1");
+      clear_flags();
+      for (int i = 0; i < 2; i++) begin
+        p = new();
+        p.b = '{8'h77 + 8'(i)};
+        links[0].normal_q.push_back(p);
+      end
+      #(3000.0);
+      expect_flags(7'h40, 7'h40, "two unknown packets back to back from m0");
+      clear_flags();
+    end
 
     phase("a link chip that keeps the token silent loses it");
     takes = links[3].take_checks;
@@ -1040,12 +1257,14 @@ class rbc_bench;
     if (links[3].take_checks != takes + 1)
       fail("the chip did not take back m3's token after it stayed silent");
 
-    phase("second timeout: member lost, marked failed");
+    // A write whose read of its data member is lost replans as a write with
+    // the data member failed, and completes.
+    phase("second timeout in a write's read phase: member lost, marked failed");
     clear_flags();
     lba = host_lba(0, 0, 30);
     mute_ops[0] = 1;
     mute_abort[0] = 1'b1;
-    read_cmd(lba, 1);
+    write_cmd(lba, 1);
     settle();
     cfg_read(REG_MEMBER_MAP, value);
     if (value[10:8] != 3'b001)
@@ -1055,7 +1274,7 @@ class rbc_bench;
     check_alert("member lost");
     links[0].stale_id = links[0].last_id;
     links[0].stale_request = 1'b1;
-    #(12000.0);
+    #(6000.0);
     traffic_cmd(1'b0, host_lba(0, 0, 40), 1, "read with member 0 lost");
     mute_abort[0] = 1'b0;
 
@@ -1072,6 +1291,40 @@ class rbc_bench;
     read_cmd(host_lba(1, 1, 61), 1);
     set_failed(1'b0, 0);
     traffic_cmd(1'b0, host_lba(0, 0, 31), 1, "read from member 0 back in service");
+    clear_flags();
+
+    phase("member lost in a write's read phase, the parity on it");
+    lba = host_lba(2, 0, 50);
+    mute_ops[0] = 1;
+    mute_abort[0] = 1'b1;
+    write_cmd(lba, 1);
+    settle();
+    cfg_read(REG_MEMBER_MAP, value);
+    if (value[10:8] != 3'b001)
+      fail($sformatf("lost member 0 not marked failed, MEMBER_MAP 0x%08h", value));
+    map_load(value);
+    expect_flags(7'h08, 7'h28, "member lost under a write");
+    read_cmd(lba, 1);
+    mute_abort[0] = 1'b0;
+    set_failed(1'b0, 0);
+    clear_flags();
+
+    // A shorter TIMEOUT, which still covers a one-sector read, keeps the two
+    // timeouts short.
+    phase("second timeout on a host read: member lost, marked failed");
+    cfg_set(REG_TIMEOUT, 32'd3);
+    lba = host_lba(0, 0, 34);
+    mute_ops[0] = 1;
+    mute_abort[0] = 1'b1;
+    read_cmd(lba, 1);
+    settle();
+    cfg_read(REG_MEMBER_MAP, value);
+    if (value[10:8] != 3'b001)
+      fail($sformatf("lost member 0 not marked failed, MEMBER_MAP 0x%08h", value));
+    map_load(value);
+    mute_abort[0] = 1'b0;
+    set_failed(1'b0, 0);
+    cfg_set(REG_TIMEOUT, 32'd6);
     clear_flags();
 
     phase("write error: member marked failed, the write completes");
@@ -1155,6 +1408,7 @@ class rbc_bench;
   endtask
 
   static task test_resets();
+    realtime deadline;
     host_command c;
     cfg_request r;
     bit [31:0] value;
@@ -1205,7 +1459,7 @@ class rbc_bench;
 
     phase("host port reset with commands open, reclaim after 700 quiet cycles");
     for (int i = 0; i < 2; i++) begin
-      c = issue(OP_WRITE, host_lba(20 + i, i % 2, 10), 1);
+      c = issue(OP_WRITE, host_lba(20 + i, i % 2, 10), 3 - 2 * i);
       c = issue(OP_READ, host_lba(30 + i, i % 2, 10), 1);
     end
     #(2000.0);
@@ -1217,6 +1471,7 @@ class rbc_bench;
     if (value[12:8] != 0)
       fail($sformatf("STATUS 0x%08h after the host reclaimed its port", value));
     settle();
+    check_unsent_writes();
     for (int i = 0; i < 2; i++) begin
       c = issue(OP_WRITE, host_lba(20 + i, i % 2, 10), 1);
       c = issue(OP_READ, host_lba(30 + i, i % 2, 10), 1);
@@ -1224,7 +1479,7 @@ class rbc_bench;
     wait_all();
     read_cmd(host_lba(20, 0, 10), 1);
 
-    phase("rst_n in mid-traffic clears the region map");
+    phase("rst_n in mid-traffic with the port clocks stopped clears the region map");
     void'(check_disks("after the port resets"));
     forget_spare();
     rebuild_region0(0, 2);
@@ -1232,12 +1487,18 @@ class rbc_bench;
     c = issue(OP_READ, host_lba(40, 0, 3), 2);
     c = issue(OP_WRITE, host_lba(50, 1, 3), 2);
     #(4000.0);
+    deadline = $realtime + 30000.0;
+    while (!links[0].chip_sending && !links[1].chip_sending && !links[2].chip_sending &&
+           !links[3].chip_sending && $realtime < deadline)
+      #(20.0);
+    if ($realtime >= deadline)
+      fail("setup: the chip sent no data packet to a member before rst_n");
     for (int i = 0; i < outstanding.size(); i++)
       if (outstanding[i].write)
         for (int k = 0; k < outstanding[i].count; k++)
           for (int p = 0; p < 4; p++)
             exclude_sector(p, member_lba(outstanding[i].lba + k));
-    chip_reset(100.0);
+    chip_reset_stopped(100.0, 300.0);
     first_access_after_reset("first access after rst_n in mid-traffic");
     cfg_expect(REG_MEMBER_MAP, 32'h0e4, '1, "MEMBER_MAP after rst_n");
     set_failed(1'b1, 0);
@@ -1250,18 +1511,35 @@ class rbc_bench;
 
   static task test_ordering();
     host_command c;
+    host_command older;
+    host_command newer;
     cfg_request r;
     cfg_request s;
     bit [31:0] value;
-    watchdog_ns = 8.0e5;
+    realtime window_done;
+    realtime newer_start;
+    watchdog_ns = 1.0e6;
     bring_up();
 
+    // The read of stripe 15's other chunk shares no member with the write
+    // ahead of it, so only the stripe order holds it back.
     phase("overlapping commands issued together");
-    c = issue(OP_WRITE, 4000, 2);
+    traffic.delete();
+    replies.delete();
+    older = issue(OP_WRITE, 4000, 2);
+    newer = issue(OP_READ, host_lba(15, 0, 32), 1);
     c = issue(OP_READ, 4001, 1);
     c = issue(OP_WRITE, 4001, 1);
     c = issue(OP_READ, 4000, 2);
     wait_all();
+    window_done = first_reply(member_port[parity_member(15)], 1'b1, member_lba(4000), older.issued_at);
+    if (first_reply(member_port[data_member(4000)], 1'b1, member_lba(4000), older.issued_at) > window_done)
+      window_done = first_reply(member_port[data_member(4000)], 1'b1, member_lba(4000), older.issued_at);
+    newer_start = first_mcmd(member_port[data_member(newer.lba)], 1'b0, member_lba(newer.lba),
+                             newer.issued_at);
+    if (window_done < 0.0 || newer_start < window_done)
+      fail($sformatf("read of stripe 15 started at %0.0f ns, before the older write's member writes completed at %0.0f ns",
+                     newer_start, window_done));
 
     // The older write's stripe-0 replies are held back, so its stripe-1
     // piece is still open when the younger write and a scrub window of
@@ -1311,18 +1589,51 @@ class rbc_bench;
     sweep_wait(300000.0, "rebuild beside writes");
     read_cmd(host_lba(0, 1, 0), 4);
 
+    // Window 0 enters while an older read of stripe 0 (m0, reply held) is
+    // open and the table is full of reads waiting on m1. The command that
+    // takes the freed slot arrives before the window can read m1, and must
+    // wait for the window's spare writes even though its own member is free.
+    phase("a command in a reused table slot waits for the window");
+    cfg_set(REG_TIMEOUT, 32'd40);
+    settle();
+    traffic.delete();
+    replies.delete();
+    hold_reply_ns[1] = 24000.0;
+    for (int i = 0; i < CMD_DEPTH - 1; i++)
+      c = issue(OP_READ, lba_on(1, 10 + 6 * i, 20 + i), 1);
+    hold_reply_ns[0] = 6000.0;
+    older = issue(OP_READ, host_lba(0, 0, 8), 1);
+    sweep_run(1'b1, 1'b1, 32'd0, 32'd1);
+    wait_command(older);
+    newer = issue(OP_READ, host_lba(0, 0, 10), 1);
+    wait_all();
+    sweep_wait(100000.0, "window 0 behind a full table");
+    settle();
+    window_done = -1.0;
+    for (int i = 0; i < 2; i++)
+      if (first_reply(3, 1'b1, 32'(i), newer.issued_at) > window_done)
+        window_done = first_reply(3, 1'b1, 32'(i), newer.issued_at);
+    newer_start = first_mcmd(0, 1'b0, member_lba(host_lba(0, 0, 10)), newer.issued_at);
+    if (window_done < 0.0 || window_done < newer.issued_at + 2000.0)
+      fail("setup: window 0 completed before the command in the reused slot arrived");
+    else if (newer_start < window_done)
+      fail($sformatf("read of stripe 0 started at %0.0f ns, before window 0's spare writes completed at %0.0f ns",
+                     newer_start, window_done));
+    cfg_set(REG_TIMEOUT, 32'd8);
+
     phase("a rebuild started without resume clears the map first");
     void'(check_disks("after the rebuild beside writes"));
     forget_spare();
     rebuild_region0(0, 2);
     traffic_cmd(1'b0, region0_lba(0, 124), 1, "read served by the spare");
+    clear_flags();
     cfg_set(REG_SWEEP_MODE, 32'h1);
     r = cfg_send(1'b1, REG_CONTROL, 32'h1 << CTL_SWEEP_START);
     c = issue(OP_READ, 0, 1, 1 << ST_BUSY);
     s = cfg_send(1'b0, REG_STATUS, 32'h0);
     wait_cfg(s, "STATUS after a rebuild start");
     wait_command(c);
-    if (!s.value[STS_MAP_CLEARING])
+    if (!s.value[STS_MAP_CLEARING] || s.value[STS_REBUILT])
       fail($sformatf("STATUS 0x%08h right after a rebuild start", s.value));
     region_done.delete();
     status_wait(STS_MAP_CLEARING, 1'b0, 20000.0, "map clear for a rebuild");
@@ -1332,6 +1643,8 @@ class rbc_bench;
     cfg_read(REG_SWEEP_POS, value);
     if (value > 32'd200)
       fail($sformatf("a rebuild without resume stopped at window 0x%08h", value));
+    expect_flags(7'h00, 7'h01, "rebuild stopped");
+    cfg_expect(REG_STATUS, 32'h0, SWEEP_STATUS, "rebuild stopped");
     traffic_cmd(1'b0, region0_lba(0, 124), 1, "read after the map was cleared");
   endtask
 
@@ -1353,14 +1666,18 @@ class rbc_bench;
 
     phase("MBIST refused while a sweep is busy");
     cfg_set(REG_SHARE, 32'h0000_1010);
+    clear_flags();
     sweep_run(1'b0, 1'b0, 32'h1000, 32'h1400);
     cfg_set(REG_CONTROL, 32'h1 << CTL_MBIST_START);
     cfg_read(REG_STATUS, value);
-    if (!value[STS_MBIST_REFUSE] || value[STS_MBIST_BUSY])
+    if (!value[STS_MBIST_REFUSE] || value[STS_MBIST_BUSY] || value[STS_MBIST_DONE] ||
+        value[STS_REBUILT])
       fail($sformatf("MBIST during a sweep: STATUS 0x%08h", value));
     cfg_set(REG_CONTROL, 32'h1 << CTL_SWEEP_STOP);
     sweep_wait(100000.0, "sweep stop before MBIST");
     settle();
+    cfg_expect(REG_STATUS, 32'h1 << STS_MBIST_REFUSE, 32'h1_007f, "refusal kept after the sweep");
+    expect_flags(7'h00, 7'h05, "refused MBIST and stopped sweep");
     clear_flags();
 
     phase("MBIST under load: older commands drain, younger ones are refused");
@@ -1375,6 +1692,9 @@ class rbc_bench;
     value = 32'h0;
     while (!value[STS_MBIST_DONE]) begin
       cfg_read(REG_STATUS, value);
+      if ((value[STS_FENCE] || value[STS_MBIST_BUSY] || value[STS_MBIST_DONE]) &&
+          value[STS_MBIST_REFUSE])
+        fail($sformatf("MBIST accepted: STATUS 0x%08h still shows the refusal", value));
       if (value[STS_MBIST_BUSY] && !seen_busy) begin
         seen_busy = 1'b1;
         c = issue(OP_READ, 64, 1, 1 << ST_BUSY);
@@ -1568,6 +1888,8 @@ module rbc_port_end #(
   bit       trace       = 1'b0;
   real      window_min  = 1.05;
   real      chip_period = 10.0;
+  real      period_ns   = PERIOD_NS;
+  real      launch_ns   = LAUNCH_NS;
   port_link link        = new();
 
   initial begin
@@ -1625,7 +1947,7 @@ module rbc_port_end #(
   bit        released        = 1'b1;
 
   function automatic int edges_since(realtime reference);
-    return int'($ceil(($realtime - reference) / PERIOD_NS));
+    return int'($ceil(($realtime - reference) / period_ns));
   endfunction
 
   int hold_commands = 0;
@@ -1663,6 +1985,7 @@ module rbc_port_end #(
     bit         release_now;
     bit         ended;
     int         epoch;
+    rbc_packet  launching;
 
     next_on = drive_on;
     next_data = drive_data;
@@ -1670,6 +1993,7 @@ module rbc_port_end #(
     turn_now = 1'b0;
     release_now = 1'b0;
     ended = 1'b0;
+    launching = null;
     epoch = tx_epoch;
     if (!HOST && actions.size() != 0)
       run_actions();
@@ -1731,6 +2055,7 @@ module rbc_port_end #(
       next_frame = 1'b1;
       next_data = current.b[current_index];
       if (current_index == 0) begin
+        launching = current;
         if (trace && !current_turn)
           note($sformatf("%s sends %s", name, packet_text(current)));
         if (current_turn)
@@ -1739,25 +2064,32 @@ module rbc_port_end #(
       current_index++;
     end
 
-    delay = link.noise ? 1.0 + $urandom_range(0, 3500) / 1000.0 : LAUNCH_NS;
-    #(delay);
+    // An edge that changes nothing at the pins needs no launch. Skipping its
+    // timed wait per port and cycle speeds up the simulation.
+    if (link.noise || next_on !== drive_on || turn_now || release_now || launching != null ||
+        (next_on && (next_data !== drive_data || next_frame !== drive_frame || next_frame))) begin
+      delay = link.noise ? 1.0 + $urandom_range(0, 3500) / 1000.0 : launch_ns;
+      #(delay);
 
-    if (epoch == tx_epoch) begin
-      if (next_on !== drive_on)
-        drive_changed_at = $realtime;
-      drive_on = next_on;
-      drive_data = next_data;
-      drive_frame = next_frame;
-      if (next_on && next_frame)
-        last_frame_high = $realtime;
-      if (turn_now) begin
-        turn_launch_at = $realtime;
-        released = 1'b0;
-        begin_after_turn();
-      end
-      if (release_now) begin
-        release_at = $realtime;
-        released = 1'b1;
+      if (epoch == tx_epoch) begin
+        if (next_on !== drive_on)
+          drive_changed_at = $realtime;
+        drive_on = next_on;
+        drive_data = next_data;
+        drive_frame = next_frame;
+        if (next_on && next_frame)
+          last_frame_high = $realtime;
+        if (launching != null)
+          launching.started = 1'b1;
+        if (turn_now) begin
+          turn_launch_at = $realtime;
+          released = 1'b0;
+          begin_after_turn();
+        end
+        if (release_now) begin
+          release_at = $realtime;
+          released = 1'b1;
+        end
       end
     end
   end
@@ -1880,8 +2212,12 @@ module rbc_port_end #(
     return level === 1'b0 && value === float_data;
   endfunction
 
-  function automatic void enter_wait_take(realtime from);
+  // The chip must take the port within take_bound cycles of the quiet start
+  real take_bound = 1.0e9;
+
+  function automatic void enter_wait_take(realtime from, real bound = 1.0e9);
     rx_mode = RX_WAIT_TAKE;
+    take_bound = bound;
     quiet_from = from;
     in_packet = 1'b0;
   endfunction
@@ -1959,6 +2295,9 @@ module rbc_port_end #(
 
       RX_LISTEN: begin
         turn_done = frame_sample(value, level, now);
+        link.chip_sending = 1'b0;
+        if (in_packet)
+          link.chip_sending = rx_buffer.b.size() > 16;
         if (turn_done) begin
           rx_mode = RX_TURN_T2;
           give_token(turn_seen_at);
@@ -1984,7 +2323,7 @@ module rbc_port_end #(
         if (silent) begin
           silent = 1'b0;
           check_quiet = 1'b1;
-          enter_wait_take(turn_seen_at);
+          enter_wait_take(turn_seen_at, real'(MEMBER_QUIET + 14 + TAKE_LATENCY));
           set_float(8'($urandom), 1'b0);
         end else begin
           rx_mode = RX_HOLD;
@@ -2029,6 +2368,11 @@ module rbc_port_end #(
           if (check_quiet && quiet_cycles < MEMBER_QUIET - 2)
             fail($sformatf("%s: chip took the port after %0.1f quiet cycles, %0d required", name,
                            quiet_cycles, MEMBER_QUIET));
+          if (check_quiet && quiet_cycles > take_bound)
+            fail($sformatf("%s: chip took the port only after %0.1f quiet cycles, %0d expected", name,
+                           quiet_cycles, MEMBER_QUIET));
+          if (check_quiet && quiet_cycles > link.quiet_max)
+            link.quiet_max = quiet_cycles;
           rx_mode = RX_LISTEN;
           tolerant = 1'b0;
           check_quiet = 1'b1;
@@ -2096,6 +2440,7 @@ module rbc_port_end #(
     link.urgent_q.delete();
     link.normal_q.delete();
     rx_mode = RX_RESET;
+    link.chip_sending = 1'b0;
     reset_at = $realtime;
     in_packet = 1'b0;
     tolerant = 1'b1;
@@ -2114,7 +2459,7 @@ module rbc_port_end #(
       tx_state = TX_WAIT;
     end else begin
       check_quiet = 1'b1;
-      enter_wait_take(at);
+      enter_wait_take(quiet_origin != 0.0 ? quiet_origin : at, real'(MEMBER_QUIET + TAKE_LATENCY));
     end
   endfunction
 
@@ -2145,6 +2490,27 @@ module rbc_port_end #(
       chip_reset_begin();
     else
       chip_reset_end($realtime);
+  end
+
+  // rst_n releases the pads at once, without a clock edge. The first
+  // assertion is left out, as the flops start random before it.
+  int resets_seen = 0;
+
+  // With its clocks stopped, a port stays in reset after rst_n rises
+  always @(pin_changed) begin : reset_while_stopped
+    #(200.0);
+    if (port_clocks_stopped && (data !== float_data || frame !== float_frame))
+      fail($sformatf("%s: pads driven after rst_n rose with the port clocks stopped", name));
+  end
+
+  always @(reset_changed) begin : release_at_reset
+    if (!reset_level) begin
+      resets_seen++;
+      set_float(8'($urandom), 1'b1);
+      #(0.1);
+      if (resets_seen > 1 && (data !== float_data || frame !== float_frame))
+        fail($sformatf("%s: pads still driven 0.1 ns after rst_n fell", name));
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -2212,12 +2578,14 @@ module rbc_port_end #(
     bit failed;
     if (op_write) begin
       failed = take_error(1'b1, op_lba, op_count);
+      log_reply(PORT, 1'b1, op_lba, op_count);
       if (!failed)
         for (int i = 0; i < op_count; i++)
           disk[PORT].write(op_lba + i, op_buffer[i]);
       link.normal_q.push_back(status_packet(op_id, failed ? MST_ERROR : MST_OK));
     end else begin
       failed = take_error(1'b0, op_lba, op_count);
+      log_reply(PORT, 1'b0, op_lba, op_count);
       if (!failed && short_reads[PORT] > 0 && op_count == 2) begin
         short_reads[PORT]--;
         p = new();
@@ -2226,6 +2594,10 @@ module rbc_port_end #(
         p.put_sector(disk[PORT].read(op_lba));
         p.tag = op_id;
         link.normal_q.push_back(p);
+      end else if (failed && error_data[PORT] > 0) begin
+        error_data[PORT]--;
+        for (int i = 0; i < op_count; i++)
+          send_stale_data(op_id);
       end else if (!failed)
         for (int i = 0; i < op_count; i++) begin
           p = new();
@@ -2508,54 +2880,77 @@ module rbc_tb;
     .alert       (alert)
   );
 
-  // Far-end clocks. Ports share two of them, 200 ppm apart, to keep the
-  // number of distinct time steps (which sets Verilator's speed) low; each
-  // port is still asynchronous to io_clk and core_clk.
-  logic clock_a = 1'b0;
-  logic clock_b = 1'b0;
+  // Far-end clocks. Ports share two of them, 1,000 ppm fast and slow, to
+  // keep the number of distinct time steps (which sets Verilator's speed)
+  // low; each port is still asynchronous to io_clk and core_clk. The host
+  // runs slow, so that its receive FIFO runs empty, except in the
+  // turnaround run, where it runs fast.
+  localparam real FAST_NS = 9.99;
+  localparam real SLOW_NS = 10.01;
 
-  assign host_rx_clk = clock_a;
+  logic clock_a   = 1'b0;
+  logic clock_b   = 1'b0;
+  bit   host_fast = 1'b0;
+  wire  host_clock;
+
+  initial
+    host_fast = $test$plusargs("test=turnaround");
+
+  assign host_clock  = host_fast ? clock_a : clock_b;
+  assign host_rx_clk = host_clock;
   assign m1_rx_clk   = clock_a;
   assign m3_rx_clk   = clock_a;
   assign m0_rx_clk   = clock_b;
   assign m2_rx_clk   = clock_b;
 
+  // Port clocks stop only at the end of their low phase
   initial begin : far_end_clock_a
     #(1.37);
     forever begin
+      if (port_clocks_stopped)
+        @(port_clocks_restart);
       clock_a = 1'b1;
       #(5.0);
       clock_a = 1'b0;
-      #(4.999);
+      #(FAST_NS - 5.0);
     end
   end
 
   initial begin : far_end_clock_b
     #(6.11);
     forever begin
+      if (port_clocks_stopped)
+        @(port_clocks_restart);
       clock_b = 1'b1;
       #(5.0);
       clock_b = 1'b0;
-      #(5.001);
+      #(SLOW_NS - 5.0);
     end
   end
 
-  // Launch delays at both ends of the input window
-  rbc_port_end #(.HOST(1'b1), .PORT(4), .PERIOD_NS(9.999),  .LAUNCH_NS(1.0)) u_host (
+  // Launch delays at both ends of the input window, one for each clock, as
+  // every distinct time step costs simulation time
+  rbc_port_end #(.HOST(1'b1), .PORT(4), .PERIOD_NS(SLOW_NS), .LAUNCH_NS(4.5)) u_host (
     .data(host_data), .frame(host_frame), .float_data(host_float_data), .float_frame(host_float_frame),
-    .fwd_clk(clock_a), .chip_clk(host_tx_clk));
-  rbc_port_end #(.HOST(1'b0), .PORT(0), .PERIOD_NS(10.001), .LAUNCH_NS(4.5)) u_m0 (
+    .fwd_clk(host_clock), .chip_clk(host_tx_clk));
+  rbc_port_end #(.HOST(1'b0), .PORT(0), .PERIOD_NS(SLOW_NS), .LAUNCH_NS(4.5)) u_m0 (
     .data(m0_data), .frame(m0_frame), .float_data(m0_float_data), .float_frame(m0_float_frame),
     .fwd_clk(clock_b), .chip_clk(m0_tx_clk));
-  rbc_port_end #(.HOST(1'b0), .PORT(1), .PERIOD_NS(9.999),  .LAUNCH_NS(1.0)) u_m1 (
+  rbc_port_end #(.HOST(1'b0), .PORT(1), .PERIOD_NS(FAST_NS), .LAUNCH_NS(1.0)) u_m1 (
     .data(m1_data), .frame(m1_frame), .float_data(m1_float_data), .float_frame(m1_float_frame),
     .fwd_clk(clock_a), .chip_clk(m1_tx_clk));
-  rbc_port_end #(.HOST(1'b0), .PORT(2), .PERIOD_NS(10.001), .LAUNCH_NS(4.5)) u_m2 (
+  rbc_port_end #(.HOST(1'b0), .PORT(2), .PERIOD_NS(SLOW_NS), .LAUNCH_NS(4.5)) u_m2 (
     .data(m2_data), .frame(m2_frame), .float_data(m2_float_data), .float_frame(m2_float_frame),
     .fwd_clk(clock_b), .chip_clk(m2_tx_clk));
-  rbc_port_end #(.HOST(1'b0), .PORT(3), .PERIOD_NS(9.999),  .LAUNCH_NS(1.0)) u_m3 (
+  rbc_port_end #(.HOST(1'b0), .PORT(3), .PERIOD_NS(FAST_NS), .LAUNCH_NS(1.0)) u_m3 (
     .data(m3_data), .frame(m3_frame), .float_data(m3_float_data), .float_frame(m3_float_frame),
     .fwd_clk(clock_a), .chip_clk(m3_tx_clk));
+
+  initial
+    if ($test$plusargs("test=turnaround")) begin
+      u_host.period_ns = FAST_NS;
+      u_host.launch_ns = 1.0;
+    end
 
   initial begin : core_clock
     int high_ps;
@@ -2577,6 +2972,8 @@ module rbc_tb;
     int high_ps;
     #(2.3);
     forever begin
+      if (port_clocks_stopped)
+        @(port_clocks_restart);
       high_ps = int'(io_duty * 10000.0);
       io_clk = 1'b1;
       #(high_ps / 1000.0);
@@ -2585,8 +2982,8 @@ module rbc_tb;
     end
   end
 
-  always @(reset_changed)
-    rst_n = reset_level;
+  always @(reset_changed or pin_changed)
+    rst_n = reset_level | pin_released;
 
   always @(alert)
     alert_level = alert;
