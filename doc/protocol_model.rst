@@ -387,7 +387,7 @@ the end of each case.
        1 and 2 and returns correct data. The same holds after a finished
        rebuild once a new rebuild is started, until the region's last window
        completes.
-     - degraded
+     - resets, ordering, gate-level random starts
    * - C4
      - Member 0 failed. Member 1 holds its reply to a read of chunk 1 of
        stripe 0 past the timeout. A write to chunk 1 of stripe 1 (parity on
@@ -424,7 +424,7 @@ the end of each case.
        a write to chunk 0 of stripe 0. The spare is reported failed, the
        region bit is clear, the rebuild stops, the write completes with good
        status, and later reads of member-0 data are reconstructed.
-     - member_errors
+     - degraded
    * - C10
      - Member 0 failed, rebuild running. A read of member-0 data waits
        behind an older long command while the region's last window
@@ -437,7 +437,7 @@ the end of each case.
        registered in each cycle from three cycles before to three cycles
        after the region's last window completion. No read goes to the spare
        before the bit is set, and every read that starts after it does.
-     - degraded
+     - model B only
    * - C12
      - Window 0 waits for an older command on stripe 0. That command
        completes and a new command for stripe 0 takes its table slot before
