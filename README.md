@@ -8,7 +8,9 @@ by reconstruction. The core runs at 137 MHz (7.299 ns) with nine SRAM macros, me
 
 ![Placed chip, run place-08](runs/place-08.png)
 
-The design is **not signed off**. The figures below come from commit FIGURES_COMMIT (the runs are named in each row).
+The picture shows run place-08, the last placement with a picture. Run place-09 used the same floorplan.
+
+The design is **not signed off**. The figures below come from commit 3af48cd (the runs are named in each row).
 Figures before the clock tree use ideal clocks and placement parasitics, so they are estimates of the final timing.
 
 ## 1. Targets and Results
@@ -17,19 +19,20 @@ The specification's targets and the latest measured figures are listed in the fo
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock | 137 MHz (7.299 ns) | core_clk setup WNS +0.357 ns (func), +0.247 ns (mbist), -1.275 ns (shift, 50 ns) after placement, ideal clocks | place-08 | open: no clock tree or routing yet |
+| Core clock | 137 MHz (7.299 ns) | core_clk setup WNS +0.223 ns (func), +0.223 ns (mbist), -1.411 ns (shift, 50 ns) after placement, ideal clocks | place-09 | open: no clock tree or routing yet |
 | Setup, slow corner, 5% OCV, all modes | slack >= 0 | not yet measured on a routed chip | - | open |
 | Hold, slow and fast corners, all modes | slack >= 0 | not yet measured after the clock tree | - | open |
-| Port outputs | 4.5 / -1.0 ns into 10 pF | forwarded clocks not propagated before the tree (-7.4 ns shown, not meaningful) | place-08 | open |
+| Port outputs | 4.5 / -1.0 ns into 10 pF | forwarded clocks not propagated before the tree (-7.3 ns shown, not meaningful) | place-09 | open |
 | Map decision | within 5 core cycles | 3 cycles (4 when an update holds the map port), RTL assertion in every run | bench | closed in RTL |
-| XOR of a rebuilt window | at most 512 cycles | 259 cycles (`FIGURE xor_window_cycles`) | bench, workload | closed in RTL |
-| MBIST March pass over nine macros | at most 30,000 cycles | 5,130 cycles (`FIGURE mbist_cycles`), result read over the host port | bench, mbist | closed in RTL |
-| Core utilization | 53% | 53.9% (cells and SRAMs over the core) | place-08 | closed at placement |
-| Core aspect | height 1.4 x width | 1,480.80 x 2,071.44 um (1.399) | place-08 | closed |
-| Scan | 8 chains within 10% | 8 chains of 997 to 998 flops, each ending on a lockup latch | place-08 | closed at placement |
+| XOR of a rebuilt window | at most 512 cycles | 259 cycles (`FIGURE xor_window_cycles`) | bench at 3af48cd, workload | closed in RTL |
+| MBIST March pass over nine macros | at most 30,000 cycles | 5,130 cycles (`FIGURE mbist_cycles`), result read over the host port | bench at 3af48cd, mbist | closed in RTL |
+| Bench, mutants, coverage | every run passes; 26 of 30 and 14 of 20 mutants; 90% lines and branches | 10 of 10 runs pass; 24 of 30 (open) and 16 of 20 mutants; 98.1% lines, 97.8% branches (own coverage run on the same bench, not yet in CI) | CI at 3af48cd | mutants open |
+| Core utilization | 53% | 53.8% (cells and SRAMs over the core) | place-09 | closed at placement |
+| Core aspect | height 1.4 x width | 1,480.80 x 2,071.44 um (1.399), die 2,241 x 2,832 um | place-09 | closed |
+| Scan | 8 chains within 10% | 8 chains of 996 to 997 flops, each ending on a lockup latch | place-09 | closed at placement |
 | Static IR drop | 3% per rail | not yet measured | - | open |
-| Size | about 32,000 cells, CMD_DEPTH 8 to 24 | 37,259 standard cells at CMD_DEPTH 8 (buffers, ties, pads and SRAMs aside) | place-08 | depth set from synth-depth |
-| Keep-out | square of 15% of core width, south-west | 222.24 x 223.02 um, no cells, macros or signal routing | place-08 | closed at placement |
+| Size | about 32,000 cells, CMD_DEPTH 8 to 24 | 37,168 cells at CMD_DEPTH 8 with pads and SRAMs (buffers aside) | place-09 | depth set from synth-depth |
+| Keep-out | square of 15% of core width, south-west | 222 um square, no cells or macros, routing blockage in place | place-09 | closed at placement |
 | GDS with seal ring and fill, DRC, LVS | clean | not yet built | - | open |
 
 ## 2. What Is Closed and What Is Open
@@ -38,8 +41,11 @@ Closed: the interface specification, the plan, two Murphi protocol models (`make
 self-checking bench with its reference model (ten runs), the constraints for `func`, `shift` and `mbist`, and the flow
 through placement with scan stitched and the power grid built.
 
-Open: clock tree, routing, fill, GDS, the full sign-off run and every layout, timing, power and deck check that needs
-them. Each known miss stands in `signoff/pending` with its figure and cause.
+Open: the mutant bar over all modules (24 of 30 caught, the six survivors and their causes are listed in
+`signoff/pending`), the shift-mode setup misses at placement, clock tree, routing, fill, GDS, the full sign-off run and
+every layout, timing, power and deck check that needs them. Coverage passes but joins CI only at RTL freeze, which has
+not been declared. Each known miss stands in `signoff/pending` with its figure and cause. Timing is flat, since the chip
+has one level.
 
 ## 3. Use
 

@@ -17,10 +17,11 @@ reached yet.
 | place-06 | 1480.80 x 2071.44 | place | -1.220 | -4.960 | -0.566 | - | - | 856,925, 53.0% | [place-06](place-06-resized-core.rst) |
 | place-07 | 1480.80 x 2071.44 | place | 0.303 | 0.000 | -0.555 | - | - | 873,942, 53.6% | - |
 | place-08 | 1480.80 x 2071.44 | place | 0.357 | 0.000 | -0.641 | - | - | 882,040, 53.9% | - |
+| place-09 | 1480.80 x 2071.44 | place (CI of 3af48cd, clean clone) | 0.223 | 0.000 | -0.578 | - | - | 879,616, 53.8% | [place-09](place-09-ci.rst) |
 
 The RTL changed between runs: 42,818 cells at place-02, 43,564 at place-03,
 43,393 at place-04, 36,713 at place-05 and place-06, 37,043 at place-07 and
-37,343 at place-08 (synthesized counts with pads and SRAMs, ABC buffers
+37,343 at place-08 and 37,168 at place-09 (synthesized counts with pads and SRAMs, ABC buffers
 removed). From place-06 on, make place passes: no constraint matches
 nothing, no endpoint is unconstrained, the macros are legal and both
 supplies are connected. Setup and hold misses are reported, not failed,
