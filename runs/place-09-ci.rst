@@ -37,3 +37,22 @@ pads, which only a built clock tree counts, so they are no measure of the port b
 Hold is not repaired before the tree.
 
 Not checked in this run: anything after placement.
+
+The worst path of each path group that limits a mode is listed below, as reported by
+``flow/timing.tcl`` (slack in ns, slow corner).
+
+::
+
+  func   asynchronous   +0.223  u_stage_m3.u_clock_switch.u_core_reset.stage2 -> u_stage_host_wr.check_b_p1 (recovery)
+  func   core_clk       +0.661  u_stage_m3.u_sram -> u_stage_m3.a_dout_q[24]
+  func   io_clk         +1.847  u_member_link3.u_token.byte_q[6] -> u_port_m3.launch_byte[6]
+  func   m3_rx_clk      +1.017  m3_frame -> u_port_m3.capture_frame
+  func   m2_tx_clk      -7.307  u_port_m2.launch_frame_oe -> m2_data[7]   (forwarded clock ideal)
+  mbist  core_clk       +0.253  u_stage_m3.u_sram -> u_stage_m3.b_dout_q[31]
+  shift  asynchronous   -1.411  rst_n -> u_port_m1.launch_byte[5] (recovery, falling edge)
+  shift  core_clk       -1.224  scan_en -> u_port_m0.u_launch_reset.stage1 (falling edge)
+  shift  m2_tx_clk      -2.006  u_port_m2.launch_frame_oe -> m2_frame   (forwarded clock ideal)
+
+The func recovery path shows that synthesis merged the equal core-side reset
+synchronizers of the stage clock switches, so one of them now releases flops in other
+wrappers. That costs nothing in function but is to be kept in mind for the tree.
