@@ -1,0 +1,81 @@
+# ============================================================================
+# backend.mk
+# Physical flow stages of rbc_chip, from clock tree to sign-off
+# ============================================================================
+
+KLAYOUT := klayout
+SIGNOFF_OUT ?= build/signoff/rbc_chip
+
+.PHONY: cts repair grt drt finish gds views signoff
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+cts: place
+	@$(STAGE) cts $(FLOW_DIR)/cts.odb flow/cts.tcl flow/clock_taps.tcl $(KIT) $(SDC_FILES) \
+	  $(FLOW_DIR)/place.odb -- $(OPENROAD) flow/cts.tcl
+
+# Setup at the slow corner in the functional mode, then hold at both corners
+# in each mode, one session each.
+REPAIRS := func:setup func:hold shift:hold mbist:hold
+
+repair: cts
+	@$(STAGE) repair $(FLOW_DIR)/repair.odb flow/repair.tcl $(KIT) $(SDC_FILES) $(FLOW_DIR)/cts.odb -- \
+	  sh -c 'input=cts; \
+	    for step in $(REPAIRS); do \
+	      output=repair_$${step%%:*}_$${step##*:}; \
+	      REPAIR_MODE=$${step%%:*} REPAIR_CHECK=$${step##*:} REPAIR_IN=$$input REPAIR_OUT=$$output \
+	        $(OPENROAD) flow/repair.tcl || exit 1; \
+	      input=$$output; \
+	    done; \
+	    cp $(FLOW_DIR)/$$input.odb $(FLOW_DIR)/repair.odb'
+
+grt: repair
+	@$(STAGE) grt $(FLOW_DIR)/grt.odb flow/grt.tcl flow/settings.tcl $(KIT) $(SDC_FILES) \
+	  $(FLOW_DIR)/repair.odb -- $(OPENROAD) flow/grt.tcl
+
+drt: grt
+	@$(STAGE) drt $(FLOW_DIR)/drt.odb flow/drt.tcl flow/settings.tcl $(KIT) $(FLOW_DIR)/grt.odb -- \
+	  $(OPENROAD) flow/drt.tcl
+
+finish: drt
+	@$(STAGE) finish $(FLOW_DIR)/final.odb flow/finish.tcl $(KIT) $(SDC_FILES) $(FLOW_DIR)/drt.odb -- \
+	  $(OPENROAD) flow/finish.tcl
+
+# The kit's seal ring script and fill script run as they are. The fill
+# script wants the kit's name in PDK and its KLayout folder.
+KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+KIT_SCRIPTS := $(KIT_KLAYOUT)/tech/scripts
+GDS_ENV     := env FLOW_DIR=$(FLOW_DIR) PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT)
+FILL_ARGS   ?= -rd no_activ
+
+gds: finish
+	@$(STAGE) gds $(FLOW_DIR)/final.gds flow/gds.py flow/fill_flatten.py $(FLOW_DIR)/final.def -- sh -c '\
+	  die=$$(awk "/^UNITS/ {unit = \$$4} /^DIEAREA/ {print \$$7 / unit, \$$8 / unit}" $(FLOW_DIR)/final.def); \
+	  set -- $$die; \
+	  $(GDS_ENV) $(KLAYOUT) -n sg13g2 -zz -r $(KIT_SCRIPTS)/sealring.py \
+	    -rd width=$$1 -rd height=$$2 -rd output=$(FLOW_DIR)/sealring.gds && \
+	  $(GDS_ENV) $(KLAYOUT) -n sg13g2 -zz -r flow/gds.py && \
+	  $(GDS_ENV) $(KLAYOUT) -n sg13g2 -zz -r $(KIT_SCRIPTS)/filler.py $(FILL_ARGS) \
+	    -rd output_file=$(FLOW_DIR)/filled.gds $(FLOW_DIR)/merged.gds && \
+	  $(GDS_ENV) $(KLAYOUT) -zz -r flow/fill_flatten.py'
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+VIEW_CORNERS := slow typical fast
+
+views: finish
+	@for corner in $(VIEW_CORNERS); do \
+	  CORNER=$$corner $(STAGE) views_$$corner $(FLOW_DIR)/views/rbc_chip_$$corner.lib flow/views.tcl \
+	    $(KIT) $(SDC_FILES) $(FLOW_DIR)/final.odb -- env CORNER=$$corner $(OPENROAD) flow/views.tcl || exit 1; \
+	done
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+signoff: gds views
+	signoff run signoff/rbc_chip.toml --out $(SIGNOFF_OUT)

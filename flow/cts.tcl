@@ -1,0 +1,288 @@
+# ============================================================================
+# cts.tcl
+# Clock trees and post-tree repair of rbc_chip
+# ============================================================================
+
+source flow/kit.tcl
+source flow/checks.tcl
+source flow/clock_taps.tcl
+
+set flow_dir $::env(FLOW_DIR)
+set_thread_count $::env(THREADS)
+
+read_libs {slow fast}
+read_db $flow_dir/place.odb
+source $platform_dir/setRC.tcl
+
+set sdc [dict get $::env(MODE_SDCS) func]
+read_sdc $sdc
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Clock cells in place
+# ----------------------------------------------------------------------------
+
+# Placement puts each stage clock switch where its enable logic pulls it,
+# which can be across the core from its SRAM. Its cells move to the SRAM's
+# B_CLK pin, beyond the pin channel, so that the switched clock stays short.
+set switch_offset 50.0
+
+# Unnamed logic that feeds only the given cells, a few levels deep, goes
+# with them.
+proc private_fanin {cells depth} {
+  set found {}
+  set frontier $cells
+  for {set level 0} {$level < $depth} {incr level} {
+    set next {}
+    foreach cell $frontier {
+      foreach iterm [$cell getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"} {
+          continue
+        }
+        set driver ""
+        set loads 0
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal]} {
+            set driver [$other getInst]
+          } else {
+            incr loads
+          }
+        }
+        if {$driver eq "" || $loads != 1 || [[$driver getMaster] getType] ne "CORE" ||
+            [$driver isFixed] || [string match sg13g2_*df* [[$driver getMaster] getName]] || $driver in $found} {
+          continue
+        }
+        lappend found $driver
+        lappend next $driver
+      }
+    }
+    set frontier $next
+  }
+  return $found
+}
+
+foreach inst [block_macros] {
+  set bclk [$inst findITerm B_CLK]
+  if {$bclk eq "NULL"} {
+    continue
+  }
+  lassign [$bclk getAvgXY] found x y
+  set box  [$inst getBBox]
+  set edge [macro_pin_edge $inst]
+  switch $edge {
+    east  {set x [expr {[$box xMax] + [dbu $switch_offset]}]}
+    west  {set x [expr {[$box xMin] - [dbu $switch_offset]}]}
+    north {set y [expr {[$box yMax] + [dbu $switch_offset]}]}
+    south {set y [expr {[$box yMin] - [dbu $switch_offset]}]}
+  }
+  set prefix [string range [$inst getName] 0 end-[string length u_sram]]u_clock_switch.
+  set moved {}
+  foreach cell [$block getInsts] {
+    if {[string first $prefix [$cell getName]] == 0} {
+      lappend moved $cell
+    }
+  }
+  set moved [concat $moved [private_fanin $moved 3]]
+  foreach cell $moved {
+    $cell setLocation $x $y
+  }
+}
+detailed_placement
+
+# The tree builder moves a clock gate or mux to the middle of the sinks it
+# drives. The clock muxes stay beside their pads and the switch cells beside
+# their SRAM, so they are fixed while the trees are built.
+set held_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match *_clock_mux.u_cell $name] || [string match *u_clock_switch.u_*_gate.u_cell $name] ||
+      [string match *u_clock_switch.u_merge $name]} {
+    $inst setPlacementStatus FIRM
+    lappend held_cells $inst
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Sinks with their own arrival
+# ----------------------------------------------------------------------------
+
+# The SRAM clock pins, the stage clock switch gates and the scan inputs of
+# the receive clock muxes stay on the tree builder's early branch for macros
+# and gates, and each group then gets a delay chain to its target. Each
+# port's launch inverter and forwarded-clock delay are taken off the built
+# tree, so that its launch flops still get a tree of their own, and hung
+# back on one buffer by arrival, so that data and forwarded clock leave the
+# tree at one point.
+set sram_advance   0.6
+set launch_advance 0.15
+set mux_delay      0.25
+set chain_groups   {}
+set tap_groups     {}
+
+foreach inst [block_macros] {
+  set name [$inst getName]
+  if {[[$inst getMaster] getName] ni $sram_masters} {
+    continue
+  }
+  set pins {}
+  foreach pin {A_CLK A_BIST_CLK B_BIST_CLK} {
+    if {[$inst findITerm $pin] ne "NULL"} {
+      lappend pins [list $name $pin]
+    }
+  }
+  lappend chain_groups [dict create name [tap_name $name] pins $pins \
+    measure [list $name A_CLK] root core_clk_in advance $sram_advance]
+}
+
+# B_CLK of each staging SRAM hangs on its stage clock switch, so the switch
+# gates are set to make B_CLK lead the registers of the clock it passes.
+# Only the io gate passes a clock in the functional mode, so the core gate
+# is set from the delay through the io gate.
+foreach inst [block_macros] {
+  set name [$inst getName]
+  if {[$inst findITerm B_CLK] eq "NULL"} {
+    continue
+  }
+  set switch [string range $name 0 end-[string length .u_sram]].u_clock_switch
+  lappend chain_groups [dict create name [tap_name $switch.u_io_gate] \
+    pins [list [list $switch.u_io_gate.u_cell CLK]] measure [list $name B_CLK] \
+    root u_core.io_clk_muxed advance $sram_advance]
+  lappend chain_groups [dict create name [tap_name $switch.u_core_gate] \
+    pins [list [list $switch.u_core_gate.u_cell CLK]] measure [list $switch.u_core_gate.u_cell CLK] \
+    root core_clk_in advance $sram_advance \
+    lead_from [list [list $switch.u_io_gate.u_cell CLK] [list $name B_CLK]]]
+}
+
+# In shift mode the scan clock reaches each receive domain through its clock
+# mux. The mux's scan input is set so that the domain's registers line up
+# with those of core_clk.
+foreach port {host m0 m1 m2 m3} {
+  set mux u_core.u_port_$port.u_rx_clock_mux.u_cell
+  lappend chain_groups [dict create name [tap_name $mux] pins [list [list $mux A1]] \
+    measure [list $mux A1] root core_clk_in advance 0.0 \
+    lead_tree [list u_core.u_port_$port.rx_clk_muxed $mux_delay]]
+}
+
+foreach port {host m0 m1 m2 m3} {
+  set prefix u_core.u_port_$port
+  lappend tap_groups [dict create name [tap_name $prefix.launch] \
+    pins [list [list $prefix.u_launch_clock_invert.u_cell A] [list $prefix.u_tx_delay.u_delay0 A]] \
+    measure [list $prefix.u_launch_clock_invert.u_cell A] root u_core.io_clk_muxed advance $launch_advance]
+}
+
+# The io clock mux sits beside the core clock pad and takes the scan clock
+# straight from the pad, ahead of the core tree.
+set io_mux_scan_input [[$block findInst u_core.u_io_clock_mux.u_cell] findITerm A1]
+$io_mux_scan_input disconnect
+
+# ----------------------------------------------------------------------------
+# Trees
+# ----------------------------------------------------------------------------
+
+# The fanout limit of 8 binds leaves and the root alike.
+set cluster_size      8
+set cluster_diameter  80
+set buffer_distance   250
+set clock_buffers     {sg13g2_buf_8 sg13g2_buf_16}
+
+clock_tree_synthesis \
+  -sink_clustering_enable \
+  -sink_clustering_size $cluster_size \
+  -sink_clustering_max_diameter $cluster_diameter \
+  -distance_between_buffers $buffer_distance \
+  -buf_list $clock_buffers \
+  -root_buf sg13g2_buf_16 \
+  -repair_clock_nets
+
+foreach inst $held_cells {
+  $inst setPlacementStatus PLACED
+}
+detach_groups $tap_groups
+
+# ----------------------------------------------------------------------------
+# Root drivers
+# ----------------------------------------------------------------------------
+
+# The tree's root buffer sits at the centre of its sinks, far from the pad
+# or mux that drives it, and neither drives that wire well.
+proc driver_location {net_name} {
+  foreach iterm [[[ord::get_db_block] findNet $net_name] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      return [list [microns_of $x] [microns_of $y]]
+    }
+  }
+}
+
+foreach {net name} {core_clk_in clock_root_core u_core.io_clk_muxed clock_root_io} {
+  insert_buffer -net $net -buffer_cell sg13g2_buf_16 -location [driver_location $net] \
+    -buffer_name $name -net_name ${name}_net
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# In shift mode the io domain runs on the scan clock through the io clock
+# mux, later than the core registers by the mux and the io tree. A delay
+# line ahead of the core tree lines the two up. Its length is set from the
+# measured trees.
+set delay_cell  sg13g2_dlygate4sd3_1
+set delay_step  0.55
+set core_mean   [mean_register_arrival core_clk_in]
+set io_shift    [expr {[pin_arrival u_pad_core_clk p2c] + $mux_delay +
+  [mean_register_arrival u_core.io_clk_muxed] - [pin_arrival u_core.u_io_clock_mux.u_cell X]}]
+set delay_count [expr {max(0, round(($io_shift - $core_mean) / $delay_step))}]
+puts [format "clock trees: core %.3f ns, io in shift %.3f ns, %d delay cells" $core_mean $io_shift $delay_count]
+set pad_output [[$block findInst u_pad_core_clk] findITerm p2c]
+for {set i 0} {$i < $delay_count} {incr i} {
+  set pad_net [[$pad_output getNet] getName]
+  insert_buffer -net $pad_net -buffer_cell $delay_cell -location [driver_location $pad_net] \
+    -buffer_name clock_delay_core$i -net_name clock_delay_core${i}_net
+}
+$io_mux_scan_input connect [$pad_output getNet]
+
+# ----------------------------------------------------------------------------
+# Sinks with their own arrival
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+
+set tap_buffer sg13g2_buf_8
+set taps [hang_groups $tap_groups $tap_buffer]
+detailed_placement
+set taps [settle_groups $tap_groups $taps 4]
+set chains [chain_groups $chain_groups $tap_buffer 5]
+report_tap_groups [concat $tap_groups $chain_groups] [dict merge $taps $chains] $flow_dir/clock_taps.txt
+
+# ----------------------------------------------------------------------------
+# Fixed clock cells
+# ----------------------------------------------------------------------------
+
+# The forwarded-clock delays, the clock muxes and inverters, the stage
+# clock switches and the core delay line are wrapper or tree cells whose
+# delay the port, switch and scan timing rests on, so no repair may size,
+# move or buffer them.
+set fixed_cells [get_cells -quiet {
+  *u_tx_delay.u_delay*
+  *u_io_clock_mux.u_cell
+  *u_rx_clock_mux.u_cell
+  *u_launch_clock_invert.u_cell
+  *u_clock_switch.u_io_gate.u_cell
+  *u_clock_switch.u_core_gate.u_cell
+  *u_clock_switch.u_merge
+  clock_delay_core*
+  clock_tap_*
+}]
+set_dont_touch $fixed_cells
+foreach cell [get_cells -quiet *u_tx_delay.u_delay*] {
+  set_dont_touch [get_nets -of_objects [get_pins [get_full_name $cell]/X]]
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew
+report_design_area
+write_db $flow_dir/cts.odb

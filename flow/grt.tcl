@@ -1,0 +1,92 @@
+# ============================================================================
+# grt.tcl
+# Global routing, antenna and timing repair of rbc_chip
+# ============================================================================
+
+source flow/kit.tcl
+source flow/settings.tcl
+
+set flow_dir $::env(FLOW_DIR)
+set_thread_count $::env(THREADS)
+
+read_libs {slow fast}
+read_db $flow_dir/repair.odb
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+
+set ::clock_tree_built 1
+read_sdc [dict get $::env(MODE_SDCS) func]
+set_propagated_clock [all_clocks]
+
+# With two corners in one session a forwarded clock's latency mixes them,
+# so the port outputs are left to the single-corner reports.
+set_false_path -to [all_outputs]
+
+# ----------------------------------------------------------------------------
+# Routing resources
+# ----------------------------------------------------------------------------
+
+# Metal2 is kept light for pin access, which the detailed router spends most
+# of its time on. The keep-out's routing obstructions come with the
+# floorplan.
+set_routing_layers -signal [join $signal_layers -]
+set layer_adjustments {
+  Metal2 0.65
+  Metal3 0.50
+  Metal4 0.15
+  Metal5 0.15
+}
+dict for {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+pin_access
+global_route -congestion_iterations 100 -congestion_report_file $flow_dir/grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# ----------------------------------------------------------------------------
+# Incremental repair
+# ----------------------------------------------------------------------------
+
+set setup_margin 0.05
+set hold_margin  0.05
+
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $flow_dir/grt_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $flow_dir/grt_congestion_timing.rpt
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+set antenna_iterations 5
+set antenna_margin     10
+
+repair_antennas sg13g2_antennanp -iterations $antenna_iterations -ratio_margin $antenna_margin
+check_placement -verbose
+check_antennas -report_file $flow_dir/grt_antennas.rpt
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+write_db $flow_dir/grt.odb

@@ -18,6 +18,7 @@ reached yet.
 | place-07 | 1480.80 x 2071.44 | place | 0.303 | 0.000 | -0.555 | - | - | 873,942, 53.6% | - |
 | place-08 | 1480.80 x 2071.44 | place | 0.357 | 0.000 | -0.641 | - | - | 882,040, 53.9% | - |
 | place-09 | 1480.80 x 2071.44 | place (CI of 3af48cd, clean clone) | 0.223 | 0.000 | -0.578 | - | - | 879,616, 53.8% | [place-09](place-09-ci.rst) |
+| cts-01 | 1480.80 x 2071.44 | global route (overflow) | -6.81 after repair | -299.56 | +0.05 | 15,657 edges | - | 1,730,487 (design), 56% | [cts-01](cts-01.rst) |
 
 The RTL changed between runs: 42,818 cells at place-02, 43,564 at place-03,
 43,393 at place-04, 36,713 at place-05 and place-06, 37,043 at place-07 and
