@@ -41,9 +41,11 @@ Closed: the interface specification, the plan, two Murphi protocol models (`make
 self-checking bench with its reference model (ten runs), the constraints for `func`, `shift` and `mbist`, and the flow
 through placement with scan stitched and the power grid built.
 
-Open: the mutant bar over all modules (24 of 30 caught, the six survivors and their causes are listed in
-`signoff/pending`), the shift-mode setup misses at placement, clock tree, routing, fill, GDS, the full sign-off run and
-every layout, timing, power and deck check that needs them. Coverage passes but joins CI only at RTL freeze, which has
+Open: the clock tree, repair and global-route stages exist and have run once (run cts-01), but global routing
+still overflows, so detailed routing, fill, GDS and the full sign-off run are not reached. Also open: the mutant bar over
+all modules (24 of 30 caught, the six survivors and their causes are listed in
+`signoff/pending`), the shift-mode setup misses at placement, and every layout, timing, power and deck check that needs
+a routed chip. Coverage passes but joins CI only at RTL freeze, which has
 not been declared. Each known miss stands in `signoff/pending` with its figure and cause. Timing is flat, since the chip
 has one level.
 
@@ -63,7 +65,8 @@ unconnected supply), `signoff run --early` on the placed database in all three m
 check with its bad-input cases. `.ci/run` calls it.
 
 Other targets: `make synth`, `floorplan`, `scan`, `pdn`, `place`, `timing`, `check-floorplan`, `check-cases`,
-`model`, `model-faults`, `place-image`. Each flow stage saves a database under `build/flow/` and is redone only when
+`model`, `model-faults`, `place-image`, and the back-end stages `cts`, `repair`, `grt`, `drt`, `finish`, `gds`, which
+have not yet run through to a GDS. Each flow stage saves a database under `build/flow/` and is redone only when
 the content of its inputs changes.
 
 ## 4. Contents
