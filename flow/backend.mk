@@ -6,7 +6,7 @@
 KLAYOUT := klayout
 SIGNOFF_OUT ?= build/signoff/rbc_chip
 
-.PHONY: cts repair grt drt finish gds views signoff
+.PHONY: cts repair grt drt finish gds views signoff slack
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -43,23 +43,26 @@ finish: drt
 	@$(STAGE) finish $(FLOW_DIR)/final.odb flow/finish.tcl $(KIT) $(SDC_FILES) $(FLOW_DIR)/drt.odb -- \
 	  $(OPENROAD) flow/finish.tcl
 
-# The kit's seal ring script and fill script run as they are. The fill
-# script wants the kit's name in PDK and its KLayout folder.
+# The kit's seal ring script and metal fill script run as they are, and
+# flow/fill.py adds the Activ and GatPoly fill outside the cells. The kit's
+# scripts want the kit's name in PDK and its KLayout folder. The seal ring
+# script draws its height argument along x and its width along y.
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KIT_SCRIPTS := $(KIT_KLAYOUT)/tech/scripts
 GDS_ENV     := env FLOW_DIR=$(FLOW_DIR) PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT)
 FILL_ARGS   ?= -rd no_activ
 
 gds: finish
-	@$(STAGE) gds $(FLOW_DIR)/final.gds flow/gds.py flow/fill_flatten.py $(FLOW_DIR)/final.def -- sh -c '\
+	@$(STAGE) gds $(FLOW_DIR)/final.gds flow/gds.py flow/fill_flatten.py flow/fill.py $(FLOW_DIR)/final.def -- sh -c '\
 	  die=$$(awk "/^UNITS/ {unit = \$$4} /^DIEAREA/ {print \$$7 / unit, \$$8 / unit}" $(FLOW_DIR)/final.def); \
 	  set -- $$die; \
 	  $(GDS_ENV) $(KLAYOUT) -n sg13g2 -zz -r $(KIT_SCRIPTS)/sealring.py \
-	    -rd width=$$1 -rd height=$$2 -rd output=$(FLOW_DIR)/sealring.gds && \
+	    -rd width=$$2 -rd height=$$1 -rd output=$(FLOW_DIR)/sealring.gds && \
 	  $(GDS_ENV) $(KLAYOUT) -n sg13g2 -zz -r flow/gds.py && \
 	  $(GDS_ENV) $(KLAYOUT) -n sg13g2 -zz -r $(KIT_SCRIPTS)/filler.py $(FILL_ARGS) \
 	    -rd output_file=$(FLOW_DIR)/filled.gds $(FLOW_DIR)/merged.gds && \
-	  $(GDS_ENV) $(KLAYOUT) -zz -r flow/fill_flatten.py'
+	  $(GDS_ENV) $(KLAYOUT) -zz -r flow/fill_flatten.py && \
+	  $(GDS_ENV) $(KLAYOUT) -zz -r flow/fill.py'
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -79,3 +82,19 @@ views: finish
 
 signoff: gds views
 	signoff run signoff/rbc_chip.toml --out $(SIGNOFF_OUT)
+
+# ----------------------------------------------------------------------------
+# Slack by mode and corner
+# ----------------------------------------------------------------------------
+
+# make slack STAGE_NAME=repair writes FLOW_DIR/slack_STAGE_MODE_CORNER.txt
+REPORT_CORNERS := slow fast
+
+slack:
+	@for mode in $(MODES); do \
+	  for corner in $(REPORT_CORNERS); do \
+	    MODE=$$mode CORNER=$$corner STAGE=$(STAGE_NAME) $(OPENROAD) flow/report.tcl \
+	      > $(FLOW_DIR)/logs/slack_$(STAGE_NAME)_$${mode}_$$corner.log 2>&1 || exit 1; \
+	    cat $(FLOW_DIR)/slack_$(STAGE_NAME)_$${mode}_$$corner.txt; \
+	  done; \
+	done

@@ -279,7 +279,7 @@ proc hang_groups {groups buffer} {
     set tap    [dict get [lindex $path $index] net]
 
     set inst [odb::dbInst_create $block $master $name]
-    set net  [odb::dbNet_create $block $name]
+    set net  [odb::dbNet_create $block ${name}_out]
     $net setSigType CLOCK
     [$inst findITerm A] connect [$block findNet $tap]
     [$inst findITerm X] connect $net

@@ -20,6 +20,15 @@ set_dont_use $dont_use_cells
 
 set block [ord::get_db_block]
 
+proc driver_location {net_name} {
+  foreach iterm [[[ord::get_db_block] findNet $net_name] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      return [list [microns_of $x] [microns_of $y]]
+    }
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Clock cells in place
 # ----------------------------------------------------------------------------
@@ -197,6 +206,51 @@ clock_tree_synthesis \
   -root_buf sg13g2_buf_16 \
   -repair_clock_nets
 
+# The builder stops at inverters, so the nets behind the launch inverters
+# and the stage switches' enable inverters get their trees here.
+set inverted_nets {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_inv_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set input  [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  if {$input eq "NULL" || $output eq "NULL" || [$input getSigType] ne "CLOCK"} {
+    continue
+  }
+  if {[llength [$output getITerms]] > 2} {
+    lappend inverted_nets [$output getName]
+  }
+}
+puts "clock trees: [llength $inverted_nets] nets behind inverters"
+
+# A second run of the builder fails on its delay tables (CTS-0065), so each
+# such net gets a strong buffer beside its inverter, which is a wrapper cell
+# of the smallest size, and one leaf buffer for every few loads, grouped by
+# place.
+set leaf_loads 6
+foreach name $inverted_nets {
+  insert_buffer -net $name -buffer_cell sg13g2_buf_16 -location [driver_location $name] \
+    -buffer_name clock_inverted -net_name clock_inverted
+  set loads {}
+  foreach pin [get_pins -of_objects [get_nets $name] -filter "direction==input"] {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    lappend loads [list $pin $x $y]
+  }
+  set loads [lsort -integer -index 1 $loads]
+  set groups [expr {int(ceil([llength $loads] / double($leaf_loads)))}]
+  set size   [expr {int(ceil([llength $loads] / double($groups)))}]
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set group [lrange $loads $first [expr {$first + $size - 1}]]
+    set xs [lmap load $group {lindex $load 1}]
+    set ys [lmap load $group {lindex $load 2}]
+    set x [microns_of [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]]
+    set y [microns_of [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    insert_buffer -net $name -buffer_cell sg13g2_buf_8 -location [list $x $y] \
+      -load_pins [lmap load $group {lindex $load 0}] -buffer_name clock_leaf -net_name clock_leaf
+  }
+}
+
 foreach inst $held_cells {
   $inst setPlacementStatus PLACED
 }
@@ -208,15 +262,6 @@ detach_groups $tap_groups
 
 # The tree's root buffer sits at the centre of its sinks, far from the pad
 # or mux that drives it, and neither drives that wire well.
-proc driver_location {net_name} {
-  foreach iterm [[[ord::get_db_block] findNet $net_name] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lassign [$iterm getAvgXY] found x y
-      return [list [microns_of $x] [microns_of $y]]
-    }
-  }
-}
-
 foreach {net name} {core_clk_in clock_root_core u_core.io_clk_muxed clock_root_io} {
   insert_buffer -net $net -buffer_cell sg13g2_buf_16 -location [driver_location $net] \
     -buffer_name $name -net_name ${name}_net
@@ -265,6 +310,9 @@ report_tap_groups [concat $tap_groups $chain_groups] [dict merge $taps $chains] 
 # clock switches and the core delay line are wrapper or tree cells whose
 # delay the port, switch and scan timing rests on, so no repair may size,
 # move or buffer them.
+# Supplies first: global_connect passes over dont_touch cells.
+global_connect
+
 set fixed_cells [get_cells -quiet {
   *u_tx_delay.u_delay*
   *u_io_clock_mux.u_cell

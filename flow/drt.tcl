@@ -38,6 +38,7 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
   }
   detailed_route {*}$route_args
 }
+global_connect
 check_antennas -report_file $flow_dir/drt_antennas.rpt
 
 report_design_area

@@ -26,15 +26,18 @@ set_false_path -to [all_outputs]
 # Routing resources
 # ----------------------------------------------------------------------------
 
-# Metal2 is kept light for pin access, which the detailed router spends most
-# of its time on. The keep-out's routing obstructions come with the
-# floorplan.
+# Metal2 and Metal3 are kept lighter for pin access, which the detailed
+# router spends most of its time on. The central macros block every
+# vertical layer over 850 um of the core width, and the channels beside
+# them carry about 840 crossing nets, so Metal2 cannot be reserved as
+# heavily as on an open core. The keep-out's routing obstructions come with
+# the floorplan.
 set_routing_layers -signal [join $signal_layers -]
 set layer_adjustments {
-  Metal2 0.65
-  Metal3 0.50
-  Metal4 0.15
-  Metal5 0.15
+  Metal2 0.30
+  Metal3 0.30
+  Metal4 0.10
+  Metal5 0.10
 }
 dict for {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -77,6 +80,7 @@ set antenna_iterations 5
 set antenna_margin     10
 
 repair_antennas sg13g2_antennanp -iterations $antenna_iterations -ratio_margin $antenna_margin
+global_connect
 check_placement -verbose
 check_antennas -report_file $flow_dir/grt_antennas.rpt
 

@@ -43,6 +43,7 @@ if {$check eq "setup"} {
 }
 detailed_placement
 check_placement -verbose
+global_connect
 
 estimate_parasitics -placement
 report_worst_slack -max

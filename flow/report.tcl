@@ -1,0 +1,68 @@
+# ============================================================================
+# report.tcl
+# Slack of one mode and corner after the clock tree
+# ============================================================================
+
+source flow/kit.tcl
+
+set flow_dir $::env(FLOW_DIR)
+set mode     $::env(MODE)
+set corner   $::env(CORNER)
+set stage    $::env(STAGE)
+set_thread_count $::env(THREADS)
+
+# One corner to a session, as sign-off times it.
+read_libs $corner
+read_db $flow_dir/$stage.odb
+source $platform_dir/setRC.tcl
+
+set ::clock_tree_built 1
+read_sdc [dict get $::env(MODE_SDCS) $mode]
+set_propagated_clock [all_clocks]
+
+# Routed databases are extracted with the kit's rules, others estimated
+# from placement.
+set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+if {$stage in {drt final}} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $rules
+} else {
+  estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------------
+# Slack by capture clock
+# ----------------------------------------------------------------------------
+
+set summary [open $flow_dir/slack_${stage}_${mode}_${corner}.txt w]
+puts $summary [format "%-6s %-6s %-14s %-6s %10s %12s %9s" mode corner clock check wns_ns tns_ns failing]
+foreach check {max min} {
+  set worst  [dict create]
+  set total  [dict create]
+  set failed [dict create]
+  foreach path [find_timing_paths -path_delay $check -sort_by_slack \
+      -group_path_count 100000 -endpoint_path_count 1] {
+    set clock [get_property $path endpoint_clock]
+    set clock [expr {$clock in {"" NULL} ? "unclocked" : [get_name $clock]}]
+    set slack [get_property $path slack]
+    if {![dict exists $worst $clock] || $slack < [dict get $worst $clock]} {
+      dict set worst $clock $slack
+    }
+    if {$slack < 0} {
+      dict set total $clock [expr {([dict exists $total $clock] ? [dict get $total $clock] : 0.0) + $slack}]
+      dict incr failed $clock
+    }
+  }
+  foreach clock [lsort [dict keys $worst]] {
+    puts $summary [format "%-6s %-6s %-14s %-6s %10.3f %12.3f %9d" $mode $corner $clock \
+      [expr {$check eq "max" ? "setup" : "hold"}] [dict get $worst $clock] \
+      [expr {[dict exists $total $clock] ? [dict get $total $clock] : 0.0}] \
+      [expr {[dict exists $failed $clock] ? [dict get $failed $clock] : 0}]]
+  }
+}
+close $summary
+
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 3 > $flow_dir/slack_${stage}_${mode}_${corner}_setup.rpt
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded \
+  -digits 3 > $flow_dir/slack_${stage}_${mode}_${corner}_hold.rpt
