@@ -30,7 +30,7 @@ ci:
 # ----------------------------------------------------------------------------
 
 ci-signoff:
-	$(SIGNOFF) --only lock,design,bench,mutants --out $(CI_DIR)/signoff
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out $(CI_DIR)/signoff
 
 # ----------------------------------------------------------------------------
 # Flow through global placement, then constraints and floorplan targets

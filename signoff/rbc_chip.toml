@@ -7,10 +7,14 @@ include = "signoff/rbc_chip.limits.toml"
 design = "design.json"
 patience = 4
 
+# The flow's build folder; a trial folder is named with -D flow=FOLDER.
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+synth = "$flow/synth.v"
+odb   = "$flow/final.odb"
+gds   = "$flow/final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
