@@ -17,4 +17,5 @@ include flow/backend.mk
 # ----------------------------------------------------------------------------
 
 include model/model.mk
+include checks.mk
 include ci.mk

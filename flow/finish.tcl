@@ -17,6 +17,20 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
+# Net names
+# insert_buffer gives some clock leaf nets the name of their buffer, and a
+# Verilog module cannot hold a net and an instance of one name.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    incr renamed
+  }
+}
+puts "nets renamed: $renamed"
+
 report_design_area
 write_db      $flow_dir/final.odb
 write_def     $flow_dir/final.def
