@@ -104,6 +104,7 @@ E1     The map macro samples the row. The stripe arithmetic (stripe, data and pa
 E2     The 64-bit row is registered in the wrapper's read register, beside the macro.
 E3     Bit ``L[24:19]`` is selected, compared with the failed member and the step's members, and the decision
        is registered.
+E4     The step slot loads its plan (member operations) from the decision and leaves its map state.
 =====  ===================================================================================================
 
 No logic can be placed between the macro and its read register. The macro's clock-to-output is 5.3 ns at the slow
@@ -112,10 +113,12 @@ uncertainty (0.22 ns) only 1.33 ns of the 7.299 ns period is left, or about 2.0 
 section 5.4. A 64:1 select takes three levels of 4:1 multiplexers plus the member compare and the wire from the
 central macro, so the select gets a cycle of its own.
 
-A sweep update of a map bit is a single masked write. When it meets a lookup at the macro's single port, the write
-goes first and the lookup reads one cycle later. A bit set by a write that is still in flight is merged into the
-decision by a compare of row and bit (the bypass of the Pennant-RBC Interface Specification, section 9). The
-decision then lands at E4 or E5, within the specification's five cycles. An RTL assertion holds that bound.
+A sweep update of a map bit is a single masked write. When it meets a lookup at the macro's single port, the lookup
+goes first and the update waits. A bit set by an update that is still waiting or in flight is merged into the
+decision by a compare of row and bit (the bypass of the Pennant-RBC Interface Specification, section 9). The plan
+therefore loads at E4 in every case, one cycle inside the specification's five. An RTL assertion holds the fixed
+latency, and ``make check-map-decision`` measures it from E0 on reads and writes with a healthy array, a failed
+member and a running rebuild, over rebuilt and unrebuilt regions (4 cycles on every step).
 
 4. Operation and Ordering
 =========================
