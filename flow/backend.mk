@@ -6,7 +6,7 @@
 KLAYOUT := klayout
 SIGNOFF_OUT ?= build/signoff/rbc_chip
 
-.PHONY: cts repair grt drt finish gds views signoff slack
+.PHONY: cts repair grt drt finish gds views signoff check-floorplan-final slack
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -80,8 +80,22 @@ views: finish
 # Sign-off
 # ----------------------------------------------------------------------------
 
+# The sign-off command, then the project's own checks of what it does not
+# measure. Every one runs, and the target fails if any failed.
+OWN_CHECKS := check-floorplan-final check-scan-shift check-four-state check-map-decision
+
 signoff: gds views
-	signoff run signoff/rbc_chip.toml --out $(SIGNOFF_OUT)
+	@status=0; \
+	signoff run signoff/rbc_chip.toml -D flow=$(FLOW_DIR) --out $(SIGNOFF_OUT) || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  echo "=== $$check"; \
+	  $(MAKE) --no-print-directory $$check FOURSTATE_DB=$(FLOW_DIR)/final.odb || { status=1; echo "=== $$check FAILED"; }; \
+	done; \
+	exit $$status
+
+# Floorplan, utilization and scan targets on the finished database
+check-floorplan-final: finish
+	CHECK_DB=$(FLOW_DIR)/final.odb $(OPENROAD) scripts/check_floorplan.tcl
 
 # ----------------------------------------------------------------------------
 # Slack by mode and corner

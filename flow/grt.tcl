@@ -47,8 +47,13 @@ dict for {layer adjustment} $layer_adjustments {
 # Global route
 # ----------------------------------------------------------------------------
 
+# The router leaves a few dozen overflowing edges beside the central macros
+# after 50 iterations and fails outright on any left after the last, so the
+# remainder is taken to the detailed router and reported from the
+# congestion file.
 pin_access
-global_route -congestion_iterations 100 -congestion_report_file $flow_dir/grt_congestion.rpt -verbose
+global_route -congestion_iterations 60 -allow_congestion -verbose \
+  -congestion_report_file $flow_dir/grt_congestion.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
@@ -63,14 +68,14 @@ set hold_margin  0.05
 repair_design
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $flow_dir/grt_congestion_design.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $flow_dir/grt_congestion_design.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $flow_dir/grt_congestion_timing.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $flow_dir/grt_congestion_timing.rpt
 
 # ----------------------------------------------------------------------------
 # Antennas

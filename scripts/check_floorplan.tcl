@@ -105,6 +105,7 @@ verdict settings $problems
 # Core outline and utilization
 # ----------------------------------------------------------------------------
 
+# Filler cells take no part in utilization.
 set cell_area  0
 set macro_area 0
 foreach inst [$block getInsts] {
@@ -112,7 +113,7 @@ foreach inst [$block getInsts] {
   set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
   if {[$master getType] eq "BLOCK"} {
     set macro_area [expr {$macro_area + $area}]
-  } elseif {[string match CORE* [$master getType]]} {
+  } elseif {[string match CORE* [$master getType]] && [$master getType] ne "CORE_SPACER"} {
     set cell_area [expr {$cell_area + $area}]
   }
 }
