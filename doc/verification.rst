@@ -507,7 +507,39 @@ Rebuild throughput and the alternation of the two    Not specified; only ``XOR_C
 window SRAMs
 ===================================================  ==============================================================
 
-7. Running
+7. Own Checks
+=============
+
+Three targets that sign-off does not measure are checked by the project's own scripts, which ``make signoff`` runs
+on the finished database. Each has bad-input cases in ``tests/cases/`` that must make it fail. The checks are listed
+in the following table.
+
+=======================  ===========================================================  ==============================
+Target                   Check                                                        Bad inputs
+=======================  ===========================================================  ==============================
+Scan chains shift, and   ``make check-scan-shift``: Icarus on the chip netlist with   One flop taken out of a chain;
+lengths within 10%       ``test_mode`` and ``scan_en`` high. Markers, ``0011`` and    two scan outputs crossed
+                         PRBS-15 patterns go through all eight chains, no X is
+                         allowed once the first bit is out, and each length must
+                         equal the flow's chain report
+No control output        ``make check-four-state``: Icarus on the RTL and on the      ``alert`` flags without reset
+unknown after reset      placed or final netlist, in functional and test mode. The
+                         forwarded clocks, ``alert``, frame pins and every pad
+                         enable must be 0 or 1 from a few cycles after reset, and
+                         the enables 0 during reset
+Map decision within 5    ``make check-map-decision``: Verilator on ``rbc_core`` with  Plan loaded two cycles late
+core cycles              host and link-chip models. It measures each step from E0
+                         to the plan load (Pennant-RBC Design Specification, section
+                         3), over reads and writes, a failed member, a running
+                         rebuild, and rebuilt and unrebuilt regions
+=======================  ===========================================================  ==============================
+
+The scan check counts one shift cycle less than a chain's length at tester timing, because every chain begins on a
+falling-edge flop that takes the bit driven in the same cycle. The scan outputs of chains 2 and 7 are unknown in test
+mode until the first shift, because chain 7 ends on a staging read register without reset whose value returns
+through the m2 pads. The four-state check reports them as notes. Capture (``scan_en`` low) is not simulated.
+
+8. Running
 ==========
 
 The bench runs under sign-off::
