@@ -35,9 +35,21 @@ grt: repair
 	@$(STAGE) grt $(FLOW_DIR)/grt.odb flow/grt.tcl flow/settings.tcl $(KIT) $(SDC_FILES) \
 	  $(FLOW_DIR)/repair.odb -- $(OPENROAD) flow/grt.tcl
 
+# Detailed routing takes most of the run, so it has a thread count of its own.
+DRT_THREADS ?= $(THREADS)
+
 drt: grt
 	@$(STAGE) drt $(FLOW_DIR)/drt.odb flow/drt.tcl flow/settings.tcl $(KIT) $(FLOW_DIR)/grt.odb -- \
-	  $(OPENROAD) flow/drt.tcl
+	  env THREADS=$(DRT_THREADS) openroad -no_init -exit -threads $(DRT_THREADS) flow/drt.tcl
+
+# Forwarded-clock delay and port hold on the routed chip, one corner to a
+# session. The fast session records the port setup slack that the slow
+# session's changes are weighed against.
+.PHONY: eco
+
+eco: drt
+	@$(STAGE) eco $(FLOW_DIR)/eco.odb flow/eco.tcl flow/settings.tcl $(KIT) $(SDC_FILES) $(FLOW_DIR)/drt.odb -- \
+	  sh -c 'ECO_CORNER=fast $(OPENROAD) flow/eco.tcl && ECO_CORNER=slow $(OPENROAD) flow/eco.tcl'
 
 finish: drt
 	@$(STAGE) finish $(FLOW_DIR)/final.odb flow/finish.tcl $(KIT) $(SDC_FILES) $(FLOW_DIR)/drt.odb -- \

@@ -1,6 +1,6 @@
 # ============================================================================
 # grt.tcl
-# Global routing, antenna and timing repair of rbc_chip
+# Global routing and antenna repair of rbc_chip
 # ============================================================================
 
 source flow/kit.tcl
@@ -59,27 +59,13 @@ report_worst_slack -max
 report_worst_slack -min
 
 # ----------------------------------------------------------------------------
-# Incremental repair
-# ----------------------------------------------------------------------------
-
-set setup_margin 0.05
-set hold_margin  0.05
-
-repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $flow_dir/grt_congestion_design.rpt
-
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $flow_dir/grt_congestion_timing.rpt
-
-# ----------------------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------------------
+
+# No timing repair here. Around the central macros the global routes run far
+# longer than the placed nets, and repair on that estimate took 35 minutes
+# for setup and did not finish hold in another 30 (run grt-02). The misses
+# are left to an ECO on the routed database, with extracted parasitics.
 
 set antenna_iterations 5
 set antenna_margin     10
