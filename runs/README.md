@@ -1,10 +1,10 @@
 # Runs
 
 Each row is one run of the flow on the full design, at the slow corner. Slack
-is the functional mode's core_clk setup and hold before the clock tree (ideal
-clocks, placement parasitics). Area is the placed standard-cell area with
-utilization over the core (cells and SRAMs). Routing and DRC have not been
-reached yet.
+is the functional mode's setup and hold: before the clock tree with ideal
+clocks and placement parasitics, after it with propagated clocks on the
+parasitics that the row names. Area is the placed standard-cell area with
+utilization over the core (cells and SRAMs).
 
 | Run | Core (um) | Stage reached | WNS (ns) | TNS (ns) | Hold WNS (ns) | Overflow | DRC | Area (um2), utilization | Record |
 |---|---|---|---|---|---|---|---|---|---|
@@ -19,6 +19,9 @@ reached yet.
 | place-08 | 1480.80 x 2071.44 | place | 0.357 | 0.000 | -0.641 | - | - | 882,040, 53.9% | - |
 | place-09 | 1480.80 x 2071.44 | place (CI of 3af48cd, clean clone) | 0.223 | 0.000 | -0.578 | - | - | 879,616, 53.8% | [place-09](place-09-ci.rst) |
 | cts-01 | 1480.80 x 2071.44 | global route (overflow) | -6.81 after repair | -299.56 | +0.05 | 15,657 edges | - | 1,730,487 (design), 56% | [cts-01](cts-01.rst) |
+| cts-02 | 1480.80 x 2071.44 | repair (tree by arrival) | -0.507 (port outputs), core_clk -0.045, placement parasitics | -17.095 | +0.056 | - | - | 1,755,807 (design), 57% | [cts-02](cts-02.rst) |
+| grt-01 | 1480.80 x 2071.44 | global route trials on cts-02 | - | - | - | 15,771 to 66 edges | - | - | [grt-01](grt-01.rst) |
+| grt-02 | 1480.80 x 2071.44 | global route and repair (stopped in hold repair) | -9.12 on the route estimate, -1.187 after setup repair | - | -1.92 | 28 edges | - | - | [grt-02](grt-02.rst) |
 
 The RTL changed between runs: 42,818 cells at place-02, 43,564 at place-03,
 43,393 at place-04, 36,713 at place-05 and place-06, 37,043 at place-07 and
