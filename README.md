@@ -22,11 +22,11 @@ The specification's targets and the latest measured figures are listed in the fo
 | Core clock | 137 MHz (7.299 ns) | core_clk setup WNS +0.223 ns (func), +0.223 ns (mbist), -1.411 ns (shift, 50 ns) after placement, ideal clocks | place-09 | open: no clock tree or routing yet |
 | Setup, slow corner, 5% OCV, all modes | slack >= 0 | not yet measured on a routed chip | - | open |
 | Hold, slow and fast corners, all modes | slack >= 0 | not yet measured after the clock tree | - | open |
-| Port outputs | 4.5 / -1.0 ns into 10 pF | forwarded clocks not propagated before the tree (-7.3 ns shown, not meaningful) | place-09 | open |
-| Map decision | within 5 core cycles | 3 cycles (4 when an update holds the map port), RTL assertion in every run | bench | closed in RTL |
+| Port outputs | 4.5 / -1.0 ns into 10 pF | after the tree, setup -0.507 ns (slow) and -0.549 ns (fast), hold +1.04 ns; with the ECO's forwarded-clock delay, setup +0.77 / +0.11 ns and hold +0.10 / +1.75 ns (slow / fast), placement parasitics | cts-02, eco-01 | open: ECO not yet on a routed database |
+| Map decision | within 5 core cycles | 4 cycles on every step from E0 to the plan load (`make check-map-decision`, 67 steps); RTL assertion in every bench run | check-map-decision at aeac210 | closed |
 | XOR of a rebuilt window | at most 512 cycles | 259 cycles (`FIGURE xor_window_cycles`) | bench at 3af48cd, workload | closed in RTL |
 | MBIST March pass over nine macros | at most 30,000 cycles | 5,130 cycles (`FIGURE mbist_cycles`), result read over the host port | bench at 3af48cd, mbist | closed in RTL |
-| Bench, mutants, coverage | every run passes; 26 of 30 and 14 of 20 mutants; 90% lines and branches | 10 of 10 runs pass; 24 of 30 (open) and 16 of 20 mutants; 98.1% lines, 97.8% branches (own coverage run on the same bench, not yet in CI) | CI at 3af48cd | mutants open |
+| Bench, mutants, coverage | every run passes; 26 of 30 and 14 of 20 mutants; 90% lines and branches | 10 of 10 runs pass; 24 of 30 (open) and 16 of 20 mutants; 98.06% lines, 97.75% branches (sign-off coverage, in CI) | CI at 3af48cd; coverage run at 979b386 | mutants open |
 | Core utilization | 53% | 53.8% (cells and SRAMs over the core) | place-09 | closed at placement |
 | Core aspect | height 1.4 x width | 1,480.80 x 2,071.44 um (1.399), die 2,241 x 2,832 um | place-09 | closed |
 | Scan | 8 chains within 10% | 8 chains of 996 to 997 flops, each ending on a lockup latch | place-09 | closed at placement |
@@ -38,18 +38,28 @@ The specification's targets and the latest measured figures are listed in the fo
 ## 2. What Is Closed and What Is Open
 
 Closed: the interface specification, the plan, two Murphi protocol models (`make model`), the full-size RTL, the
-self-checking bench with its reference model (ten runs), the constraints for `func`, `shift` and `mbist`, and the flow
-through placement with scan stitched and the power grid built.
+self-checking bench with its reference model (ten runs), the constraints for `func`, `shift` and `mbist`, the flow
+through placement with scan stitched and the power grid built, the clock trees with the stage clock switches, the SRAM
+clock branch and the forwarded-clock taps (run cts-02), coverage in CI, and the project's own checks of scan shift,
+four-state reset and the map-decision bound.
 
-Open: the clock tree, repair and global-route stages exist and have run once (run cts-01), but global routing
-still overflows, so detailed routing, fill, GDS and the full sign-off run are not reached. Also open: the mutant bar over
-all modules (24 of 30 caught, the six survivors and their causes are listed in
-`signoff/pending`), the shift-mode setup misses at placement, and every layout, timing, power and deck check that needs
-a routed chip. Coverage passes but joins CI only at RTL freeze, which has
-not been declared. Each known miss stands in `signoff/pending` with its figure and cause. Timing is flat, since the chip
-has one level.
+Open: global routing leaves 28 overflowing edges beside the central macro rows, and its detours make the route estimate
+of timing far worse than the placement estimate (run grt-02), so timing repair has moved to an ECO on the routed
+database. Detailed routing, fill, GDS and the full sign-off run follow in that order. The port outputs against their
+forwarded clocks miss setup by about 0.5 ns at both corners after the tree; the ECO stage (`make eco`) adds delay to
+each forwarded clock and closes them on the repaired database (run eco-01), but has not yet run on a routed one. Also
+open: the mutant bar over all modules (24 of 30 caught, the six survivors and their causes are listed in
+`signoff/pending`). Each known miss stands in `signoff/pending` with its figure and cause.
 
-## 3. Use
+Timing is flat, since the chip has one level: every mode is timed on the whole chip, pads included.
+
+## 3. RTL Freeze
+
+The RTL is frozen at commit 590defa, the last commit that changed `rtl/`. No run or review item since calls for an RTL
+change: the misses after the clock tree lie in the clock structure, the routing and the port timing, which the flow
+and the ECO stage address. A later RTL change needs a reason from a report, a review or a failing test.
+
+## 4. Use
 
 The tools are the installed Yosys (with `read_slang`), OpenROAD, Verilator, KLayout and the IHP SG13G2 kit in
 `$PDK_ROOT`, rumur for the protocol models, and **`signoff`**, the project's sign-off command, which the project needs and
@@ -59,17 +69,27 @@ The test command is
 
     make ci
 
-which runs `signoff run signoff/rbc_chip.toml --only lock,design,bench`, the flow through global placement
-(`make place`, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
-unconnected supply), `signoff run --early` on the placed database in all three modes, and the floorplan and scan target
-check with its bad-input cases. `.ci/run` calls it.
+which runs `signoff run signoff/rbc_chip.toml --only lock,design,bench,mutants,coverage`, the flow through global
+placement (`make place`, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro
+or an unconnected supply), `signoff run --early` on the placed database in all three modes, and the floorplan and scan
+target check with its bad-input cases. `.ci/run` calls it.
 
-Other targets: `make synth`, `floorplan`, `scan`, `pdn`, `place`, `timing`, `check-floorplan`, `check-cases`,
-`model`, `model-faults`, `place-image`, and the back-end stages `cts`, `repair`, `grt`, `drt`, `finish`, `gds`, which
-have not yet run through to a GDS. Each flow stage saves a database under `build/flow/` and is redone only when
-the content of its inputs changes.
+    make signoff
 
-## 4. Contents
+rebuilds the chip from a clean checkout to the GDS and the hand-off views, runs the full sign-off command on them, and
+then the project's own checks: the floorplan, utilization and scan chain targets on the finished database
+(`check-floorplan-final`), the scan shift simulation through every chain of the final netlist (`check-scan-shift`),
+the four-state reset simulation (`check-four-state`) and the map-decision bound (`check-map-decision`). Each own check
+has bad-input cases (`check-cases`, `check-scan-shift-case`, `check-four-state-case`, `check-map-decision-case`). It
+takes hours and runs outside CI. `FLOW_DIR` names the build folder (default `build/flow`), `THREADS` the thread count
+of every OpenROAD stage and `DRT_THREADS` that of detailed routing.
+
+Other targets: `make synth`, `floorplan`, `scan`, `pdn`, `place`, `timing`, `check-floorplan`, `model`,
+`model-faults`, the back-end stages `cts`, `repair`, `grt`, `drt`, `eco`, `finish`, `gds`, `views`, and `slack`
+(reports by mode and corner). Each flow stage saves a database under `FLOW_DIR` and is redone only when the content of
+its inputs or its command changes.
+
+## 5. Contents
 
 | Path | Contents |
 |---|---|
@@ -79,6 +99,6 @@ the content of its inputs changes.
 | `constraints/` | SDC for `func`, `shift` and `mbist` |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `signoff/` | Sign-off configuration, locked limits, pending list |
-| `scripts/`, `tests/cases/` | Floorplan and scan target check and its bad inputs |
+| `scripts/`, `tests/` | Own checks (floorplan and scan targets, scan shift, four-state reset, map decision), their benches and bad inputs in `tests/cases/` |
 | `doc/` | Plan, interface specification, integration notes, constraints, protocol models, verification, design review |
 | `runs/` | Run table, run records and layout pictures |
