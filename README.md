@@ -10,8 +10,10 @@ by reconstruction. The core runs at 137 MHz (7.299 ns) with nine SRAM macros, me
 
 The picture shows run place-08, the last placement with a picture. Run place-09 used the same floorplan.
 
-The design is **not signed off**. The figures below come from commit 3af48cd (the runs are named in each row).
-Figures before the clock tree use ideal clocks and placement parasitics, so they are estimates of the final timing.
+The design is **not signed off**, and no full sign-off run has been made yet: the chip has been carried through the
+clock tree, repair and global routing, but not yet through detailed routing to a GDS. The figures below come from the
+RTL of commit 590defa (frozen) and the runs named in each row. Timing figures before routing rest on placement
+parasitics, so they are estimates of the final timing.
 
 ## 1. Targets and Results
 
@@ -19,17 +21,18 @@ The specification's targets and the latest measured figures are listed in the fo
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock | 137 MHz (7.299 ns) | core_clk setup WNS +0.223 ns (func), +0.223 ns (mbist), -1.411 ns (shift, 50 ns) after placement, ideal clocks | place-09 | open: no clock tree or routing yet |
-| Setup, slow corner, 5% OCV, all modes | slack >= 0 | not yet measured on a routed chip | - | open |
-| Hold, slow and fast corners, all modes | slack >= 0 | not yet measured after the clock tree | - | open |
+| Core clock | 137 MHz (7.299 ns) | core_clk setup -0.045 ns (func, mbist) and -0.066 ns (shift, 50 ns) after the tree and repair, placement parasitics; -9.12 ns on the global-route estimate with its detours | cts-02, grt-02 | open: not yet routed and extracted |
+| Setup, slow corner, 5% OCV, all modes | slack >= 0 | func and mbist -0.507 ns (port outputs), shift -0.066 ns, after the tree and repair, placement parasitics | cts-02 | open |
+| Hold, slow and fast corners, all modes | slack >= 0 | +0.056 ns (slow) and +0.051 ns (fast) in every mode after repair, placement parasitics; -1.92 ns on the global-route estimate | cts-02, grt-02 | open: not yet routed and extracted |
 | Port outputs | 4.5 / -1.0 ns into 10 pF | after the tree, setup -0.507 ns (slow) and -0.549 ns (fast), hold +1.04 ns; with the ECO's forwarded-clock delay, setup +0.77 / +0.11 ns and hold +0.10 / +1.75 ns (slow / fast), placement parasitics | cts-02, eco-01 | open: ECO not yet on a routed database |
 | Map decision | within 5 core cycles | 4 cycles on every step from E0 to the plan load (`make check-map-decision`, 67 steps); RTL assertion in every bench run | check-map-decision at aeac210 | closed |
 | XOR of a rebuilt window | at most 512 cycles | 259 cycles (`FIGURE xor_window_cycles`) | bench at 3af48cd, workload | closed in RTL |
 | MBIST March pass over nine macros | at most 30,000 cycles | 5,130 cycles (`FIGURE mbist_cycles`), result read over the host port | bench at 3af48cd, mbist | closed in RTL |
 | Bench, mutants, coverage | every run passes; 26 of 30 and 14 of 20 mutants; 90% lines and branches | 10 of 10 runs pass; 24 of 30 (open) and 16 of 20 mutants; 98.06% lines, 97.75% branches (sign-off coverage, in CI) | CI at 3af48cd; coverage run at 979b386 | mutants open |
-| Core utilization | 53% | 53.8% (cells and SRAMs over the core) | place-09 | closed at placement |
+| Equivalence, gate simulation, crossings, structure | pass | size, structure, equiv, crossings, gatesim (every bench run on the synthesized and repaired netlists) and rtl pass | logic-01 | closed before routing; repeated on the final netlist by the full run |
+| Core utilization | 53% | 53.8% at placement (cells and SRAMs over the core); 57% after the tree and repair | place-09, cts-02 | closed at placement |
 | Core aspect | height 1.4 x width | 1,480.80 x 2,071.44 um (1.399), die 2,241 x 2,832 um | place-09 | closed |
-| Scan | 8 chains within 10% | 8 chains of 996 to 997 flops, each ending on a lockup latch | place-09 | closed at placement |
+| Scan | 8 chains within 10% | 8 chains of 996 to 997 flops, each ending on a lockup latch; every chain shifts markers, 0011 and PRBS-15 patterns with no X in the gate simulation (`make check-scan-shift` on the placed netlist, 75 s) | place-09, check-scan-shift at aeac210 | closed at placement; final netlist not yet built |
 | Static IR drop | 3% per rail | not yet measured | - | open |
 | Size | about 32,000 cells, CMD_DEPTH 8 to 24 | 37,168 cells at CMD_DEPTH 8 with pads and SRAMs (buffers aside) | place-09 | depth set from synth-depth |
 | Keep-out | square of 15% of core width, south-west | 222 um square, no cells or macros, routing blockage in place | place-09 | closed at placement |
