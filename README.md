@@ -46,13 +46,26 @@ through placement with scan stitched and the power grid built, the clock trees w
 clock branch and the forwarded-clock taps (run cts-02), coverage in CI, and the project's own checks of scan shift,
 four-state reset and the map-decision bound.
 
-Open: global routing leaves 28 overflowing edges beside the central macro rows, and its detours make the route estimate
-of timing far worse than the placement estimate (run grt-02), so timing repair has moved to an ECO on the routed
-database. Detailed routing, fill, GDS and the full sign-off run follow in that order. The port outputs against their
+Open: global routing leaves 28 overflowing edges beside the central macro rows after 52 minutes, its detours make the
+route estimate of timing far worse than the placement estimate (run grt-02), and the antenna repair's incremental
+routes through that congestion stalled (run grt-03). Timing repair has therefore moved to an ECO on the routed
+database, and the floorplan of the central macros is the next change. Detailed routing, fill, GDS and the full
+sign-off run are not reached. The port outputs against their
 forwarded clocks miss setup by about 0.5 ns at both corners after the tree; the ECO stage (`make eco`) adds delay to
 each forwarded clock and closes them on the repaired database (run eco-01), but has not yet run on a routed one. Also
 open: the mutant bar over all modules (24 of 30 caught, the six survivors and their causes are listed in
 `signoff/pending`). Each known miss stands in `signoff/pending` with its figure and cause.
+
+Known weaknesses, none of them failing a check:
+
+- The BIST register and compare logic is repeated in the three SRAM wrappers, and `host_link` and `member_link`
+  repeat their crossing code. A shared module would serve each pair.
+- Synthesis merges the equal reset synchronizers of the six stage clock switches into one flop.
+- Every scan chain begins on a falling-edge flop, so a chain shifts in one cycle less than its length at tester
+  timing, and chain 7 ends on a staging read register without reset, so `scan_out[7]` and, through the m2 pads,
+  `scan_out[2]` are unknown until the first shift.
+- The antenna repair of the global-route stage reroutes its nets through the congested grid, at about five
+  minutes an iteration, and was stopped after 40 minutes (run grt-03).
 
 Timing is flat, since the chip has one level: every mode is timed on the whole chip, pads included.
 

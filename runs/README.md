@@ -22,6 +22,7 @@ utilization over the core (cells and SRAMs).
 | cts-02 | 1480.80 x 2071.44 | repair (tree by arrival) | -0.507 (port outputs), core_clk -0.045, placement parasitics | -17.095 | +0.056 | - | - | 1,755,807 (design), 57% | [cts-02](cts-02.rst) |
 | grt-01 | 1480.80 x 2071.44 | global route trials on cts-02 | - | - | - | 15,771 to 66 edges | - | - | [grt-01](grt-01.rst) |
 | grt-02 | 1480.80 x 2071.44 | global route and repair (stopped in hold repair) | -9.12 on the route estimate, -1.187 after setup repair | - | -1.92 | 28 edges | - | - | [grt-02](grt-02.rst) |
+| grt-03 | 1480.80 x 2071.44 | global route without repair; antenna repair stopped after 40 minutes | -9.12 on the route estimate | - | -1.92 | 28 edges | - | - | [grt-03](grt-03.rst) |
 | logic-01 | 1480.80 x 2071.44 | sign-off logic checks and gate simulation on the repaired netlist of cts-02 | - | - | - | - | - | all six checks pass | [logic-01](logic-01.rst) |
 | eco-01 | 1480.80 x 2071.44 | eco stage on the repaired cts-02 database (placement parasitics) | port outputs +0.765 (slow), +0.108 (fast); core_clk -0.045 | - | +0.102 (ports), +0.050 (all) | - | - | 1,757,542 (design), 57% | [eco-01](eco-01.rst) |
 
