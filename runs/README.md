@@ -35,3 +35,9 @@ supplies are connected. Setup and hold misses are reported, not failed,
 before the clock tree.
 
 ![place-08](place-08.png)
+
+Timing excerpts by mode and corner (summary by clock, worst setup path and
+worst hold path) after the clock tree and repair of run cts-02, with
+placement parasitics, are in `timing-cts-02/`. They were cut from the
+reports of `make slack STAGE_NAME=repair`. No routed or extracted timing
+exists yet.
