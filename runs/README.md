@@ -25,6 +25,7 @@ utilization over the core (cells and SRAMs).
 | grt-03 | 1480.80 x 2071.44 | global route without repair; antenna repair stopped after 40 minutes | -9.12 on the route estimate | - | -1.92 | 28 edges | - | - | [grt-03](grt-03.rst) |
 | logic-01 | 1480.80 x 2071.44 | sign-off logic checks and gate simulation on the repaired netlist of cts-02 | - | - | - | - | - | all six checks pass | [logic-01](logic-01.rst) |
 | eco-01 | 1480.80 x 2071.44 | eco stage on the repaired cts-02 database (placement parasitics) | port outputs +0.765 (slow), +0.108 (fast); core_clk -0.045 | - | +0.102 (ports), +0.050 (all) | - | - | 1,757,542 (design), 57% | [eco-01](eco-01.rst) |
+| fp-trial-01 | 1480.80 x 2071.44 | floorplan trial: window SRAMs upright, global route of 3 iterations | - | - | - | 1,849 against 3,603 (committed floorplan), overflow sum | - | 53.0% at placement | [fp-trial-01](fp-trial-01.rst) |
 
 The RTL changed between runs: 42,818 cells at place-02, 43,564 at place-03,
 43,393 at place-04, 36,713 at place-05 and place-06, 37,043 at place-07 and
