@@ -49,7 +49,8 @@ four-state reset and the map-decision bound.
 Open: global routing leaves 28 overflowing edges beside the central macro rows after 52 minutes, its detours make the
 route estimate of timing far worse than the placement estimate (run grt-02), and the antenna repair's incremental
 routes through that congestion stalled (run grt-03). Timing repair has therefore moved to an ECO on the routed
-database, and the floorplan of the central macros is the next change. Detailed routing, fill, GDS and the full
+database, and the floorplan of the central macros is the next change: with the window SRAMs upright, a short global
+route showed half the overflow, all of it left at the map row (run fp-trial-01). Detailed routing, fill, GDS and the full
 sign-off run are not reached. The port outputs against their
 forwarded clocks miss setup by about 0.5 ns at both corners after the tree; the ECO stage (`make eco`) adds delay to
 each forwarded clock and closes them on the repaired database (run eco-01), but has not yet run on a routed one. Also
