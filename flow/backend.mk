@@ -42,14 +42,14 @@ drt: grt
 	@$(STAGE) drt $(FLOW_DIR)/drt.odb flow/drt.tcl flow/settings.tcl $(KIT) $(FLOW_DIR)/grt.odb -- \
 	  env THREADS=$(DRT_THREADS) openroad -no_init -exit -threads $(DRT_THREADS) flow/drt.tcl
 
-# Forwarded-clock delay and port hold on the routed chip, one corner to a
-# session. The fast session records the port setup slack that the slow
-# session's changes are weighed against.
+# Forwarded-clock delay and port hold on the routed chip. The fast and slow
+# steps record the extracted port slack, one corner to a session, and the
+# edit step makes the changes and routes them.
 .PHONY: eco
 
 eco: drt
 	@$(STAGE) eco $(FLOW_DIR)/eco.odb flow/eco.tcl flow/settings.tcl $(KIT) $(SDC_FILES) $(FLOW_DIR)/drt.odb -- \
-	  sh -c 'ECO_CORNER=fast $(OPENROAD) flow/eco.tcl && ECO_CORNER=slow $(OPENROAD) flow/eco.tcl'
+	  sh -c 'for step in fast slow edit; do ECO_STEP=$$step $(OPENROAD) flow/eco.tcl || exit 1; done'
 
 finish: drt
 	@$(STAGE) finish $(FLOW_DIR)/final.odb flow/finish.tcl $(KIT) $(SDC_FILES) $(FLOW_DIR)/drt.odb -- \

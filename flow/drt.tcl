@@ -17,9 +17,9 @@ read_db $flow_dir/grt.odb
 # ----------------------------------------------------------------------------
 
 set_routing_layers -signal [join $signal_layers -]
+# The router takes its layers from set_routing_layers and stops with
+# DRT-0509 when they are also given here. Metal1 still serves pin access.
 set route_args [list \
-  -bottom_routing_layer Metal1 \
-  -top_routing_layer    [lindex $signal_layers end] \
   -output_drc           $flow_dir/drt_violations.rpt \
   -drc_report_iter_step 10 \
   -verbose 1]

@@ -7,15 +7,17 @@ source flow/kit.tcl
 source flow/checks.tcl
 source flow/settings.tcl
 
+# ECO_IN may name an earlier database (repair or grt) for a trial, which is
+# then timed with placement parasitics and not routed in detail.
 set flow_dir $::env(FLOW_DIR)
-set corner   $::env(ECO_CORNER)
+set step     $::env(ECO_STEP)
 set eco_in   [expr {[info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "drt"}]
 set_thread_count $::env(THREADS)
 
 # One corner to a session, because with two loaded a forwarded clock's
-# latency mixes them. The fast session records the port setup slack, and the
-# slow session makes every change.
-read_libs $corner
+# latency mixes them. The fast and slow steps record the port slack, and
+# the edit step makes every change at the slow corner.
+read_libs [expr {$step eq "fast" ? "fast" : "slow"}]
 read_db $flow_dir/$eco_in.odb
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
@@ -58,32 +60,40 @@ proc output_slacks {check} {
   return $slacks
 }
 
-# Routed databases extracted, earlier ones estimated
-set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-if {$eco_in eq "drt"} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $rules
-} else {
-  estimate_parasitics -placement
-}
+# ----------------------------------------------------------------------------
+# Measured slack
+# ----------------------------------------------------------------------------
 
-# Fast session ends here
-set fast_file $flow_dir/eco_fast_setup.txt
-if {$corner eq "fast"} {
-  set report [open $fast_file w]
-  dict for {pin slack} [output_slacks max] {
-    puts $report "$pin $slack"
+# Only the measuring steps extract the routed database. Extraction reorders
+# the wires, and the detailed router then rejects them (DRT-1010).
+if {$step in {fast slow}} {
+  set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+  if {$eco_in eq "drt"} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $rules
+  } else {
+    estimate_parasitics -placement
+  }
+  set report [open $flow_dir/eco_$step.txt w]
+  foreach check {max min} {
+    dict for {pin slack} [output_slacks $check] {
+      puts $report "$check $pin $slack"
+    }
   }
   close $report
   exit
 }
 
-set fast_setup [dict create]
-set report [open $fast_file r]
-while {[gets $report line] >= 0} {
-  dict set fast_setup {*}$line
+set measured [dict create]
+foreach corner {fast slow} {
+  set report [open $flow_dir/eco_$corner.txt r]
+  while {[gets $report line] >= 0} {
+    lassign $line check pin slack
+    dict set measured $corner $check $pin $slack
+  }
+  close $report
 }
-close $report
+set fast_setup [dict get $measured fast max]
 
 # ----------------------------------------------------------------------------
 # Edits and their timing
@@ -111,14 +121,13 @@ proc place_new_cells {} {
 }
 
 # Edits are timed with placement parasitics, and each pin keeps the offset
-# between the extracted and the estimated slack of the routed database.
+# between its measured and its estimated slack before the edits.
 proc parasitic_offsets {} {
-  set measured [dict create max [output_slacks max] min [output_slacks min]]
   estimate_parasitics -placement
   set offsets [dict create]
   foreach check {max min} {
     dict for {pin slack} [output_slacks $check] {
-      dict set offsets $check $pin [expr {[dict get $measured $check $pin] - $slack}]
+      dict set offsets $check $pin [expr {[dict get $::measured slow $check $pin] - $slack}]
     }
   }
   return $offsets
@@ -140,6 +149,7 @@ set offsets [parasitic_offsets]
 # Incremental routing
 # ----------------------------------------------------------------------------
 
+# Resources as in the global route
 set_routing_layers -signal [join $signal_layers -]
 set layer_adjustments {
   Metal2 0.30
@@ -266,7 +276,7 @@ foreach cell $forward_cells {
 # slow hold gained, which varies with the wire that a cell takes over.
 set hold_target   0.10
 set setup_floor   0.08
-set corner_ratio  2.2
+set corner_ratio  2.3
 set hold_steps {
   sg13g2_buf_2          0.06
   sg13g2_dlygate4sd1_1  0.28
@@ -368,6 +378,7 @@ foreach inst [$block getInsts] {
     lappend new_cells $inst
   }
 }
+
 # Nets of the new cells
 set touched {}
 foreach inst $new_cells {
@@ -391,11 +402,9 @@ if {$eco_in in {grt drt}} {
 }
 
 if {$eco_in eq "drt"} {
-  set route_args [list \
-    -bottom_routing_layer Metal1 \
-    -top_routing_layer    [lindex $signal_layers end] \
-    -output_drc           $flow_dir/eco_violations.rpt \
-    -verbose 1]
+  # The layers are those set for global routing, since this build of the
+  # detailed router rejects its own layer options (DRT-0509).
+  set route_args [list -output_drc $flow_dir/eco_violations.rpt -verbose 1]
   detailed_route {*}$route_args
 
   # Each round of diodes reroutes the nets it touched

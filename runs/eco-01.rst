@@ -8,7 +8,10 @@ Run eco-01: forwarded-clock delay and port hold cells
 
 The stage ``eco`` was developed on a copy of the repaired cts-02 database with
 placement parasitics (``ECO_IN=repair``), at four threads, one corner to a
-session. It has not yet run on a routed database, because none exists yet.
+session. Its incremental global route was tried on the same copy after a short
+global route of three iterations (``ECO_IN=grt``), and its sequence of routing
+commands on a routed copy of the flow platform's example block ``gcd``. It has
+not yet run on a routed database of the chip, because none exists yet.
 
 Cause
 -----
@@ -78,11 +81,14 @@ better ratio (2.1, because data is derated the other way), but at most about
 Fix
 ---
 
-The stage ``eco`` runs after detailed routing in two sessions. The fast
-session records the setup slack at the data and enable pins of every output
-pad. The slow session extracts the routed database, times its edits with
-placement parasitics plus the offset that extraction gave each pin, and then
-does the following.
+The stage ``eco`` runs after detailed routing in three sessions, each with one
+corner loaded. The fast and slow steps extract the routed database and record
+the setup and hold slack at the data and enable pins of every output pad. The
+edit step, at the slow corner, times its changes with placement parasitics
+plus each pin's offset between the recorded and the estimated slack before
+the changes. It does not extract, because extraction reorders the wires of the
+routed nets and the detailed router then stops on them (DRT-1010 on the
+example block). The edit step does the following.
 
 * It adds delay cells to each port's forwarded clock after ``u_delay3``, one
   at a time, while a cell widens the narrowest window of the port's pins. A
@@ -132,16 +138,37 @@ m3     +0.888      +0.122     +0.162      +1.758
 Before the stage every port missed setup by 0.47 to 0.55 ns at both corners.
 The rest of the chip is unchanged: core_clk setup stays at -0.045 ns in func and
 mbist and -0.066 ns in shift at the slow corner, and hold at +0.050 ns or more
-in every mode and corner. Five enable pins are left with an estimated fast
-setup of 0.044 to 0.075 ns, under the stage's floor of 0.08 ns, and the fast
-session measured +0.108 ns or more on every pin.
+in every mode and corner. Four enable pins are left with an estimated fast
+setup of 0.051 to 0.079 ns, under the stage's floor of 0.08 ns, and the fast
+session measured +0.108 ns or more on every pin. The stage took 222 s through
+``make eco``, most of it in the edit step's rounds of legalizing and timing.
+
+On the globally routed copy the edit step took 162 s. The incremental global
+route gave new guides to all 220 nets that the 159 new cells touch. Port m0
+took three ``sg13g2_dlygate4sd3_1`` there, since the legal places of the new
+cells differ slightly, and the enable pin of ``m0_data[7]`` was left at
++0.063 ns of slow hold because its fast setup estimate had reached the floor.
+The worst slacks on that copy were +0.754 ns (setup, slow), +0.063 ns (hold,
+slow), +0.099 ns (setup, fast) and +1.749 ns (hold, fast). On the example
+block, six delay cells on twelve nets were legalized and routed with the same
+commands, and the detailed route ended with no violation and no unrouted
+net in about a minute.
 
 Not checked
 -----------
 
-Everything here rests on placement parasitics, since the database was not
-routed. The offsets between extracted and estimated slack that the stage keeps
-for each pin were therefore zero in this run. The incremental global and
-detailed routing at the end of the stage has not run, so its time and its
-effect on the port windows are unknown. The stage is not yet part of the chain
-that ``make signoff`` builds: ``finish`` reads the detailed route's database.
+Everything here rests on placement parasitics, since the chip was not routed.
+The offsets between recorded and estimated slack that the edit step keeps for
+each pin were therefore zero. The detailed route inside the stage has not run
+on the chip, so its time and its effect on the port windows are unknown. This
+build of the detailed router rejects ``-bottom_routing_layer`` and
+``-top_routing_layer`` (DRT-0509), so the stage routes in the layers set for
+global routing, Metal2 to Metal5. The ``drt`` stage passes both options and
+will stop at its first command.
+
+The stage does not time the fast corner after its changes. Its fast setup
+figures are estimates, and the fast session of ``make slack STAGE_NAME=eco``
+must confirm them. That report extracts only the ``drt`` and ``final``
+databases, so it estimates ``eco`` from placement. The stage is not yet part
+of the chain that ``make signoff`` builds, since ``finish`` reads the detailed
+route's database.
