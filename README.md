@@ -11,7 +11,7 @@ by reconstruction. The core runs at 137 MHz (7.299 ns) with nine SRAM macros, me
 The design is **not signed off**, and no full sign-off run has been made yet: the chip has been carried through the
 clock tree, repair and global routing, but not yet through detailed routing to a GDS. The figures below come from the
 RTL of commit 590defa (frozen) and the runs named in each row: cts-02 and grt-02 ran the back-end scripts of commit
-f1a2c1d, grt-03 and eco-01 those of 979b386, logic-01 the sign-off configuration of 979b386, and the own checks
+f1a2c1d, grt-03 those of 979b386, eco-01 the stage of a6da3db, logic-01 the sign-off configuration of 979b386, and the own checks
 commit aeac210. The picture is the last one of a whole chip, taken at placement. Timing figures before routing rest on placement
 parasitics, so they are estimates of the final timing.
 
