@@ -381,7 +381,8 @@ Ring depth                             380 um              Seal ring 70, bond pa
 Die                                    2,191 x 2,764 um    Core plus twice the ring depth, whole microns
 =====================================  ==================  ================================================
 
-The core is resized from the first synthesis with scan, so that the placed utilization comes to 53%. The die is set
+The core is resized from the first synthesis with scan, so that the placed utilization comes to 53%: the floorplan
+stage builds a core of 1,480.80 x 2,071.44 um (3,085 sites, 548 rows) and a die of 2,241 x 2,832 um. The die is set
 by the core, not by the pads (section 8.2).
 
 8.2 Pad ring
@@ -421,22 +422,29 @@ Instance (``u_sram`` inside)    Macro                 Place           Orientatio
                                                       m2 below m3
 ``u_stage_m0``, ``u_stage_m1``  2P 256x32             East wall,      R270          West
                                                       m0 below m1
-``u_stage_host_wr``             2P 256x32             North of        R270          West
-                                                      centre
-``u_stage_host_rd``             2P 256x32             North of        R90           East
-                                                      centre
-``u_map_ram``                   1P 256x64             Centre, above   R0            South
-                                                      the logic band
-``u_window0``, ``u_window1``    1P 256x32             Centre, below   MX            North
-                                                      the logic band
+``u_stage_host_wr``             2P 256x32             North edge,     R0            South
+                                                      west
+``u_stage_host_rd``             2P 256x32             North edge,     R0            South
+                                                      east
+``u_map_ram``                   1P 256x64             Centre column,  R270          West
+                                                      upper
+``u_window0``                   1P 256x32             Centre column,  R270          West
+                                                      lower
+``u_window1``                   1P 256x32             Centre column,  R90           East
+                                                      lower
 ==============================  ====================  ==============  ============  ============================
 
 The member staging macros stand on the side walls, turned so that their 703 um length runs north to south. The west
-wall starts above the keep-out, and the east wall is level with it. The host staging macros would sit side by side
-along the north edge, pins facing south, only in a core at least 1,450 um wide (two macros of 702.83 um and a gap for
-the north pad nets). The core is 1,430.4 um wide, so they stand upright and back to back north of centre, with their
-pins facing the two wall channels. The map macro sits above a logic band of 300 um and the two window macros below it,
-so that the core logic fills the centre between the walls.
+wall starts above the keep-out, and the east wall is level with it. The host staging macros sit side by side along
+the north edge, pins facing south, since the core is at least 1,450 um wide (1,480.8 um: two macros of 702.83 um and
+a gap of 75 um for the north pad nets).
+
+The map and the two windows stand upright in one column at the core centre. Lying flat, the map (784 um) and the
+window pair (853 um) closed Metal2 and Metal4 over most of the width between the walls, and the global route
+overflowed in the two channels beside them (runs grt-01 and fp-trial-01). Upright, they close only Metal3, and
+Metal5 crosses them. The map stands in the upper part of the column with its pins facing west, 100 um below the
+host macros' pin channel; the windows stand back to back 200 um below it, window 0 facing west and window 1 east. The
+two bands carry the east-west nets on Metal3, and the core logic fills the core on both sides of the column.
 
 A channel of at least 40 um is kept free of cells in front of every pin edge, for the functional bus and the BIST bus
 of each macro, and 10 um of clearance on the other edges. The channels are never capped by a blockage on the routing
@@ -454,8 +462,8 @@ above it.
 ------------------
 
 Signals are routed on Metal1 to Metal5, with Metal1 used only for cell pins and short connections. Metal5 is
-horizontal, so east and west pad nets cross the turned wall macros on it (137 um each). The north pad nets reach the
-core between and beside the upright host macros. The power grid uses Metal5, TopMetal1 and TopMetal2, and the core
+horizontal, so east and west pad nets cross the turned wall macros on it (137 um each), and east-west nets cross the
+centre column on it. The north pad nets reach the core through the gap between the host macros. The power grid uses Metal5, TopMetal1 and TopMetal2, and the core
 ring uses TopMetal1 and TopMetal2. No signal or clock net runs above Metal5. The GDS carries the seal ring and fill.
 
 9. Power
@@ -492,8 +500,11 @@ The core is fed from three VDD and three VSS pads, one pair on the north side an
 ring on TopMetal1 and TopMetal2 is connected to those pads. TopMetal1 stripes run north to south and TopMetal2 stripes
 east to west over the whole core, and stacked vias take them down to the Metal1 rails of the cells. Metal5 straps
 connect the macros' supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``), which are Metal4 stripes across each macro. On
-the unturned macros the Metal5 straps cross the stripes. On the turned wall macros both run east to west, so the
-Metal5 straps lie along the stripes with vias over their length, and the TopMetal1 stripes cross the straps.
+the unturned macros the Metal5 straps cross the stripes. On the turned macros (the walls and the centre column) both
+run east to west, so a Metal5 strap lies along a stripe with vias over its length, and the TopMetal1 stripes cross
+the straps. There only every fourth stripe of each net gets a strap (about one strap every 23 um), so that Metal5
+keeps tracks for the signals that cross those macros; with a strap on every stripe the global router found no
+Metal5 track over them (run fp-col-01). The stripes are joined inside the macro.
 
 The ring is 10 um wide for each net, with 5 um spacing, 5 um from the core. The stripes are 4 um wide at a 50.4 um
 pitch on both top metals. The limit is a static drop of 3% on each rail, 36 mV on VDD and 36 mV on VSS at 1.2 V. At

@@ -16,9 +16,12 @@ cts: place
 	@$(STAGE) cts $(FLOW_DIR)/cts.odb flow/cts.tcl flow/clock_taps.tcl $(KIT) $(SDC_FILES) \
 	  $(FLOW_DIR)/place.odb -- $(OPENROAD) flow/cts.tcl
 
-# Setup at the slow corner in the functional mode, then hold at both corners
-# in each mode, one session each.
-REPAIRS := func:setup func:hold shift:hold mbist:hold
+# Setup at the slow corner in each mode, then hold at both corners in each
+# mode, one session each. Shift and mbist have setup paths of their own:
+# rst_n through the test-mode reset bypass into the stage switches'
+# falling-edge flops in shift (run cts-02, -0.066 ns), and the BIST compare
+# of a staging macro's wrapper in mbist (run fp-col-01, -0.288 ns).
+REPAIRS := func:setup shift:setup mbist:setup func:hold shift:hold mbist:hold
 
 repair: cts
 	@$(STAGE) repair $(FLOW_DIR)/repair.odb flow/repair.tcl $(KIT) $(SDC_FILES) $(FLOW_DIR)/cts.odb -- \

@@ -54,7 +54,7 @@ proc macro_pin_edge {inst} {
 }
 
 # Whether the core centre lies beyond the pin edge of a macro, or for
-# macros that stand upright north of centre, beyond the edge facing the
+# macros that stand upright, beyond the edge facing the
 # nearer wall. Returns the list of faults found.
 proc macro_orientation_faults {upright_patterns} {
   set core [[ord::get_db_block] getCoreArea]

@@ -151,13 +151,7 @@ set offsets [parasitic_offsets]
 
 # Resources as in the global route
 set_routing_layers -signal [join $signal_layers -]
-set layer_adjustments {
-  Metal2 0.30
-  Metal3 0.30
-  Metal4 0.10
-  Metal5 0.10
-}
-dict for {layer adjustment} $layer_adjustments {
+dict for {layer adjustment} $grt_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 if {$eco_in in {grt drt}} {

@@ -160,15 +160,18 @@ if {$core_width >= $north_row_min_width} {
   set centre_top [expr {$north_y - $macro_clearance}]
 }
 
-# Map above the centre band with its pins facing south, windows below it with
-# their pins facing north.
-set map_y    [expr {min($core_height / 2 + $centre_band / 2, $centre_top - $map_height)}]
-set map_y    [expr {floor($map_y / $row_height) * $row_height}]
-set window_y [snap_y [expr {$map_y - $centre_band - $window_height}]]
-set window_gap [expr {2 * $macro_clearance}]
-dict set spots centre_high     [list [snap_x [expr {($core_width - $map_width) / 2}]] $map_y R0]
-dict set spots centre_low_west [list [snap_x [expr {$core_width / 2 - $window_gap / 2 - $window_width}]] $window_y MX]
-dict set spots centre_low_east [list [snap_x [expr {$core_width / 2 + $window_gap / 2}]] $window_y MX]
+# Map and windows upright in the centre column, the map above the windows.
+# The column's west edge is window 0's, and the map stands on it with its
+# pins facing west; window 1 stands back to back with window 0, pins east.
+lassign [master_size $map_master 1] map_width map_height
+lassign [master_size $win_master 1] window_width window_height
+set window_gap  [expr {2 * $macro_clearance}]
+set column_x    [snap_x [expr {$core_width / 2 - $window_gap / 2 - $window_width}]]
+set map_y       [expr {floor(($centre_top - $north_band - $map_height) / $row_height) * $row_height}]
+set window_y    [snap_y [expr {$map_y - $centre_band - $window_height}]]
+dict set spots centre_high     [list $column_x $map_y R270]
+dict set spots centre_low_west [list $column_x $window_y R270]
+dict set spots centre_low_east [list [snap_x [expr {$core_width / 2 + $window_gap / 2}]] $window_y R90]
 
 foreach entry $macro_plan {
   lassign $entry pattern master spot
@@ -179,9 +182,9 @@ foreach entry $macro_plan {
   $inst setPlacementStatus FIRM
 }
 
-set upright_macros {}
+set upright_macros $centre_macros
 if {$core_width < $north_row_min_width} {
-  set upright_macros {*u_stage_host_wr.u_sram *u_stage_host_rd.u_sram}
+  lappend upright_macros *u_stage_host_wr.u_sram *u_stage_host_rd.u_sram
 }
 foreach inst [block_macros] {
   set box [$inst getBBox]

@@ -26,20 +26,10 @@ set_false_path -to [all_outputs]
 # Routing resources
 # ----------------------------------------------------------------------------
 
-# Metal2 and Metal3 are kept lighter for pin access, which the detailed
-# router spends most of its time on. The central macros block every
-# vertical layer over 850 um of the core width, and the channels beside
-# them carry about 840 crossing nets, so Metal2 cannot be reserved as
-# heavily as on an open core. The keep-out's routing obstructions come with
-# the floorplan.
+# Capacity held back on each layer for the detailed router, from settings.
+# The keep-out's routing obstructions come with the floorplan.
 set_routing_layers -signal [join $signal_layers -]
-set layer_adjustments {
-  Metal2 0.30
-  Metal3 0.30
-  Metal4 0.10
-  Metal5 0.10
-}
-dict for {layer adjustment} $layer_adjustments {
+dict for {layer adjustment} $grt_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
@@ -47,16 +37,16 @@ dict for {layer adjustment} $layer_adjustments {
 # Global route
 # ----------------------------------------------------------------------------
 
-# The router leaves a few dozen overflowing edges beside the central macros
-# after 50 iterations and fails outright on any left after the last, so the
-# remainder is taken to the detailed router and reported from the
-# congestion file.
+# The router fails outright on any overflow left after its last iteration,
+# so a remainder is taken to the detailed router and reported from the
+# congestion file. The routed database is saved before the antenna repair.
 pin_access
 global_route -congestion_iterations 60 -allow_congestion -verbose \
   -congestion_report_file $flow_dir/grt_congestion.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+write_db $flow_dir/grt_route.odb
 
 # ----------------------------------------------------------------------------
 # Antennas
@@ -67,7 +57,7 @@ report_worst_slack -min
 # for setup and did not finish hold in another 30 (run grt-02). The misses
 # are left to an ECO on the routed database, with extracted parasitics.
 
-set antenna_iterations 5
+set antenna_iterations 3
 set antenna_margin     10
 
 repair_antennas sg13g2_antennanp -iterations $antenna_iterations -ratio_margin $antenna_margin

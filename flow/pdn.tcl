@@ -63,10 +63,16 @@ add_pdn_stripe -grid sram_upright -layer Metal5 -width 2.0 -pitch 20.0 -offset 5
 add_pdn_connect -grid sram_upright -layers {Metal4 Metal5}
 add_pdn_connect -grid sram_upright -layers {Metal5 TopMetal1}
 
-# On a turned macro the bars run east-west at an irregular pitch, so each
-# bar gets its own Metal5 strap along it, centred on it. The offsets come
-# from the master's pins (pdngen centres a strap on its offset).
+# On a turned macro the bars run east-west at an irregular pitch, so a
+# Metal5 strap runs along a bar, centred on it. The offsets come from the
+# master's pins (pdngen centres a strap on its offset). Only every fourth
+# bar of each net gets a strap: with a strap on every bar, Metal5 had no
+# track left over a turned macro, and the east-west nets could not cross
+# the walls or the centre column (global route of run fp-col-01). The bars
+# are joined inside the macro, and the core grid's TopMetal1 straps cross
+# each Metal5 strap every 25.2 um.
 set strap_on_bar 2.0
+set strap_every  4
 set turned_orients {R90 R270}
 
 proc bar_offsets {master orient} {
@@ -102,10 +108,19 @@ foreach entry [lsort -unique $turned_masters] {
   set grid sram_[$master getName]_$orient
   define_pdn_grid -name $grid -macro -cells [$master getName] -orient $orient \
     -halo 2.0 -voltage_domains CORE
-  dict for {offset net} [bar_offsets $master $orient] {
+  set count [dict create VDD 0 VSS 0]
+  set straps 0
+  foreach offset [lsort -real [dict keys [set bars [bar_offsets $master $orient]]]] {
+    set net [dict get $bars $offset]
+    dict incr count $net
+    if {([dict get $count $net] - 1) % $strap_every != 0} {
+      continue
+    }
     add_pdn_stripe -grid $grid -layer Metal5 -width $strap_on_bar -nets $net \
       -offset $offset -pitch [microns [$master getWidth]] -number_of_straps 1
+    incr straps
   }
+  puts "grid $grid: $straps Metal5 straps on [dict size $bars] bars"
   add_pdn_connect -grid $grid -layers {Metal4 Metal5}
   add_pdn_connect -grid $grid -layers {Metal5 TopMetal1}
 }

@@ -91,8 +91,15 @@ set north_row_min_width 1450.0
 set pin_channel         40.0
 set macro_clearance     10.0
 
-# Logic band between the map and the windows.
-set centre_band         300.0
+# The map and the two windows stand upright in one column at the core
+# centre, so that Metal5 crosses them and the vertical layers pass on both
+# sides. Lying flat, the map (784 um) and the window pair (853 um) closed
+# Metal2 and Metal4 over most of the width between the walls (runs grt-01
+# and fp-trial-01). Logic bands separate the map from the host macros'
+# channel and from the windows, for the east-west nets on Metal3.
+set centre_macros       {*u_map_ram.u_sram *u_window0.u_sram *u_window1.u_sram}
+set north_band          100.0
+set centre_band         200.0
 
 # ----------------------------------------------------------------------------
 # Keep-out
@@ -106,6 +113,10 @@ set keepout_layers      {Metal1 Metal2 Metal3 Metal4 Metal5}
 # ----------------------------------------------------------------------------
 
 set signal_layers       {Metal2 Metal5}
+
+# Global-route capacity held back on each layer for the detailed router's
+# pin access and vias.
+set grt_adjustments     {Metal2 0.30 Metal3 0.30 Metal4 0.10 Metal5 0.10}
 set grid_layers         {Metal5 TopMetal1 TopMetal2}
 
 # ----------------------------------------------------------------------------

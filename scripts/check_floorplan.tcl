@@ -277,9 +277,9 @@ verdict pad-sides $problems "$pad_count pads"
 # Macros
 # ----------------------------------------------------------------------------
 
-set upright {}
+set upright $centre_macros
 if {$core_width < $north_row_min_width} {
-  set upright {*u_stage_host_wr.u_sram *u_stage_host_rd.u_sram}
+  lappend upright *u_stage_host_wr.u_sram *u_stage_host_rd.u_sram
 }
 verdict macro-placement [macro_placement_faults] "[llength [block_macros]] macros"
 verdict macro-orientation [macro_orientation_faults $upright]
