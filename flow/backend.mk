@@ -54,8 +54,28 @@ eco: drt
 	@$(STAGE) eco $(FLOW_DIR)/eco.odb flow/eco.tcl flow/settings.tcl $(KIT) $(SDC_FILES) $(FLOW_DIR)/drt.odb -- \
 	  sh -c 'for step in fast slow edit; do ECO_STEP=$$step $(OPENROAD) flow/eco.tcl || exit 1; done'
 
-finish: drt
-	@$(STAGE) finish $(FLOW_DIR)/final.odb flow/finish.tcl $(KIT) $(SDC_FILES) $(FLOW_DIR)/drt.odb -- \
+# Repair on the routed chip, one mode at a time, each on the parasitics
+# extracted from the database before it. Placement parasitics understated
+# the routed nets (run eco-02: -2.56 ns of setup behind a gate driving
+# 0.25 pF, hold misses at the SRAM inputs).
+POST_MODES := func mbist shift
+
+.PHONY: postroute
+
+postroute: eco
+	@$(STAGE) postroute $(FLOW_DIR)/postroute.odb flow/postroute.tcl flow/settings.tcl $(KIT) $(SDC_FILES) \
+	  $(FLOW_DIR)/eco.odb -- \
+	  sh -c 'input=eco; \
+	    for mode in $(POST_MODES); do \
+	      POST_STEP=extract POST_IN=$$input $(OPENROAD) flow/postroute.tcl || exit 1; \
+	      POST_STEP=repair POST_IN=$$input POST_MODE=$$mode POST_MODES="$(POST_MODES)" \
+	        $(OPENROAD) flow/postroute.tcl || exit 1; \
+	      input=postroute_$$mode; \
+	    done; \
+	    cp $(FLOW_DIR)/$$input.odb $(FLOW_DIR)/postroute.odb'
+
+finish: postroute
+	@$(STAGE) finish $(FLOW_DIR)/final.odb flow/finish.tcl $(KIT) $(SDC_FILES) $(FLOW_DIR)/postroute.odb -- \
 	  $(OPENROAD) flow/finish.tcl
 
 # The kit's seal ring script and metal fill script run as they are, and
@@ -96,12 +116,14 @@ views: finish
 # ----------------------------------------------------------------------------
 
 # The sign-off command, then the project's own checks of what it does not
-# measure. Every one runs, and the target fails if any failed.
-OWN_CHECKS := check-floorplan-final check-scan-shift check-four-state check-map-decision
+# measure. Every one runs, and the target fails if any failed. SIGNOFF_ARGS
+# passes options such as --record.
+OWN_CHECKS   := check-floorplan-final check-scan-shift check-four-state check-map-decision
+SIGNOFF_ARGS ?=
 
 signoff: gds views
 	@status=0; \
-	signoff run signoff/rbc_chip.toml -D flow=$(FLOW_DIR) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/rbc_chip.toml -D flow=$(FLOW_DIR) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  echo "=== $$check"; \
 	  $(MAKE) --no-print-directory $$check FOURSTATE_DB=$(FLOW_DIR)/final.odb || { status=1; echo "=== $$check FAILED"; }; \

@@ -71,6 +71,18 @@ if {$step in {fast slow}} {
   if {$eco_in eq "drt"} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $rules
+    # The extraction does not annotate the timer in this build (run
+    # eco-02), so its SPEF is written and read back. SPEF reads a net named
+    # like an instance as that instance's pins, so such nets (clock leaf
+    # nets named after their buffer) are renamed first, as the finish stage
+    # renames them.
+    foreach net [$block getNets] {
+      if {[$block findInst [$net getName]] ne "NULL"} {
+        $net rename [$net getName]_net
+      }
+    }
+    write_spef $flow_dir/eco_$step.spef
+    read_spef $flow_dir/eco_$step.spef
   } else {
     estimate_parasitics -placement
   }

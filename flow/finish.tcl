@@ -9,7 +9,7 @@ set flow_dir $::env(FLOW_DIR)
 set_thread_count $::env(THREADS)
 
 read_libs slow
-read_db $flow_dir/drt.odb
+read_db $flow_dir/postroute.odb
 
 # Plain fill only. The kit's decap cells break the Metal1 spacing rule M1.b.
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

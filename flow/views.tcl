@@ -35,6 +35,9 @@ set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patter
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rules
 write_spef $views/rbc_chip_$corner.spef
+# The extraction does not annotate the timer in this build, so the timing
+# model is written from the SPEF read back.
+read_spef $views/rbc_chip_$corner.spef
 
 # ----------------------------------------------------------------------------
 # Views

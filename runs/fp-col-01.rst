@@ -21,14 +21,14 @@ floorplan stage printed them::
 
 Sum of overflow over the gcells of the congestion report, three iterations:
 
-=====================================  ==========  ========
-Floorplan, adjustments M2/M3/M4/M5     Horizontal  Vertical
-=====================================  ==========  ========
-Committed (cts-02), 0.30/0.30/0.10/0.10  267       3,336
-fp-trial-01, 0.30/0.30/0.10/0.10       47          1,802
-Column, 0.30/0.30/0.10/0.10            947         78
-Column, 0.65/0.50/0.15/0.15            2,005       93
-=====================================  ==========  ========
+=========================================  ==========  ========
+Floorplan, adjustments M2/M3/M4/M5         Horizontal  Vertical
+=========================================  ==========  ========
+Committed (cts-02), 0.30/0.30/0.10/0.10    267         3,336
+fp-trial-01, 0.30/0.30/0.10/0.10           47          1,802
+Column, 0.30/0.30/0.10/0.10                947         78
+Column, 0.65/0.50/0.15/0.15                2,005       93
+=========================================  ==========  ========
 
 The vertical overflow is gone. The horizontal overflow lies over the map (x 990
 to 1110 um, y 1400 to 2170 um), in gcells that the report gives a capacity of
