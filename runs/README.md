@@ -29,6 +29,7 @@ utilization over the core (cells and SRAMs).
 | fp-col-01 | 1480.80 x 2071.44 | map and windows upright in a centre column; clock tree and repair; global route of 3 iterations | core_clk +0.065 (func), -0.288 (mbist), placement parasitics | - | +0.049 | 1,025 (overflow sum, zero Metal5 capacity over turned macros) | - | 1,758,339 (design), 57% | [fp-col-01](fp-col-01.rst) |
 | fp-col-02 | 1480.80 x 2071.44 | Metal5 straps on every fourth stripe of turned macros; global route of 3 iterations | - | - | - | 391 (overflow sum) | - | 53.9% at placement | [fp-col-02](fp-col-02.rst) |
 | route-01 | 1480.80 x 2071.44 | global and detailed route (drt) | core_clk -2.564, ports -0.506, extracted | -133.1 (core_clk) | -0.015 (slow), -0.057 (fast) | 0 | 0 | 1,761,975 (design), 57% | [route-01](route-01.rst) |
+| eco-02 | 1480.80 x 2071.44 | eco stage on route-01 (forwarded-clock delay, port hold) | core_clk -2.564, ports +0.558 (slow) / +0.014 (fast), extracted | -133.0 | -0.017 (core_clk), -0.006 (ports) | 0 | 0 | 1,762,682 (design), 57% | [eco-02](eco-02.rst) |
 
 The RTL changed between runs: 42,818 cells at place-02, 43,564 at place-03,
 43,393 at place-04, 36,713 at place-05 and place-06, 37,043 at place-07 and
