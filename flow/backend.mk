@@ -75,7 +75,7 @@ postroute: eco
 	    cp $(FLOW_DIR)/$$input.odb $(FLOW_DIR)/postroute.odb'
 
 finish: postroute
-	@$(STAGE) finish $(FLOW_DIR)/final.odb flow/finish.tcl $(KIT) $(SDC_FILES) $(FLOW_DIR)/postroute.odb -- \
+	@$(STAGE) finish $(FLOW_DIR)/final.odb flow/finish.tcl flow/settings.tcl $(KIT) $(SDC_FILES) $(FLOW_DIR)/postroute.odb -- \
 	  $(OPENROAD) flow/finish.tcl
 
 # The kit's seal ring script and metal fill script run as they are, and
