@@ -6,7 +6,7 @@
 KLAYOUT := klayout
 SIGNOFF_OUT ?= build/signoff/rbc_chip
 
-.PHONY: cts repair grt drt finish gds views signoff check-floorplan-final slack
+.PHONY: cts repair grt drt finish gds views signoff check-floorplan-final check-floorplan-final-cases slack
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -118,7 +118,8 @@ views: finish
 # The sign-off command, then the project's own checks of what it does not
 # measure. Every one runs, and the target fails if any failed. SIGNOFF_ARGS
 # passes options such as --record.
-OWN_CHECKS   := check-floorplan-final check-scan-shift check-four-state check-map-decision
+OWN_CHECKS   := check-floorplan-final check-floorplan-final-cases check-scan-shift check-four-state \
+                check-map-decision
 SIGNOFF_ARGS ?=
 
 signoff: gds views
@@ -133,6 +134,16 @@ signoff: gds views
 # Floorplan, utilization and scan targets on the finished database
 check-floorplan-final: finish
 	CHECK_DB=$(FLOW_DIR)/final.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# Each case spoils a copy of the finished database (routed wires, clock
+# tree), and the check that it names must then fail.
+ROUTED_CASES := $(wildcard tests/cases/routed_*.tcl)
+
+check-floorplan-final-cases: finish
+	@test -n "$(ROUTED_CASES)" || { echo "no routed cases"; exit 1; }; \
+	for case in $(ROUTED_CASES); do \
+	  scripts/check_case.sh $$case || exit 1; \
+	done
 
 # ----------------------------------------------------------------------------
 # Slack by mode and corner

@@ -7,6 +7,7 @@
 # check_case.sh tests/cases/CASE
 #
 # floorplan_*.tcl  edits a copy of the placed database for the floorplan check
+# routed_*.tcl     edits a copy of the final database for the floorplan check
 # settings_*.tcl   overrides flow settings for the floorplan check
 # supply_*.tcl     edits a copy of the placed database for the supply check
 # sdc_*.sdc        replaces the functional constraints of the timing stage
@@ -25,10 +26,11 @@ export THREADS=${THREADS:-4}
 openroad="openroad -no_init -exit -threads $THREADS"
 
 spoil() {
+  source_db=${1:-place}
   cat > "$work/spoil.tcl" <<SPOIL
-read_db $flow_dir/place.odb
+read_db $flow_dir/$source_db.odb
 source $case
-write_db $work/place.odb
+write_db $work/$source_db.odb
 SPOIL
   $openroad "$work/spoil.tcl" > "$work/spoil.log" 2>&1 || {
     echo "$name: could not spoil the database" >&2
@@ -40,6 +42,10 @@ case $name in
   floorplan_*)
     spoil
     CHECK_DB=$work/place.odb $openroad scripts/check_floorplan.tcl > "$log" 2>&1
+    ;;
+  routed_*)
+    spoil final
+    CHECK_DB=$work/final.odb $openroad scripts/check_floorplan.tcl > "$log" 2>&1
     ;;
   settings_*)
     CHECK_SETTINGS=$case $openroad scripts/check_floorplan.tcl > "$log" 2>&1

@@ -50,6 +50,64 @@ proc overlaps {box x0 y0 x1 y1} {
   return [expr {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]}]
 }
 
+# The net a clock net is buffered from: the clock tree puts buffers between
+# a lockup latch and its last flop, but no inverter.
+proc clock_root {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $net
+}
+
+# Routed pieces of a net's wire, decoded: a list of {layer x0 y0 x1 y1} in
+# database units, one for each straight piece between two points of a path,
+# one for each patch (at its point), and one for each via on its top layer.
+proc wire_pieces {wire} {
+  set pieces {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set last {}
+  while {1} {
+    set op [$decoder next]
+    if {$op == $::odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    if {$op in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION \
+        $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
+      set last {}
+    } elseif {$op in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} {
+      lassign [$decoder getPoint] x y
+      if {$last ne {}} {
+        lassign $last lx ly
+        lappend pieces [list [[$decoder getLayer] getName] \
+          [expr {min($lx, $x)}] [expr {min($ly, $y)}] [expr {max($lx, $x)}] [expr {max($ly, $y)}]]
+      }
+      set last [list $x $y]
+    } elseif {$op == $::odb::dbWireDecoder_TECH_VIA || $op == $::odb::dbWireDecoder_VIA} {
+      set via [expr {$op == $::odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
+      if {$last ne {}} {
+        lassign $last lx ly
+        lappend pieces [list [[$via getTopLayer] getName] $lx $ly $lx $ly]
+      }
+    } elseif {$op == $::odb::dbWireDecoder_RECT && $last ne {}} {
+      # A patch lies within a few tracks of its point; its offsets are not
+      # readable from Tcl, so the point stands for it.
+      lassign $last lx ly
+      lappend pieces [list [[$decoder getLayer] getName] $lx $ly $lx $ly]
+    }
+  }
+  return $pieces
+}
+
 set core_width  [microns [$core dx]]
 set core_height [microns [$core dy]]
 
@@ -187,8 +245,9 @@ foreach net [$block getNets] {
   if {$wire eq "NULL"} {
     continue
   }
-  foreach box [$wire getGeometry] {
-    if {[overlaps $box $kx0 $ky0 $kx1 $ky1]} {
+  foreach piece [wire_pieces $wire] {
+    lassign $piece layer x0 y0 x1 y1
+    if {$x0 <= $kx1 && $kx0 <= $x1 && $y0 <= $ky1 && $ky0 <= $y1} {
       lappend problems "net [$net getName] is routed through the keep-out"
       break
     }
@@ -407,7 +466,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       if {$out eq "NULL" || [$mux getNet] ne $out} {
         lappend problems "chain $chain: lockup latch [$inst getName] does not drive [lindex $scan_out_muxes $chain]/A1"
       }
-      if {[[$inst findITerm GATE_N] getNet] ne [[$last findITerm CLK] getNet]} {
+      if {[clock_root [[$inst findITerm GATE_N] getNet]] ne [clock_root [[$last findITerm CLK] getNet]]} {
         lappend problems "chain $chain: lockup latch is not clocked with its last flop"
       }
       set ended 1
@@ -458,10 +517,10 @@ foreach net [$block getNets] {
   set signal [expr {[$net getSigType] ni {POWER GROUND}}]
   set wire [$net getWire]
   if {$signal && $wire ne "NULL"} {
-    foreach box [$wire getGeometry] {
-      set layer [$box getTechLayer]
-      if {[$layer getType] eq "ROUTING" && [lsearch $layer_names [$layer getName]] > $top_allowed} {
-        lappend problems "net [$net getName] is routed on [$layer getName]"
+    foreach piece [wire_pieces $wire] {
+      set layer [lindex $piece 0]
+      if {[lsearch $layer_names $layer] > $top_allowed} {
+        lappend problems "net [$net getName] is routed on $layer"
         break
       }
     }

@@ -6,75 +6,114 @@ chips on 8-bit half-duplex 100 MHz ports, maps host sectors onto three RAID-5 me
 rebuilds a failed member onto the hot spare in the background, scrubs parity, and serves reads of unrebuilt regions
 by reconstruction. The core runs at 137 MHz (7.299 ns) with nine SRAM macros, memory BIST and eight scan chains.
 
-![Placed chip, run place-08](runs/place-08.png)
+![Routed and filled chip, run signoff-01](runs/route-final.png)
 
-The design is **not signed off**, and no full sign-off run has been made yet: the chip has been carried through the
-clock tree, repair and global routing, but not yet through detailed routing to a GDS. The figures below come from the
-RTL of commit 590defa (frozen) and the runs named in each row: cts-02 and grt-02 ran the back-end scripts of commit
-f1a2c1d, grt-03 those of 979b386, eco-01 the stage of a6da3db, logic-01 the sign-off configuration of 979b386, and the own checks
-commit aeac210. The picture is the last one of a whole chip, taken at placement. Timing figures before routing rest on placement
-parasitics, so they are estimates of the final timing.
+The design is **not signed off**. The first full sign-off run (run signoff-01, `make signoff` in every mode at the
+slow, typical and fast corners) ended SIGNOFF FAIL: 20 checks passed (among them lvs, equiv, rtl, gatesim, power and
+crossings), eight failed and one is open; its misses stand in `signoff/pending`, one row each. The chip
+was carried from the RTL of commit 590defa (frozen) through synthesis, scan, floorplan, power grid, placement, clock
+trees, repair, global and detailed routing, the eco and postroute stages, fill and the seal ring to a GDS, with the
+flow of commit 646d6e9; the run's figures are in `runs/signoff.csv`. The picture is that run's GDS with fill and the
+top metals hidden. Commit 90e72e2 changes the finish stage for two of the misses (antenna, supply pins of the
+forwarded-clock cells); that change was run on a copy of the run's database only, not through a new sign-off run.
+Timing is flat, since the chip has one level: every mode is timed on the whole chip, pads included.
 
 ## 1. Targets and Results
 
-The specification's targets and the latest measured figures are listed in the following table.
+The specification's targets and the measured figures are listed in the following table. Figures of run signoff-01
+come from the flow of commit 646d6e9; the others name their run.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock | 137 MHz (7.299 ns) | core_clk setup -0.045 ns (func, mbist) and -0.066 ns (shift, 50 ns) after the tree and repair, placement parasitics; -9.12 ns on the global-route estimate with its detours | cts-02, grt-02 | open: not yet routed and extracted |
-| Setup, slow corner, 5% OCV, all modes | slack >= 0 | func and mbist -0.507 ns (port outputs), shift -0.066 ns, after the tree and repair, placement parasitics | cts-02 | open |
-| Hold, slow and fast corners, all modes | slack >= 0 | +0.056 ns (slow) and +0.051 ns (fast) in every mode after repair, placement parasitics; -1.92 ns on the global-route estimate | cts-02, grt-02 | open: not yet routed and extracted |
-| Port outputs | 4.5 / -1.0 ns into 10 pF | after the tree, setup -0.507 ns (slow) and -0.549 ns (fast), hold +1.04 ns; with the ECO's forwarded-clock delay, setup +0.77 / +0.11 ns and hold +0.10 / +1.75 ns (slow / fast), placement parasitics | cts-02, eco-01 | open: ECO not yet on a routed database |
-| Map decision | within 5 core cycles | 4 cycles on every step from E0 to the plan load (`make check-map-decision`, 67 steps); RTL assertion in every bench run | check-map-decision at aeac210 | closed |
-| XOR of a rebuilt window | at most 512 cycles | 259 cycles (`FIGURE xor_window_cycles`) | bench at 3af48cd, workload | closed in RTL |
-| MBIST March pass over nine macros | at most 30,000 cycles | 5,130 cycles (`FIGURE mbist_cycles`), result read over the host port | bench at 3af48cd, mbist | closed in RTL |
-| Bench, mutants, coverage | every run passes; 26 of 30 and 14 of 20 mutants; 90% lines and branches | 10 of 10 runs pass; 24 of 30 (open) and 16 of 20 mutants; 98.06% lines, 97.75% branches (sign-off coverage, in CI) | CI at 3af48cd; coverage run at 979b386 | mutants open |
-| Equivalence, gate simulation, crossings, structure | pass | size, structure, equiv, crossings, gatesim (every bench run on the synthesized and repaired netlists) and rtl pass | logic-01 | closed before routing; repeated on the final netlist by the full run |
-| Core utilization | 53% | 53.8% at placement (cells and SRAMs over the core); 57% after the tree and repair | place-09, cts-02 | closed at placement |
-| Core aspect | height 1.4 x width | 1,480.80 x 2,071.44 um (1.399), die 2,241 x 2,832 um | place-09 | closed |
-| Scan | 8 chains within 10% | 8 chains of 996 to 997 flops, each ending on a lockup latch; every chain shifts markers, 0011 and PRBS-15 patterns with no X in the gate simulation (`make check-scan-shift` on the placed netlist, 75 s) | place-09, check-scan-shift at aeac210 | closed at placement; final netlist not yet built |
-| Static IR drop | 3% per rail | not yet measured | - | open |
-| Size | about 32,000 cells, CMD_DEPTH 8 to 24 | 37,168 cells at CMD_DEPTH 8 with pads and SRAMs (buffers aside) | place-09 | depth set from synth-depth |
-| Keep-out | square of 15% of core width, south-west | 222 um square, no cells or macros, routing blockage in place | place-09 | closed at placement |
-| GDS with seal ring and fill, DRC, LVS | clean | not yet built | - | open |
+| Core clock, setup at the slow corner, 5% OCV, all modes | 137 MHz (7.299 ns), slack >= 0 | func and mbist -0.423 ns (99 endpoints, the stage clock switches' enable flops), recovery -0.293 ns; shift -0.348 ns (scan_en); typical +0.158 ns, fast +0.019 ns | signoff-01 | open |
+| Hold, slow and fast corners, all modes | slack >= 0 | every register and SRAM path met (slow +0.037 ns in shift, fast +0.068 ns); one port output -0.060 ns at the slow corner | signoff-01 | open (one pin) |
+| Port outputs | 4.5 / -1.0 ns into 10 pF | setup met at every corner (fast +0.019 ns is the worst setup of func); hold -0.060 ns on host_data[7] at the slow corner | signoff-01 | open |
+| Port register skew | within 0.5 ns of the mean (with macros) | io_clk port registers 1.40 ns (slow) | signoff-01 | open |
+| Slew, capacitance, fanout | Liberty and SDC limits | 138 pins over slew and 155 over capacitance (51 pad pins at 10.29 pF against their 10 pF tables) at the slow corner; 6 clock roots at fanout 16 | signoff-01 | open |
+| Map decision | within 5 core cycles | 4 cycles on every step from E0 to the plan load (`make check-map-decision`, 67 steps); RTL assertion in every bench run | signoff-01 (own check) | closed |
+| XOR of a rebuilt window | at most 512 cycles | 259 cycles (`FIGURE xor_window_cycles`) | signoff-01 (bench) | closed |
+| MBIST March pass over nine macros | at most 30,000 cycles | 5,130 cycles (`FIGURE mbist_cycles`), result read over the host port | signoff-01 (bench) | closed |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 19 of 19 bench items; 98.06% lines, 97.75% branches; 24 of 30 (open) and 16 of 20 mutants | signoff-01 | mutants open |
+| Equivalence, RTL match, gate simulation, crossings, structure, LVS | pass | all pass on the final netlist and GDS | signoff-01 | closed |
+| Core utilization | 53% | 53.9% at placement; 57.5% on the final database (own check) | place stage, signoff-01 | open on the final database |
+| Core aspect | height 1.4 x width | core 1,480.80 x 2,071.44 um (1.399), die 2,241 x 2,832 um | signoff-01 | closed |
+| Scan | 8 chains within 10% | 8 chains of 996 to 997 flops, each ending on a lockup latch; every chain shifts markers, 0011 and PRBS-15 with no X on the final netlist (`make check-scan-shift`) | signoff-01 (own check) | closed |
+| Static IR drop | 3% per rail | not measured: the IR check stopped on 26 unconnected supply pins (fixed in the finish stage of 90e72e2, run finish-01) | signoff-01 | open |
+| Power | estimate | 248.8 mW on the workload, 161.7 mW of it in the pads | signoff-01 | - |
+| Keep-out | square of 15% of core width, south-west | 222 um square, no cells, macros or signal wires (own check on the final database) | signoff-01 | closed |
+| Routing on Metal1 to Metal5, antennas | clean | no router marker, 4,455,391 um of wire; 14 nets over the antenna ratio; no routed signal wire above Metal5 (own check; sign-off's top_layer item counts the bond pads' pins) | signoff-01 | open (antenna) |
+| GDS with seal ring and fill, DRC | clean | GDS built; 25 density markers in 5 rules, none of any other rule | signoff-01 | open |
 
 ## 2. What Is Closed and What Is Open
 
 Closed: the interface specification, the plan, two Murphi protocol models (`make model`), the full-size RTL, the
-self-checking bench with its reference model (ten runs), the constraints for `func`, `shift` and `mbist`, the flow
-through placement with scan stitched and the power grid built, the clock trees with the stage clock switches, the SRAM
-clock branch and the forwarded-clock taps (run cts-02), coverage in CI, and the project's own checks of scan shift,
-four-state reset and the map-decision bound.
+self-checking bench with its reference model, the constraints for `func`, `shift` and `mbist`, coverage in CI, the
+flow from RTL to a filled GDS with its seal ring (`make gds`) and the hand-off views (`make views`), and in run
+signoff-01 the checks lock, design, bench, coverage, size, structure, equiv, rtl, crossings, gatesim, placement,
+macros, parasitics, corners, sdc, constrained, exceptions, power, lvs and goals. Of the project's own checks, scan
+shift, four-state reset and the map-decision bound pass on the run's final database, and the floorplan and scan
+target check passes every item but utilization. That check first stopped on the routed database (it read wires
+through a method that this OpenROAD build lacks) and took the clock tree's split of a lockup latch's clock net for a
+fault; both were corrected after the run, and its new cases on a spoiled copy of the final database fail as they
+should (`make check-floorplan-final-cases`).
 
-Open: global routing leaves 28 overflowing edges beside the central macro rows after 52 minutes, its detours make the
-route estimate of timing far worse than the placement estimate (run grt-02), and the antenna repair's incremental
-routes through that congestion stalled (run grt-03). Timing repair has therefore moved to an ECO on the routed
-database, and the floorplan of the central macros is the next change: with the window SRAMs upright, a short global
-route showed half the overflow, all of it left at the map row (run fp-trial-01). Detailed routing, fill, GDS and the full
-sign-off run are not reached. The port outputs against their
-forwarded clocks miss setup by about 0.5 ns at both corners after the tree; the ECO stage (`make eco`) adds delay to
-each forwarded clock and closes them on the repaired database (run eco-01), but has not yet run on a routed one. Also
-open: the mutant bar over all modules (24 of 30 caught, the six survivors and their causes are listed in
-`signoff/pending`). Each known miss stands in `signoff/pending` with its figure and cause.
+The floorplan stands the map and window SRAMs upright in a centre column and puts Metal5 straps on
+every fourth supply stripe of the turned macros: global routing went from 28 overflowing edges after 52 minutes to
+none in five minutes, and detailed routing ended with no violation in 49 minutes (runs fp-col-01, fp-col-02,
+route-01). The eco stage closes the port outputs against their forwarded clocks (run eco-02), and the postroute stage
+repairs slew, capacitance, setup and hold on the routed chip, one mode at a time, on extracted parasitics.
 
-Known weaknesses, none of them failing a check:
+Open, from run signoff-01 (each with its figure and cause in `signoff/pending`):
+
+- Setup and recovery at the slow corner: the stage clock switches' falling-edge enable flops take their reset and
+  select from one synchronizer in `u_stage_m3`, which synthesis merged from six, across the die in half a cycle
+  (func and mbist setup -0.423 ns on 99 endpoints, recovery -0.293 ns on 62); in shift, `scan_en` reaches a switch
+  flop's scan enable 0.348 ns late. The flow's own extraction saw -0.090 ns; sign-off's slow corner takes the
+  maximum-RC rules.
+- Port outputs: one host data pin misses hold at the slow corner by 0.060 ns (func, mbist).
+- Electrical: slew at the map SRAM's inputs (up to 2.4 ns against 0.6 ns at the slow corner) and on other long nets
+  (138 pins at the slow corner), the pad pins' load (the board's 10 pF plus 0.29 pF of bond pad is above the 10 pF
+  that the bidirectional pads' tables reach), and six clock root buffers with a fanout of 16 against 8.
+- Clocks: the io_clk port registers of the five ports spread by up to 1.4 ns at the slow corner against 0.5 ns, and
+  five clock pins see 246 ps of slew at the typical corner against 150 ps.
+- Antenna (14 nets) and grid (26 supply pins of the forwarded-clock delay cells, which also stopped the IR check):
+  the postroute stage routes without antenna repair, and `global_connect` passes dont_touch cells by. Commit 90e72e2
+  repairs both in the finish stage (run finish-01, on a copy of the run's database); not yet signed off.
+- DRC: 25 density markers (global Activ and GatPoly, and 800 um windows of Metal2 to Metal4 in the core); no
+  other rule of the kit's deck fails. The kit's fill script runs without its Activ step, and the project's fill
+  does not reach the densities. LVS passes.
+- Routing: `top_layer` counts the TopMetal2 pin of each bond pad cell as a signal net above Metal5. This is a fault of
+  the command (a `tool:` row); the own check `check-floorplan-final` (routing-layers) stands in and finds no routed
+  signal wire above Metal5 in the final database.
+- Utilization: 57.5% of the core on the final database against 53% (53.9% at placement; the tree, repair, eco and
+  postroute cells add the rest), from the own floorplan check.
+- The mutant bar over all modules (24 of 30 caught against 26).
+
+Known weaknesses, none of them failing a check of its own:
 
 - The BIST register and compare logic is repeated in the three SRAM wrappers, and `host_link` and `member_link`
   repeat their crossing code. A shared module would serve each pair.
-- Synthesis merges the equal reset synchronizers of the six stage clock switches into one flop.
+- Synthesis merges the equal reset synchronizers of the six stage clock switches into one flop, whose fan-out now
+  sets the worst recovery path (above).
 - Every scan chain begins on a falling-edge flop, so a chain shifts in one cycle less than its length at tester
   timing, and chain 7 ends on a staging read register without reset, so `scan_out[7]` and, through the m2 pads,
   `scan_out[2]` are unknown until the first shift.
-- The antenna repair of the global-route stage reroutes its nets through the congested grid, at about five
-  minutes an iteration, and was stopped after 40 minutes (run grt-03).
-
-Timing is flat, since the chip has one level: every mode is timed on the whole chip, pads included.
+- `extract_parasitics` in this OpenROAD build leaves the timer unannotated; every script that extracts writes the
+  SPEF and reads it back. The flow's extraction is the kit's nominal rules, so its slack reads better than sign-off's
+  slow corner (-0.090 against -0.423 ns on the same paths).
+- The postroute stage estimates its new nets from placement; after routing, each pass found new misses (func setup
+  -2.56 ns, then -1.45 ns in the next mode's extraction). One pass per mode is all that the flow runs.
+- The SRAM inputs carry no antenna diodes of their own, and the stricter antenna deck that counts them has not been
+  run on the GDS.
+- The detailed route stage runs one antenna reroute more than needed: it reads the return value of
+  `repair_antennas` as a count (about six minutes a run).
 
 ## 3. RTL Freeze
 
-The RTL is frozen at commit 590defa, the last commit that changed `rtl/`. No run or review item since calls for an RTL
-change: the misses after the clock tree lie in the clock structure, the routing and the port timing, which the flow
-and the ECO stage address. A later RTL change needs a reason from a report, a review or a failing test.
+The RTL is frozen at commit 590defa, the last commit that changed `rtl/`. A later RTL change needs a reason from a
+report, a review or a failing test. Run signoff-01 gives one candidate: the worst setup and recovery paths start at the
+stage clock switches' synchronizers, which synthesis merged from six into one (section 2); keeping them apart would be
+an RTL or synthesis change with that report as its reason. It has not been made.
 
 ## 4. Use
 
@@ -95,15 +134,17 @@ target check with its bad-input cases. `.ci/run` calls it.
 
 rebuilds the chip from a clean checkout to the GDS and the hand-off views, runs the full sign-off command on them, and
 then the project's own checks: the floorplan, utilization and scan chain targets on the finished database
-(`check-floorplan-final`), the scan shift simulation through every chain of the final netlist (`check-scan-shift`),
+(`check-floorplan-final`, with its cases on a spoiled copy of that database, `check-floorplan-final-cases`), the scan shift simulation through every chain of the final netlist (`check-scan-shift`),
 the four-state reset simulation (`check-four-state`) and the map-decision bound (`check-map-decision`). Each own check
 has bad-input cases (`check-cases`, `check-scan-shift-case`, `check-four-state-case`, `check-map-decision-case`). It
 takes hours and runs outside CI. `FLOW_DIR` names the build folder (default `build/flow`), `THREADS` the thread count
 of every OpenROAD stage and `DRT_THREADS` that of detailed routing.
 
 Other targets: `make synth`, `floorplan`, `scan`, `pdn`, `place`, `timing`, `check-floorplan`, `model`,
-`model-faults`, the back-end stages `cts`, `repair`, `grt`, `drt`, `eco`, `finish`, `gds`, `views`, and `slack`
-(reports by mode and corner). Each flow stage saves a database under `FLOW_DIR` and is redone only when the content of
+`model-faults`, the back-end stages `cts`, `repair`, `grt`, `drt`, `eco` (forwarded-clock delay and port hold on the
+routed chip), `postroute` (slew, capacitance, setup and hold repair on the routed chip, one mode at a time, on
+extracted parasitics), `finish`, `gds`, `views`, and `slack` (reports by mode and corner; routed databases are
+extracted). `make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. Each flow stage saves a database under `FLOW_DIR` and is redone only when the content of
 its inputs or its command changes.
 
 ## 5. Contents
@@ -118,4 +159,4 @@ its inputs or its command changes.
 | `signoff/` | Sign-off configuration, locked limits, pending list |
 | `scripts/`, `tests/` | Own checks (floorplan and scan targets, scan shift, four-state reset, map decision), their benches and bad inputs in `tests/cases/` |
 | `doc/` | Plan, interface specification, integration notes, constraints, protocol models, verification, design review |
-| `runs/` | Run table, run records and layout pictures |
+| `runs/` | Run table, run records, layout pictures, timing excerpts and the sign-off figures (`signoff.csv`) |

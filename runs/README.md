@@ -30,6 +30,8 @@ utilization over the core (cells and SRAMs).
 | fp-col-02 | 1480.80 x 2071.44 | Metal5 straps on every fourth stripe of turned macros; global route of 3 iterations | - | - | - | 391 (overflow sum) | - | 53.9% at placement | [fp-col-02](fp-col-02.rst) |
 | route-01 | 1480.80 x 2071.44 | global and detailed route (drt) | core_clk -2.564, ports -0.506, extracted | -133.1 (core_clk) | -0.015 (slow), -0.057 (fast) | 0 | 0 | 1,761,975 (design), 57% | [route-01](route-01.rst) |
 | eco-02 | 1480.80 x 2071.44 | eco stage on route-01 (forwarded-clock delay, port hold) | core_clk -2.564, ports +0.558 (slow) / +0.014 (fast), extracted | -133.0 | -0.017 (core_clk), -0.006 (ports) | 0 | 0 | 1,762,682 (design), 57% | [eco-02](eco-02.rst) |
+| signoff-01 | 1480.80 x 2071.44 | postroute, finish, GDS with seal ring and fill, full sign-off (SIGNOFF FAIL) | -0.423 (func, slow), sign-off extraction | -12.88 | -0.060 (one port output) | 0 | 25 (density), 0 router markers | 994,387, 57.5% | [signoff-01](signoff-01.rst) |
+| finish-01 | 1480.80 x 2071.44 | finish stage of 90e72e2 on signoff-01's postroute database | - | - | - | - | 0 antenna nets, 26 supply pins joined | - | [finish-01](finish-01.rst) |
 
 The RTL changed between runs: 42,818 cells at place-02, 43,564 at place-03,
 43,393 at place-04, 36,713 at place-05 and place-06, 37,043 at place-07 and
@@ -39,10 +41,11 @@ nothing, no endpoint is unconstrained, the macros are legal and both
 supplies are connected. Setup and hold misses are reported, not failed,
 before the clock tree.
 
-![place-08](place-08.png)
+![signoff-01](route-final.png)
 
-Timing excerpts by mode and corner (summary by clock, worst setup path and
-worst hold path) after the clock tree and repair of run cts-02, with
-placement parasitics, are in `timing-cts-02/`. They were cut from the
-reports of `make slack STAGE_NAME=repair`. No routed or extracted timing
-exists yet.
+Timing excerpts by mode and corner: the worst setup and hold path of each
+mode and corner of the full sign-off run signoff-01 are in
+`timing-signoff-01/` (cut from the run's reports by
+`scripts/timing_excerpts.sh`). Summaries by clock from the flow's own
+reports are in `timing-cts-02/` (placement parasitics), `timing-route-01/`
+and `timing-eco-02/` (extracted, SPEF read back), from `make slack`.
