@@ -534,6 +534,12 @@ core cycles              host and link-chip models. It measures each step from E
                          rebuild, and rebuilt and unrebuilt regions
 =======================  ===========================================================  ==============================
 
+The floorplan and scan target check (``make check-floorplan`` on the placed database in CI, ``make
+check-floorplan-final`` on the finished one) holds utilization, aspect, keep-out, pad sides, macro placement and
+orientation, pin channels, chain balance and stitching, and routing layers to their targets. Its bad inputs spoil a
+copy of the placed database (a macro in the keep-out, two macros overlapping, wall pins turned outward, a short
+keep-out setting) or of the finished one (a signal wire on TopMetal1, a lockup latch clocked from another tree).
+
 The scan check counts one shift cycle less than a chain's length at tester timing, because every chain begins on a
 falling-edge flop that takes the bit driven in the same cycle. The scan outputs of chains 2 and 7 are unknown in test
 mode until the first shift, because chain 7 ends on a staging read register without reset whose value returns
