@@ -8,41 +8,43 @@ by reconstruction. The core runs at 137 MHz (7.299 ns) with nine SRAM macros, me
 
 ![Routed and filled chip, run signoff-01](runs/route-final.png)
 
-The design is **not signed off**. The first full sign-off run (run signoff-01, `make signoff` in every mode at the
-slow, typical and fast corners) ended SIGNOFF FAIL: 20 checks passed (among them lvs, equiv, rtl, gatesim, power and
-crossings), eight failed and one is open; its misses stand in `signoff/pending`, one row each. The chip
-was carried from the RTL of commit 590defa (frozen) through synthesis, scan, floorplan, power grid, placement, clock
-trees, repair, global and detailed routing, the eco and postroute stages, fill and the seal ring to a GDS, with the
-flow of commit 646d6e9; the run's figures are in `runs/signoff.csv`. The picture is that run's GDS with fill and the
-top metals hidden. Commit 90e72e2 changes the finish stage for two of the misses (antenna, supply pins of the
-forwarded-clock cells); that change was run on a copy of the run's database only, not through a new sign-off run.
-Timing is flat, since the chip has one level: every mode is timed on the whole chip, pads included.
+The design is **not signed off**. Two full sign-off runs (`make signoff`, every mode at the slow, typical and fast
+corners) are recorded. Run signoff-01 (flow of commit 646d6e9) ended SIGNOFF FAIL with 20 checks passed, eight failed
+and one open. Run signoff-02 (flow of commit 988aaa4, whose finish stage adds antenna repair and joins the supply pins
+of the forwarded-clock cells) passes antenna, grid and IR as well, and ended SIGNOFF FAIL, with 20 checks passed,
+failed only on the pending rows of grid, antenna and ir, under which nothing failed any more (the rows are now
+removed), and with every other miss open on its pending row. The misses of signoff-02 stand in `signoff/pending`, one
+row each, and its figures in `runs/signoff.csv`. The chip was carried from the RTL of commit 590defa (frozen) through
+synthesis, scan, floorplan, power grid, placement, clock trees, repair, global and detailed routing, the eco and
+postroute stages, fill and the seal ring to a GDS. The picture is the GDS of signoff-01 with fill and the top metals
+hidden (signoff-02 differs by 14 antenna diodes and their wires). Timing is flat, since the chip has one level: every
+mode is timed on the whole chip, pads included.
 
 ## 1. Targets and Results
 
-The specification's targets and the measured figures are listed in the following table. Figures of run signoff-01
-come from the flow of commit 646d6e9; the others name their run.
+The specification's targets and the measured figures are listed in the following table. Figures of run signoff-02
+come from the flow of commit 988aaa4; the others name their run.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, setup at the slow corner, 5% OCV, all modes | 137 MHz (7.299 ns), slack >= 0 | func and mbist -0.423 ns (99 endpoints, the stage clock switches' enable flops), recovery -0.293 ns; shift -0.348 ns (scan_en); typical +0.158 ns, fast +0.019 ns | signoff-01 | open |
-| Hold, slow and fast corners, all modes | slack >= 0 | every register and SRAM path met (slow +0.037 ns in shift, fast +0.068 ns); one port output -0.060 ns at the slow corner | signoff-01 | open (one pin) |
-| Port outputs | 4.5 / -1.0 ns into 10 pF | setup met at every corner (fast +0.019 ns is the worst setup of func); hold -0.060 ns on host_data[7] at the slow corner | signoff-01 | open |
-| Port register skew | within 0.5 ns of the mean (with macros) | io_clk port registers 1.40 ns (slow) | signoff-01 | open |
-| Slew, capacitance, fanout | Liberty and SDC limits | 138 pins over slew and 155 over capacitance (51 pad pins at 10.29 pF against their 10 pF tables) at the slow corner; 6 clock roots at fanout 16 | signoff-01 | open |
-| Map decision | within 5 core cycles | 4 cycles on every step from E0 to the plan load (`make check-map-decision`, 67 steps); RTL assertion in every bench run | signoff-01 (own check) | closed |
-| XOR of a rebuilt window | at most 512 cycles | 259 cycles (`FIGURE xor_window_cycles`) | signoff-01 (bench) | closed |
-| MBIST March pass over nine macros | at most 30,000 cycles | 5,130 cycles (`FIGURE mbist_cycles`), result read over the host port | signoff-01 (bench) | closed |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 19 of 19 bench items; 98.06% lines, 97.75% branches; 24 of 30 (open) and 16 of 20 mutants | signoff-01 | mutants open |
-| Equivalence, RTL match, gate simulation, crossings, structure, LVS | pass | all pass on the final netlist and GDS | signoff-01 | closed |
-| Core utilization | 53% | 53.9% at placement; 57.5% on the final database (own check) | place stage, signoff-01 | open on the final database |
-| Core aspect | height 1.4 x width | core 1,480.80 x 2,071.44 um (1.399), die 2,241 x 2,832 um | signoff-01 | closed |
-| Scan | 8 chains within 10% | 8 chains of 996 to 997 flops, each ending on a lockup latch; every chain shifts markers, 0011 and PRBS-15 with no X on the final netlist (`make check-scan-shift`) | signoff-01 (own check) | closed |
-| Static IR drop | 3% per rail | not measured: the IR check stopped on 26 unconnected supply pins (fixed in the finish stage of 90e72e2, run finish-01) | signoff-01 | open |
-| Power | estimate | 248.8 mW on the workload, 161.7 mW of it in the pads | signoff-01 | - |
-| Keep-out | square of 15% of core width, south-west | 222 um square, no cells, macros or signal wires (own check on the final database) | signoff-01 | closed |
-| Routing on Metal1 to Metal5, antennas | clean | no router marker, 4,455,391 um of wire; 14 nets over the antenna ratio; no routed signal wire above Metal5 (own check; sign-off's top_layer item counts the bond pads' pins) | signoff-01 | open (antenna) |
-| GDS with seal ring and fill, DRC | clean | GDS built; 25 density markers in 5 rules, none of any other rule | signoff-01 | open |
+| Core clock, setup at the slow corner, 5% OCV, all modes | 137 MHz (7.299 ns), slack >= 0 | func and mbist -0.447 ns (95 endpoints, the stage clock switches' enable flops), recovery -0.310 ns; shift -0.630 ns (scan_en); typical +0.185 ns, fast +0.033 ns | signoff-02 | open |
+| Hold, slow and fast corners, all modes | slack >= 0 | every register and SRAM path met (slow +0.039 ns in shift, fast +0.069 ns); three port outputs short, worst -0.108 ns at the slow corner | signoff-02 | open (three pins) |
+| Port outputs | 4.5 / -1.0 ns into 10 pF | setup met at every corner; hold -0.108 ns on host_data[7] (3 of 45 pins) at the slow corner | signoff-02 | open |
+| Port register skew | within 0.5 ns of the mean (with macros) | io_clk port registers 1.40 ns (slow) | signoff-02 | open |
+| Slew, capacitance, fanout | Liberty and SDC limits | 139 pins over slew and 155 over capacitance (51 pad pins at 10.29 pF against their 10 pF tables) at the slow corner; 6 clock roots at fanout 16 | signoff-02 | open |
+| Map decision | within 5 core cycles | 4 cycles on every step from E0 to the plan load (`make check-map-decision`, 67 steps); RTL assertion in every bench run | signoff-01 (own check; RTL unchanged since) | closed |
+| XOR of a rebuilt window | at most 512 cycles | 259 cycles (`FIGURE xor_window_cycles`) | signoff-02 (bench) | closed |
+| MBIST March pass over nine macros | at most 30,000 cycles | 5,130 cycles (`FIGURE mbist_cycles`), result read over the host port | signoff-02 (bench) | closed |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 19 of 19 bench items; 98.06% lines, 97.75% branches; 24 of 30 (open) and 16 of 20 mutants | signoff-02 | mutants open |
+| Equivalence, RTL match, gate simulation, crossings, structure, LVS | pass | all pass on the final netlist and GDS in both runs | signoff-01, signoff-02 | closed |
+| Core utilization | 53% | 53.9% at placement; 57.5% on the final database (own check) | place stage, signoff-02 | open on the final database |
+| Core aspect | height 1.4 x width | core 1,480.80 x 2,071.44 um (1.399), die 2,241 x 2,832 um | signoff-02 | closed |
+| Scan | 8 chains within 10% | 8 chains of 996 to 997 flops, each ending on a lockup latch; every chain shifts markers, 0011 and PRBS-15 with no X on the final netlist (`make check-scan-shift`) | signoff-02 (own check) | closed |
+| Static IR drop | 3% per rail | 0.53% on VDD (6.34 mV) and 0.56% on VSS (6.67 mV), fed at the three pads of each rail | signoff-02 | closed |
+| Power | estimate | 248.6 mW on the workload, 161.3 mW of it in the pads and 44.8 mW in the clock trees | signoff-02 | - |
+| Keep-out | square of 15% of core width, south-west | 222 um square, no cells, macros or signal wires (own check on the final database) | signoff-02 | closed |
+| Routing on Metal1 to Metal5, antennas | clean | no router marker; no antenna violation; no routed signal wire above Metal5 (own check; sign-off's top_layer item counts the bond pads' pins) | signoff-02 | closed (top_layer a fault of the command) |
+| GDS with seal ring and fill, DRC | clean | GDS built; 25 density markers in 5 rules (AFil.g 1, GFil.g 1, M2Fil.h 11, M3Fil.h 6, M4Fil.h 6), none of any other rule | signoff-02 | open |
 
 ## 2. What Is Closed and What Is Open
 
@@ -50,8 +52,9 @@ Closed: the interface specification, the plan, two Murphi protocol models (`make
 self-checking bench with its reference model, the constraints for `func`, `shift` and `mbist`, coverage in CI, the
 flow from RTL to a filled GDS with its seal ring (`make gds`) and the hand-off views (`make views`), and in run
 signoff-01 the checks lock, design, bench, coverage, size, structure, equiv, rtl, crossings, gatesim, placement,
-macros, parasitics, corners, sdc, constrained, exceptions, power, lvs and goals. Of the project's own checks, scan
-shift, four-state reset and the map-decision bound pass on the run's final database, and the floorplan and scan
+macros, parasitics, corners, sdc, constrained, exceptions, power, lvs and goals; in run signoff-02 also antenna, grid
+and IR (IR drop 0.53% on VDD and 0.56% on VSS). Of the project's own checks, scan shift, four-state reset and the map-decision bound pass on the
+final databases of both runs, and the floorplan and scan
 target check passes every item but utilization. That check first stopped on the routed database (it read wires
 through a method that this OpenROAD build lacks) and took the clock tree's split of a lockup latch's clock net for a
 fault; both were corrected after the run, and its new cases on a spoiled copy of the final database fail as they
@@ -63,22 +66,19 @@ none in five minutes, and detailed routing ended with no violation in 49 minutes
 route-01). The eco stage closes the port outputs against their forwarded clocks (run eco-02), and the postroute stage
 repairs slew, capacitance, setup and hold on the routed chip, one mode at a time, on extracted parasitics.
 
-Open, from run signoff-01 (each with its figure and cause in `signoff/pending`):
+Open, from run signoff-02 (each with its figure and cause in `signoff/pending`):
 
 - Setup and recovery at the slow corner: the stage clock switches' falling-edge enable flops take their reset and
   select from one synchronizer in `u_stage_m3`, which synthesis merged from six, across the die in half a cycle
-  (func and mbist setup -0.423 ns on 99 endpoints, recovery -0.293 ns on 62); in shift, `scan_en` reaches a switch
-  flop's scan enable 0.348 ns late. The flow's own extraction saw -0.090 ns; sign-off's slow corner takes the
-  maximum-RC rules.
-- Port outputs: one host data pin misses hold at the slow corner by 0.060 ns (func, mbist).
+  (func and mbist setup -0.447 ns on 95 endpoints, recovery -0.310 ns on 62); in shift, `scan_en` reaches a switch
+  flop's scan enable 0.630 ns late. The flow's own extraction saw -0.090 ns before the finish stage's antenna diodes;
+  sign-off's slow corner takes the maximum-RC rules, and no stage times the chip after those diodes.
+- Port outputs: three host data pins miss hold at the slow corner, by up to 0.108 ns (func, mbist).
 - Electrical: slew at the map SRAM's inputs (up to 2.4 ns against 0.6 ns at the slow corner) and on other long nets
-  (138 pins at the slow corner), the pad pins' load (the board's 10 pF plus 0.29 pF of bond pad is above the 10 pF
+  (139 pins at the slow corner), the pad pins' load (the board's 10 pF plus 0.29 pF of bond pad is above the 10 pF
   that the bidirectional pads' tables reach), and six clock root buffers with a fanout of 16 against 8.
 - Clocks: the io_clk port registers of the five ports spread by up to 1.4 ns at the slow corner against 0.5 ns, and
   five clock pins see 246 ps of slew at the typical corner against 150 ps.
-- Antenna (14 nets) and grid (26 supply pins of the forwarded-clock delay cells, which also stopped the IR check):
-  the postroute stage routes without antenna repair, and `global_connect` passes dont_touch cells by. Commit 90e72e2
-  repairs both in the finish stage (run finish-01, on a copy of the run's database); not yet signed off.
 - DRC: 25 density markers (global Activ and GatPoly, and 800 um windows of Metal2 to Metal4 in the core); no
   other rule of the kit's deck fails. The kit's fill script runs without its Activ step, and the project's fill
   does not reach the densities. LVS passes.

@@ -32,6 +32,7 @@ utilization over the core (cells and SRAMs).
 | eco-02 | 1480.80 x 2071.44 | eco stage on route-01 (forwarded-clock delay, port hold) | core_clk -2.564, ports +0.558 (slow) / +0.014 (fast), extracted | -133.0 | -0.017 (core_clk), -0.006 (ports) | 0 | 0 | 1,762,682 (design), 57% | [eco-02](eco-02.rst) |
 | signoff-01 | 1480.80 x 2071.44 | postroute, finish, GDS with seal ring and fill, full sign-off (SIGNOFF FAIL) | -0.423 (func, slow), sign-off extraction | -12.88 | -0.060 (one port output) | 0 | 25 (density), 0 router markers | 994,387, 57.5% | [signoff-01](signoff-01.rst) |
 | finish-01 | 1480.80 x 2071.44 | finish stage of 90e72e2 on signoff-01's postroute database | - | - | - | - | 0 antenna nets, 26 supply pins joined | - | [finish-01](finish-01.rst) |
+| signoff-02 | 1480.80 x 2071.44 | finish with antenna repair and supply pins (90e72e2), GDS, full sign-off (SIGNOFF FAIL) | -0.447 (func, slow), sign-off extraction | -12.32 | -0.108 (three port outputs) | 0 | 25 (density), 0 router markers | 994,534, 57.5% | [signoff-02](signoff-02.rst) |
 
 The RTL changed between runs: 42,818 cells at place-02, 43,564 at place-03,
 43,393 at place-04, 36,713 at place-05 and place-06, 37,043 at place-07 and
@@ -44,8 +45,8 @@ before the clock tree.
 ![signoff-01](route-final.png)
 
 Timing excerpts by mode and corner: the worst setup and hold path of each
-mode and corner of the full sign-off run signoff-01 are in
-`timing-signoff-01/` (cut from the run's reports by
+mode and corner of the full sign-off runs are in `timing-signoff-01/` and
+`timing-signoff-02/` (cut from the run's reports by
 `scripts/timing_excerpts.sh`). Summaries by clock from the flow's own
 reports are in `timing-cts-02/` (placement parasitics), `timing-route-01/`
 and `timing-eco-02/` (extracted, SPEF read back), from `make slack`.
