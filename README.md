@@ -100,7 +100,7 @@ Known weaknesses, none of them failing a check of its own:
   `scan_out[2]` are unknown until the first shift.
 - `extract_parasitics` in this OpenROAD build leaves the timer unannotated; every script that extracts writes the
   SPEF and reads it back. The flow's extraction is the kit's nominal rules, so its slack reads better than sign-off's
-  slow corner (-0.090 against -0.423 ns on the same paths).
+  slow corner (-0.090 against -0.423 ns on the same paths in run signoff-01, before the antenna diodes).
 - The postroute stage estimates its new nets from placement; after routing, each pass found new misses (func setup
   -2.56 ns, then -1.45 ns in the next mode's extraction). One pass per mode is all that the flow runs.
 - The SRAM inputs carry no antenna diodes of their own, and the stricter antenna deck that counts them has not been
