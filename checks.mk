@@ -80,3 +80,25 @@ check-map-decision-case:
 	for case in $(MAP_DECISION_CASES); do \
 	  python3 scripts/map_decision.py --case $$case || exit 1; \
 	done
+
+# ----------------------------------------------------------------------------
+# MBIST against planted SRAM faults
+# ----------------------------------------------------------------------------
+
+MBIST_WORK  ?= build/mbist
+MBIST_CASES := $(wildcard tests/cases/mbist_*.patch)
+
+.PHONY: check-mbist-faults check-mbist-faults-case
+
+# The own SRAM models against the kit's, every macro and port with a
+# stuck-at bit and a coupling fault, and stuck-at cells in the kit's models
+check-mbist-faults:
+	@python3 tests/mbist/mbist_faults.py --out $(MBIST_WORK)
+
+# Each case patches a copy of the RTL or the models, and the check must then
+# fail
+check-mbist-faults-case:
+	@test -n "$(MBIST_CASES)" || { echo "no MBIST fault cases"; exit 1; }; \
+	for case in $(MBIST_CASES); do \
+	  python3 tests/mbist/mbist_faults.py --out $(MBIST_WORK) --case $$case || exit 1; \
+	done

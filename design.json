@@ -77,6 +77,7 @@
   "bench": {
     "top": "rbc_tb",
     "files": [
+      "tb/rbc_fault.sv",
       "tb/rbc_model.sv",
       "tb/rbc_tb.sv"
     ],
@@ -94,7 +95,9 @@
       "+test=member_errors",
       "+test=resets",
       "+test=ordering",
-      "+test=turnaround"
+      "+test=turnaround",
+      "+test=mbist_faults",
+      "+test=sweep_share"
     ]
   },
   "spec": "doc/interface.rst",

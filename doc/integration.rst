@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. integration.rst : Pennant-RBC pinout, board and hand-off notes
+.. integration.rst : Pennant-RBC pinout, board, test and hand-off notes
 .. ===========================================================================
 
 ====================================
@@ -9,7 +9,9 @@ Pennant-RBC Integration Notes
 Pennant-RBC is the scrub and rebuild engine of a stand-alone SATA RAID-5 bridge. On the board it sits between the
 host-side SATA link chip and four drive-side SATA link chips, three members and a spare, each connected to one of its
 five 8-bit half-duplex ports. Behaviour at the pins is specified in the Pennant-RBC Interface Specification, and the
-design in the Pennant-RBC Design Specification. These notes give what a board and a chip integrator need beyond them.
+design in the Pennant-RBC Design Specification. These notes give what a board designer, a chip integrator and the
+test floor need beyond them. Figures marked with a run name were measured in that run. The design is not signed off,
+and section 9 lists what is still missed.
 
 1. Package and Supplies
 =======================
@@ -17,9 +19,9 @@ design in the Pennant-RBC Design Specification. These notes give what a board an
 1.1 Package
 -----------
 
-The die is 2,191 by 2,764 um and carries 73 bonded pads, 61 for signals and 12 for supplies, in a 100-lead QFP. The
-27 leads without a pad are left unconnected. Every pad is 80 um wide and sits on its side in the order given in
-section 2, and the GDS carries the seal ring.
+The die is 2,241 by 2,832 um and carries 73 bonded pads, 61 for signals and 12 for supplies, in a 100-lead QFP. The
+27 leads without a pad are left unconnected. Every pad cell is 80 um wide and 180 um deep and sits on its side in the
+order given in section 2. The bond pads are 70 um square on TopMetal2, between the pad cells and the 70 um seal ring.
 
 1.2 Supplies
 ------------
@@ -36,19 +38,52 @@ IOVDD    3.3 V        North 1, east 13, west 13              Pad ring output dri
 IOVSS    0 V          North 18, east 12, west 12             Pad ring output drivers
 =======  ===========  =====================================  =============================================
 
-The timing corners are 1.08 V and 3.0 V at 125 C (slow) and 1.32 V and 3.6 V at -40 C (fast), so each supply must
-stay within those limits at the pads. At full load the core draws about 50 mW and the pad ring about 115 mW, most of
-it to charge the 10 pF port loads (estimate, Pennant-RBC Design Specification, section 9.1).
+The timing corners are 1.08 V and 3.0 V at 125 C (slow), 1.2 V and 3.3 V at 25 C (typical) and 1.32 V and 3.6 V at
+-40 C (fast), so each supply must stay within the slow and fast values at the pads.
+
+1.3 Power and IR drop
+---------------------
+
+Sign-off measures the power on the testbench's sustained workload with extracted parasitics, and the static drop of
+the core grid fed at the three VDD and three VSS pads. The results are listed in the following table.
+
+==============================  ======================  ====================  ==========
+Quantity                        Limit                   Measured              Run
+==============================  ======================  ====================  ==========
+Static drop on VDD              3% (36 mV)              6.34 mV (0.53%)       signoff-02
+Static drop on VSS              3% (36 mV)              6.67 mV (0.56%)       signoff-02
+Power, whole chip               none                    248.6 mW              signoff-02
+Power in the pads               none                    161.3 mW              signoff-02
+Power in the clock trees        none                    44.8 mW               signoff-02
+==============================  ======================  ====================  ==========
+
+The pads take most of the power because every port output drives 10 pF at 3.3 V. The current of the pads on IOVDD
+and IOVSS does not flow through the core grid and is not part of the drop.
 
 2. Pinout
 =========
 
-2.1 Pad order
+2.1 Pad cells
 -------------
 
 Positions count along each side, west to east on the north and south sides and south to north on the east and west
 sides. The order is fixed by the floorplan stage of the flow. Each port keeps its pads together, with its clocks and
-``P_frame`` between its data pins. In the tables the pad cell names omit the common prefix ``sg13g2_IOPad``.
+``P_frame`` between its data pins. In the tables the pad cell names omit the common prefix ``sg13g2_IOPad``. The pad
+cells of the kit are listed in the following table.
+
+===========  =============  ========  ======================================================================
+Pad cell     Direction      Drive     Notes
+===========  =============  ========  ======================================================================
+In           Input          none      No pull-up or pull-down
+Out16mA      Output         16 mA     Used for the forwarded clocks and ``alert``
+InOut16mA    Bidirectional  16 mA     No pull. Used for every ``P_data`` and ``P_frame`` pin
+Vdd, Vss     Supply         none      Core supply
+IOVdd        Supply         none      Pad ring supply
+IOVss        Supply         none      Pad ring ground
+===========  =============  ========  ======================================================================
+
+The 16 mA pads' Liberty views limit their pad pin to 2.19 pF at the slow corner, and their delay tables reach 10 pF.
+Every output is timed into the board's 10 pF from those tables.
 
 2.2 North side
 --------------
@@ -56,28 +91,28 @@ sides. The order is fixed by the floorplan stage of the flow. Each port keeps it
 The north side holds the host port, the clock and reset inputs, and one pair each of core and I/O supply pads. Its
 pads are listed from west to east in the following table.
 
-====  ================  ======  =========  ======================
-Pos.  Signal            Type    Pad cell   Instance
-====  ================  ======  =========  ======================
-1     IOVDD             Supply  IOVdd      ``u_pad_iovdd_north0``
-2     ``host_data[0]``  Inout   InOut16mA  ``u_pad_host_data0``
-3     ``host_data[1]``  Inout   InOut16mA  ``u_pad_host_data1``
-4     ``host_data[2]``  Inout   InOut16mA  ``u_pad_host_data2``
-5     ``host_data[3]``  Inout   InOut16mA  ``u_pad_host_data3``
-6     ``host_rx_clk``   Input   In         ``u_pad_host_rx_clk``
-7     ``host_frame``    Inout   InOut16mA  ``u_pad_host_frame``
-8     VDD               Supply  Vdd        ``u_pad_vdd_north0``
-9     ``core_clk``      Input   In         ``u_pad_core_clk``
-10    ``io_clk``        Input   In         ``u_pad_io_clk``
-11    ``rst_n``         Input   In         ``u_pad_rst_n``
-12    VSS               Supply  Vss        ``u_pad_vss_north0``
-13    ``host_tx_clk``   Output  Out16mA    ``u_pad_host_tx_clk``
-14    ``host_data[4]``  Inout   InOut16mA  ``u_pad_host_data4``
-15    ``host_data[5]``  Inout   InOut16mA  ``u_pad_host_data5``
-16    ``host_data[6]``  Inout   InOut16mA  ``u_pad_host_data6``
-17    ``host_data[7]``  Inout   InOut16mA  ``u_pad_host_data7``
-18    IOVSS             Supply  IOVss      ``u_pad_iovss_north0``
-====  ================  ======  =========  ======================
+====  ================  ======  =========  =====  ======================
+Pos.  Signal            Type    Pad cell   Drive  Instance
+====  ================  ======  =========  =====  ======================
+1     IOVDD             Supply  IOVdd      none   ``u_pad_iovdd_north0``
+2     ``host_data[0]``  Inout   InOut16mA  16 mA  ``u_pad_host_data0``
+3     ``host_data[1]``  Inout   InOut16mA  16 mA  ``u_pad_host_data1``
+4     ``host_data[2]``  Inout   InOut16mA  16 mA  ``u_pad_host_data2``
+5     ``host_data[3]``  Inout   InOut16mA  16 mA  ``u_pad_host_data3``
+6     ``host_rx_clk``   Input   In         none   ``u_pad_host_rx_clk``
+7     ``host_frame``    Inout   InOut16mA  16 mA  ``u_pad_host_frame``
+8     VDD               Supply  Vdd        none   ``u_pad_vdd_north0``
+9     ``core_clk``      Input   In         none   ``u_pad_core_clk``
+10    ``io_clk``        Input   In         none   ``u_pad_io_clk``
+11    ``rst_n``         Input   In         none   ``u_pad_rst_n``
+12    VSS               Supply  Vss        none   ``u_pad_vss_north0``
+13    ``host_tx_clk``   Output  Out16mA    16 mA  ``u_pad_host_tx_clk``
+14    ``host_data[4]``  Inout   InOut16mA  16 mA  ``u_pad_host_data4``
+15    ``host_data[5]``  Inout   InOut16mA  16 mA  ``u_pad_host_data5``
+16    ``host_data[6]``  Inout   InOut16mA  16 mA  ``u_pad_host_data6``
+17    ``host_data[7]``  Inout   InOut16mA  16 mA  ``u_pad_host_data7``
+18    IOVSS             Supply  IOVss      none   ``u_pad_iovss_north0``
+====  ================  ======  =========  =====  ======================
 
 2.3 East side
 -------------
@@ -85,34 +120,34 @@ Pos.  Signal            Type    Pad cell   Instance
 The east side holds member ports m0 and m1 and one pair of I/O supply pads. Its pads are listed from south to north in
 the following table.
 
-====  ==============  ======  =========  =====================  ============
-Pos.  Signal          Type    Pad cell   Instance               In test mode
-====  ==============  ======  =========  =====================  ============
-1     ``m0_data[0]``  Inout   InOut16mA  ``u_pad_m0_data0``     scan_in[0]
-2     ``m0_data[1]``  Inout   InOut16mA  ``u_pad_m0_data1``     scan_in[1]
-3     ``m0_data[2]``  Inout   InOut16mA  ``u_pad_m0_data2``     scan_in[2]
-4     ``m0_data[3]``  Inout   InOut16mA  ``u_pad_m0_data3``     scan_in[3]
-5     ``m0_rx_clk``   Input   In         ``u_pad_m0_rx_clk``
-6     ``m0_frame``    Inout   InOut16mA  ``u_pad_m0_frame``
-7     ``m0_tx_clk``   Output  Out16mA    ``u_pad_m0_tx_clk``
-8     ``m0_data[4]``  Inout   InOut16mA  ``u_pad_m0_data4``     scan_in[4]
-9     ``m0_data[5]``  Inout   InOut16mA  ``u_pad_m0_data5``     scan_in[5]
-10    ``m0_data[6]``  Inout   InOut16mA  ``u_pad_m0_data6``     scan_in[6]
-11    ``m0_data[7]``  Inout   InOut16mA  ``u_pad_m0_data7``     scan_in[7]
-12    IOVSS           Supply  IOVss      ``u_pad_iovss_east0``
-13    IOVDD           Supply  IOVdd      ``u_pad_iovdd_east0``
-14    ``m1_data[0]``  Inout   InOut16mA  ``u_pad_m1_data0``
-15    ``m1_data[1]``  Inout   InOut16mA  ``u_pad_m1_data1``
-16    ``m1_data[2]``  Inout   InOut16mA  ``u_pad_m1_data2``
-17    ``m1_data[3]``  Inout   InOut16mA  ``u_pad_m1_data3``
-18    ``m1_rx_clk``   Input   In         ``u_pad_m1_rx_clk``
-19    ``m1_frame``    Inout   InOut16mA  ``u_pad_m1_frame``
-20    ``m1_tx_clk``   Output  Out16mA    ``u_pad_m1_tx_clk``
-21    ``m1_data[4]``  Inout   InOut16mA  ``u_pad_m1_data4``
-22    ``m1_data[5]``  Inout   InOut16mA  ``u_pad_m1_data5``
-23    ``m1_data[6]``  Inout   InOut16mA  ``u_pad_m1_data6``
-24    ``m1_data[7]``  Inout   InOut16mA  ``u_pad_m1_data7``
-====  ==============  ======  =========  =====================  ============
+====  ==============  ======  =========  =====  =====================  ============
+Pos.  Signal          Type    Pad cell   Drive  Instance               In test mode
+====  ==============  ======  =========  =====  =====================  ============
+1     ``m0_data[0]``  Inout   InOut16mA  16 mA  ``u_pad_m0_data0``     scan_in[0]
+2     ``m0_data[1]``  Inout   InOut16mA  16 mA  ``u_pad_m0_data1``     scan_in[1]
+3     ``m0_data[2]``  Inout   InOut16mA  16 mA  ``u_pad_m0_data2``     scan_in[2]
+4     ``m0_data[3]``  Inout   InOut16mA  16 mA  ``u_pad_m0_data3``     scan_in[3]
+5     ``m0_rx_clk``   Input   In         none   ``u_pad_m0_rx_clk``
+6     ``m0_frame``    Inout   InOut16mA  16 mA  ``u_pad_m0_frame``
+7     ``m0_tx_clk``   Output  Out16mA    16 mA  ``u_pad_m0_tx_clk``
+8     ``m0_data[4]``  Inout   InOut16mA  16 mA  ``u_pad_m0_data4``     scan_in[4]
+9     ``m0_data[5]``  Inout   InOut16mA  16 mA  ``u_pad_m0_data5``     scan_in[5]
+10    ``m0_data[6]``  Inout   InOut16mA  16 mA  ``u_pad_m0_data6``     scan_in[6]
+11    ``m0_data[7]``  Inout   InOut16mA  16 mA  ``u_pad_m0_data7``     scan_in[7]
+12    IOVSS           Supply  IOVss      none   ``u_pad_iovss_east0``
+13    IOVDD           Supply  IOVdd      none   ``u_pad_iovdd_east0``
+14    ``m1_data[0]``  Inout   InOut16mA  16 mA  ``u_pad_m1_data0``
+15    ``m1_data[1]``  Inout   InOut16mA  16 mA  ``u_pad_m1_data1``
+16    ``m1_data[2]``  Inout   InOut16mA  16 mA  ``u_pad_m1_data2``
+17    ``m1_data[3]``  Inout   InOut16mA  16 mA  ``u_pad_m1_data3``
+18    ``m1_rx_clk``   Input   In         none   ``u_pad_m1_rx_clk``
+19    ``m1_frame``    Inout   InOut16mA  16 mA  ``u_pad_m1_frame``
+20    ``m1_tx_clk``   Output  Out16mA    16 mA  ``u_pad_m1_tx_clk``
+21    ``m1_data[4]``  Inout   InOut16mA  16 mA  ``u_pad_m1_data4``
+22    ``m1_data[5]``  Inout   InOut16mA  16 mA  ``u_pad_m1_data5``
+23    ``m1_data[6]``  Inout   InOut16mA  16 mA  ``u_pad_m1_data6``
+24    ``m1_data[7]``  Inout   InOut16mA  16 mA  ``u_pad_m1_data7``
+====  ==============  ======  =========  =====  =====================  ============
 
 2.4 South side
 --------------
@@ -120,17 +155,17 @@ Pos.  Signal          Type    Pad cell   Instance               In test mode
 The south side holds the test and alert pins and two pairs of core supply pads. Its pads are listed from west to east
 in the following table.
 
-====  =============  ======  ========  ====================
-Pos.  Signal         Type    Pad cell  Instance
-====  =============  ======  ========  ====================
-1     VDD            Supply  Vdd       ``u_pad_vdd_south0``
-2     VSS            Supply  Vss       ``u_pad_vss_south0``
-3     ``test_mode``  Input   In        ``u_pad_test_mode``
-4     ``scan_en``    Input   In        ``u_pad_scan_en``
-5     ``alert``      Output  Out16mA   ``u_pad_alert``
-6     VSS            Supply  Vss       ``u_pad_vss_south1``
-7     VDD            Supply  Vdd       ``u_pad_vdd_south1``
-====  =============  ======  ========  ====================
+====  =============  ======  ========  =====  ====================
+Pos.  Signal         Type    Pad cell  Drive  Instance
+====  =============  ======  ========  =====  ====================
+1     VDD            Supply  Vdd       none   ``u_pad_vdd_south0``
+2     VSS            Supply  Vss       none   ``u_pad_vss_south0``
+3     ``test_mode``  Input   In        none   ``u_pad_test_mode``
+4     ``scan_en``    Input   In        none   ``u_pad_scan_en``
+5     ``alert``      Output  Out16mA   16 mA  ``u_pad_alert``
+6     VSS            Supply  Vss       none   ``u_pad_vss_south1``
+7     VDD            Supply  Vdd       none   ``u_pad_vdd_south1``
+====  =============  ======  ========  =====  ====================
 
 2.5 West side
 -------------
@@ -138,46 +173,48 @@ Pos.  Signal         Type    Pad cell  Instance
 The west side holds member port m2, the spare slot m3 and one pair of I/O supply pads. Its pads are listed from south
 to north in the following table.
 
-====  ==============  ======  =========  =====================  ============
-Pos.  Signal          Type    Pad cell   Instance               In test mode
-====  ==============  ======  =========  =====================  ============
-1     ``m2_data[0]``  Inout   InOut16mA  ``u_pad_m2_data0``     scan_out[0]
-2     ``m2_data[1]``  Inout   InOut16mA  ``u_pad_m2_data1``     scan_out[1]
-3     ``m2_data[2]``  Inout   InOut16mA  ``u_pad_m2_data2``     scan_out[2]
-4     ``m2_data[3]``  Inout   InOut16mA  ``u_pad_m2_data3``     scan_out[3]
-5     ``m2_rx_clk``   Input   In         ``u_pad_m2_rx_clk``
-6     ``m2_frame``    Inout   InOut16mA  ``u_pad_m2_frame``
-7     ``m2_tx_clk``   Output  Out16mA    ``u_pad_m2_tx_clk``
-8     ``m2_data[4]``  Inout   InOut16mA  ``u_pad_m2_data4``     scan_out[4]
-9     ``m2_data[5]``  Inout   InOut16mA  ``u_pad_m2_data5``     scan_out[5]
-10    ``m2_data[6]``  Inout   InOut16mA  ``u_pad_m2_data6``     scan_out[6]
-11    ``m2_data[7]``  Inout   InOut16mA  ``u_pad_m2_data7``     scan_out[7]
-12    IOVSS           Supply  IOVss      ``u_pad_iovss_west0``
-13    IOVDD           Supply  IOVdd      ``u_pad_iovdd_west0``
-14    ``m3_data[0]``  Inout   InOut16mA  ``u_pad_m3_data0``
-15    ``m3_data[1]``  Inout   InOut16mA  ``u_pad_m3_data1``
-16    ``m3_data[2]``  Inout   InOut16mA  ``u_pad_m3_data2``
-17    ``m3_data[3]``  Inout   InOut16mA  ``u_pad_m3_data3``
-18    ``m3_rx_clk``   Input   In         ``u_pad_m3_rx_clk``
-19    ``m3_frame``    Inout   InOut16mA  ``u_pad_m3_frame``
-20    ``m3_tx_clk``   Output  Out16mA    ``u_pad_m3_tx_clk``
-21    ``m3_data[4]``  Inout   InOut16mA  ``u_pad_m3_data4``
-22    ``m3_data[5]``  Inout   InOut16mA  ``u_pad_m3_data5``
-23    ``m3_data[6]``  Inout   InOut16mA  ``u_pad_m3_data6``
-24    ``m3_data[7]``  Inout   InOut16mA  ``u_pad_m3_data7``
-====  ==============  ======  =========  =====================  ============
+====  ==============  ======  =========  =====  =====================  ============
+Pos.  Signal          Type    Pad cell   Drive  Instance               In test mode
+====  ==============  ======  =========  =====  =====================  ============
+1     ``m2_data[0]``  Inout   InOut16mA  16 mA  ``u_pad_m2_data0``     scan_out[0]
+2     ``m2_data[1]``  Inout   InOut16mA  16 mA  ``u_pad_m2_data1``     scan_out[1]
+3     ``m2_data[2]``  Inout   InOut16mA  16 mA  ``u_pad_m2_data2``     scan_out[2]
+4     ``m2_data[3]``  Inout   InOut16mA  16 mA  ``u_pad_m2_data3``     scan_out[3]
+5     ``m2_rx_clk``   Input   In         none   ``u_pad_m2_rx_clk``
+6     ``m2_frame``    Inout   InOut16mA  16 mA  ``u_pad_m2_frame``
+7     ``m2_tx_clk``   Output  Out16mA    16 mA  ``u_pad_m2_tx_clk``
+8     ``m2_data[4]``  Inout   InOut16mA  16 mA  ``u_pad_m2_data4``     scan_out[4]
+9     ``m2_data[5]``  Inout   InOut16mA  16 mA  ``u_pad_m2_data5``     scan_out[5]
+10    ``m2_data[6]``  Inout   InOut16mA  16 mA  ``u_pad_m2_data6``     scan_out[6]
+11    ``m2_data[7]``  Inout   InOut16mA  16 mA  ``u_pad_m2_data7``     scan_out[7]
+12    IOVSS           Supply  IOVss      none   ``u_pad_iovss_west0``
+13    IOVDD           Supply  IOVdd      none   ``u_pad_iovdd_west0``
+14    ``m3_data[0]``  Inout   InOut16mA  16 mA  ``u_pad_m3_data0``
+15    ``m3_data[1]``  Inout   InOut16mA  16 mA  ``u_pad_m3_data1``
+16    ``m3_data[2]``  Inout   InOut16mA  16 mA  ``u_pad_m3_data2``
+17    ``m3_data[3]``  Inout   InOut16mA  16 mA  ``u_pad_m3_data3``
+18    ``m3_rx_clk``   Input   In         none   ``u_pad_m3_rx_clk``
+19    ``m3_frame``    Inout   InOut16mA  16 mA  ``u_pad_m3_frame``
+20    ``m3_tx_clk``   Output  Out16mA    16 mA  ``u_pad_m3_tx_clk``
+21    ``m3_data[4]``  Inout   InOut16mA  16 mA  ``u_pad_m3_data4``
+22    ``m3_data[5]``  Inout   InOut16mA  16 mA  ``u_pad_m3_data5``
+23    ``m3_data[6]``  Inout   InOut16mA  16 mA  ``u_pad_m3_data6``
+24    ``m3_data[7]``  Inout   InOut16mA  16 mA  ``u_pad_m3_data7``
+====  ==============  ======  =========  =====  =====================  ============
 
 3. Board Requirements
 =====================
 
-3.1 Port wiring
----------------
+3.1 Port wiring and load
+------------------------
 
 Each port's data, ``P_frame`` and forwarded clocks run point to point to one link chip. The port timing of the
 Pennant-RBC Interface Specification, section 2, holds at the chip's pins, and the output delays of 4.5 ns and -1.0 ns
 include the far end's setup and hold and the flight time of data against the forwarded clock. The board must therefore
-match the lengths of each port's data, ``P_frame`` and clock traces. Every output is timed into 10 pF, which the trace
-and the far end's pin together must not exceed.
+match the lengths of each port's data, ``P_frame`` and clock traces.
+
+Every output and inout pin is timed into 10 pF, which the trace and the far end's pin together must not exceed. The
+bond pad adds 0.29 pF inside the chip, so a full 10 pF board load lies just beyond the pads' delay tables (section 9).
 
 3.2 Pull-downs and static pins
 ------------------------------
@@ -188,9 +225,9 @@ up to ten cycles at each turnaround (Pennant-RBC Interface Specification, sectio
 resistor only holds a low level against leakage. A value of 10 kOhm serves and costs a driver 0.33 mA while it drives
 high.
 
-``test_mode`` and ``scan_en`` have no pull inside their pads and must be tied low on the board for operation.
-``alert`` is an active-high output with a 16 mA driver. It changes at no particular clock edge, and the board reads it
-as a level.
+``test_mode`` and ``scan_en`` have no pull inside their pads and must be tied low on the board for operation, or
+driven low by the tester outside test. ``alert`` is an active-high output with a 16 mA driver. It changes at no
+particular clock edge, and the board reads it as a level.
 
 3.3 Absent link chips
 ---------------------
@@ -211,19 +248,23 @@ Clock             Frequency        Duty cycle          Requirement
 ``core_clk``      137 MHz or less  50%, as timed       Free-running, asynchronous to every other clock
 ``io_clk``        100 MHz or less  45 to 55%           Free-running, asynchronous to ``core_clk``. Both ends
                                                        of the duty-cycle range are timed.
-``P_rx_clk`` (5)  100 MHz          Set by the far end  Forwarded by the far end with its data, free-running
+``P_rx_clk`` (5)  100 MHz          Set by the far end  Forwarded by the far end with its data,
+                                                       free-running, within 1,000 ppm of ``io_clk``
 ================  ===============  ==================  ===================================================
+
+``core_clk`` and ``io_clk`` need no phase or frequency relation, since every path between them passes a
+synchronizer, a Gray-coded FIFO or a handshake. The same holds for the timing between each ``P_rx_clk`` and both,
+although its frequency must stay within 1,000 ppm of ``io_clk`` (Pennant-RBC Interface Specification, section 2).
 
 ``io_clk`` sets the rate of every port. Its falling edge launches the port outputs, so a duty cycle outside 45 to
 55% moves the output window of the Pennant-RBC Interface Specification, section 2. The five ``P_tx_clk`` outputs
 carry ``io_clk`` after a fixed delay of about 1.5 ns at the typical corner and run whenever ``io_clk`` runs.
 
-For scan the tester drives ``core_clk`` at 20 MHz (50 ns) with ``test_mode`` high. It drives ``scan_en`` and the scan
-inputs 5 to 20 ns after the rising edge of ``core_clk`` at the pin, and samples the scan outputs on the rising edge of
-``m2_tx_clk``, which then carries the scan clock, with up to 20 ns of setup and 5 ns of hold.
+5. Reset
+========
 
-5. Reset Sequence
-=================
+5.1 Reset sequence
+------------------
 
 The chip is reset as follows:
 
@@ -238,63 +279,293 @@ The chip is reset as follows:
    (Pennant-RBC Interface Specification, section 3.3).
 #. The host may read the ``ID`` register (0x52424301) to confirm that the chip is up.
 
-A port can also be reset alone through the ``CONTROL`` register, as the Pennant-RBC Interface Specification describes
-in section 8. The other ports keep running.
+``rst_n`` and a port reset release the pad drivers at once, without waiting for ``io_clk``, so the output window does
+not apply to that release.
+
+5.2 Reset of one domain
+-----------------------
+
+A domain whose clock does not run stays in reset after ``rst_n`` is released, and the port behind it drives nothing
+and ignores ``P_frame``. The other domains leave reset and run normally. When the clock starts, the domain leaves
+reset within three of its cycles.
+
+One port can be reset alone by writing its bit of ``CONTROL`` (bit 8 for the host port, bits 9 to 12 for m0 to m3).
+The reset takes effect after the ``CFG_RESP`` of that write has been sent. It resets the port's receive, transmit and
+link logic in the ``io_clk`` and ``P_rx_clk`` domains together with the port's handshake in the core, and ``STATUS``
+bits 12 to 8 show the port busy until both sides are released. The core, the other ports and the sweep keep running.
+What a port reset does to work in flight is listed in the following table (Pennant-RBC Interface Specification,
+section 8).
+
+===========  ====================================================================================================
+Port         Effect
+===========  ====================================================================================================
+Member port  The core stops granting the port. An operation in flight is aborted with ``MABORT`` and completes as
+             failed once the link chip confirms the abort or the member is lost. The operation id counter and
+             the timer are kept. A sweep window that the reset affects is retried. After release the chip
+             takes the token again after 600 cycles of ``P_frame`` low.
+Host port    Every outstanding command ends without data or status, and the host must issue it again. Steps
+             already in flight complete on the members, and a write step writes only if all its ``WDATA`` had
+             arrived. The host reclaims the token as after ``rst_n``.
+===========  ====================================================================================================
 
 6. Test Access
 ==============
 
-Scan uses eight chains, entered on ``m0_data[7:0]`` and left on ``m2_data[7:0]`` while ``test_mode`` is high. In that
-state the chip never drives ``m0_data`` and always drives ``m2_data``, so the link chips on m0 and m2 must not drive
-their data pins during scan. Every flop's reset then follows ``rst_n`` directly.
+6.1 Scan
+--------
 
-Memory BIST is started in operation through ``CONTROL`` bit 2 (Pennant-RBC Interface Specification, section 10). It
-runs about 5,130 core cycles (37 us at 137 MHz, estimate), and the host port serves only configuration packets
-meanwhile. It destroys the staging contents and leaves the region map clear. ``MBIST_RESULT`` names each failing macro.
+Scan uses eight chains, entered on ``m0_data[7:0]`` and left on ``m2_data[7:0]`` while ``test_mode`` is high. In that
+state every clock domain runs on ``core_clk``, the chip never drives ``m0_data`` and always drives ``m2_data``, and
+``m2_tx_clk`` carries the scan clock. The link chips on m0 and m2 must therefore not drive their data pins during scan.
+Each ``reset_sync`` passes ``rst_n`` straight to its flops, so ``rst_n`` resets every flop directly and must stay high
+while shifting. The procedure is as follows:
+
+#. Power up as in section 5.1 and set ``test_mode`` high with ``rst_n`` high.
+#. Drive ``core_clk`` at 20 MHz (50 ns, 50% duty cycle).
+#. Shift with ``scan_en`` high, driving each ``scan_in[k]`` on ``m0_data[k]`` and sampling each ``scan_out[k]`` on
+   ``m2_data[k]`` with the rising edge of ``m2_tx_clk``.
+#. Capture with ``scan_en`` low for the capture cycles, then shift again.
+
+The tester timing is listed in the following table, as the shift constraints time it (Pennant-RBC Timing
+Constraints, section 2.4).
+
+=================================================  ============================  ==========  ==========
+Signal                                             Reference                     Min (ns)    Max (ns)
+=================================================  ============================  ==========  ==========
+``scan_en``, ``rst_n``, driven after               Rising ``core_clk`` at pin    5.0         20.0
+Scan inputs and other port inputs, driven after    Rising ``core_clk`` at pin    5.0         20.0
+Scan outputs, change after                         Rising ``m2_tx_clk`` at pin   5.05        29.78
+=================================================  ============================  ==========  ==========
+
+At the slow corner ``scan_en`` driven 20 ns after the edge reaches six falling-edge flops of the stage clock switches
+0.630 ns late (run signoff-02, section 9). Driving it no later than 19.3 ns after the edge would cover that miss.
+The bound is derived from the slack and has not been timed.
+
+Every chain begins on falling-edge flops, which take the bit driven in the same cycle, so a chain of N flops is
+loaded in N - 1 shift cycles. Every chain ends on a lockup latch (``sg13g2_dllrq_1``), which moves the output change
+half a period after the last flop's edge. The chains are stitched by location in horizontal bands, chain 0 the
+southernmost, each running from the m0 pads in the east to the m2 pads in the west. The chains of the final database
+of run signoff-02, from the flow's chain report (``scan_chains.txt`` in the build folder, written by the placement
+stage), are listed in the following table. The release run's report gives the release figures, and the scan shift
+simulation checks the netlist against it.
+
+=====  ==============  ===============  =======  =====================  ===================
+Chain  Scan in         Scan out         Flops    Falling-edge flops     Loaded in (cycles)
+=====  ==============  ===============  =======  =====================  ===================
+0      ``m0_data[0]``  ``m2_data[0]``   997      11                     996
+1      ``m0_data[1]``  ``m2_data[1]``   997      5                      996
+2      ``m0_data[2]``  ``m2_data[2]``   997      3                      996
+3      ``m0_data[3]``  ``m2_data[3]``   997      5                      996
+4      ``m0_data[4]``  ``m2_data[4]``   997      2                      996
+5      ``m0_data[5]``  ``m2_data[5]``   997      8                      996
+6      ``m0_data[6]``  ``m2_data[6]``   996      7                      995
+7      ``m0_data[7]``  ``m2_data[7]``   996      31                     995
+=====  ==============  ===============  =======  =====================  ===================
+
+Chain 7 ends on a staging read register without reset, whose value also reaches the m2 pads through chain 2, so
+``scan_out[7]`` and ``scan_out[2]`` are unknown until the first shift. One load of the longest chain takes
+997 x 50 ns, about 50 us. The scan shift simulation passes every chain on the final netlist of run signoff-02. Capture
+is timed but not simulated.
+
+6.2 Memory BIST
+---------------
+
+Memory BIST runs March C- on all nine SRAM macros in operation (``test_mode`` low, ``core_clk`` at up to 137 MHz) and
+is controlled over the host port with configuration packets (Pennant-RBC Interface Specification, sections 4.2, 7
+and 10). The host must hold the host port's bus token, and it may send at most eight configuration packets in one
+hold. The registers involved are listed in the following table.
+
+=======  ================  ======  ==============================================================================
+Addr     Register          Access  Bits used
+=======  ================  ======  ==============================================================================
+0x01     ``CONTROL``       W       [2] MBIST start, [1] sweep stop
+0x07     ``STATUS``        RO      [0] sweep busy, [2] MBIST busy, [3] MBIST done, [16] MBIST refused
+0x08     ``ALERT_FLAGS``   RW1C    [2] MBIST done
+0x09     ``ALERT_MASK``    RW      [2] lets MBIST done drive ``alert`` (set after reset)
+0x10     ``MBIST_CYCLES``  RO      Core cycles from MBIST start to done
+0x11     ``MBIST_RESULT``  RO      [8:0] failing macros: [0] host write, [1] host read, [5:2] m0 to m3 staging,
+                                   [6] window 0, [7] window 1, [8] map
+=======  ================  ======  ==============================================================================
+
+The test is run as follows, with the packets of each step given in the table after the list:
+
+#. Reset the chip as in section 5.1 and let the host reclaim the token.
+#. Start MBIST by writing 4 to ``CONTROL``. The request is refused while the sweep is busy (``STATUS`` bit 0), and
+   ``STATUS`` bit 16 then shows the refusal until the next accepted request. A refused request can be repeated once
+   a sweep stop (``CONTROL`` bit 1) has ended the sweep.
+#. Wait for ``alert`` or poll ``STATUS`` until bit 3 (MBIST done) is set. New commands get BUSY meanwhile, and
+   configuration packets are served.
+#. Read ``MBIST_RESULT``, which is 0 on a passing part, and ``MBIST_CYCLES``.
+#. Clear the done flag by writing 4 to ``ALERT_FLAGS``.
+
+=========================  ================================  ===========================================
+Step                       Packet                            Bytes on ``host_data``, first byte first
+=========================  ================================  ===========================================
+Start                      ``CFG_WR`` to ``CONTROL``         0x20 0x01 0x00 0x00 0x00 0x04
+Poll                       ``CFG_RD`` of ``STATUS``          0x21 0x07
+Result                     ``CFG_RD`` of ``MBIST_RESULT``    0x21 0x11
+Cycle count                ``CFG_RD`` of ``MBIST_CYCLES``    0x21 0x10
+Clear                      ``CFG_WR`` to ``ALERT_FLAGS``     0x20 0x08 0x00 0x00 0x00 0x04
+=========================  ================================  ===========================================
+
+Each packet is answered by one ``CFG_RESP`` (0x22, the address, then the register's 32 bits, most significant byte
+first). ``MBIST_CYCLES`` must not exceed 30,000 core cycles (219 us at 137 MHz). The testbench measured 5,130 cycles
+(run signoff-02), so the test ends after about 37 us at 137 MHz. MBIST destroys the staging contents and leaves the
+region map clear. The testbench checks ``MBIST_RESULT`` to be 0 and injects no failing macro (Pennant-RBC
+Verification, section 6).
 
 7. Keep-Out for the Monitor
 ===========================
 
 A square at the south-west corner of the core is reserved for a process and temperature monitor at the next mask
-set. It is 15% of the core width on a side (214.56 by 215.46 um) and spans x = 380.16 to 594.72 um and y = 378.00 to
-593.46 um from the die's lower left corner. It holds no cells, macros or signal wiring on Metal1 to Metal5 in this
-mask set, and only the supply grid on the top metals crosses it. The nearest pads are the first VDD and VSS pads of
-the south side.
+set. It is 15% of the core width on a side, rounded up to whole placement sites (0.48 um) across and to whole rows
+(3.78 um) up, and its lower left corner is the core's. The floorplan stage derives it from the core outline, so it
+moves with any change of the core, and prints the core origin and the keep-out size in its log. The figures of the
+final database of run signoff-02 are listed in the following table, in um from the die's lower left corner.
+
+=========================  =====================  ==========================================================
+Quantity                   Value                  Derivation
+=========================  =====================  ==========================================================
+Core width                 1,480.80 um            3,085 sites of 0.48 um
+Core origin                (379.68, 378.00)       Floorplan stage
+Keep-out width (x)         222.24 um              0.15 x 1,480.80 = 222.12 um, up to 463 sites
+Keep-out height (y)        223.02 um              222.12 um up to 59 rows of 3.78 um
+x range                    379.68 to 601.92 um    Core origin plus width
+y range                    378.00 to 601.02 um    Core origin plus height
+=========================  =====================  ==========================================================
+
+The keep-out holds no cells, macros, rows or signal wiring on Metal1 to Metal5 in this mask set. The supply stripes
+on TopMetal1 and TopMetal2 cross it, and fill is not kept out of it. The nearest pads are the first VDD and VSS pads
+of the south side.
 
 8. Hand-Off Views
 =================
 
-The Makefile builds the hand-off views from the routed database of one checkout. They are listed in the following
-table.
+8.1 Views
+---------
 
-===========  =========================================================================================
-View         Content
-===========  =========================================================================================
-GDS          The whole die on the IHP SG13G2 layers, with pad ring, bond pads, seal ring and fill
-LEF          Abstract of the die with its outline, bond pad pins and obstructions
-Liberty      Timing model of the chip's pins
-Netlist      Flat gate-level Verilog after scan insertion and routing, with pads and macros as instances
-SPEF         Parasitics extracted from the routed layout
-SDC          Constraints of the three modes (func, shift and mbist), as used in sign-off
-===========  =========================================================================================
+``make views`` builds the hand-off views from the final database of the flow into the ``views`` folder of the build
+folder (``FLOW_DIR``), one OpenROAD session for each step and corner. The GDS is the one that the GDS and fill stages
+wrote, linked and not rebuilt. The parasitics are extracted once as sign-off extracts them, with the kit's pattern
+rules and sign-off's via resistances, and each corner's copy carries the capacitance unit scaled by 1.12 (slow),
+1.0 (typical) or 0.88 (fast). The views are listed in the following table.
 
-The pinout of section 2 is part of the hand-off. Timing reports by mode and the MBIST and scan simulation results are
-produced with the sign-off run. Measured figures are in the README's results table.
+========================  =====================================================================================
+File                      Content
+========================  =====================================================================================
+``rbc_chip.gds``          The whole die on the IHP SG13G2 layers, with pad ring, bond pads, seal ring and fill
+``rbc_chip.lef``          Abstract of the die: outline, the 61 signal pins on their bond pads, the four supply
+                          nets with their bond pads and TopMetal2 stripes, and an obstruction on every layer
+                          inside the seal ring
+``rbc_chip.v``            Flat gate-level Verilog with pads, macros and physical cells as instances, without
+                          supply pins
+``rbc_chip_supply.v``     The same netlist with supply pins
+``rbc_chip_CORNER.spef``  Parasitics of the routed chip at the slow, typical and fast corners
+``rbc_chip_CORNER.lib``   Timing model of the chip's pins at each corner, written against the func constraints
+                          without the board's driving cells, with propagated clocks and that corner's SPEF
+``rbc_chip_MODE.sdc``     Constraints of func, shift and mbist, flattened from the committed constraints, with
+                          propagated clocks added
+========================  =====================================================================================
+
+The timing model holds arcs only for the pure inputs and outputs (clocks, ``rst_n``, ``alert`` and the forwarded
+clocks). The timing model writer of the installed OpenROAD skips bidirectional pins, so the 45 ``P_data`` and
+``P_frame`` pins carry their capacitance and no arc. Their budgets are in the port reports of section 8.2. The pinout
+of section 2 is part of the hand-off.
+
+8.2 Timing reports
+------------------
+
+``make reports`` times each mode (func, shift, mbist) at each corner (slow, typical, fast) in a session of its own,
+on the final database and the SPEF view of that corner, and writes the files listed in the following table into the
+``reports`` folder of the build folder.
+
+==================================  ======================================================================
+File                                Content
+==================================  ======================================================================
+``MODE_CORNER_summary.txt``         Worst and total negative slack and failing endpoints by path group,
+                                    for setup, hold, recovery, removal and the maximum-delay bounds, and
+                                    the count of slew, capacitance and fanout violators
+``MODE_CORNER_setup.rpt``           Three worst setup paths of each clock group, worst group first, then
+                                    the bounded paths
+``MODE_CORNER_hold.rpt``            The same for hold
+``MODE_CORNER_recovery.rpt``        Five worst recovery paths
+``MODE_CORNER_removal.rpt``         Five worst removal paths
+``MODE_CORNER_ports.rpt``           Worst setup and hold slack of every input and output port with its
+                                    clock, then the worst input and output paths
+``MODE_CORNER_electrical.rpt``      Slew, capacitance and fanout violators against the Liberty and SDC
+                                    limits
+==================================  ======================================================================
+
+The electrical report holds the pad pins to their Liberty limits, whereas sign-off holds them to the range of their
+delay tables, so it lists more pins than sign-off does. The flow reads the kit's standard-cell Liberty (revision
+0.1.4), and sign-off reads the flow platform's (revision 0.1.3), so the reports' slack can differ from sign-off's.
+Sign-off's own timing remains the reference for the verdict.
+``make timing-excerpts EXCERPTS_DIR=runs/timing-release`` cuts one short file for each mode and corner from the
+reports: the summary and the worst setup and hold path.
+
+8.3 Checks of the views
+-----------------------
+
+After ``make signoff``, ``make views-check`` compares the netlist with the finish stage's netlist, on which sign-off
+runs equivalence, gate simulation and structure, and each SPEF with sign-off's extraction of the same corner (the date
+line aside, and the capacitance unit as a number). It also times each mode at the slow corner with the written SDC,
+and the summary must equal the one timed with the committed constraints. Each view, its command and its check are
+listed in the following table, with the result of the release run to be completed.
+
+========================  ===================  ====================================================  ==============
+View                      Built by             Checked against                                       Release run
+========================  ===================  ====================================================  ==============
+``rbc_chip.gds``          ``make gds``         Sign-off: DRC, LVS, antenna, density (make signoff)   to be completed
+``rbc_chip.lef``          ``make views``       Not checked                                           not checked
+``rbc_chip.v``            ``make views``       Finish stage's netlist (``make views-check``)         to be completed
+``rbc_chip_supply.v``     ``make views``       Not checked                                           not checked
+``rbc_chip_CORNER.spef``  ``make views``       Sign-off's SPEF of the corner (``make views-check``)  to be completed
+``rbc_chip_CORNER.lib``   ``make views``       Not checked                                           not checked
+``rbc_chip_MODE.sdc``     ``make views``       Slow-corner summary with the committed constraints    to be completed
+                                               (``make views-check``)
+Timing reports            ``make reports``     Sign-off's figures of the same run, compared by hand  to be completed
+========================  ===================  ====================================================  ==============
 
 9. Limitations
 ==============
 
-The following limitations apply to this release:
+The design is not signed off. The misses of the last full sign-off run stand in the sign-off pending list, and those
+that bear on the chip's use are listed in the following table.
 
-* The SRAM macros are timed and powered from the kit's Liberty views of the macros alone, so every figure at a macro
-  is marked as an estimate.
-* The output pads' Liberty capacitance limit (about 2.1 pF) lies below the 10 pF board load. Their delays at 10 pF
-  come from the pads' own tables, which reach that load.
-* The pad ring has one IOVDD and IOVSS pair on each of the north, east and west sides and none on the south side.
-  Simultaneous switching of a port's ten outputs into 10 pF is not analysed, and the static drop check leaves out
-  the pads' own current.
+======================================================  ==================================================  ==========
+Limitation                                              Figure                                              Run
+======================================================  ==================================================  ==========
+Setup at the slow corner, func and mbist: the stage     -0.447 ns, 95 endpoints                             signoff-02
+clock switches' falling-edge enable flops
+Recovery at the slow corner, func and mbist: the        -0.310 ns, 62 endpoints                             signoff-02
+merged reset synchronizer of the stage clock switches
+Setup at the slow corner, shift: ``scan_en`` into the   -0.630 ns, 6 endpoints                              signoff-02
+stage clock switches' flops
+Output hold at the slow corner, func and mbist          -0.108 ns on ``host_data[7]``, 3 of 45 pins         signoff-02
+Slew at the slow corner (func)                          139 pins over, worst the map SRAM's ``A_BM[31]``    signoff-02
+                                                        at 2.42 ns against 0.60 ns
+Capacitance at the slow corner (func)                   155 pins over, 51 of them pad pins at 10.29 pF      signoff-02
+                                                        against the 10 pF of their tables
+Fanout of the received-clock tree roots                 6 buffers at 16 against 8                           signoff-02
+Port register skew (io_clk)                             1.40 ns from the mean at the slow corner against    signoff-02
+                                                        0.5 ns (0.59 ns fast)
+Clock-pin slew at the typical corner                    5 pins at up to 246 ps against 150 ps               signoff-02
+Density of the fill (DRC)                               25 markers in 5 rules (AFil.g 1, GFil.g 1,          signoff-02
+                                                        M2Fil.h 11, M3Fil.h 6, M4Fil.h 6)
+Core utilization                                        57.5% against 53%                                   signoff-02
+Mutants caught by the testbench                         24 of 30 against 26                                 signoff-02
+Simultaneous switching of a port's outputs into 10 pF   Not measured                                        none
+IR drop of the pad ring (IOVDD, IOVSS)                  Not measured                                        none
+Scan capture simulation                                 Not measured                                        none
+======================================================  ==================================================  ==========
+
+Sign-off's ``top_layer`` item counts the TopMetal2 pin of every bond pad as a signal net above Metal5. The project's
+own check of the final database finds no routed signal wire above Metal5. The following hold by design or by the
+tools:
+
+* The timing model has no arcs on the 45 bidirectional pins (section 8.1).
+* The SRAM macros are timed and powered from the kit's Liberty views of the macros alone.
 * The keep-out holds no monitor in this mask set.
 * There is no boundary scan. Scan access takes the data pins of member ports m0 and m2.
 * Memory BIST destroys the staging contents and clears the region map, and is refused while the sweep is busy.
-* The chip is built with ``CMD_DEPTH`` = 16 outstanding commands.
-* Whether the design is signed off, and any target still missed, is stated in the README.
+* The chip holds at most 8 outstanding commands (``CMD_DEPTH``).

@@ -264,6 +264,14 @@ the sweep once its current window completes. When ``SWEEP_POS`` reaches ``SWEEP_
 ``ALERT_FLAGS`` bit 0 is set, and a rebuild also sets ``STATUS`` bit 5 until the next sweep start. A sweep stop
 (``CONTROL`` bit 1) ends the sweep at the next window boundary without setting either.
 
+A member's bus time is counted in the core cycles in which a sweep operation is outstanding on its port. A window ends
+when its count of 16-cycle units reaches ``SHARE[23:8]``. The count starts at the release of the core reset and restarts
+at every window end, so a new length applies to the window under way. The sweep is granted a member only while that
+member's count for the window lies below the budget, and a granted operation runs to its end. In any one window a
+member's sweep time may therefore exceed share/256 of the window by at most one sweep operation (two sectors, about 11
+us), and this is the tolerance of the share. An operation that spans a window end counts in each window for its cycles
+there.
+
 The XOR of a rebuilt window takes at most 512 core cycles, from the first survivor read to the last write into a window
 SRAM. ``XOR_CYCLES`` holds that count for the last rebuilt window.
 

@@ -67,22 +67,10 @@ proc output_slacks {check} {
 # Only the measuring steps extract the routed database. Extraction reorders
 # the wires, and the detailed router then rejects them (DRT-1010).
 if {$step in {fast slow}} {
-  set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
   if {$eco_in eq "drt"} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $rules
-    # The extraction does not annotate the timer in this build (run
-    # eco-02), so its SPEF is written and read back. SPEF reads a net named
-    # like an instance as that instance's pins, so such nets (clock leaf
-    # nets named after their buffer) are renamed first, as the finish stage
-    # renames them.
-    foreach net [$block getNets] {
-      if {[$block findInst [$net getName]] ne "NULL"} {
-        $net rename [$net getName]_net
-      }
-    }
-    write_spef $flow_dir/eco_$step.spef
-    read_spef $flow_dir/eco_$step.spef
+    # The sign-off extraction, with the wire capacitance of this corner
+    extract_signoff $flow_dir/eco_$step.spef
+    read_corner_spef $flow_dir/eco_$step.spef $step
   } else {
     estimate_parasitics -placement
   }
@@ -279,8 +267,11 @@ foreach cell $forward_cells {
 # loss, because slower edges lengthen the pad delay more at the slow corner.
 # No cell may take a pin below the fast setup floor, and a pin with hold to
 # spare below that floor gets its last cell one size smaller. Steps are the
-# slow hold gained, which varies with the wire that a cell takes over.
-set hold_target   0.10
+# slow hold gained, which varies with the wire that a cell takes over. The
+# target holds 0.05 ns above the 0.10 ns that the ports must keep, for the
+# estimate's error (signoff-02: -0.108 ns on host_data[7] against a
+# target of 0.10 on nominal parasitics).
+set hold_target   0.15
 set setup_floor   0.08
 set corner_ratio  2.3
 set hold_steps {

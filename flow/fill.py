@@ -40,7 +40,7 @@ edge_seal = layout.layer(39, 0)
 # Rules: Activ:filler 1.0 um from NWell and TRANS and 1.1 um from GatPoly
 # and Cont; GatPoly:filler 1.1 um from Activ, GatPoly, Cont, pSD, NWell.
 # Every device layer is inside a cell or the seal ring, so the fill keeps
-# 1.5 um from every instance and 5 um inside the seal ring.
+# 1.2 um from every instance and 5 um inside the seal ring.
 instance_margin = 1.2
 seal_margin = 5.0
 
@@ -60,37 +60,35 @@ free = inside - instances.sized(um(instance_margin))
 # Tiles
 # ----------------------------------------------------------------------------
 
-# A tile of pitch p holds an Activ square of side a and, g beyond it, an L
-# of GatPoly strips of width w (only the upright one where the other would
-# be narrower than GFil.b allows). The strips keep 0.8 um from those of the
-# next tiles (GFil.c), the squares 1.0 um from each other (AFil.b). The kit
-# holds GatPoly:filler only to drawn Activ, so the strips may come close to
-# the squares. Large tiles go first and small ones into what is left.
+# A tile of pitch p holds an Activ rectangle of width a and, g beyond it, a
+# GatPoly strip of width w, both p - 0.8 um high. The strips keep 0.8 um
+# from those of the next tiles (GFil.c) and the rectangles more than 0.42 um
+# (AFil.b). The kit holds GatPoly:filler only to drawn Activ, so the strips
+# may come close to the rectangles. Large tiles go first and small ones into
+# what is left. The large tile covers 45% of its area with Activ and 35%
+# with GatPoly, against the global minimums of 35% (AFil.g) and 15% (GFil.g).
 gatpoly_space = 0.8
-gatpoly_width = 0.7
 passes = [
-    # pitch, square, gap, strip
-    (4.8, 2.8, 0.1, 1.1),
-    (2.6, 1.0, 0.1, 0.7),
+    # pitch, Activ, gap, GatPoly
+    (4.8,    2.6,   0.1, 2.0),
+    (2.6,    1.0,   0.1, 0.8),
 ]
 
 
-def make_tile(name, pitch, square, gap, width):
+def make_tile(name, pitch, activ, gap, strip):
     cell = layout.create_cell(name)
-    reach = square + gap + width
-    assert reach + gatpoly_space <= pitch + 1e-9
-    cell.shapes(activ_filler).insert(pya.Box(0, 0, um(square), um(square)))
-    cell.shapes(gatpoly_filler).insert(pya.Box(um(square + gap), 0, um(reach), um(reach)))
-    if square + gap - gatpoly_space >= gatpoly_width:
-        cell.shapes(gatpoly_filler).insert(
-            pya.Box(0, um(square + gap), um(square + gap - gatpoly_space), um(reach)))
+    height = pitch - gatpoly_space
+    assert activ + gap + strip + gap <= pitch + 1e-9
+    assert pitch - strip >= gatpoly_space
+    cell.shapes(activ_filler).insert(pya.Box(0, 0, um(activ), um(height)))
+    cell.shapes(gatpoly_filler).insert(pya.Box(um(activ + gap), 0, um(activ + gap + strip), um(height)))
     return cell
 
 
 tiles = []
 remaining = free
-for index, (pitch, square, gap, width) in enumerate(passes):
-    tile = make_tile(f"FILL_TILE_{index}", pitch, square, gap, width)
+for index, (pitch, activ, gap, strip) in enumerate(passes):
+    tile = make_tile(f"FILL_TILE_{index}", pitch, activ, gap, strip)
     footprint = pya.Box(0, 0, um(pitch), um(pitch))
     left = pya.Region()
     top.fill_region(remaining, tile.cell_index(), footprint, None, left, pya.Vector(), None)

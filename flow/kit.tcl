@@ -102,3 +102,76 @@ proc read_libs {corners} {
     }
   }
 }
+
+# ----------------------------------------------------------------------------
+# Extraction at the sign-off corners
+# ----------------------------------------------------------------------------
+
+# Sign-off extracts once with the kit's pattern rules and its own via
+# resistances, and scales the wire capacitance by corner: its SPEF files
+# carry a capacitance unit of 1.12 pF at slow and 0.88 pF at fast, with the
+# resistance unchanged (run signoff-02). The flow extracts the same way, so
+# that its repairs see the slack that sign-off sees.
+set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set cut_resistance   {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+set corner_cap_scale {slow 1.12 typical 1.0 fast 0.88}
+
+# insert_buffer gives some clock leaf nets the name of their buffer, and
+# SPEF reads such a net's nodes as the instance's pins, so those nets are
+# renamed before any SPEF is written.
+proc rename_instance_named_nets {} {
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+      $net rename ${name}_net
+      incr renamed
+    }
+  }
+  puts "nets renamed: $renamed"
+}
+
+# Extraction reorders the wires, and the detailed router then rejects them
+# (DRT-1010), so a session that extracts must not route or write the
+# database afterwards.
+proc extract_signoff {spef} {
+  set tech [ord::get_db_tech]
+  dict for {layer ohms} $::cut_resistance {
+    [$tech findLayer $layer] setResistance $ohms
+  }
+  rename_instance_named_nets
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::extraction_rules
+  write_spef $spef
+}
+
+# The extraction does not annotate the timer in this build, so a corner's
+# copy of the SPEF, with its capacitance unit scaled, is read back.
+# Corner names are those of read_libs (slow, typical, fast).
+proc read_corner_spef {spef corner {scene ""}} {
+  set scale  [dict get $::corner_cap_scale $corner]
+  set scaled [file rootname $spef]_$corner.spef
+  set found  0
+  set in  [open $spef r]
+  set out [open $scaled w]
+  while {[gets $in line] >= 0} {
+    if {!$found && [regexp {^\*C_UNIT\s+([0-9.eE+-]+)\s+(\S+)} $line match value unit]} {
+      set line "*C_UNIT [expr {$value * $scale}] $unit"
+      set found 1
+    }
+    puts $out $line
+  }
+  close $in
+  close $out
+  if {!$found} {
+    error "read_corner_spef: no C_UNIT line in $spef"
+  }
+  if {$scene eq ""} {
+    read_spef $scaled
+  } else {
+    read_spef -corner $scene $scaled
+  }
+  report_parasitic_annotation
+  return $scaled
+}

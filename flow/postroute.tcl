@@ -18,32 +18,12 @@ set step     $::env(POST_STEP)
 set post_in  $::env(POST_IN)
 set_thread_count $::env(THREADS)
 
-# insert_buffer gives some clock leaf nets the name of their buffer, and
-# SPEF reads such a net's nodes as the instance's pins, so those nets are
-# renamed in both sessions, as the finish stage renames them.
-proc rename_instance_named_nets {} {
-  set block [ord::get_db_block]
-  set renamed 0
-  foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$block findInst $name] ne "NULL"} {
-      $net rename ${name}_net
-      incr renamed
-    }
-  }
-  puts "nets renamed: $renamed"
-}
-
-set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-set spef  $flow_dir/$post_in.spef
+set spef $flow_dir/$post_in.spef
 
 if {$step eq "extract"} {
   read_libs slow
   read_db $flow_dir/$post_in.odb
-  rename_instance_named_nets
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $rules
-  write_spef $spef
+  extract_signoff $spef
   exit
 }
 
@@ -66,7 +46,10 @@ set forward_cells [concat [get_cells *u_tx_delay.u_delay3] [get_cells -quiet clo
   [get_cells -quiet port_hold_*]]
 set_dont_touch $forward_cells
 
-read_spef $spef
+# Maximum RC at the slow corner and minimum at the fast one, as sign-off
+# scales its extraction.
+read_corner_spef $spef slow slow
+read_corner_spef $spef fast fast
 report_worst_slack -max
 report_worst_slack -min
 
@@ -88,10 +71,14 @@ global_route -start_incremental
 
 # Placement parasitics understated the long nets: on the routed chip of run
 # route-01 a nor2_1 drove 0.25 pF with a 3.2 ns slew (func, slow, -2.56 ns).
+# Run signoff-02 left 139 pins over the slew limit and 155 over capacitance
+# after a repair on nominal parasitics, so the repair now keeps a margin.
 set setup_margin 0.05
 set hold_margin  0.05
+set slew_margin  15
+set cap_margin   15
 if {$mode eq [lindex $::env(POST_MODES) 0]} {
-  repair_design
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 }
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
@@ -140,6 +127,21 @@ puts "postroute: $mode changed $changed cells, [llength $touched] nets to route"
 
 global_route -end_incremental -congestion_report_file $flow_dir/postroute_${mode}_congestion.rpt
 if {$changed > 0} {
+  detailed_route -output_drc $flow_dir/postroute_${mode}_violations.rpt -verbose 1
+}
+
+# Antennas
+# Rerouted nets can break the antenna ratio again. Their diodes go in here,
+# ahead of the next round's extraction, so that the last timing repair sees
+# them (signoff-02: diodes added after every repair cost up to 0.28 ns).
+set antenna_rounds 3
+for {set round 1} {$round <= $antenna_rounds} {incr round} {
+  set violations [check_antennas]
+  puts "postroute: $mode antenna round $round, $violations nets over the ratio"
+  if {$violations == 0} {
+    break
+  }
+  repair_antennas sg13g2_antennanp
   detailed_route -output_drc $flow_dir/postroute_${mode}_violations.rpt -verbose 1
 }
 global_connect

@@ -13,6 +13,9 @@ module reset_sync (
 reg stage1;
 reg stage2;
 
+// Each synchronizer stays beside its own destination, so synthesis must
+// not merge equal copies into one.
+(* keep *)
 always @(posedge clk or negedge rst_n_in) begin
   if (!rst_n_in) begin
     stage1 <= 1'b0;

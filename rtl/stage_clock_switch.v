@@ -44,8 +44,9 @@ sync_bit #(.RESET_VALUE(1'b0)) u_core_on_sync (
   .q     (core_enable_seen)
 );
 
-// Enable flops change on the falling edge, while the gate latch is open
-always @(negedge io_clk or negedge io_rst_n) begin
+// The gate latch holds its enable while the clock is high, so the enable
+// flops can take the rising edge and give their inputs a whole cycle.
+always @(posedge io_clk or negedge io_rst_n) begin
   if (!io_rst_n)
     io_enable <= 1'b1;
   else
@@ -73,7 +74,7 @@ sync_bit #(.RESET_VALUE(1'b1)) u_io_on_sync (
   .q     (io_enable_seen)
 );
 
-always @(negedge core_clk or negedge core_rst_n) begin
+always @(posedge core_clk or negedge core_rst_n) begin
   if (!core_rst_n)
     core_enable <= 1'b0;
   else

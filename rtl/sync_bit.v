@@ -15,6 +15,9 @@ module sync_bit #(
 reg stage1;
 reg stage2;
 
+// Each synchronizer stays beside its own destination, so synthesis must
+// not merge equal copies into one.
+(* keep *)
 always @(posedge clk or negedge rst_n) begin
   if (!rst_n) begin
     stage1 <= RESET_VALUE;

@@ -80,3 +80,9 @@ max = 512
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 30000
+
+# Outline at RTL freeze: the final cell and SRAM area (1,764,291 um2) at 53%
+# core utilization, core height 1.4 times its width, and the pad ring around it
+[[goal]]
+figure = "die_area_um2"
+max = 6730000

@@ -50,14 +50,20 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
+# The SRAM models behave as the kit's functional models, and take stuck-at and
+# coupling faults that the bench plants through its rbc_fault package, so that
+# a run can see MBIST find a failing macro.
 [[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+name  = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/rbc_sram_models.sv"]
 
 [[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+name  = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = ["tb/rbc_sram_models.sv"]
 
 [[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+name  = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/rbc_sram_models.sv"]
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -79,7 +85,7 @@ reason = "each scan chain ends on a lockup latch, open while the clock is low, s
 
 [[timing.macro_pin]]
 name = ["u_pad_*_data*/pad", "u_pad_*_frame/pad", "u_pad_*_tx_clk/pad", "u_pad_alert/pad"]
-reason = "the board load of 10 pF lies above the output pads' Liberty limit of about 2.1 pF but inside their delay tables, which reach 15 pF"
+reason = "the board load of 10 pF lies above the pads' Liberty limit of about 2.1 pF; the output-only pads' delay tables reach 15 pF, and those of the bidirectional pads end at 10 pF"
 
 # ----------------------------------------------------------------------------
 # Crossings

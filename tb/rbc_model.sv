@@ -271,6 +271,7 @@ package rbc_model;
   event     host_event;
   bit       reset_level = 1'b1;
   real      io_duty     = 0.5;
+  real      core_period_ns = 7.299;
   bit       alert_level = 1'b0;
 
   // --------------------------------------------------------------------------
@@ -812,6 +813,75 @@ package rbc_model;
     note($sformatf("%s: %0d written sectors checked on the member disks, %0d inconsistent",
                    what, checked, problems));
     return problems;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Sweep operations at the member pins
+  // --------------------------------------------------------------------------
+
+  // Operations at member LBAs from sweep_split up belong to the sweep. Each
+  // lasts from its MCMD to the end of its MSTATUS.
+  class busy_span;
+    int      port;
+    realtime from;
+    realtime to;
+  endclass
+
+  bit [31:0] sweep_split = 32'hFFFF_FFFF;
+  busy_span  sweep_spans[$];
+  busy_span  sweep_open[4];
+
+  function automatic void sweep_op_start(int port, bit [31:0] mlba, realtime at);
+    busy_span span;
+    if (mlba < sweep_split)
+      return;
+    span = new();
+    span.port = port;
+    span.from = at;
+    span.to = -1.0;
+    sweep_spans.push_back(span);
+    sweep_open[port] = span;
+  endfunction
+
+  function automatic void sweep_op_end(int port);
+    if (sweep_open[port] != null) begin
+      sweep_open[port].to = $realtime;
+      sweep_open[port] = null;
+    end
+  endfunction
+
+  // Time that a port spent in sweep operations between two instants
+  function automatic realtime sweep_busy(int port, realtime from, realtime to);
+    realtime total;
+    realtime first;
+    realtime last;
+    total = 0.0;
+    foreach (sweep_spans[i])
+      if (sweep_spans[i].port == port) begin
+        first = (sweep_spans[i].from > from) ? sweep_spans[i].from : from;
+        last = (sweep_spans[i].to < 0.0 || sweep_spans[i].to > to) ? to : sweep_spans[i].to;
+        if (last > first)
+          total += last - first;
+      end
+    return total;
+  endfunction
+
+  function automatic int sweep_starts(int port, realtime from, realtime to);
+    int count;
+    count = 0;
+    foreach (sweep_spans[i])
+      if (sweep_spans[i].port == port && sweep_spans[i].from >= from && sweep_spans[i].from < to)
+        count++;
+    return count;
+  endfunction
+
+  function automatic realtime longest_sweep_op();
+    realtime longest;
+    longest = 0.0;
+    foreach (sweep_spans[i])
+      if (sweep_spans[i].to >= 0.0 && sweep_spans[i].to - sweep_spans[i].from > longest)
+        longest = sweep_spans[i].to - sweep_spans[i].from;
+    return longest;
   endfunction
 
   function automatic void model_init();

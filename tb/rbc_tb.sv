@@ -64,6 +64,10 @@ class rbc_bench;
   static host_command outstanding[$];
   static cfg_request  cfg_pending[$];
   static string       waiting_for   = "";
+  static realtime     released_at   = 0.0;
+  static real         latency_sum   = 0.0;
+  static real         latency_max   = 0.0;
+  static int          latency_count = 0;
 
   // --------------------------------------------------------------------------
   // Run control
@@ -240,6 +244,12 @@ class rbc_bench;
   static function void take_status(host_command c, int code);
     bit refused;
     refused = (code == ST_RANGE || code == ST_BUSY || code == ST_INVALID);
+    if (!refused) begin
+      latency_sum += $realtime - c.issued_at;
+      latency_count++;
+      if ($realtime - c.issued_at > latency_max)
+        latency_max = $realtime - c.issued_at;
+    end
     if (code > ST_INVALID)
       fail($sformatf("STATUS tag %0d with undefined code 0x%02h", c.tag, code));
     else if (!c.allowed[code])
@@ -563,6 +573,7 @@ class rbc_bench;
     #(low_ns);
     if (!hold) begin
       reset_level = 1'b1;
+      released_at = $realtime;
       ->reset_changed;
     end
   endtask
@@ -1419,6 +1430,16 @@ class rbc_bench;
     first_access_after_reset("first access after rst_n");
     read_cmd(0, 1);
 
+    // The map SRAM holds whatever it powered up with until the clear after
+    // rst_n. Gate-level runs start it random and all ones, so reads of a
+    // failed member in three regions show a missing clear there.
+    phase("map clear after the first rst_n: a failed member's data is rebuilt");
+    set_failed(1'b1, 1);
+    traffic_cmd(1'b0, lba_on(1, 0, 5), 1, "read of the failed member in region 0 after rst_n");
+    traffic_cmd(1'b0, lba_on(1, 777 << 11, 5), 1, "read of the failed member in region 777 after rst_n");
+    traffic_cmd(1'b0, lba_on(1, 16383 << 11, 5), 1, "read of the failed member in region 16383 after rst_n");
+    set_failed(1'b0, 0);
+
     phase("m0 reset with reads in flight");
     for (int i = 0; i < 2; i++)
       c = issue(OP_READ, host_lba(0, 0, 2 * i), 2);
@@ -1723,6 +1744,250 @@ class rbc_bench;
   endtask
 
   // ==========================================================================
+  // sweep_share: sweep bus time and host latency at three shares
+  // ==========================================================================
+
+  // Keeps a number of host commands open until a time, on stripes 0 to 63
+  static task host_load(int depth, realtime end_time);
+    host_command c;
+    lba_t lba;
+    while ($realtime < end_time) begin
+      while (outstanding.size() < depth) begin
+        lba = $urandom_range(0, 64 * 256 - 2);
+        if ($urandom_range(0, 2) == 0)
+          c = issue(OP_WRITE, lba, $urandom_range(1, 2));
+        else
+          c = issue(OP_READ, lba, $urandom_range(1, 2));
+      end
+      #(500.0);
+    end
+  endtask
+
+  // The accounting windows run from the release of the core reset, 16 x
+  // SHARE[23:8] core cycles each. The window length is written in the first
+  // window of 256 units, which then ends 16 x WINDOW_UNITS cycles after the
+  // release, so every later boundary is known at the pins.
+  static int share_window_units = 16'h200;
+  static int share_measured     = 1;
+
+  static task test_sweep_share();
+    bit [7:0] shares[3];
+    realtime window_ns;
+    realtime core_start;
+    realtime boundary;
+    realtime busy;
+    realtime allowed;
+    realtime longest;
+    realtime deadline;
+    real total_pct;
+    int starts;
+    int first_window;
+    watchdog_ns = 1.5e6;
+    shares = '{8'h20, 8'h40, 8'h80};
+    bring_up();
+    core_start = released_at + 3.0 * rbc_model::core_period_ns;
+    window_ns = 16.0 * share_window_units * rbc_model::core_period_ns;
+    cfg_set(REG_SHARE, {8'h00, 16'(share_window_units), shares[0]});
+    if ($realtime > core_start + 0.8 * 4096.0 * rbc_model::core_period_ns)
+      fail("SHARE written after the end of the first accounting window");
+
+    phase("scrub of windows 0x10000 on beside host reads and writes on stripes 0 to 63");
+    sweep_split = 32'h0002_0000;
+    sweep_run(1'b0, 1'b0, 32'h1_0000, 32'h1_0400);
+
+    // The first window after rst_n has its budget as any other, so with the
+    // members idle the first operation starts at once
+    deadline = $realtime + 20000.0;
+    while (sweep_spans.size() == 0 && $realtime < deadline)
+      #(500.0);
+    if (sweep_spans.size() == 0)
+      fail("no sweep operation within 20 us of the sweep start in the first accounting window");
+    foreach (shares[s]) begin
+      cfg_set(REG_SHARE, {8'h00, 16'(share_window_units), shares[s]});
+      first_window = int'($ceil(($realtime + 1000.0 - core_start) / window_ns));
+      boundary = core_start + first_window * window_ns;
+      host_load(2, boundary);
+      latency_sum = 0.0;
+      latency_max = 0.0;
+      latency_count = 0;
+      host_load(2, boundary + share_measured * window_ns);
+      if (latency_count == 0)
+        fail($sformatf("share 0x%02h: no host command completed in the measured window", shares[s]));
+
+      // One operation over the budget, and 1 us for the token wait and the
+      // crossings that the pins do not see
+      longest = longest_sweep_op();
+      allowed = shares[s] / 256.0 * window_ns + longest + 1000.0;
+      total_pct = 0.0;
+      for (int w = 0; w < share_measured; w++)
+        for (int p = 0; p < 3; p++) begin
+          busy = sweep_busy(p, boundary + w * window_ns, boundary + (w + 1) * window_ns);
+          total_pct += 100.0 * busy / window_ns / (3 * share_measured);
+          if (busy > allowed)
+            fail($sformatf("share 0x%02h: m%0d in sweep operations for %0.0f ns of window %0d, at most %0.0f",
+                           shares[s], p, busy, first_window + w, allowed));
+        end
+      for (int p = 0; p < 3; p++) begin
+        starts = sweep_starts(p, boundary - window_ns - longest, boundary + share_measured * window_ns);
+        if (starts == 0)
+          fail($sformatf("share 0x%02h: no sweep operation on m%0d in %0d windows and one operation",
+                         shares[s], p, share_measured + 1));
+      end
+      if (latency_count == 0)
+        latency_count = 1;
+      note($sformatf("share 0x%02h: sweep %0.1f%% of member time (at most %0.1f%%), operations up to %0.0f ns",
+                     shares[s], total_pct, 100.0 * allowed / window_ns, longest));
+      note($sformatf("share 0x%02h: host latency %0.1f us mean, %0.1f us most, %0d commands", shares[s],
+                     latency_sum / 1000.0 / latency_count, latency_max / 1000.0, latency_count));
+      $display("FIGURE sweep_pct_share%0d %0.1f", shares[s], total_pct);
+      $display("FIGURE host_latency_ns_share%0d %0.0f", shares[s], latency_sum / latency_count);
+    end
+    wait_all();
+    cfg_set(REG_CONTROL, 32'h1 << CTL_SWEEP_STOP);
+    sweep_wait(100000.0, "sweep stop after the share measurement");
+    cfg_expect(REG_MISMATCH_COUNT, 32'd0, '1, "scrub beside host load");
+    sweep_split = 32'hFFFF_FFFF;
+  endtask
+
+  // ==========================================================================
+  // mbist_faults: planted SRAM faults reported by macro
+  // ==========================================================================
+
+  static string macro_site[9] = '{"u_stage_host_wr.", "u_stage_host_rd.", "u_stage_m0.",
+                                  "u_stage_m1.", "u_stage_m2.", "u_stage_m3.", "u_window0.",
+                                  "u_window1.", "u_map_ram."};
+  static string macro_name[9] = '{"host write", "host read", "m0 staging", "m1 staging",
+                                  "m2 staging", "m3 staging", "window 0", "window 1", "map"};
+
+  // Words, bits and values vary with the macro and port. Half of the coupling
+  // faults have the aggressor below the victim and half above, which March C-
+  // finds in different elements.
+  static function rbc_fault::fault_t case_fault(int macro, bit port_b, bit coupling);
+    rbc_fault::fault_t fault;
+    int width;
+    width = (macro == 8) ? 64 : 32;
+    fault.site = macro_site[macro];
+    fault.port_b = port_b;
+    fault.bit_index = (7 * macro + 13 * port_b + (coupling ? 5 : 3)) % width;
+    if (macro == 8 && !coupling)
+      fault.bit_index = 63;
+    if (!coupling) begin
+      fault.kind = rbc_fault::FAULT_STUCK;
+      fault.address = (macro == 0) ? 0 : (macro == 8) ? 255 : (37 * macro + 11 * port_b + 5) % 256;
+      fault.aggressor = 0;
+      fault.value = (macro + port_b) % 2;
+    end else begin
+      fault.kind = rbc_fault::FAULT_COUPLING;
+      fault.value = 1'b1;
+      if ((macro + port_b) % 2 == 0) begin
+        fault.aggressor = 16 + macro;
+        fault.address = 192 + 3 * macro;
+      end else begin
+        fault.aggressor = 224 - macro;
+        fault.address = 32 + 5 * macro;
+      end
+    end
+    return fault;
+  endfunction
+
+  // One MBIST pass with the planted faults; they are taken out as soon as it
+  // is done, before the map clear that follows and before any command.
+  static task mbist_pass(bit [8:0] want, string what, output bit [31:0] result);
+    bit [31:0] value;
+    cfg_set(REG_CONTROL, 32'h1 << CTL_MBIST_START);
+    status_wait(STS_MBIST_DONE, 1'b1, 100000.0, what);
+    rbc_fault::remove_all();
+    cfg_read(REG_MBIST_RESULT, result);
+    if (result != {23'd0, want})
+      fail($sformatf("%s: MBIST_RESULT 0x%03h, expected 0x%03h", what, result, want));
+    status_wait(STS_MAP_CLEARING, 1'b0, 20000.0, {what, ", map clear"});
+    expect_flags(7'h04, 7'h04, what);
+    clear_flags();
+  endtask
+
+  static task test_mbist_faults();
+    bit [31:0] result;
+    bit [8:0] want;
+    watchdog_ns = 4.0e5;
+    bring_up();
+
+    phase("stuck-at bits on port A of five macros, coupling faults on port B of three");
+    want = '0;
+    for (int m = 0; m < 9; m += 2) begin
+      rbc_fault::plant(case_fault(m, 1'b0, 1'b0));
+      want[m] = 1'b1;
+    end
+    for (int m = 1; m < 6; m += 2) begin
+      rbc_fault::plant(case_fault(m, 1'b1, 1'b1));
+      want[m] = 1'b1;
+    end
+    rbc_fault::hits = 0;
+    mbist_pass(want, "first faulty pass", result);
+    note($sformatf("first faulty pass: %0d faulty accesses", rbc_fault::hits));
+
+    phase("coupling faults on port A of the other four, stuck-at bits on port B of three");
+    want = '0;
+    for (int m = 1; m < 9; m += 2) begin
+      rbc_fault::plant(case_fault(m, 1'b0, 1'b1));
+      want[m] = 1'b1;
+    end
+    for (int m = 0; m < 6; m += 2) begin
+      rbc_fault::plant(case_fault(m, 1'b1, 1'b0));
+      want[m] = 1'b1;
+    end
+    rbc_fault::hits = 0;
+    mbist_pass(want, "second faulty pass", result);
+    note($sformatf("second faulty pass: %0d faulty accesses", rbc_fault::hits));
+
+    phase("a clean pass reports no macro");
+    mbist_pass(9'd0, "clean pass", result);
+
+    phase("commands after the faulty passes");
+    write_cmd(host_lba(3, 0, 4), 2);
+    read_cmd(host_lba(3, 0, 3), 4);
+  endtask
+
+  // Every macro and port alone, once with each fault, for the fault table of
+  // the own MBIST check. Too long for the sign-off runs.
+  static task test_mbist_each();
+    bit [31:0] result;
+    rbc_fault::fault_t fault;
+    watchdog_ns = 2.0e6;
+    bring_up();
+    for (int m = 0; m < 9; m++)
+      for (int port = 0; port < ((m < 6) ? 2 : 1); port++)
+        for (int coupling = 0; coupling < 2; coupling++) begin
+          fault = case_fault(m, port[0], coupling[0]);
+          rbc_fault::plant(fault);
+          rbc_fault::hits = 0;
+          mbist_pass(9'(1 << m), $sformatf("%s port %s", macro_name[m], port ? "B" : "A"), result);
+          $display("MBIST_CASE | %-10s | %s | %-48s | %-3s | 0x%03h | %0d", macro_name[m],
+                   port ? "B" : "A", rbc_fault::describe(fault), result[m] ? "yes" : "no",
+                   result[8:0], rbc_fault::hits);
+        end
+    mbist_pass(9'd0, "clean pass", result);
+    $display("MBIST_CASE | %-10s | - | %-48s | -   | 0x%03h | 0", "none", "none", result[8:0]);
+  endtask
+
+  // A stuck-at cell in each macro, which the own MBIST check plants in the
+  // kit's models from outside the bench
+  static task test_mbist_kit();
+    bit [31:0] result;
+    rbc_fault::fault_t fault;
+    watchdog_ns = 1.0e6;
+    bring_up();
+    for (int m = 0; m < 9; m++) begin
+      fault = case_fault(m, 1'b0, 1'b0);
+      rbc_fault::plant(fault);
+      mbist_pass(9'(1 << m), $sformatf("%s, kit model", macro_name[m]), result);
+      $display("MBIST_KIT | %-10s | %-48s | %-3s | 0x%03h", macro_name[m], rbc_fault::describe(fault),
+               result[m] ? "yes" : "no", result[8:0]);
+    end
+    mbist_pass(9'd0, "clean pass, kit model", result);
+    $display("MBIST_KIT | %-10s | %-48s | -   | 0x%03h", "none", "none", result[8:0]);
+  endtask
+
+  // ==========================================================================
   // turnaround: random bus in the gaps, token windows, io_clk duty cycle
   // ==========================================================================
 
@@ -1851,6 +2116,10 @@ class rbc_bench;
       "resets":        test_resets();
       "ordering":      test_ordering();
       "turnaround":    test_turnaround();
+      "mbist_faults":  test_mbist_faults();
+      "sweep_share":   test_sweep_share();
+      "mbist_each":    test_mbist_each();
+      "mbist_kit":     test_mbist_kit();
       default:         fail($sformatf("unknown run %s", test_name));
     endcase
     settle();
@@ -2022,6 +2291,8 @@ module rbc_port_end #(
 
     // End of a packet: at least one low cycle follows
     if (tx_state == TX_PACKET && current_index >= current.b.size()) begin
+      if (!HOST && current.b[0] == PKT_MSTATUS)
+        sweep_op_end(PORT);
       next_on = 1'b1;
       next_frame = 1'b0;
       next_data = link.noise ? 8'($urandom) : 8'h00;
@@ -2726,6 +2997,7 @@ module rbc_port_end #(
         member_busy[PORT] = 1'b1;
         last_mcmd_at[PORT] = p.seen_at;
         log_traffic(PORT, op_write, lba, op_count);
+        sweep_op_start(PORT, lba, p.seen_at);
         if (!op_write)
           for (int i = 0; i < op_count; i++) begin
             if (reads_seen[PORT].exists(lba + i))
@@ -2959,6 +3231,7 @@ module rbc_tb;
       core_period = 7.299;
     high_ps = int'(core_period * 500.0);
     low_ps = int'(core_period * 1000.0) - high_ps;
+    rbc_model::core_period_ns = (high_ps + low_ps) / 1000.0;
     #(0.9);
     forever begin
       core_clk = 1'b1;
