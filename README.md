@@ -110,10 +110,14 @@ Known weaknesses, none of them failing a check of its own:
 
 ## 3. RTL Freeze
 
-The RTL is frozen at commit 590defa, the last commit that changed `rtl/`. A later RTL change needs a reason from a
-report, a review or a failing test. Run signoff-01 gives one candidate: the worst setup and recovery paths start at the
-stage clock switches' synchronizers, which synthesis merged from six into one (section 2); keeping them apart would be
-an RTL or synthesis change with that report as its reason. It has not been made.
+The RTL was frozen at commit 590defa. A later RTL change needs a reason from a report, a review or a failing test.
+One change has been made since, at commit 14a1dd3, with run signoff-02 as its reason: the worst setup (-0.447 ns)
+and recovery (-0.310 ns) paths started at the stage clock switches' synchronizers, which synthesis had merged from six
+into one, and ended at the switches' falling-edge enable flops half a cycle later across the die. `sync_bit` and
+`reset_sync` now carry `(* keep *)`, so each switch keeps its own synchronizers, and the enable flops take the rising
+edge, because the switch's clock gate latch already holds the enable while the clock is high. The figures in sections 1
+and 2 come from the flow before this change; no routed run of the changed RTL has been made yet (its placement, in a
+trial build, gives +0.474 ns of core_clk setup in func).
 
 ## 4. Use
 
