@@ -35,7 +35,7 @@ come from the flow of commit 988aaa4; the others name their run.
 | Map decision | within 5 core cycles | 4 cycles on every step from E0 to the plan load (`make check-map-decision`, 67 steps); RTL assertion in every bench run | signoff-01 (own check; RTL unchanged since) | closed |
 | XOR of a rebuilt window | at most 512 cycles | 259 cycles (`FIGURE xor_window_cycles`) | signoff-02 (bench) | closed |
 | MBIST March pass over nine macros | at most 30,000 cycles | 5,130 cycles (`FIGURE mbist_cycles`), result read over the host port | signoff-02 (bench) | closed |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 19 of 19 bench items; 98.06% lines, 97.75% branches; 24 of 30 (open) and 16 of 20 mutants | signoff-02 | mutants open |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 19 of 19 bench items; 98.06% lines, 97.75% branches; 24 of 30 (open) and 16 of 20 mutants (signoff-02); 25 of 30 with the planted SRAM faults (CI of 14a1dd3) | signoff-02, CI of 14a1dd3 | mutants open |
 | Equivalence, RTL match, gate simulation, crossings, structure, LVS | pass | all pass on the final netlist and GDS in both runs | signoff-01, signoff-02 | closed |
 | Core utilization | 53% | 53.9% at placement; 57.5% on the final database (own check) | place stage, signoff-02 | open on the final database |
 | Core aspect | height 1.4 x width | core 1,480.80 x 2,071.44 um (1.399), die 2,241 x 2,832 um | signoff-02 | closed |
@@ -87,14 +87,28 @@ Open, from run signoff-02 (each with its figure and cause in `signoff/pending`):
   signal wire above Metal5 in the final database.
 - Utilization: 57.5% of the core on the final database against 53% (53.9% at placement; the tree, repair, eco and
   postroute cells add the rest), from the own floorplan check.
-- The mutant bar over all modules (24 of 30 caught against 26).
+- The mutant bar over all modules (24 of 30 caught against 26; 25 of 30 in CI of 14a1dd3).
+
+Changed since signoff-02 and not yet run through routing or sign-off (commit 14a1dd3):
+
+- The stage clock switches keep their own synchronizers, and their enable flops take the rising edge (section 3;
+  run place-10: +0.474 ns of func core_clk setup at placement). The plan's clocking section still describes the
+  falling-edge flops.
+- The postroute and eco stages extract as sign-off does (via resistances, capacitance scaled 1.12 at slow and 0.88 at
+  fast), postroute places antenna diodes in each round and repairs slew and capacitance with a margin, and the port
+  hold target is 0.15 ns.
+- The bench plants stuck-at and coupling faults in the SRAM models (runs mbist_faults and sweep_share), and
+  `check-mbist-faults` covers each macro and port. Run fill-01 passed the kit's density rules with a new metal fill,
+  but `flow/fill.mk` and the hand-off targets in `flow/views.mk` are not yet included by `flow/backend.mk`.
+- Not started: io_clk port-register skew, the receive-clock roots' fanout, clock pin slew, and a core sized for 53%
+  on the final database (run place-10).
 
 Known weaknesses, none of them failing a check of its own:
 
 - The BIST register and compare logic is repeated in the three SRAM wrappers, and `host_link` and `member_link`
   repeat their crossing code. A shared module would serve each pair.
-- Synthesis merges the equal reset synchronizers of the six stage clock switches into one flop, whose fan-out now
-  sets the worst recovery path (above).
+- In the netlist of signoff-02, synthesis had merged the reset synchronizers of the six stage clock switches into one
+  flop. Commit 14a1dd3 keeps them apart, but no routed run has been made of it yet.
 - Every scan chain begins on a falling-edge flop, so a chain shifts in one cycle less than its length at tester
   timing, and chain 7 ends on a staging read register without reset, so `scan_out[7]` and, through the m2 pads,
   `scan_out[2]` are unknown until the first shift.
