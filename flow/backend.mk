@@ -6,7 +6,7 @@
 KLAYOUT := klayout
 SIGNOFF_OUT ?= build/signoff/rbc_chip
 
-.PHONY: cts repair grt drt finish gds views signoff check-floorplan-final check-floorplan-final-cases slack
+.PHONY: cts repair grt drt finish gds signoff check-floorplan-final check-floorplan-final-cases slack
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -78,38 +78,24 @@ finish: postroute
 	@$(STAGE) finish $(FLOW_DIR)/final.odb flow/finish.tcl flow/settings.tcl $(KIT) $(SDC_FILES) $(FLOW_DIR)/postroute.odb -- \
 	  $(OPENROAD) flow/finish.tcl
 
-# The kit's seal ring script and metal fill script run as they are, and
-# flow/fill.py adds the Activ and GatPoly fill outside the cells. The kit's
-# scripts want the kit's name in PDK and its KLayout folder. The seal ring
-# script draws its height argument along x and its width along y.
+# The kit's seal ring script runs as it is. It wants the kit's name in PDK
+# and its KLayout folder, and draws its height argument along x and its
+# width along y. The fill stage of flow/fill.mk turns merged.gds into
+# final.gds.
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KIT_SCRIPTS := $(KIT_KLAYOUT)/tech/scripts
 GDS_ENV     := env FLOW_DIR=$(FLOW_DIR) PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT)
-FILL_ARGS   ?= -rd no_activ
 
 gds: finish
-	@$(STAGE) gds $(FLOW_DIR)/final.gds flow/gds.py flow/fill_flatten.py flow/fill.py $(FLOW_DIR)/final.def -- sh -c '\
+	@$(STAGE) gds $(FLOW_DIR)/merged.gds flow/gds.py $(FLOW_DIR)/final.def -- sh -c '\
 	  die=$$(awk "/^UNITS/ {unit = \$$4} /^DIEAREA/ {print \$$7 / unit, \$$8 / unit}" $(FLOW_DIR)/final.def); \
 	  set -- $$die; \
 	  $(GDS_ENV) $(KLAYOUT) -n sg13g2 -zz -r $(KIT_SCRIPTS)/sealring.py \
 	    -rd width=$$2 -rd height=$$1 -rd output=$(FLOW_DIR)/sealring.gds && \
-	  $(GDS_ENV) $(KLAYOUT) -n sg13g2 -zz -r flow/gds.py && \
-	  $(GDS_ENV) $(KLAYOUT) -n sg13g2 -zz -r $(KIT_SCRIPTS)/filler.py $(FILL_ARGS) \
-	    -rd output_file=$(FLOW_DIR)/filled.gds $(FLOW_DIR)/merged.gds && \
-	  $(GDS_ENV) $(KLAYOUT) -zz -r flow/fill_flatten.py && \
-	  $(GDS_ENV) $(KLAYOUT) -zz -r flow/fill.py'
+	  $(GDS_ENV) $(KLAYOUT) -n sg13g2 -zz -r flow/gds.py'
 
-# ----------------------------------------------------------------------------
-# Hand-off views
-# ----------------------------------------------------------------------------
-
-VIEW_CORNERS := slow typical fast
-
-views: finish
-	@for corner in $(VIEW_CORNERS); do \
-	  CORNER=$$corner $(STAGE) views_$$corner $(FLOW_DIR)/views/rbc_chip_$$corner.lib flow/views.tcl \
-	    $(KIT) $(SDC_FILES) $(FLOW_DIR)/final.odb -- env CORNER=$$corner $(OPENROAD) flow/views.tcl || exit 1; \
-	done
+include flow/fill.mk
+include flow/views.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -119,10 +105,10 @@ views: finish
 # measure. Every one runs, and the target fails if any failed. SIGNOFF_ARGS
 # passes options such as --record.
 OWN_CHECKS   := check-floorplan-final check-floorplan-final-cases check-scan-shift check-four-state \
-                check-map-decision
+                check-map-decision check-mbist-faults
 SIGNOFF_ARGS ?=
 
-signoff: gds views
+signoff: fill views
 	@status=0; \
 	signoff run signoff/rbc_chip.toml -D flow=$(FLOW_DIR) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(OWN_CHECKS); do \

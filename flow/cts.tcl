@@ -224,30 +224,76 @@ foreach inst [$block getInsts] {
 }
 puts "clock trees: [llength $inverted_nets] nets behind inverters"
 
-# A second run of the builder fails on its delay tables (CTS-0065), so each
-# such net gets a strong buffer beside its inverter, which is a wrapper cell
-# of the smallest size, and one leaf buffer for every few loads, grouped by
-# place.
-set leaf_loads 6
-foreach name $inverted_nets {
-  insert_buffer -net $name -buffer_cell sg13g2_buf_16 -location [driver_location $name] \
-    -buffer_name clock_inverted -net_name clock_inverted
+# Loads split into groups of at most limit by halving the longer side of
+# their bounding box, so that every group is compact in both directions.
+proc bisect_loads {loads limit} {
+  if {[llength $loads] <= $limit} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set index [expr {$spread_x >= $spread_y ? 1 : 2}]
+  set sorted [lsort -integer -index $index $loads]
+  set groups [expr {int(ceil([llength $loads] / double($limit)))}]
+  set half [expr {int(ceil($groups / 2.0)) * int(ceil([llength $loads] / double($groups)))}]
+  set half [expr {min($half, [llength $loads] - 1)}]
+  return [concat [bisect_loads [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [bisect_loads [lrange $sorted $half end] $limit]]
+}
+
+proc net_loads {name} {
   set loads {}
   foreach pin [get_pins -of_objects [get_nets $name] -filter "direction==input"] {
     lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
     lappend loads [list $pin $x $y]
   }
-  set loads [lsort -integer -index 1 $loads]
-  set groups [expr {int(ceil([llength $loads] / double($leaf_loads)))}]
-  set size   [expr {int(ceil([llength $loads] / double($groups)))}]
-  for {set first 0} {$first < [llength $loads]} {incr first $size} {
-    set group [lrange $loads $first [expr {$first + $size - 1}]]
+  return $loads
+}
+
+# One buffer at the centre of each group takes the group's loads.
+proc split_net {name limit buffer prefix} {
+  set count 0
+  foreach group [bisect_loads [net_loads $name] $limit] {
     set xs [lmap load $group {lindex $load 1}]
     set ys [lmap load $group {lindex $load 2}]
     set x [microns_of [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]]
     set y [microns_of [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
-    insert_buffer -net $name -buffer_cell sg13g2_buf_8 -location [list $x $y] \
-      -load_pins [lmap load $group {lindex $load 0}] -buffer_name clock_leaf -net_name clock_leaf
+    insert_buffer -net $name -buffer_cell $buffer -location [list $x $y] \
+      -load_pins [lmap load $group {lindex $load 0}] -buffer_name $prefix -net_name $prefix
+    incr count
+  }
+  return $count
+}
+
+# A second run of the builder fails on its delay tables (CTS-0065), so each
+# such net gets a strong buffer beside its inverter, which is a wrapper cell
+# of the smallest size, and one leaf buffer for every few nearby loads.
+set leaf_loads 6
+foreach name $inverted_nets {
+  insert_buffer -net $name -buffer_cell sg13g2_buf_16 -location [driver_location $name] \
+    -buffer_name clock_inverted -net_name clock_inverted
+  split_net $name $leaf_loads sg13g2_buf_8 clock_leaf
+}
+
+# The builder's root buffer can drive more branches than the fanout limit
+# (16 on the receive clocks in run signoff-02). Every branch of such a root
+# gets one more buffer, so the tree stays balanced.
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_0_* [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    set loads [llength [net_loads [$net getName]]]
+    if {$loads > $cluster_size} {
+      set groups [split_net [$net getName] $cluster_size sg13g2_buf_16 clock_root_split]
+      puts "clock trees: [$inst getName] drives $loads branches, split into $groups"
+    }
   }
 }
 

@@ -7,15 +7,18 @@
 # Core and die
 # ----------------------------------------------------------------------------
 
-# Core outline in sites (0.48 um) and rows (3.78 um), sized for 53% placed
-# utilization with a height of 1.4 times the width. Synthesis gave 651,270
-# um2 of cells with 7,676 flops, and placement with scan flops and repair
-# buffers 857,451 um2. With 769,757 um2 of SRAMs the core needs
-# (857,451 + 769,757) / 0.53 = 3,070,204 um2, or 1,480.9 x 2,073.2 um.
+# Core outline in sites (0.48 um) and rows (3.78 um), sized for 53%
+# utilization of the finished chip with a height of 1.4 times the width.
+# Run signoff-02 placed 1,653,322 um2 of cells and SRAMs, and its later
+# stages added 110,969 um2 (tree, hold, slew and port delay cells, antenna
+# diodes). With 4,569 um2 more from the stage switch synchronizers the core
+# needs (1,653,322 + 4,569 + 110,969) / 0.53 = 3,337,472 um2, or
+# 1,544.0 x 2,161.6 um, rounded to whole sites and rows.
 set site_width          0.48
 set row_height          3.78
-set core_sites          3085
-set core_rows           548
+set core_sites          3212
+set core_rows           571
+set post_place_area     111000.0
 set utilization_target  53.0
 set utilization_margin  2.0
 set aspect_target       1.4

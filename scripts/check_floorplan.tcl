@@ -175,8 +175,20 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
+# The target holds for the finished chip. A placed database has no wires
+# yet, so its utilization is judged with the area that the later stages
+# add (post_place_area of the settings).
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+set added_area  [expr {$routed ? 0.0 : $post_place_area}]
 set core_area   [expr {$core_width * $core_height}]
-set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+set utilization [expr {100.0 * ($cell_area + $macro_area + $added_area) / $core_area}]
+set placed      [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set aspect      [expr {$core_height / $core_width}]
 
 set problems {}
@@ -184,8 +196,13 @@ if {abs($utilization - $target_utilization) > $utilization_margin} {
   lappend problems [format "utilization %.1f%% is not within %.1f points of %.1f%%" \
     $utilization $utilization_margin $target_utilization]
 }
-verdict utilization $problems [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
-  $utilization $cell_area $macro_area $core_area]
+if {$routed} {
+  set note "finished"
+} else {
+  set note [format "projected, placed %.1f%% and %.0f um2 to come" $placed $added_area]
+}
+verdict utilization $problems [format "%.1f%% %s (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
+  $utilization $note $cell_area $macro_area $core_area]
 
 set problems {}
 if {abs($aspect - $target_aspect) > 0.01} {
