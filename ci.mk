@@ -5,7 +5,7 @@
 
 CI_DIR     := build/ci
 SIGNOFF    := signoff run signoff/rbc_chip.toml
-CI_CHECKS  := ci-signoff ci-flow ci-early ci-floorplan ci-floorplan-cases
+CI_CHECKS  := ci-signoff ci-flow ci-early ci-floorplan ci-floorplan-cases ci-power-sources
 
 .PHONY: ci $(CI_CHECKS)
 
@@ -47,3 +47,6 @@ ci-floorplan:
 
 ci-floorplan-cases:
 	$(MAKE) --no-print-directory check-floorplan-cases
+
+ci-power-sources:
+	$(MAKE) --no-print-directory check-power-sources

@@ -182,10 +182,17 @@ Every clock that a test mode moves passes a ``clock_mux`` wrapper (one ``sg13g2_
 
 Port B of each staging macro is clocked through ``u_clock_switch``, a glitch-free ``stage_clock_switch``. It holds one
 ``sg13g2_slgcp_1`` clock gate per clock. The two enables are cross-coupled through two-flop synchronizers and change
-on the falling edge of their own clock, and the two gated clocks are ORed into ``b_clk``. The switch selects
+on the rising edge of their own clock, and the two gated clocks are ORed into ``b_clk``. The switch selects
 ``core_clk`` when the io-domain copy of ``mbist_active`` (``u_mode_sync``) is high. In test mode the io gate is forced
 open and the core gate closed, because both inputs then carry ``core_clk``. The port-B read register is clocked by
 ``b_clk`` itself, so the switch is common to launch and capture of port-B read data in every mode.
+
+A switch built from plain AND gates needs its enable flops on the falling edge, so that an enable never changes while
+its clock is high. The clock gate's latch already holds the enable while the clock is high, so the enable flops use
+the rising edge and their inputs get a whole cycle. With falling-edge flops the enables had half a cycle, and 95
+setup and 62 recovery endpoints failed by up to 0.447 ns in run signoff-02. Every switch has its own select
+synchronizer and its own reset synchronizer in each domain, placed beside it. Synthesis keeps them separate, because
+one shared copy sent the synchronized nets across the die.
 
 Port outputs (data, ``P_frame`` and both pad enables) launch on the falling edge of ``io_clk_muxed``, from flops
 clocked by ``u_launch_clock_invert`` (one ``sg13g2_inv_1``). Each ``P_tx_clk`` is ``io_clk_muxed`` passed through
@@ -381,9 +388,12 @@ Ring depth                             380 um              Seal ring 70, bond pa
 Die                                    2,191 x 2,764 um    Core plus twice the ring depth, whole microns
 =====================================  ==================  ================================================
 
-The core is resized from the first synthesis with scan, so that the placed utilization comes to 53%: the floorplan
-stage builds a core of 1,480.80 x 2,071.44 um (3,085 sites, 548 rows) and a die of 2,241 x 2,832 um. The die is set
-by the core, not by the pads (section 8.2).
+The core is resized from measured areas, so that the finished chip comes to 53%. Run signoff-02 placed 1,653,322 um2
+of cells and macros, and its later stages added 110,969 um2 of tree buffers, hold and slew buffers, port delay cells
+and antenna diodes. With 4,569 um2 more for the stage clock switches' own synchronizers, the core needs 3,337,472
+um2. The floorplan stage builds a core of 1,541.76 x 2,158.38 um (3,212 sites, 571 rows) and a die of 2,302 x 2,919
+um (6,719,538 um2, within the die-area goal of 6,730,000 um2). The die is set by the core, not by the pads (section
+8.2). The floorplan check judges a placed database with the 111,000 um2 still to come, and a finished one as it is.
 
 8.2 Pad ring
 ------------

@@ -105,7 +105,7 @@ include flow/views.mk
 # measure. Every one runs, and the target fails if any failed. SIGNOFF_ARGS
 # passes options such as --record.
 OWN_CHECKS   := check-floorplan-final check-floorplan-final-cases check-scan-shift check-four-state \
-                check-map-decision check-mbist-faults
+                check-map-decision check-mbist-faults check-power-sources
 SIGNOFF_ARGS ?=
 
 signoff: fill views
@@ -136,7 +136,7 @@ check-floorplan-final-cases: finish
 # ----------------------------------------------------------------------------
 
 # make slack STAGE_NAME=repair writes FLOW_DIR/slack_STAGE_MODE_CORNER.txt
-REPORT_CORNERS := slow fast
+REPORT_CORNERS := slow typical fast
 
 slack:
 	@for mode in $(MODES); do \

@@ -16,7 +16,7 @@ OPENROAD  := openroad -no_init -exit -threads $(THREADS)
 KIT       := flow/kit.tcl flow/checks.tcl
 SDC_FILES := $(wildcard constraints/*.sdc constraints/*.tcl)
 
-.PHONY: synth floorplan scan pdn place-db place timing check-floorplan check-cases check-floorplan-cases \
+.PHONY: synth floorplan scan pdn place-db place timing check-floorplan check-cases check-floorplan-cases check-power-sources \
         flow-times flow-clean
 
 # ----------------------------------------------------------------------------
@@ -86,6 +86,10 @@ check-cases: place-db
 	done
 
 check-floorplan-cases: check-cases
+
+# Core supply feed points of the sign-off configuration against the grid
+check-power-sources: pdn
+	$(OPENROAD) scripts/power_sources.tcl
 
 # ----------------------------------------------------------------------------
 # Housekeeping

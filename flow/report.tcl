@@ -20,27 +20,13 @@ set ::clock_tree_built 1
 read_sdc [dict get $::env(MODE_SDCS) $mode]
 set_propagated_clock [all_clocks]
 
-# Routed databases are extracted with the kit's rules, others estimated
-# from placement.
-set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+# Routed databases are extracted as sign-off extracts them, and the
+# corner's capacitance scale applied. Others are estimated from placement.
 if {$stage in {drt eco final} || [string match postroute* $stage]} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $rules
-  # The extraction does not annotate the timer in this build (every driver
-  # is reported unannotated), so its SPEF is written and read back.
-  # SPEF reads a net named like an instance as that instance's pins, so
-  # such nets are renamed first, as the finish stage renames them.
-  set block [ord::get_db_block]
-  foreach net [$block getNets] {
-    if {[$block findInst [$net getName]] ne "NULL"} {
-      $net rename [$net getName]_net
-    }
-  }
   set spef $flow_dir/slack_${stage}_${mode}_${corner}.spef
-  write_spef $spef
-  read_spef $spef
-  file delete $spef
-  report_parasitic_annotation
+  extract_signoff $spef
+  set scaled [read_corner_spef $spef $corner]
+  file delete $spef $scaled
 } else {
   estimate_parasitics -placement
 }

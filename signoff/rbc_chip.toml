@@ -155,8 +155,8 @@ reason = "a port hears its own drive through its inout pads, and the link takes 
 
 # The core supply enters at the three VDD and three VSS pads. Each feed point
 # lies on the core ring's TopMetal2 side right in front of its pad, for the
-# die of 2,241 x 2,832 um of the current floorplan. The points move with the
-# pad ring whenever the die changes.
+# die of 2,302 x 2,919 um. scripts/power_sources.tcl finds the points on the
+# database and fails when these lines differ.
 [power]
-sources.VDD = [["TopMetal2", 984.00, 2474.44], ["TopMetal2", 490.00, 353.00], ["TopMetal2", 1750.00, 353.00]]
-sources.VSS = [["TopMetal2", 1336.00, 2459.44], ["TopMetal2", 700.00, 368.00], ["TopMetal2", 1540.00, 368.00]]
+sources.VDD = [["TopMetal2", 497.00, 353.00], ["TopMetal2", 1008.00, 2561.38], ["TopMetal2", 1799.00, 353.00]]
+sources.VSS = [["TopMetal2", 714.00, 368.00], ["TopMetal2", 1372.00, 2546.38], ["TopMetal2", 1582.00, 368.00]]
