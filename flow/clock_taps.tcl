@@ -9,8 +9,13 @@
 # pins whose delay is taken off the target as well, which serves a pin that
 # carries no clock in the mode at hand; lead_tree, a root net and a delay,
 # whose tree's insertion delay plus that delay is taken off the target, so
-# that the registers of that tree line up with the mean of this one; bias,
-# the first guess of the delay from the group's buffer to the measured pin.
+# that the registers of that tree line up with the mean of this one;
+# lead_to, the clock pins of registers behind the measured pin (an
+# inverter's input), whose mean delay from that pin is taken off the target
+# as well, so that those registers land on the tree's mean; lead_guess, that
+# delay before it can be timed; reach, the distance in um within which taps
+# are sought (tap_reach when absent); bias, the first guess of the delay
+# from the group's buffer to the measured pin.
 # Arrivals are the late ones at the slow corner.
 
 set tap_buffer_delay 0.12
@@ -19,6 +24,8 @@ set tap_max_fanout   8
 set tap_reach        300.0
 set tap_switch_delay 0.4
 set tap_passes       {sg13g2_buf_* sg13g2_dlygate*}
+set tap_repeater     sg13g2_buf_8
+set tap_repeat_distance 300.0
 
 proc tap_name {name} {
   return clock_tap_[string map {. _ [ _ ] _ \\ _ / _} $name]
@@ -142,7 +149,10 @@ proc mean_register_arrival {root} {
 # up to the root, with their driver's arrival, as far as they lie within
 # reach of the group. Arrival falls and distance grows along the list. A
 # long wire from a tap high in the tree would slow every register below it.
-proc tap_path {root centre} {
+proc tap_path {root centre {reach ""}} {
+  if {$reach eq ""} {
+    set reach $::tap_reach
+  }
   lassign $centre cx cy
   set records [clock_tree $root]
   set by_net [dict create]
@@ -162,11 +172,11 @@ proc tap_path {root centre} {
   set path {}
   for {set net $leaf} {$net ne ""} {set net [dict get $by_net $net parent]} {
     set record [dict get $by_net $net]
-    if {![string match sg13g2_buf_* [dict get $record master]]} {
+    if {![string match sg13g2_buf_* [dict get $record master]] || [string match clock_tap_* [dict get $record inst]]} {
       continue
     }
     set distance [expr {abs([dict get $record x] - $cx) + abs([dict get $record y] - $cy)}]
-    if {[llength $path] > 0 && $distance > $::tap_reach} {
+    if {[llength $path] > 0 && $distance > $reach} {
       break
     }
     dict set record arrival [pin_arrival [dict get $record inst] [dict get $record pin]]
@@ -221,11 +231,39 @@ proc group_target {group means} {
     set end   [pin_arrival {*}$to]
     set time  [expr {$time - ($start eq "" || $end eq "" ? $::tap_switch_delay : $end - $start)}]
   }
+  if {[dict exists $group lead_to]} {
+    set time [expr {$time - [lead_delay $group]}]
+  }
   if {[dict exists $group lead_tree]} {
     lassign [dict get $group lead_tree] root delay
     set time [expr {$time - ([dict get $means $root] - [root_arrival $root]) - $delay}]
   }
   return $time
+}
+
+# Mean delay from the measured pin's falling edge to the rising edge at the
+# lead_to clock pins, which an inverter between them gives.
+proc lead_delay {group} {
+  set total 0.0
+  set count 0
+  foreach entry [dict get $group lead_to] {
+    lassign $entry inst pin
+    set sta_pin [get_pins -quiet [string map {[ \\[ ] \\]} $inst]/$pin]
+    if {$sta_pin eq ""} {
+      continue
+    }
+    set arrival [get_property $sta_pin arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+      set total [expr {$total + $arrival}]
+      incr count
+    }
+  }
+  lassign [dict get $group measure] inst pin
+  set start [get_property [get_pins -quiet [string map {[ \\[ ] \\]} $inst]/$pin] arrival_max_fall]
+  if {$count == 0 || ![string is double -strict $start] || abs($start) > 1e6} {
+    return [dict_value $group lead_guess 0.0]
+  }
+  return [expr {$total / $count - $start}]
 }
 
 proc tap_loads {net} {
@@ -257,6 +295,41 @@ proc choose_tap {path target bias} {
   return $best
 }
 
+# A tap far from its buffer gets repeaters along the way, once the taps are
+# settled, so that the long wire neither loads the tree nor slows the edge.
+proc repeat_tap {name} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::tap_repeater]
+  set input  [[$block findInst $name] findITerm A]
+  set net    [$input getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} {
+    return
+  }
+  lassign [$driver getAvgXY] found x0 y0
+  lassign [$input getAvgXY] found x1 y1
+  set count [expr {int((abs($x1 - $x0) + abs($y1 - $y0)) / [dbu $::tap_repeat_distance])}]
+  for {set i 1} {$i <= $count} {incr i} {
+    set inst [odb::dbInst_create $block $master ${name}_repeat$i]
+    set out  [odb::dbNet_create $block ${name}_repeat${i}_out]
+    $out setSigType CLOCK
+    $input disconnect
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $out
+    $input connect $out
+    set x [expr {$x0 + ($x1 - $x0) * $i / ($count + 1)}]
+    set y [expr {$y0 + ($y1 - $y0) * $i / ($count + 1)}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set net $out
+  }
+}
+
 proc move_tap {name net} {
   set block [ord::get_db_block]
   set input [[$block findInst $name] findITerm A]
@@ -274,7 +347,7 @@ proc hang_groups {groups buffer} {
   foreach group $groups {
     set name   [dict get $group name]
     set centre [group_centre $group]
-    set path   [tap_path [dict get $group root] $centre]
+    set path   [tap_path [dict get $group root] $centre [dict_value $group reach ""]]
     set index  [choose_tap $path [group_target $group $means] [dict_value $group bias 0.0]]
     set tap    [dict get [lindex $path $index] net]
 

@@ -126,7 +126,7 @@ foreach inst [$block getInsts] {
 # back on one buffer by arrival, so that data and forwarded clock leave the
 # tree at one point.
 set sram_advance   0.6
-set launch_advance 0.15
+set launch_advance 0.0
 set mux_delay      0.25
 set chain_groups   {}
 set tap_groups     {}
@@ -175,11 +175,25 @@ foreach port {host m0 m1 m2 m3} {
     lead_tree [list u_core.u_port_$port.rx_clk_muxed $mux_delay]]
 }
 
+# The launch registers sit behind the inverter, its buffer and a leaf
+# buffer, about 0.8 ns after the inverter's input (run signoff-02, 1.40 ns
+# from the mean with the inverter's input on the mean). The tap is set so
+# that those registers land on the mean of the io tree, and is sought
+# farther up the tree than other taps.
+set launch_reach 1500.0
 foreach port {host m0 m1 m2 m3} {
   set prefix u_core.u_port_$port
+  set inverter [$block findInst $prefix.u_launch_clock_invert.u_cell]
+  set registers {}
+  foreach iterm [[[$inverter findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $inverter} {
+      lappend registers [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+    }
+  }
   lappend tap_groups [dict create name [tap_name $prefix.launch] \
     pins [list [list $prefix.u_launch_clock_invert.u_cell A] [list $prefix.u_tx_delay.u_delay0 A]] \
-    measure [list $prefix.u_launch_clock_invert.u_cell A] root u_core.io_clk_muxed advance $launch_advance]
+    measure [list $prefix.u_launch_clock_invert.u_cell A] root u_core.io_clk_muxed advance $launch_advance \
+    lead_to $registers lead_guess 0.8 reach $launch_reach]
 }
 
 # The io clock mux sits beside the core clock pad and takes the scan clock
@@ -344,7 +358,11 @@ estimate_parasitics -placement
 set tap_buffer sg13g2_buf_8
 set taps [hang_groups $tap_groups $tap_buffer]
 detailed_placement
-set taps [settle_groups $tap_groups $taps 4]
+set taps [settle_groups $tap_groups $taps 8]
+foreach group $tap_groups {
+  repeat_tap [dict get $group name]
+}
+estimate_parasitics -placement
 set chains [chain_groups $chain_groups $tap_buffer 5]
 report_tap_groups [concat $tap_groups $chain_groups] [dict merge $taps $chains] $flow_dir/clock_taps.txt
 

@@ -1767,85 +1767,144 @@ class rbc_bench;
   // SHARE[23:8] core cycles each. The window length is written in the first
   // window of 256 units, which then ends 16 x WINDOW_UNITS cycles after the
   // release, so every later boundary is known at the pins.
-  static int share_window_units = 16'h200;
-  static int share_measured     = 1;
+  static int      share_window_units = 16'h400;
+  static int      share_loaded       = 3;
+  static int      share_depth        = 2;
+  static realtime share_core_start   = 0.0;
+  static realtime share_window_ns    = 0.0;
+
+  static function realtime share_boundary(realtime after);
+    return share_core_start +
+           $ceil((after - share_core_start) / share_window_ns) * share_window_ns;
+  endfunction
+
+  // Window length and share written in the first window after rst_n, then a
+  // scrub. The first window has its budget as any other, so with the members
+  // idle the first operation starts at once.
+  static task share_start(bit [7:0] share, string what);
+    realtime deadline;
+    int spans;
+    share_core_start = released_at + 3.0 * rbc_model::core_period_ns;
+    share_window_ns = 16.0 * share_window_units * rbc_model::core_period_ns;
+    cfg_set(REG_SHARE, {8'h00, 16'(share_window_units), share});
+    if ($realtime > share_core_start + 0.8 * 4096.0 * rbc_model::core_period_ns)
+      fail("SHARE written after the end of the first accounting window");
+    sweep_split = 32'h0002_0000;
+    spans = sweep_spans.size();
+    sweep_run(1'b0, 1'b0, 32'h1_0000, 32'h1_0400);
+    deadline = $realtime + 20000.0;
+    while (sweep_spans.size() == spans && $realtime < deadline)
+      #(500.0);
+    if (sweep_spans.size() == spans)
+      fail($sformatf("no sweep operation within 20 us of the sweep start in the first accounting window %s",
+                     what));
+  endtask
+
+  // Sweep time of each member in one window, at most the budget and one
+  // operation, with 1 us for the token wait and the crossings that the pins
+  // do not see. A sweep operation that has waited a whole window goes next,
+  // so each member starts one in this window or the one before. Without host
+  // commands only the budget holds the sweep back, and it must reach it.
+  static function real share_window_check(bit [7:0] share, realtime from, bit idle);
+    realtime budget;
+    realtime longest;
+    realtime busy;
+    real total_pct;
+    int window;
+    budget = share / 256.0 * share_window_ns;
+    longest = longest_sweep_op();
+    window = int'((from - share_core_start) / share_window_ns + 0.5);
+    total_pct = 0.0;
+    for (int p = 0; p < 3; p++) begin
+      busy = sweep_busy(p, from, from + share_window_ns);
+      total_pct += 100.0 * busy / share_window_ns / 3.0;
+      if (busy > budget + longest + 1000.0)
+        fail($sformatf("share 0x%02h: m%0d in sweep operations for %0.0f ns of window %0d, at most %0.0f",
+                       share, p, busy, window, budget + longest + 1000.0));
+      if (idle && busy < budget - 1000.0)
+        fail($sformatf("share 0x%02h: m%0d in sweep operations for %0.0f ns of window %0d without host commands, at least %0.0f",
+                       share, p, busy, window, budget - 1000.0));
+      if (sweep_starts(p, from - share_window_ns - longest, from + share_window_ns) == 0)
+        fail($sformatf("share 0x%02h: no sweep operation on m%0d in windows %0d and %0d and one operation",
+                       share, p, window - 1, window));
+    end
+    return total_pct;
+  endfunction
 
   static task test_sweep_share();
     bit [7:0] shares[3];
-    realtime window_ns;
-    realtime core_start;
     realtime boundary;
-    realtime busy;
-    realtime allowed;
-    realtime longest;
     realtime deadline;
-    real total_pct;
-    int starts;
-    int first_window;
-    watchdog_ns = 1.5e6;
+    real loaded_pct;
+    real window_pct;
+    int count;
+    int least;
+    bit reached;
+    watchdog_ns = 2.0e6;
     shares = '{8'h20, 8'h40, 8'h80};
     bring_up();
-    core_start = released_at + 3.0 * rbc_model::core_period_ns;
-    window_ns = 16.0 * share_window_units * rbc_model::core_period_ns;
-    cfg_set(REG_SHARE, {8'h00, 16'(share_window_units), shares[0]});
-    if ($realtime > core_start + 0.8 * 4096.0 * rbc_model::core_period_ns)
-      fail("SHARE written after the end of the first accounting window");
+    phase("scrub of windows 0x10000 on, alone in the first accounting window");
+    share_start(shares[2], "");
+    boundary = share_core_start + share_window_ns;
+    #(boundary - $realtime);
+    window_pct = share_window_check(shares[2], share_core_start, 1'b1);
+    note($sformatf("share 0x%02h: sweep %0.1f%% of member time without host commands", shares[2], window_pct));
 
-    phase("scrub of windows 0x10000 on beside host reads and writes on stripes 0 to 63");
-    sweep_split = 32'h0002_0000;
-    sweep_run(1'b0, 1'b0, 32'h1_0000, 32'h1_0400);
-
-    // The first window after rst_n has its budget as any other, so with the
-    // members idle the first operation starts at once
-    deadline = $realtime + 20000.0;
-    while (sweep_spans.size() == 0 && $realtime < deadline)
-      #(500.0);
-    if (sweep_spans.size() == 0)
-      fail("no sweep operation within 20 us of the sweep start in the first accounting window");
+    // Each share is written just after a boundary, so the window before keeps
+    // the lower budget to its end
+    phase("the scrub beside host reads and writes on stripes 0 to 63");
     foreach (shares[s]) begin
       cfg_set(REG_SHARE, {8'h00, 16'(share_window_units), shares[s]});
-      first_window = int'($ceil(($realtime + 1000.0 - core_start) / window_ns));
-      boundary = core_start + first_window * window_ns;
-      host_load(2, boundary);
       latency_sum = 0.0;
       latency_max = 0.0;
       latency_count = 0;
-      host_load(2, boundary + share_measured * window_ns);
-      if (latency_count == 0)
-        fail($sformatf("share 0x%02h: no host command completed in the measured window", shares[s]));
-
-      // One operation over the budget, and 1 us for the token wait and the
-      // crossings that the pins do not see
-      longest = longest_sweep_op();
-      allowed = shares[s] / 256.0 * window_ns + longest + 1000.0;
-      total_pct = 0.0;
-      for (int w = 0; w < share_measured; w++)
-        for (int p = 0; p < 3; p++) begin
-          busy = sweep_busy(p, boundary + w * window_ns, boundary + (w + 1) * window_ns);
-          total_pct += 100.0 * busy / window_ns / (3 * share_measured);
-          if (busy > allowed)
-            fail($sformatf("share 0x%02h: m%0d in sweep operations for %0.0f ns of window %0d, at most %0.0f",
-                           shares[s], p, busy, first_window + w, allowed));
-        end
-      for (int p = 0; p < 3; p++) begin
-        starts = sweep_starts(p, boundary - window_ns - longest, boundary + share_measured * window_ns);
-        if (starts == 0)
-          fail($sformatf("share 0x%02h: no sweep operation on m%0d in %0d windows and one operation",
-                         shares[s], p, share_measured + 1));
+      loaded_pct = 0.0;
+      least = 1 << 30;
+      for (int w = 0; w < share_loaded; w++) begin
+        count = latency_count;
+        host_load(share_depth, boundary + share_window_ns);
+        window_pct = share_window_check(shares[s], boundary, 1'b0);
+        loaded_pct += window_pct / share_loaded;
+        if (latency_count == count)
+          fail($sformatf("share 0x%02h: no host command completed in the measured window %0d", shares[s],
+                         int'((boundary - share_core_start) / share_window_ns + 0.5)));
+        if (latency_count - count < least)
+          least = latency_count - count;
+        boundary += share_window_ns;
       end
+      note($sformatf("share 0x%02h: sweep %0.1f%% of member time in %0d windows (budget %0.1f%%), operations up to %0.0f ns",
+                     shares[s], loaded_pct, share_loaded, 100.0 * shares[s] / 256.0, longest_sweep_op()));
       if (latency_count == 0)
         latency_count = 1;
-      note($sformatf("share 0x%02h: sweep %0.1f%% of member time (at most %0.1f%%), operations up to %0.0f ns",
-                     shares[s], total_pct, 100.0 * allowed / window_ns, longest));
-      note($sformatf("share 0x%02h: host latency %0.1f us mean, %0.1f us most, %0d commands", shares[s],
-                     latency_sum / 1000.0 / latency_count, latency_max / 1000.0, latency_count));
-      $display("FIGURE sweep_pct_share%0d %0.1f", shares[s], total_pct);
+      note($sformatf("share 0x%02h: host latency %0.1f us mean, %0.1f us most, %0d commands, %0d in the quietest window",
+                     shares[s], latency_sum / 1000.0 / latency_count, latency_max / 1000.0, latency_count, least));
+      $display("FIGURE sweep_pct_share%0d %0.1f", shares[s], loaded_pct);
       $display("FIGURE host_latency_ns_share%0d %0.0f", shares[s], latency_sum / latency_count);
     end
     wait_all();
+
+    // A window's count must not outlive rst_n
+    phase("rst_n after the sweep used twice the budget of share 0x20: the count restarts");
+    deadline = $realtime + share_window_ns;
+    reached = 1'b0;
+    while (!reached && $realtime < deadline) begin
+      #(500.0);
+      boundary = share_boundary($realtime) - share_window_ns;
+      reached = 1'b1;
+      for (int p = 0; p < 3; p++)
+        if (sweep_busy(p, boundary, $realtime) < 2.0 * shares[0] / 256.0 * share_window_ns)
+          reached = 1'b0;
+    end
+    if (!reached)
+      fail("the sweep alone did not use twice the budget of share 0x20 within a window");
+    bring_up();
+    for (int p = 0; p < 4; p++)
+      sweep_op_end(p);
+    share_start(shares[0], "after rst_n");
+
     cfg_set(REG_CONTROL, 32'h1 << CTL_SWEEP_STOP);
     sweep_wait(100000.0, "sweep stop after the share measurement");
-    cfg_expect(REG_MISMATCH_COUNT, 32'd0, '1, "scrub beside host load");
+    cfg_expect(REG_MISMATCH_COUNT, 32'd0, '1, "scrub after rst_n");
     sweep_split = 32'hFFFF_FFFF;
   endtask
 
