@@ -294,6 +294,37 @@ with its core-side handshake, through a handshake between the domains. The port 
 ``P_frame`` until both sides are released. ``rst_n`` and ``alert`` are bounded by a maximum delay of 7.0 ns in the
 constraints, as is every crossing.
 
+5.6 io_clk distribution
+-----------------------
+
+The ``io_clk`` tree is built over every io-domain register and then carries the five ports' launch registers on
+branches of their own, as drawn below. The launch registers of a port sit beside its pads behind the launch inverter,
+a strong buffer and a leaf buffer, which together take about 0.5 to 0.6 ns at the slow corner. A tap buffer for each
+port is hung on the tree's trunk or an upper branch, chosen so that the launch registers reach the mean arrival of the
+io registers, and repeaters every 300 um carry the branch to the port. The forwarded clock's delay line hangs on the
+same tap buffer, so data and forwarded clock leave the tree at one point and the port window of section 5.3 is kept.
+
+::
+
+    io_clk pad -- u_io_clock_mux -- root buffer -- trunk (balanced tree over all io registers)
+                                                     |
+                     +-------------------+-----------+-----------+-------------------+
+                     |                   |                       |                   |
+                  tap (host)          tap (m0, m1)            tap (m2, m3)        leaf branches
+                     |                   |                       |                (link, FIFO and
+               repeaters, 300 um   repeaters, 300 um       repeaters, 300 um       switch registers)
+                     |                   |                       |
+          +----------+----------+        ...                    ...
+          |                     |
+     launch inverter       u_tx_delay
+     buffer, leaves             |
+          |                P_tx_clk pad
+     launch registers
+
+At the clock tree stage of run signoff-03 (placement parasitics), the launch registers of the five ports land 0.09 to 0.66 ns after the io
+mean (1.40 ns in run signoff-02). A tap is sought within 1,500 um of its port, so a port far from the trunk (m1, in
+the north-east) keeps a residue.
+
 6. Modes
 ========
 

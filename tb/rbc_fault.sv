@@ -1,6 +1,6 @@
 // ============================================================================
 // rbc_fault.sv
-// SRAM faults that the bench plants in the macro models
+// SRAM faults and start contents of the macro models
 // ============================================================================
 
 package rbc_fault;
@@ -28,6 +28,24 @@ package rbc_fault;
 
   // Accesses that a planted fault has changed
   int hits = 0;
+
+  // Start contents of each model's array by instance name, so that a run
+  // can pick words that a missed clear would leave set
+  bit [63:0] start_words [string][256];
+
+  function automatic bit holds(string name, string part);
+    for (int i = 0; i + part.len() <= name.len(); i++)
+      if (name.substr(i, i + part.len() - 1) == part)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic bit [63:0] start_word(string site, int address);
+    foreach (start_words[name])
+      if (holds(name, site))
+        return start_words[name][address];
+    return '0;
+  endfunction
 
   function automatic void plant(fault_t fault);
     faults.push_back(fault);

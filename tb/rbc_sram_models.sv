@@ -39,30 +39,56 @@ module rbc_sram_array #(
   assign b_dout = b_read;
 
   // --------------------------------------------------------------------------
+  // Start contents
+  // --------------------------------------------------------------------------
+
+  // Every word starts random from a private generator, so that the bench's
+  // own $urandom sequence does not move. The seed mixes +sram_seed (1 when
+  // absent), the instance name and the simulator's start value, which differs
+  // between the gate-level random starts. The simulator's all-ones start is
+  // kept, as the worst case of stale contents.
+  string           instance_name;
+  int              start_seed;
+  longint unsigned start_state;
+
+  // SplitMix64
+  function automatic longint unsigned next_random(inout longint unsigned state);
+    longint unsigned mixed;
+    state += 64'h9e37_79b9_7f4a_7c15;
+    mixed = state;
+    mixed = (mixed ^ (mixed >> 30)) * 64'hbf58_476d_1ce4_e5b9;
+    mixed = (mixed ^ (mixed >> 27)) * 64'h94d0_49bb_1331_11eb;
+    return mixed ^ (mixed >> 31);
+  endfunction
+
+  initial begin
+    instance_name = $sformatf("%m");
+    if (!$value$plusargs("sram_seed=%d", start_seed))
+      start_seed = 1;
+    start_state = 64'(start_seed) ^ 64'(cells[0]);
+    for (int i = 0; i < instance_name.len(); i++)
+      start_state = start_state * 64'd131 + 64'(instance_name[i]);
+    if (cells[0] !== {WIDTH{1'b1}})
+      for (int address = 0; address < (1 << ADDR_BITS); address++)
+        cells[address] = WIDTH'(next_random(start_state));
+    for (int address = 0; address < (1 << ADDR_BITS); address++)
+      rbc_fault::start_words[instance_name][address] = 64'(cells[address]);
+  end
+
+  // --------------------------------------------------------------------------
   // Faults of this instance
   // --------------------------------------------------------------------------
 
-  string              instance_name;
   int                 epoch_seen = -1;
   rbc_fault::fault_t  port_fault [2];
   bit                 port_faulty [2];
-
-  initial
-    instance_name = $sformatf("%m");
-
-  function automatic bit holds(string name, string part);
-    for (int i = 0; i + part.len() <= name.len(); i++)
-      if (name.substr(i, i + part.len() - 1) == part)
-        return 1'b1;
-    return 1'b0;
-  endfunction
 
   function automatic void refresh();
     epoch_seen = rbc_fault::epoch;
     port_faulty[0] = 1'b0;
     port_faulty[1] = 1'b0;
     foreach (rbc_fault::faults[i])
-      if (holds(instance_name, rbc_fault::faults[i].site)) begin
+      if (rbc_fault::holds(instance_name, rbc_fault::faults[i].site)) begin
         port_fault[rbc_fault::faults[i].port_b] = rbc_fault::faults[i];
         port_faulty[rbc_fault::faults[i].port_b] = 1'b1;
       end

@@ -1418,6 +1418,41 @@ class rbc_bench;
       fail($sformatf("m%0d never got busy", port));
   endtask
 
+  // The map SRAM holds its start contents until the clear after rst_n. One
+  // region is read in each of eight rows from row 0 to row 255, each at a bit
+  // that the SRAM model started set, so a row or bit that the clear misses
+  // sends the read to the spare.
+  static task stale_map_reads(string what);
+    string plan[$];
+    host_command c;
+    bit [63:0] word;
+    int bit_index;
+    int region;
+    lba_t lba;
+    string regions;
+    set_failed(1'b1, 1);
+    settle();
+    traffic.delete();
+    regions = "";
+    for (int i = 0; i < 8; i++) begin
+      word = rbc_fault::start_word("u_map_ram.", 255 * i / 7);
+      bit_index = (23 * i) % 64;
+      for (int k = 0; k < 64 && !word[bit_index]; k++)
+        bit_index = (bit_index + 1) % 64;
+      region = (255 * i / 7) * 64 + bit_index;
+      regions = {regions, $sformatf(" %0d", region)};
+      lba = lba_on(1, lba_t'(region) << 11, 5);
+      plan_command(1'b0, lba, 1, plan);
+      c = issue(OP_READ, lba, 1);
+      if (i % 4 == 3)
+        wait_all();
+    end
+    settle();
+    void'(compare_traffic(plan, what));
+    note($sformatf("map regions read after the clear:%s", regions));
+    set_failed(1'b0, 0);
+  endtask
+
   static task test_resets();
     realtime deadline;
     host_command c;
@@ -1430,15 +1465,8 @@ class rbc_bench;
     first_access_after_reset("first access after rst_n");
     read_cmd(0, 1);
 
-    // The map SRAM holds whatever it powered up with until the clear after
-    // rst_n. Gate-level runs start it random and all ones, so reads of a
-    // failed member in three regions show a missing clear there.
     phase("map clear after the first rst_n: a failed member's data is rebuilt");
-    set_failed(1'b1, 1);
-    traffic_cmd(1'b0, lba_on(1, 0, 5), 1, "read of the failed member in region 0 after rst_n");
-    traffic_cmd(1'b0, lba_on(1, 777 << 11, 5), 1, "read of the failed member in region 777 after rst_n");
-    traffic_cmd(1'b0, lba_on(1, 16383 << 11, 5), 1, "read of the failed member in region 16383 after rst_n");
-    set_failed(1'b0, 0);
+    stale_map_reads("reads of the failed member where the map SRAM started set");
 
     phase("m0 reset with reads in flight");
     for (int i = 0; i < 2; i++)
