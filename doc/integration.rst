@@ -16,12 +16,14 @@ and section 9 lists what is still missed.
 1. Package and Supplies
 =======================
 
-1.1 Package
------------
+1.1 Package and die
+-------------------
 
-The die is 2,241 by 2,832 um and carries 73 bonded pads, 61 for signals and 12 for supplies, in a 100-lead QFP. The
-27 leads without a pad are left unconnected. Every pad cell is 80 um wide and 180 um deep and sits on its side in the
-order given in section 2. The bond pads are 70 um square on TopMetal2, between the pad cells and the 70 um seal ring.
+The die is 2,302 by 2,919 um and carries 73 bonded pads, 61 for signals and 12 for supplies, in a 100-lead QFP. The
+27 leads without a pad are left unconnected. The core is 1,541.76 by 2,158.38 um (3,212 sites of 0.48 um by 571 rows
+of 3.78 um), and its lower left corner lies at (379.68, 378.00) um from the die's lower left corner. Every pad cell is
+80 um wide and 180 um deep, stands 140 um inside the die edge and sits on its side in the order given in section 2.
+The bond pads are 70 um square on TopMetal2, between the pad cells and the 70 um seal ring.
 
 1.2 Supplies
 ------------
@@ -32,11 +34,29 @@ feeds its own part of the ring.
 =======  ===========  =====================================  =============================================
 Net      Nominal      Pads                                   Feeds
 =======  ===========  =====================================  =============================================
-VDD      1.2 V        North 8, south 1, south 7              Core ring, core logic and SRAM macros
-VSS      0 V          North 12, south 2, south 6             Core ring, core logic and SRAM macros
-IOVDD    3.3 V        North 1, east 13, west 13              Pad ring output drivers
-IOVSS    0 V          North 18, east 12, west 12             Pad ring output drivers
+VDD      1.2 V        North 8, south 1, south 7              Core ring, core logic, SRAM macros and the
+                                                             core side of the pad cells
+VSS      0 V          North 12, south 2, south 6             As VDD
+IOVDD    3.3 V        North 1, east 13, west 13              Pad drivers and input buffers
+IOVSS    0 V          North 18, east 12, west 12             As IOVDD
 =======  ===========  =====================================  =============================================
+
+The supply rails on the die are listed in the following table. Only the pad ring carries IOVDD and IOVSS.
+
+==============  ==========================  ===========================================  ======================
+Rail            Layers                      Size and placement                           Nets
+==============  ==========================  ===========================================  ======================
+Pad ring        Rails of the pad cells,     Joined by abutment all round the die         VDD, VSS, IOVDD, IOVSS
+                fillers and corners
+Core ring       TopMetal1, TopMetal2        10 um per net, 5 um apart, 5 um outside      VDD, VSS
+                                            the core, joined to every VDD and VSS pad
+Core stripes    TopMetal1 (north-south),    4 um wide at a 50.4 um pitch over the        VDD, VSS
+                TopMetal2 (east-west)       whole core
+Cell rails      Metal1                      0.44 um along every placement row            VDD, VSS
+Macro straps    Metal5                      2 um at a 20 um pitch on the unturned host   VDD, VSS
+                                            staging macros, and on every fourth supply
+                                            bar of the turned macros
+==============  ==========================  ===========================================  ======================
 
 The timing corners are 1.08 V and 3.0 V at 125 C (slow), 1.2 V and 3.3 V at 25 C (typical) and 1.32 V and 3.6 V at
 -40 C (fast), so each supply must stay within the slow and fast values at the pads.
@@ -45,20 +65,13 @@ The timing corners are 1.08 V and 3.0 V at 125 C (slow), 1.2 V and 3.3 V at 25 C
 ---------------------
 
 Sign-off measures the power on the testbench's sustained workload with extracted parasitics, and the static drop of
-the core grid fed at the three VDD and three VSS pads. The results are listed in the following table.
+the core grid fed at the three VDD and three VSS pads, one feed point on the core ring in front of each pad. The limit
+is a static drop of 3% on each rail, 36 mV on VDD and on VSS. For the measured drop and power, see the results table
+of the README.
 
-==============================  ======================  ====================  ==========
-Quantity                        Limit                   Measured              Run
-==============================  ======================  ====================  ==========
-Static drop on VDD              3% (36 mV)              6.34 mV (0.53%)       signoff-02
-Static drop on VSS              3% (36 mV)              6.67 mV (0.56%)       signoff-02
-Power, whole chip               none                    248.6 mW              signoff-02
-Power in the pads               none                    161.3 mW              signoff-02
-Power in the clock trees        none                    44.8 mW               signoff-02
-==============================  ======================  ====================  ==========
-
-The pads take most of the power because every port output drives 10 pF at 3.3 V. The current of the pads on IOVDD
-and IOVSS does not flow through the core grid and is not part of the drop.
+Most of the power is drawn from IOVDD, because every port output drives 10 pF at 3.3 V (about 115 mW on IOVDD
+against about 50 mW on VDD at full load, estimate of the Pennant-RBC Design Specification, section 9.1). The current
+of the pads on IOVDD and IOVSS does not flow through the core grid and is not part of the drop.
 
 2. Pinout
 =========
@@ -82,8 +95,9 @@ IOVdd        Supply         none      Pad ring supply
 IOVss        Supply         none      Pad ring ground
 ===========  =============  ========  ======================================================================
 
-The 16 mA pads' Liberty views limit their pad pin to 2.19 pF at the slow corner, and their delay tables reach 10 pF.
-Every output is timed into the board's 10 pF from those tables.
+The Liberty views of the kit at the slow corner limit the pad pin of ``InOut16mA`` to 2.19 pF and that of
+``Out16mA`` to 2.10 pF. Their delay tables reach 10 pF (``InOut16mA``) and 15 pF (``Out16mA``). Every output is
+timed into the board's 10 pF from those tables.
 
 2.2 North side
 --------------
@@ -214,16 +228,19 @@ include the far end's setup and hold and the flight time of data against the for
 match the lengths of each port's data, ``P_frame`` and clock traces.
 
 Every output and inout pin is timed into 10 pF, which the trace and the far end's pin together must not exceed. The
-bond pad adds 0.29 pF inside the chip, so a full 10 pF board load lies just beyond the pads' delay tables (section 9).
+bond pad adds 0.29 pF inside the chip, so a full 10 pF board load lies just beyond the delay tables of the
+bidirectional pads (section 9). The inputs of the port buses are timed with an edge of 1.6 ns (fast corner) to 3.5 ns
+(slow corner) at the pin, the edge of the kit's 16 mA pad into 10 pF, so a far end must not deliver a slower edge.
+The clock, reset and test inputs are timed as driven by a strong buffer (``sg13g2_buf_8``).
 
 3.2 Pull-downs and static pins
 ------------------------------
 
-Every ``P_frame`` (``host_frame`` and ``m0_frame`` to ``m3_frame``) needs a pull-down on the board. The bus floats for
-up to ten cycles at each turnaround (Pennant-RBC Interface Specification, section 3.2), and the pull-down keeps
-``P_frame`` from starting a false packet. The old holder drives ``P_frame`` low before it releases the bus, so the
-resistor only holds a low level against leakage. A value of 10 kOhm serves and costs a driver 0.33 mA while it drives
-high.
+Every ``P_frame`` (``host_frame`` and ``m0_frame`` to ``m3_frame``) needs a pull-down on the board, as the
+Pennant-RBC Interface Specification requires in section 1. The bus floats for up to ten cycles at each turnaround
+(section 3.2 there), and the pull-down keeps ``P_frame`` from starting a false packet. The old holder drives
+``P_frame`` low before it releases the bus, so the resistor only holds a low level against leakage. A value of
+10 kOhm serves and costs a driver 0.33 mA while it drives high.
 
 ``test_mode`` and ``scan_en`` have no pull inside their pads and must be tied low on the board for operation, or
 driven low by the tester outside test. ``alert`` is an active-high output with a 16 mA driver. It changes at no
@@ -234,7 +251,8 @@ particular clock edge, and the board reads it as a level.
 
 A port whose link chip is not fitted (usually the spare slot m3) still needs its ``P_frame`` pull-down. While its
 ``P_rx_clk`` does not run, its receive domain stays in reset and the port drives nothing (Pennant-RBC Interface
-Specification, section 8).
+Specification, section 8). ``STATUS`` shows the port busy (bits 12 to 8), and the chip hands no operation to it until
+it leaves reset, so a rebuild must not be started onto a spare slot that is not fitted.
 
 4. Clocking Requirements
 ========================
@@ -245,9 +263,10 @@ and 0.30 ns on the port clocks) must cover each source's cycle-to-cycle jitter.
 ================  ===============  ==================  ===================================================
 Clock             Frequency        Duty cycle          Requirement
 ================  ===============  ==================  ===================================================
-``core_clk``      137 MHz or less  50%, as timed       Free-running, asynchronous to every other clock
-``io_clk``        100 MHz or less  45 to 55%           Free-running, asynchronous to ``core_clk``. Both ends
-                                                       of the duty-cycle range are timed.
+``core_clk``      137 MHz          50%, as timed       Free-running, asynchronous to every other clock
+                  (7.299 ns)
+``io_clk``        100 MHz          45 to 55%           Free-running, asynchronous to ``core_clk``. Both ends
+                  (10 ns)                              of the duty-cycle range are timed.
 ``P_rx_clk`` (5)  100 MHz          Set by the far end  Forwarded by the far end with its data,
                                                        free-running, within 1,000 ppm of ``io_clk``
 ================  ===============  ==================  ===================================================
@@ -258,7 +277,8 @@ although its frequency must stay within 1,000 ppm of ``io_clk`` (Pennant-RBC Int
 
 ``io_clk`` sets the rate of every port. Its falling edge launches the port outputs, so a duty cycle outside 45 to
 55% moves the output window of the Pennant-RBC Interface Specification, section 2. The five ``P_tx_clk`` outputs
-carry ``io_clk`` after a fixed delay of about 1.5 ns at the typical corner and run whenever ``io_clk`` runs.
+carry ``io_clk`` after a fixed delay of about 1.5 ns at the typical corner, at its frequency, and run whenever
+``io_clk`` runs. In test mode they carry ``core_clk`` instead (section 6.1).
 
 5. Reset
 ========
@@ -270,8 +290,8 @@ The chip is reset as follows:
 
 #. Bring up VDD and IOVDD with ``rst_n``, ``test_mode`` and ``scan_en`` low.
 #. Start ``core_clk`` and ``io_clk``, and let each link chip start its forwarded clock.
-#. Hold ``rst_n`` low for at least 100 ns with the clocks running, then release it. ``rst_n`` may change at any time,
-   since each domain releases its reset through its own synchronizer.
+#. Hold ``rst_n`` low for at least 100 ns with the clocks running, then release it. ``rst_n`` asserts
+   asynchronously and may change at any time, since each domain releases its reset through its own synchronizer.
 #. Each domain leaves reset within three cycles of its own clock. The chip then clears the region map in 256 core
    cycles (about 1.9 us) and answers commands that arrive before that with BUSY.
 #. On each member port the chip takes the bus token after ``P_frame`` has been low for 600 cycles (6 us). On the host
@@ -285,16 +305,40 @@ not apply to that release.
 5.2 Reset of one domain
 -----------------------
 
-A domain whose clock does not run stays in reset after ``rst_n`` is released, and the port behind it drives nothing
-and ignores ``P_frame``. The other domains leave reset and run normally. When the clock starts, the domain leaves
-reset within three of its cycles.
+Every clock domain releases ``rst_n`` through its own two-flop synchronizer (Pennant-RBC Design Specification,
+section 5.5), so a domain whose clock does not run stays in reset after ``rst_n`` is released while the others leave
+reset and run normally. When its clock starts, the domain leaves reset within three of its cycles. No port accepts a
+transfer while any logic behind it is in reset, and such a port drives nothing and ignores ``P_frame``. What each
+domain does while it alone stays in reset is listed in the following table.
+
+=====================  ==============================================================================================
+Domain in reset        Effect
+=====================  ==============================================================================================
+``core_clk``           The core logic stays in reset, with the port A side of every staging macro and the map and
+                       window macros. Every port has the core behind it, so no port drives or accepts a packet. The
+                       core side of each stage clock switch keeps its gate closed, so port B of the staging macros
+                       stays on ``io_clk``.
+``io_clk``             The links and the launch flops of every port stay in reset, so no port drives or accepts a
+                       packet, and the forwarded clocks do not run. The core leaves reset and clears the region map.
+                       The io side of each stage clock switch keeps its gate open and its copy of the MBIST mode
+                       low, so port B stays on the stopped ``io_clk``.
+One ``P_rx_clk``       That port's capture domain stays in reset, and the port drives nothing and ignores
+                       ``P_frame``. ``STATUS`` shows the port busy (bits 12 to 8), and the core hands it no
+                       operation. The other ports, the core and the sweep run normally.
+=====================  ==============================================================================================
+
+Each stage clock switch has one reset synchronizer for each of its two clocks, beside it (Pennant-RBC Design
+Specification, section 5.2). Its io enable resets open and its core enable closed, so after ``rst_n`` port B runs on
+``io_clk``. The switch moves port B to ``core_clk`` only when both sides run, because each side opens its gate only
+after the other side's synchronized enable shows closed. ``io_clk`` must therefore run during MBIST, which the host
+port needs in any case.
 
 One port can be reset alone by writing its bit of ``CONTROL`` (bit 8 for the host port, bits 9 to 12 for m0 to m3).
 The reset takes effect after the ``CFG_RESP`` of that write has been sent. It resets the port's receive, transmit and
 link logic in the ``io_clk`` and ``P_rx_clk`` domains together with the port's handshake in the core, and ``STATUS``
-bits 12 to 8 show the port busy until both sides are released. The core, the other ports and the sweep keep running.
-What a port reset does to work in flight is listed in the following table (Pennant-RBC Interface Specification,
-section 8).
+bits 12 to 8 show the port busy until both sides are released. The core, the other ports, the sweep and the stage
+clock switches keep running. What a port reset does to work in flight is listed in the following table (Pennant-RBC
+Interface Specification, section 8).
 
 ===========  ====================================================================================================
 Port         Effect
@@ -317,14 +361,17 @@ Host port    Every outstanding command ends without data or status, and the host
 Scan uses eight chains, entered on ``m0_data[7:0]`` and left on ``m2_data[7:0]`` while ``test_mode`` is high. In that
 state every clock domain runs on ``core_clk``, the chip never drives ``m0_data`` and always drives ``m2_data``, and
 ``m2_tx_clk`` carries the scan clock. The link chips on m0 and m2 must therefore not drive their data pins during scan.
-Each ``reset_sync`` passes ``rst_n`` straight to its flops, so ``rst_n`` resets every flop directly and must stay high
-while shifting. The procedure is as follows:
+``io_clk`` and the five ``P_rx_clk`` inputs reach no register in test mode. Each ``reset_sync`` passes ``rst_n``
+straight to its flops, so ``rst_n`` resets every flop directly and must stay high while shifting. The procedure is as
+follows:
 
-#. Power up as in section 5.1 and set ``test_mode`` high with ``rst_n`` high.
+#. Power up and reset as in section 5.1, steps 1 to 3, then set ``test_mode`` high with ``rst_n`` high.
 #. Drive ``core_clk`` at 20 MHz (50 ns, 50% duty cycle).
-#. Shift with ``scan_en`` high, driving each ``scan_in[k]`` on ``m0_data[k]`` and sampling each ``scan_out[k]`` on
-   ``m2_data[k]`` with the rising edge of ``m2_tx_clk``.
-#. Capture with ``scan_en`` low for the capture cycles, then shift again.
+#. Set ``scan_en`` high, 5 to 20 ns after a rising edge of ``core_clk``.
+#. Shift. Drive each ``scan_in[k]`` on ``m0_data[k]`` 5 to 20 ns after each rising edge of ``core_clk``, and sample
+   each ``scan_out[k]`` on ``m2_data[k]`` with the rising edge of ``m2_tx_clk``.
+#. Set ``scan_en`` low, again 5 to 20 ns after a rising edge, for the capture cycles, then set it high and shift
+   again.
 
 The tester timing is listed in the following table, as the shift constraints time it (Pennant-RBC Timing
 Constraints, section 2.4).
@@ -334,46 +381,46 @@ Signal                                             Reference                    
 =================================================  ============================  ==========  ==========
 ``scan_en``, ``rst_n``, driven after               Rising ``core_clk`` at pin    5.0         20.0
 Scan inputs and other port inputs, driven after    Rising ``core_clk`` at pin    5.0         20.0
-Scan outputs, change after                         Rising ``m2_tx_clk`` at pin   5.05        29.78
+Scan outputs, change after                         Rising ``m2_tx_clk`` at pin   5.05        29.70
 =================================================  ============================  ==========  ==========
 
-At the slow corner ``scan_en`` driven 20 ns after the edge reaches six falling-edge flops of the stage clock switches
-0.630 ns late (run signoff-02, section 9). Driving it no later than 19.3 ns after the edge would cover that miss.
-The bound is derived from the slack and has not been timed.
+The head of every chain captures on the falling edge of the scan clock, 25 ns after the rising edge, so ``scan_en``
+and the scan inputs must not be driven later than 20 ns. Because the head takes the bit driven in the same cycle, a
+chain of N flops is loaded in N - 1 shift cycles. Every chain ends on a lockup latch (``sg13g2_dllrq_1``), which moves
+the output change half a period after the last flop's edge.
 
-Every chain begins on falling-edge flops, which take the bit driven in the same cycle, so a chain of N flops is
-loaded in N - 1 shift cycles. Every chain ends on a lockup latch (``sg13g2_dllrq_1``), which moves the output change
-half a period after the last flop's edge. The chains are stitched by location in horizontal bands, chain 0 the
-southernmost, each running from the m0 pads in the east to the m2 pads in the west. The chains of the final database
-of run signoff-02, from the flow's chain report (``scan_chains.txt`` in the build folder, written by the placement
-stage), are listed in the following table. The release run's report gives the release figures, and the scan shift
-simulation checks the netlist against it.
+The chains are stitched by location after global placement, in horizontal bands, chain 0 the southernmost, each
+running from the m0 pads in the east to the m2 pads in the west. The current build replaced 8,068 flops with
+``sg13g2_sdfrbp_1``. Its chains, from the flow's chain report (``scan_chains.txt`` in the build folder, written by the
+placement stage), are listed in the following table. The release run's report gives the release figures, and the scan
+shift simulation checks the final netlist against it.
 
 =====  ==============  ===============  =======  =====================  ===================
 Chain  Scan in         Scan out         Flops    Falling-edge flops     Loaded in (cycles)
 =====  ==============  ===============  =======  =====================  ===================
-0      ``m0_data[0]``  ``m2_data[0]``   997      11                     996
-1      ``m0_data[1]``  ``m2_data[1]``   997      5                      996
-2      ``m0_data[2]``  ``m2_data[2]``   997      3                      996
-3      ``m0_data[3]``  ``m2_data[3]``   997      5                      996
-4      ``m0_data[4]``  ``m2_data[4]``   997      2                      996
-5      ``m0_data[5]``  ``m2_data[5]``   997      8                      996
-6      ``m0_data[6]``  ``m2_data[6]``   996      7                      995
-7      ``m0_data[7]``  ``m2_data[7]``   996      31                     995
+0      ``m0_data[0]``  ``m2_data[0]``   1,009    8                      1,008
+1      ``m0_data[1]``  ``m2_data[1]``   1,009    8                      1,008
+2      ``m0_data[2]``  ``m2_data[2]``   1,009    3                      1,008
+3      ``m0_data[3]``  ``m2_data[3]``   1,009    5                      1,008
+4      ``m0_data[4]``  ``m2_data[4]``   1,008    4                      1,007
+5      ``m0_data[5]``  ``m2_data[5]``   1,008    5                      1,007
+6      ``m0_data[6]``  ``m2_data[6]``   1,008    6                      1,007
+7      ``m0_data[7]``  ``m2_data[7]``   1,008    21                     1,007
 =====  ==============  ===============  =======  =====================  ===================
 
-Chain 7 ends on a staging read register without reset, whose value also reaches the m2 pads through chain 2, so
-``scan_out[7]`` and ``scan_out[2]`` are unknown until the first shift. One load of the longest chain takes
-997 x 50 ns, about 50 us. The scan shift simulation passes every chain on the final netlist of run signoff-02. Capture
-is timed but not simulated.
+One load of the longest chain takes 1,008 x 50 ns, about 50 us. Chains 3, 4, 5 and 7 end on registers without a reset
+(receive FIFO, command FIFO and staging read registers), and the m2 capture registers sample the scan outputs while
+``scan_en`` is low, so a scan output can be unknown until its chain has been loaded once. The tester must not compare
+the scan outputs before the first pattern has been shifted in. The scan shift simulation passed every chain on the
+final netlist of run signoff-02 (996 to 997 flops a chain). Capture is timed but not simulated.
 
 6.2 Memory BIST
 ---------------
 
-Memory BIST runs March C- on all nine SRAM macros in operation (``test_mode`` low, ``core_clk`` at up to 137 MHz) and
-is controlled over the host port with configuration packets (Pennant-RBC Interface Specification, sections 4.2, 7
-and 10). The host must hold the host port's bus token, and it may send at most eight configuration packets in one
-hold. The registers involved are listed in the following table.
+Memory BIST runs March C- on all nine SRAM macros in operation (``test_mode`` low, ``core_clk`` at 137 MHz and
+``io_clk`` running) and is controlled over the host port with configuration packets (Pennant-RBC Interface
+Specification, sections 4.2, 7 and 10). The host must hold the host port's bus token, and it may send at most eight
+configuration packets in one hold. The registers involved are listed in the following table.
 
 =======  ================  ======  ==============================================================================
 Addr     Register          Access  Bits used
@@ -410,9 +457,10 @@ Clear                      ``CFG_WR`` to ``ALERT_FLAGS``     0x20 0x08 0x00 0x00
 
 Each packet is answered by one ``CFG_RESP`` (0x22, the address, then the register's 32 bits, most significant byte
 first). ``MBIST_CYCLES`` must not exceed 30,000 core cycles (219 us at 137 MHz). The testbench measured 5,130 cycles
-(run signoff-02), so the test ends after about 37 us at 137 MHz. MBIST destroys the staging contents and leaves the
-region map clear. The testbench checks ``MBIST_RESULT`` to be 0 and injects no failing macro (Pennant-RBC
-Verification, section 6).
+(run signoff-02, bench figure), so the test ends after about 37 us at 137 MHz. MBIST destroys the staging contents and
+leaves the region map clear. The testbench checks ``MBIST_RESULT`` to be 0 on fault-free SRAM models, and planted
+stuck-at and coupling faults in the SRAM models check that each failing macro sets its bit
+(``make check-mbist-faults``).
 
 7. Keep-Out for the Monitor
 ===========================
@@ -420,23 +468,26 @@ Verification, section 6).
 A square at the south-west corner of the core is reserved for a process and temperature monitor at the next mask
 set. It is 15% of the core width on a side, rounded up to whole placement sites (0.48 um) across and to whole rows
 (3.78 um) up, and its lower left corner is the core's. The floorplan stage derives it from the core outline, so it
-moves with any change of the core, and prints the core origin and the keep-out size in its log. The figures of the
-final database of run signoff-02 are listed in the following table, in um from the die's lower left corner.
+moves with any change of the core, and prints the core origin and the keep-out size in its log. The figures for the
+die of 2,302 by 2,919 um, read back from the placed database, are listed in the following table in um from the die's
+lower left corner.
 
 =========================  =====================  ==========================================================
 Quantity                   Value                  Derivation
 =========================  =====================  ==========================================================
-Core width                 1,480.80 um            3,085 sites of 0.48 um
+Core width                 1,541.76 um            3,212 sites of 0.48 um
 Core origin                (379.68, 378.00)       Floorplan stage
-Keep-out width (x)         222.24 um              0.15 x 1,480.80 = 222.12 um, up to 463 sites
-Keep-out height (y)        223.02 um              222.12 um up to 59 rows of 3.78 um
-x range                    379.68 to 601.92 um    Core origin plus width
-y range                    378.00 to 601.02 um    Core origin plus height
+Keep-out width (x)         231.36 um              0.15 x 1,541.76 = 231.26 um, up to 482 sites
+Keep-out height (y)        234.36 um              231.26 um up to 62 rows of 3.78 um
+x range                    379.68 to 611.04 um    Core origin plus width
+y range                    378.00 to 612.36 um    Core origin plus height
 =========================  =====================  ==========================================================
 
-The keep-out holds no cells, macros, rows or signal wiring on Metal1 to Metal5 in this mask set. The supply stripes
-on TopMetal1 and TopMetal2 cross it, and fill is not kept out of it. The nearest pads are the first VDD and VSS pads
-of the south side.
+The keep-out holds no cells, macros, rows or signal wiring on Metal1 to Metal5 in this mask set. The row directly
+above it starts at its east edge as well, so that its lower rail does not meet the keep-out's Metal1 blockage. The
+supply stripes on TopMetal1 and TopMetal2 cross the keep-out, and fill is not kept out of it. The m2 staging macro
+stands on the west wall just above it. The nearest pads are the first VDD pad of the south side (x from 457 to
+537 um), which lies below it, and ``m2_data[0]`` at the south end of the west side.
 
 8. Hand-Off Views
 =================
@@ -444,28 +495,48 @@ of the south side.
 8.1 Views
 ---------
 
-``make views`` builds the hand-off views from the final database of the flow into the ``views`` folder of the build
-folder (``FLOW_DIR``), one OpenROAD session for each step and corner. The GDS is the one that the GDS and fill stages
-wrote, linked and not rebuilt. The parasitics are extracted once as sign-off extracts them, with the kit's pattern
-rules and sign-off's via resistances, and each corner's copy carries the capacitance unit scaled by 1.12 (slow),
-1.0 (typical) or 0.88 (fast). The views are listed in the following table.
+``make views`` builds the hand-off views from the final database of the flow (``final.odb``) into the ``views``
+folder of the build folder (``FLOW_DIR``), one OpenROAD session for each step and corner. ``make signoff`` builds them
+before it runs the sign-off command. The GDS is the one that the fill stage wrote, linked and not rebuilt. The
+parasitics are extracted once as sign-off extracts them, with the kit's pattern rules and sign-off's via resistances,
+and each corner's copy carries the capacitance unit scaled by 1.12 (slow), 1.0 (typical) or 0.88 (fast). The views,
+the command that builds each and what each is checked against are listed in the following table.
 
-========================  =====================================================================================
-File                      Content
-========================  =====================================================================================
-``rbc_chip.gds``          The whole die on the IHP SG13G2 layers, with pad ring, bond pads, seal ring and fill
-``rbc_chip.lef``          Abstract of the die: outline, the 61 signal pins on their bond pads, the four supply
-                          nets with their bond pads and TopMetal2 stripes, and an obstruction on every layer
-                          inside the seal ring
-``rbc_chip.v``            Flat gate-level Verilog with pads, macros and physical cells as instances, without
-                          supply pins
-``rbc_chip_supply.v``     The same netlist with supply pins
-``rbc_chip_CORNER.spef``  Parasitics of the routed chip at the slow, typical and fast corners
-``rbc_chip_CORNER.lib``   Timing model of the chip's pins at each corner, written against the func constraints
-                          without the board's driving cells, with propagated clocks and that corner's SPEF
-``rbc_chip_MODE.sdc``     Constraints of func, shift and mbist, flattened from the committed constraints, with
-                          propagated clocks added
-========================  =====================================================================================
+========================  ==========================================  ================  ================================
+File                      Content                                     Built by          Checked against
+========================  ==========================================  ================  ================================
+``rbc_chip.gds``          The whole die on the IHP SG13G2 layers,     ``make views``    The same file (``final.gds``) is
+                          with pad ring, bond pads, seal ring and     (fill stage)      the one that sign-off's DRC and
+                          fill                                                          LVS checks read
+``rbc_chip.lef``          Abstract of the die: outline, pins and an   ``make views``    No check in the flow
+                          obstruction over every occupied layer
+``rbc_chip.v``            Flat gate-level Verilog with pads, macros   ``make views``    ``make views-check`` compares it
+                          and physical cells as instances, without                      with the finish stage's netlist
+                          supply pins                                                   (``final.v``), written from the
+                                                                                        final database that sign-off's
+                                                                                        equivalence and LVS checks read
+``rbc_chip_supply.v``     The same netlist with supply pins           ``make views``    No check in the flow
+``rbc_chip_CORNER.spef``  Parasitics of the routed chip at the slow,  ``make views``    ``make views-check`` compares
+                          typical and fast corners                                      each with sign-off's extraction
+                                                                                        of the same corner, the date
+                                                                                        line aside and the capacitance
+                                                                                        unit taken as a number
+``rbc_chip_MODE.sdc``     Constraints of func, shift and mbist,       ``make views``    ``make views-check`` times each
+                          flattened from the committed constraints,                     mode at the slow corner with the
+                          with propagated clocks added                                  written SDC, and the summary
+                                                                                        must equal the one timed with
+                                                                                        the committed constraints
+``rbc_chip_CORNER.lib``   Timing model of the chip's pins at the      ``make views``    No check in the flow
+                          slow, typical and fast corners, written
+                          against the func constraints without the
+                          board's driving cells, with propagated
+                          clocks and that corner's SPEF
+Timing reports            Section 8.2                                 ``make reports``  Sign-off's figures of the same
+                                                                                        run, compared by hand
+========================  ==========================================  ================  ================================
+
+``make views-check`` runs after ``make signoff`` and runs every comparison before a failing one fails the target. The
+results of the release run will be added to these notes after that run.
 
 The timing model holds arcs only for the pure inputs and outputs (clocks, ``rst_n``, ``alert`` and the forwarded
 clocks). The timing model writer of the installed OpenROAD skips bidirectional pins, so the 45 ``P_data`` and
@@ -503,44 +574,27 @@ Sign-off's own timing remains the reference for the verdict.
 ``make timing-excerpts EXCERPTS_DIR=runs/timing-release`` cuts one short file for each mode and corner from the
 reports: the summary and the worst setup and hold path.
 
-8.3 Checks of the views
------------------------
-
-After ``make signoff``, ``make views-check`` compares the netlist with the finish stage's netlist, on which sign-off
-runs equivalence, gate simulation and structure, and each SPEF with sign-off's extraction of the same corner (the date
-line aside, and the capacitance unit as a number). It also times each mode at the slow corner with the written SDC,
-and the summary must equal the one timed with the committed constraints. Each view, its command and its check are
-listed in the following table, with the result of the release run to be completed.
-
-========================  ===================  ====================================================  ==============
-View                      Built by             Checked against                                       Release run
-========================  ===================  ====================================================  ==============
-``rbc_chip.gds``          ``make gds``         Sign-off: DRC, LVS, antenna, density (make signoff)   to be completed
-``rbc_chip.lef``          ``make views``       Not checked                                           not checked
-``rbc_chip.v``            ``make views``       Finish stage's netlist (``make views-check``)         to be completed
-``rbc_chip_supply.v``     ``make views``       Not checked                                           not checked
-``rbc_chip_CORNER.spef``  ``make views``       Sign-off's SPEF of the corner (``make views-check``)  to be completed
-``rbc_chip_CORNER.lib``   ``make views``       Not checked                                           not checked
-``rbc_chip_MODE.sdc``     ``make views``       Slow-corner summary with the committed constraints    to be completed
-                                               (``make views-check``)
-Timing reports            ``make reports``     Sign-off's figures of the same run, compared by hand  to be completed
-========================  ===================  ====================================================  ==============
-
 9. Limitations
 ==============
 
-The design is not signed off. The misses of the last full sign-off run stand in the sign-off pending list, and those
-that bear on the chip's use are listed in the following table.
+The design is not signed off. The last full sign-off run, signoff-02, was made on the previous die of 2,241 by
+2,832 um and on the RTL before the stage clock switch change of the README's RTL freeze section. No routed run of the
+present die and RTL has been recorded yet. The misses of signoff-02 stand in the sign-off pending list, and those
+that bear on the chip's use are listed in the following table with the later figures of committed runs.
 
 ======================================================  ==================================================  ==========
 Limitation                                              Figure                                              Run
 ======================================================  ==================================================  ==========
 Setup at the slow corner, func and mbist: the stage     -0.447 ns, 95 endpoints                             signoff-02
 clock switches' falling-edge enable flops
+Func ``core_clk`` setup at placement after the switch   +0.474 ns (ideal clocks, placement parasitics)      place-10
+change (rising-edge enable flops, own synchronizers)
 Recovery at the slow corner, func and mbist: the        -0.310 ns, 62 endpoints                             signoff-02
 merged reset synchronizer of the stage clock switches
 Setup at the slow corner, shift: ``scan_en`` into the   -0.630 ns, 6 endpoints                              signoff-02
-stage clock switches' flops
+stage clock switches' falling-edge flops
+Shift ``core_clk`` setup at placement after the         -3.693 ns, 93 endpoints (ideal clocks, not          place-10
+switch change                                           analysed)
 Output hold at the slow corner, func and mbist          -0.108 ns on ``host_data[7]``, 3 of 45 pins         signoff-02
 Slew at the slow corner (func)                          139 pins over, worst the map SRAM's ``A_BM[31]``    signoff-02
                                                         at 2.42 ns against 0.60 ns
@@ -552,16 +606,21 @@ Port register skew (io_clk)                             1.40 ns from the mean at
 Clock-pin slew at the typical corner                    5 pins at up to 246 ps against 150 ps               signoff-02
 Density of the fill (DRC)                               25 markers in 5 rules (AFil.g 1, GFil.g 1,          signoff-02
                                                         M2Fil.h 11, M3Fil.h 6, M4Fil.h 6)
-Core utilization                                        57.5% against 53%                                   signoff-02
+Density with the new fill, kit's density rules alone    No marker (development measurement, no sign-off)    fill-01
+Core utilization on the finished chip                   57.5% against 53% (previous core)                   signoff-02
+Core utilization at placement, present core             49.9%, the core being sized for 53% on the          place-10
+                                                        finished chip
 Mutants caught by the testbench                         24 of 30 against 26                                 signoff-02
+Mutants caught with the planted SRAM faults             25 of 30 against 26                                 CI of
+                                                                                                            14a1dd3
 Simultaneous switching of a port's outputs into 10 pF   Not measured                                        none
 IR drop of the pad ring (IOVDD, IOVSS)                  Not measured                                        none
 Scan capture simulation                                 Not measured                                        none
 ======================================================  ==================================================  ==========
 
 Sign-off's ``top_layer`` item counts the TopMetal2 pin of every bond pad as a signal net above Metal5. The project's
-own check of the final database finds no routed signal wire above Metal5. The following hold by design or by the
-tools:
+own check of the final database of run signoff-02 found no routed signal wire above Metal5. The following hold by
+design or by the tools:
 
 * The timing model has no arcs on the 45 bidirectional pins (section 8.1).
 * The SRAM macros are timed and powered from the kit's Liberty views of the macros alone.

@@ -358,7 +358,7 @@ which then only receive, and ``scan_out[7:0]`` leave on the ``m2_data[7:0]`` pad
 muxing sits in ``rbc_chip``. No chain ends on the first stage of a synchronizer.
 
 The scan outputs are timed against ``m2_tx_clk``, which carries the scan clock in shift mode, and must change between
-5.05 ns and 29.78 ns after its rising edge at the pin (10% and 40% of 50 ns, with the uncertainties). A chain that
+5.05 ns and 29.70 ns after its rising edge at the pin (10% and 40% of 50 ns, with the uncertainties). A chain that
 ended on a rising-edge flop would change the pins 1 to 2 ns before the forwarded edge of the same scan clock edge,
 because the forwarded clock passes the
 delay chain and the scan path passes only a flop and a multiplexer before pads of nearly equal delay. Each chain
@@ -477,8 +477,8 @@ Instance (``u_sram`` inside)    Macro                 Place           Orientatio
 
 The member staging macros stand on the side walls, turned so that their 703 um length runs north to south. The west
 wall starts above the keep-out, and the east wall is level with it. The host staging macros sit side by side along
-the north edge, pins facing south, since the core is at least 1,450 um wide (1,480.8 um: two macros of 702.83 um and
-a gap of 75 um for the north pad nets).
+the north edge, pins facing south, since the core is at least 1,450 um wide (1,541.8 um: two macros of 702.83 um and
+a gap of 136 um for the north pad nets).
 
 The map and the two windows stand upright in one column at the core centre. Lying flat, the map (784 um) and the
 window pair (853 um) closed Metal2 and Metal4 over most of the width between the walls, and the global route
@@ -494,7 +494,7 @@ layers.
 8.4 Keep-out
 ------------
 
-A square at the core's south-west corner, 15% of the core width on a side (214.56 by 215.46 um on the site and row
+A square at the core's south-west corner, 15% of the core width on a side (231.36 by 234.36 um on the site and row
 grid), is kept free of cells, macros and signal wiring on Metal1 to Metal5. It is reserved for a process and
 temperature monitor at the next mask set. The keep-out crowds the m2 and m3 staging macros, which therefore start
 above it.
