@@ -102,3 +102,23 @@ check-mbist-faults-case:
 	for case in $(MBIST_CASES); do \
 	  python3 tests/mbist/mbist_faults.py --out $(MBIST_WORK) --case $$case || exit 1; \
 	done
+
+# ----------------------------------------------------------------------------
+# Stage clock switch
+# ----------------------------------------------------------------------------
+
+SWITCH_WORK  ?= build/switch
+SWITCH_CASES := $(wildcard tests/cases/switch_*.patch)
+
+.PHONY: check-switch check-switch-case
+
+# The switch alone in Icarus with the kit's gate and OR models, four seeds
+check-switch:
+	@SWITCH_WORK=$(SWITCH_WORK) tests/switch/run_switch.sh
+
+# Each case patches a copy of the switch RTL, and the check must then fail
+check-switch-case:
+	@test -n "$(SWITCH_CASES)" || { echo "no switch cases"; exit 1; }; \
+	for case in $(SWITCH_CASES); do \
+	  SWITCH_WORK=$(SWITCH_WORK) tests/switch/run_switch.sh --case $$case || exit 1; \
+	done

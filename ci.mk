@@ -5,7 +5,7 @@
 
 CI_DIR     := build/ci
 SIGNOFF    := signoff run signoff/rbc_chip.toml
-CI_CHECKS  := ci-signoff ci-flow ci-early ci-floorplan ci-floorplan-cases ci-power-sources
+CI_CHECKS  := ci-signoff ci-flow ci-early ci-floorplan ci-floorplan-cases ci-power-sources ci-switch
 
 .PHONY: ci $(CI_CHECKS)
 
@@ -50,3 +50,6 @@ ci-floorplan-cases:
 
 ci-power-sources:
 	$(MAKE) --no-print-directory check-power-sources
+
+ci-switch:
+	$(MAKE) --no-print-directory check-switch check-switch-case

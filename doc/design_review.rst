@@ -17,6 +17,13 @@ testbench run (``+test=`` name) or the timing run that covers it. Cases
 C1 to C13 are the counterexamples of the protocol models (Protocol models,
 section 6).
 
+Rows W1 to W6 review the stage clock switch again after the RTL freeze, when
+its enable flops moved to the rising edge and each switch got its own select
+and reset synchronizers. Their cases were worked on waveforms and run in the
+switch check (``make check-switch``), which simulates the switch alone with
+the kit's clock gate and OR models. A row without a fault has the severity
+none.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 38 8 32 16
@@ -174,3 +181,79 @@ section 6).
        outputs are timed at both extremes with SDC variants, and the
        forwarded clock delay is centred in the window.
      - Output timing runs at both duty-cycle extremes
+   * - W1
+     - With the enable flops on the rising edge, ``io_enable`` falls just
+       after the io edge that begins a high phase, and ``core_enable`` rises
+       just after a core edge. Worked case: the latch of
+       ``sg13g2_slgcp_1`` holds the old enable while its clock is high, so
+       the last io pulse completes and the first core pulse is whole.
+     - none
+     - None needed. With plain AND gates in place of the latch the same
+       edge gives a pulse of zero width on ``b_clk``.
+     - ``make check-switch``, and ``make check-switch-case`` (gate without
+       latch)
+   * - W2
+     - ``mbist_active`` rises and falls while port B is clocked, with the
+       select launched at each of 73 phases (0.1 ns apart) of ``core_clk``
+       against the io edge, three times each way, at ``io_clk`` duty cycles
+       of 45 and 55%. Worked case: no pulse on ``b_clk`` is shorter than
+       the 3.64 ns half-period of ``core_clk``, the two enables are never
+       high together, and the first pulse of the new clock comes at most
+       60.1 ns after the select.
+     - none
+     - None needed.
+     - ``make check-switch``, and test=mbist for port-B traffic up to and
+       after both changes
+   * - W3
+     - ``select_core`` high for only 1 to 4 io cycles. The io side reopens
+       its gate one cycle after the select falls, before the core enable
+       that the select raised has crossed ``u_core_on_sync``. Both enables
+       are then high for up to 10 ns, both gated clocks are high together
+       for up to 3.5 ns, and ``b_clk`` has low pulses of 2.7 ns. Pulses of
+       the select low, and pulses of 5 cycles or more, switch cleanly.
+     - low
+     - None in the RTL, provided ``mbist_active`` stays high for the whole
+       test. The select must hold each value for at least 8 io cycles,
+       which leaves a cycle for late resolution in each synchronizer, and
+       the clock structure section of the plan should state this.
+     - ``make check-switch`` (select pulses of 8 to 12 cycles at every
+       phase). The same run with ``+pulse=1`` fails.
+   * - W4
+     - ``rst_n`` falls while port B runs on ``core_clk``. ``io_enable`` is
+       set and ``core_enable`` cleared at once, the core pulse in progress
+       completes, and the io gate opens right behind it. Within one io
+       period of the fall ``b_clk`` carries low pulses down to 0.007 ns,
+       or both gated clocks are high together.
+     - low
+     - None taken, because port B and its controls enter reset at the same
+       moment and the staging contents are void after ``rst_n``. A reset
+       value of 0 on ``io_enable``, with the gate opened by the handshake
+       after release, removes the pulse and passes the switch check.
+     - ``make check-switch`` (``rst_n`` of 0.2 to 60 ns at random phase in
+       both modes) counts these pulses and fails on any other
+   * - W5
+     - One side alone in reset. Both reset synchronizers take ``rst_n``,
+       so a side is alone in reset only while its clock is stopped or
+       during release. Worked case: with ``io_clk`` stopped the io side
+       stays in reset and the core gate stays shut. With ``core_clk``
+       stopped and the select high the io gate closes and ``b_clk`` waits
+       for ``core_clk``. Released in either order, or with the select
+       already high, the switch starts on the selected clock without a
+       short pulse.
+     - none
+     - None needed.
+     - ``make check-switch``, and test=resets for ``rst_n`` with the port
+       clocks stopped
+   * - W6
+     - ``test_mode`` changes while the clocks run. ``u_io_clock_mux`` cuts
+       a pulse of ``io_clk_muxed``, and the io gate's test enable changes
+       with its clock, so ``b_clk`` gets pulses of 0.06 to 3.5 ns. With the
+       clocks stopped low, entry and exit are clean in both modes, and in
+       test mode ``b_clk`` follows ``core_clk`` through the io gate
+       whatever scan leaves in the enables.
+     - low
+     - None in the RTL. The tester changes ``test_mode`` with both clocks
+       stopped low and leaves test mode under ``rst_n``, and the test
+       section of the interface specification should say so.
+     - ``make check-switch`` (entry and exit at random phase). The same run
+       with ``+test_mode_live`` fails.

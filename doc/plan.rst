@@ -191,7 +191,10 @@ A switch built from plain AND gates needs its enable flops on the falling edge, 
 its clock is high. The clock gate's latch already holds the enable while the clock is high, so the enable flops use
 the rising edge and their inputs get a whole cycle. With falling-edge flops the enables had half a cycle, and 95
 setup and 62 recovery endpoints failed by up to 0.447 ns in run signoff-02. Every switch has its own select
-synchronizer and its own reset synchronizer in each domain, placed beside it. Synthesis keeps them separate, because
+synchronizer and its own reset synchronizer in each domain, placed beside it. A select must be held for at least
+8 ``io_clk`` cycles, because a shorter pulse can open both gates (review finding W3). ``mbist_active`` changes only
+on host packets, which are far longer apart. ``test_mode`` may change only with both clocks stopped low, and test
+mode is left under ``rst_n`` (finding W6). Synthesis keeps them separate, because
 one shared copy sent the synchronized nets across the die.
 
 Port outputs (data, ``P_frame`` and both pad enables) launch on the falling edge of ``io_clk_muxed``, from flops

@@ -8,7 +8,7 @@ Pennant-RBC Verification
 
 The chip is verified at its pins by one self-checking testbench, ``rbc_tb`` (``tb/rbc_tb.sv``), against a reference
 model written from the Pennant-RBC Interface Specification (``tb/rbc_model.sv``). The bench drives ``rbc_chip`` with its
-pads, the kit's SRAM models and the kit's cell models, and it plays the host and the four member link chips. It never
+pads, its own SRAM models and the kit's cell models, and it plays the host and the four member link chips. It never
 looks inside the design. Every run ends with ``BENCH PASS`` only when no check failed.
 
 1. Testbench
@@ -25,9 +25,12 @@ Part                Where                                Function
 ``rbc_tb``          ``tb/rbc_tb.sv``                     Clocks, reset, the chip as ``dut``, watchdog, weak bus drivers
 ``rbc_port_end``    ``tb/rbc_tb.sv``                     Far end of one port: bus token, framing, timing checks, and on
                                                          a member port the link chip with its disk
-``rbc_bench``       ``tb/rbc_tb.sv``                     Host model (commands, data, configuration) and the ten runs
+``rbc_bench``       ``tb/rbc_tb.sv``                     Host model (commands, data, configuration) and the twelve runs
 ``rbc_model``       ``tb/rbc_model.sv``                  Layout, member disks, expected host data, expected member
                                                          traffic, disk consistency
+SRAM models         ``tb/rbc_sram_models.sv``            The three macro types, with planted faults and random start
+                                                         contents (section 1.6)
+``rbc_fault``       ``tb/rbc_fault.sv``                  Faults planted by the runs, start contents of every SRAM model
 ==================  ===================================  ==============================================================
 
 The host model and the runs are static methods of a class. Verilator inlines module tasks into their callers, and the
@@ -119,6 +122,42 @@ Silent token           A ``TURN`` received and never answered, so the chip must 
 Unknown packet         A packet of type 0x77
 =====================  ===================================================================================
 
+1.6 SRAM models
+---------------
+
+The nine SRAMs of the chip are simulated by the bench's own models of the three macro types, which sign-off also uses
+for the gate-level runs. Without a planted fault each model behaves as the kit's functional model, against which the
+project's MBIST fault check compares it cycle by cycle. A run plants the faults listed in the following table through
+the ``rbc_fault`` package, each in one macro, found by its instance name, and on one port.
+
+=====================  ===================================================================================
+Fault                  Effect
+=====================  ===================================================================================
+Stuck-at               One bit of one word reads as the given value through the port
+Coupling               A write through the port that raises a bit of the aggressor word from 0 to 1 also
+                       sets the same bit of the victim word
+=====================  ===================================================================================
+
+Every array starts with random contents, so that no run depends on zeroed memories. Each word is drawn from a
+SplitMix64 generator inside the model, which leaves the bench's ``$urandom`` sequence alone. Its seed combines
+``+sram_seed`` (1 when absent), the instance name and the simulator's start value of the array, so a run repeats with
+the same contents. The models record their start contents in ``rbc_fault``, where a run can find the bits that a
+missed clear would leave set.
+
+The gate-level runs of sign-off build the bench on each netlist with Verilator, with the same options as the RTL
+runs, and repeat every run from four starts: all ones (``+verilator+rand+reset+1``) and three random starts
+(``+verilator+rand+reset+2`` with seeds 1 to 3). Verilator's random start gives every word of an array the same
+value, which is why the models draw each word themselves. The start contents in each kind of run are listed in the
+following table.
+
+=============================  ==================================================================================
+Run                            SRAM start contents
+=============================  ==================================================================================
+RTL                            Random, from ``+sram_seed``
+Gate level, random start       Random, from ``+sram_seed`` and the simulator's start, so each start differs
+Gate level, all-ones start     All ones, kept as the worst case of stale contents
+=============================  ==================================================================================
+
 2. Checks
 =========
 
@@ -180,6 +219,16 @@ Sweep status           ``STATUS`` bit 5 set after a rebuild reaches ``SWEEP_END`
 MBIST status           ``STATUS`` bit 16 set by a refused request, kept through the stop of the sweep, clear as
                        soon as a later request is accepted; a refused request sets neither ``STATUS`` bit 3 nor
                        ``ALERT_FLAGS`` bit 2
+Map clear              A command in the first legal cycle after ``rst_n`` gets BUSY while ``STATUS`` shows the
+                       map clearing. Afterwards reads of the failed member in eight regions, one in each of eight
+                       map rows from 0 to 255 at a bit that the map SRAM started set, are rebuilt from the
+                       survivors, with their data and traffic checked
+MBIST faults           ``MBIST_RESULT`` names exactly the macros with a planted fault, ``ALERT_FLAGS`` bit 2 is
+                       set and the map clear follows; a pass with no fault reports no macro
+Sweep share            In every measured accounting window, each member's sweep time is at most the budget
+                       (share/256 of the window) plus the longest sweep operation plus 1 us, and every member
+                       starts a sweep operation in the window or the one before; at share 0x80 with no host
+                       command the sweep reaches the budget less 1 us; each window completes a host command
 Spare failure          A spare write error, from a host write or from a rebuild window, stops the rebuild before
                        ``SWEEP_END``, sets ``STATUS`` bit 6 and ``ALERT_FLAGS`` bit 3, leaves the host write OK,
                        and clears the map, so reads of the failed member are rebuilt from the survivors
@@ -227,6 +276,9 @@ Host receive FIFO valid when empty (mutant)        mbist          The slow host 
                                                                   drive after a ``TURN``
 Protocol error of m3 never flagged (mutant)        member_errors  No ``ALERT_FLAGS`` bit 6 after the unknown packet
                                                                   from m3
+Map clear ending after row 127 instead of 255      resets         The reads in rows 146 to 255 are served by the
+                                                                  spare: ``RDATA`` differs, and m3 is read instead
+                                                                  of m0 and m2
 =================================================  =============  ==================================================
 
 3. Runs
@@ -238,24 +290,24 @@ following table with their simulated time and the wall time of one run under sig
 =================  ==========================================================  ===========  ======  =====
 Run                Covers                                                      Cases        Sim     Wall
 =================  ==========================================================  ===========  ======  =====
-``workload``       Resumed rebuild of the last four windows of region 0 and    R4           404 us  4.0 s
+``workload``       Resumed rebuild of the last four windows of region 0 and    R4           404 us  1.8 s
                    the first two of region 1 beside host reads and writes,
                    ``FIGURE xor_window_cycles``; afterwards reads of the
                    failed member in region 0 come from the spare (one read),
                    in region 1 from the survivors (two)
-``mbist``          MBIST refused while a scrub runs, the refusal kept until    R8, S3       260 us  1.8 s
+``mbist``          MBIST refused while a scrub runs, the refusal kept until    R8, S3       260 us  1.5 s
                    a request is accepted; MBIST under load: older commands
                    complete, younger ones get BUSY, commands during MBIST
                    get BUSY, configuration is served; ``MBIST_RESULT`` 0,
                    ``FIGURE mbist_cycles`` within 30,000; the map is clear
                    afterwards
-``rw_normal``      Reset values and access rules of every register; reads on   none         321 us  2.1 s
+``rw_normal``      Reset values and access rules of every register; reads on   none         321 us  2.7 s
                    all parity rotations; writes of one sector and of aligned
                    and unaligned pairs with their traffic; six tags at once;
                    discarded packets (unknown type, tag 40, too long, cut
                    short, unrequested ``WDATA``, two bad packets back to
                    back); alert mask
-``degraded``       ``MEMBER_MAP`` port fields held while a command is open;    R3, S3, C7,  794 us  5.7 s
+``degraded``       ``MEMBER_MAP`` port fields held while a command is open;    R3, S3, C7,  794 us  3.9 s
                    members swapped between ports; a read waiting for m1 when   C9, C10
                    member 1 is marked failed; every read and write case
                    of section 5.2 with member 1 failed, and D = F with
@@ -266,13 +318,13 @@ Run                Covers                                                      C
                    spare write error from a host write and from a rebuild
                    window stops the rebuild and clears the map while the
                    host write completes
-``scrub``          Scrub with one corrupted member sector: traffic (three      none         299 us  2.0 s
+``scrub``          Scrub with one corrupted member sector: traffic (three      none         299 us  2.2 s
                    reads a window, no writes), ``MISMATCH_COUNT``, ``_LAST``,
                    flags, alert, mask, no rebuild-complete bit; a scrub
                    beside writes on its stripe finds nothing; sweep
                    registers held while busy; share of zero pauses; stop
                    sets no flag
-``boundaries``     Commands across a chunk, a stripe and a region; the last    R3           273 us  2.0 s
+``boundaries``     Commands across a chunk, a stripe and a region; the last    R3           273 us  2.2 s
                    LBA; RANGE at 2^33 and beyond, with counts of 300 and
                    65,536; INVALID opcodes; a 10-sector command split at a
                    chunk
@@ -292,15 +344,17 @@ Run                Covers                                                      C
                    5; unreadable survivor during a rebuild read three times,
                    ``BAD_COUNT``, ``BAD_LAST``, MEDIUM there, region bit not
                    set
-``resets``         ``rst_n`` then a command (BUSY, map clearing) in the first  R6, R7, S3,  495 us  4.6 s
-                   legal cycle; port resets of m0 (reads in flight), m1 (link  C3
+``resets``         ``rst_n`` then a command (BUSY, map clearing) in the first  R6, R7, S3,  571 us  3.4 s
+                   legal cycle; reads of the failed member where the map       C3
+                   SRAM started set, one region in each of eight rows;
+                   port resets of m0 (reads in flight), m1 (link
                    chip sending data), m2 (in a rebuild window), m3 (then a
                    write that needs it) and the host (no data or status of
                    the ended commands, no member write without ``WDATA``,
                    reclaim after 700 quiet cycles); ``rst_n`` during a data
                    packet with the port clocks stopped: pads released at
                    once, the region map of a rebuilt region cleared
-``ordering``       Overlapping commands in arrival order, a read of the other  R1, R2, S2,  793 us  5.9 s
+``ordering``       Overlapping commands in arrival order, a read of the other  R1, R2, S2,  793 us  4.0 s
                    chunk held until an older write's member writes complete;   S3, C1, C2,
                    a command over two stripes with its first stripe held,      C3, C8,
                    against a younger write and a scrub window on its second    C12, C13
@@ -311,17 +365,35 @@ Run                Covers                                                      C
                    in a reused table slot held until the window's spare
                    writes complete; a rebuild without resume clears the map
                    and the rebuild-complete bit, and its stop sets no flag
-``turnaround``     Random bus values in every turnaround gap, random launch    R5, S6       264 us  2.3 s
+``turnaround``     Random bus values in every turnaround gap, random launch    R5, S6       264 us  2.7 s
                    delays, random first drive (T+3 to T+12) and first packet
                    (T+14 to T+20) of the far ends, at ``io_clk`` duty 45% and
                    55%, with the host far end fast
+``mbist_faults``   Two MBIST passes with planted faults. The first has         none         194 us  0.8 s
+                   stuck-at bits on port A of the host write, m0 and m2
+                   staging, window 0 and map SRAMs and coupling faults on
+                   port B of the host read, m1 and m3 staging SRAMs; the
+                   second has coupling faults on port A of the other four
+                   and stuck-at bits on port B of the other three two-port
+                   SRAMs. Half of the coupling faults have the aggressor
+                   below the victim. Each pass must report exactly its
+                   faulty macros in ``MBIST_RESULT``, read over the host
+                   port, and a clean pass none; a write and a read follow
+``sweep_share``    Scrub in accounting windows of 1,024 units (119.6 us):      none         1.3 ms  5.1 s
+                   alone in the first window at share 0x80 (lower bound),
+                   then beside two open host commands on stripes 0 to 63
+                   for three windows at each of the shares 0x20, 0x40 and
+                   0x80 (upper bound, host latency, figures); ``rst_n``
+                   after the sweep has used twice the budget of share 0x20
+                   in one window, after which a scrub at 0x20 must start
+                   an operation within 20 us
 =================  ==========================================================  ===========  ======  =====
 
-The runs take 35 s together as sign-off counts them (34.1 s to 35.1 s on a loaded machine). The cases are those of the
-Pennant-RBC design review: the R cases of the plan review, the S cases of the second review, and the C cases, which are
-the counterexamples of the protocol models. Cases whose stimulus needs control finer than the pins give are driven in a
-nearby form: the member replies that the models delay are held back by the link chip, and long commands are shortened.
-Each C case is placed as listed in the following table.
+The runs take 27 s to 43 s together as sign-off counts them, depending on the load of the machine. The cases are those
+of the Pennant-RBC design review: the R cases of the plan review, the S cases of the second review, and the C cases,
+which are the counterexamples of the protocol models. Cases whose stimulus needs control finer than the pins give are
+driven in a nearby form: the member replies that the models delay are held back by the link chip, and long commands are
+shortened. Each C case is placed as listed in the following table.
 
 ======  ===============  ===================================================================================
 Case    Where            Form
@@ -332,8 +404,8 @@ C2      ordering         A four-sector write over stripes 0 and 1 with its strip
                          commands on stripe 1; data read back
 C3      resets,          A map bit set by a rebuild, then ``rst_n``; and a rebuild start after a finished
         ordering         rebuild. Reads of the failed member are checked to be rebuilt from the survivors.
-                         A map SRAM that powers up with ones is reached by the gate-level runs, which start
-                         memories from random values and from all ones
+                         The map SRAM starts random in every run and all ones in the gate-level all-ones
+                         start, and the resets run reads regions whose map bits started set
 C4      member_errors    As stated, with the late reply sent in answer to ``MABORT``
 C5      member_errors    Unreadable survivor window at the end of region 0
 C6      member_errors    As stated
@@ -355,12 +427,15 @@ C13     ordering         As C2, with a scrub window of stripe 1 entering behind 
 
 The figures printed by the runs are listed in the following table.
 
-===========================  ==============  =========================================================  ======
-Figure                       Run             Source                                                     Limit
-===========================  ==============  =========================================================  ======
-``xor_window_cycles``        ``workload``    ``XOR_CYCLES`` after the rebuild                           512
-``mbist_cycles``             ``mbist``       ``MBIST_CYCLES`` after MBIST                               30,000
-===========================  ==============  =========================================================  ======
+===========================  ===============  ========================================================  ======
+Figure                       Run              Source                                                    Limit
+===========================  ===============  ========================================================  ======
+``xor_window_cycles``        ``workload``     ``XOR_CYCLES`` after the rebuild                          512
+``mbist_cycles``             ``mbist``        ``MBIST_CYCLES`` after MBIST                              30,000
+``sweep_pct_shareN``         ``sweep_share``  Sweep time of the three members as a share of their        none
+                                              time, mean of three windows at share N (32, 64, 128)
+``host_latency_ns_shareN``   ``sweep_share``  Mean time from command to ``STATUS`` at share N           none
+===========================  ===============  ========================================================  ======
 
 5. Mutants and Coverage
 =======================
@@ -374,8 +449,8 @@ each. Its results for the bench of this document are listed in the following tab
 ==============  ========  ==========  ======  =========
 Draw            Caught    Equivalent  Bar     Result
 ==============  ========  ==========  ======  =========
-All modules     24 of 30  1 replaced  26      missed
-Control logic   16 of 20  1 replaced  14      met
+All modules     25 of 30  1 replaced  26      missed
+Control logic   17 of 20  2 replaced  14      met
 ==============  ========  ==========  ======  =========
 
 The survivors of the draw over all modules are listed in the following table with the reason why no run at the pins
@@ -386,8 +461,6 @@ Mutant                                                Why it survives
 ====================================================  ===============================================================
 ``host_link``: ``wreq_active`` kept set after the     The next ``WDATA`` is refused anyway, because the sector count
 last requested ``WDATA``                              is reached, and the next request sets the flag again
-``u_stage_m3``: port A compare of MBIST stuck off     Only a failing macro would show it; the kit's SRAM models do not
-                                                      fail and the bench cannot reach the macros
 ``arbiter``: ``last_unit`` not reset                  A registered compare that is computed again in the first cycle
                                                       after reset, before it is used
 ``u_member_link1.u_io_reset``: second stage not       It holds its value only until the first ``io_clk`` edge in
@@ -401,11 +474,9 @@ phase that does not hold it                           taken early waits for the 
 ====================================================  ===============================================================
 
 The survivors in control logic are ``u_member_link2.u_reader.word_limit`` loaded outside the start of a transfer (the
-sector count does not change during one), ``arbiter`` usage not reset (cleared at the end of the first accounting
-window, which the runs shorten to at most 7.5 us before their first sweep, and the grant ratio is not measured), a
-``wreq_pending`` value in the cycle of a dropped command (masked by the drop and cleared when the step finishes), and
-the window-free term of ``xor_unit`` (only one window SRAM in use, which costs rebuild throughput, and that is not
-specified).
+sector count does not change during one), a ``wreq_pending`` value in the cycle of a dropped command (masked by the
+drop and cleared when the step finishes), and the window-free term of ``xor_unit`` (only one window SRAM in use, which
+costs rebuild throughput, and that is not specified).
 
 Survivors found on earlier versions of the bench were answered with the tests listed in the following table.
 
@@ -421,6 +492,9 @@ Quiet count of m2 ending 128 cycles late              The port must be taken wit
 Recovery plan of a lost write inverted                Member lost in a write's read phase, once on its data member
                                                       and once on its parity member (member_errors); the second
                                                       now returns wrong data
+``u_stage_m3``: port A compare of MBIST stuck off     Faults planted in the SRAM models (mbist_faults)
+``arbiter``: usage not reset                          A scrub must start an operation within 20 us in the first
+                                                      accounting window after ``rst_n`` (sweep_share)
 ====================================================  ===============================================================
 
 5.2 Coverage
@@ -432,11 +506,11 @@ the following table.
 ==========  ==================  ==========  ======
 Measure     Covered             Share       Bar
 ==========  ==================  ==========  ======
-Lines       2,325 of 2,371      98.1%       90%
-Branches    1,000 of 1,023      97.8%       90%
+Lines       2,331 of 2,371      98.3%       90%
+Branches    1,003 of 1,023      98.0%       90%
 ==========  ==================  ==========  ======
 
-The places not reached are listed in the following table with the reason. The first three rows cannot be reached by a
+The places not reached are listed in the following table with the reason. The first two rows cannot be reached by a
 functional run at the pins, and an exclusion with that reason is proposed for each. The others are reachable in
 principle but need a timing that the pins do not set.
 
@@ -445,8 +519,6 @@ Place                                          Reason
 =============================================  ===================================================================
 ``reset_sync``: the ``test_mode`` arm          ``test_mode`` is low in every functional run; scan is simulated
                                                separately
-``sram_1p_256x32``, ``sram_1p_256x64``,        MBIST mismatch arms; the kit's SRAM models never fail
-``stage_buf``: the fail arm of the compare
 ``step_engine`` lines 418 and 579: a map       A map update in one of the three cycles of a lookup; the cycle is
 update during the lookup                       not set from the pins, and model B covers it (C11)
 ``cfg_regs``: two engines marking a member in  Two member failures in the same core cycle
@@ -487,7 +559,8 @@ Output window at 55% duty                            The cell models have no del
 Contention between two strong drivers                Not visible in a two-state simulation; the weak-probe release
                                                      and first-drive checks bound the overlap instead
 X and Z on the bus                                   Random values instead (two-state simulation)
-MBIST with a failing macro                           Not injected; ``MBIST_RESULT`` is checked to be 0
+SRAM faults other than stuck-at and coupling         Not modelled; ``mbist_faults`` plants one fault of the two
+                                                     kinds in each macro and port
 ``TIMEOUT`` of zero                                  Not run: every operation would time out
 More than four commands or eight configuration       The outcome is not specified; the host model keeps to the
 packets in one hold                                  limits
@@ -495,8 +568,9 @@ Map bit set in the cycle of a step's registration    Not reached from the pins (
                                                      ``workload`` reads the failed member's data while region 0
                                                      completes and accepts either source, then checks the spare
                                                      serves it; ``degraded`` covers steps that wait (C10)
-Sweep share and accounting window, quantitatively    A share of zero pauses the sweep; the rebuild completes under
-                                                     host load; the grant ratio is not measured
+Sweep share of a rebuild, and other window lengths   ``sweep_share`` measures a scrub's share in windows of 1,024
+                                                     units; a rebuild completes under host load, and a share of
+                                                     zero pauses the sweep
 Scan (``test_mode`` high)                            Covered by the scan shift simulation, not by this bench
 Far-end clocks between the limits                    Run at the two limits of 1,000 ppm only
 Moment at which a port reset takes effect            Not timed; the output window is not checked across it, and the
@@ -554,4 +628,4 @@ The bench runs under sign-off::
 
 which builds it with Verilator (``--binary --timing``) and runs every entry of ``design.json`` from the project root with
 ``+period_ns=7.299`` appended. A single run is started with ``+test=NAME``. ``+trace`` prints every packet that a far end
-sends or receives.
+sends or receives, and ``+sram_seed=N`` starts the SRAM models from other contents.

@@ -105,7 +105,7 @@ include flow/views.mk
 # measure. Every one runs, and the target fails if any failed. SIGNOFF_ARGS
 # passes options such as --record.
 OWN_CHECKS   := check-floorplan-final check-floorplan-final-cases check-scan-shift check-four-state \
-                check-map-decision check-mbist-faults check-power-sources
+                check-map-decision check-mbist-faults check-power-sources check-switch
 SIGNOFF_ARGS ?=
 
 signoff: fill views

@@ -1426,6 +1426,7 @@ class rbc_bench;
     string plan[$];
     host_command c;
     bit [63:0] word;
+    int row;
     int bit_index;
     int region;
     lba_t lba;
@@ -1435,11 +1436,12 @@ class rbc_bench;
     traffic.delete();
     regions = "";
     for (int i = 0; i < 8; i++) begin
-      word = rbc_fault::start_word("u_map_ram.", 255 * i / 7);
+      row = 255 * i / 7;
+      word = rbc_fault::start_word("u_map_ram.", row);
       bit_index = (23 * i) % 64;
       for (int k = 0; k < 64 && !word[bit_index]; k++)
         bit_index = (bit_index + 1) % 64;
-      region = (255 * i / 7) * 64 + bit_index;
+      region = row * 64 + bit_index;
       regions = {regions, $sformatf(" %0d", region)};
       lba = lba_on(1, lba_t'(region) << 11, 5);
       plan_command(1'b0, lba, 1, plan);

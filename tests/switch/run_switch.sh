@@ -81,7 +81,7 @@ done
 # ----------------------------------------------------------------------------
 
 if [ -z "$case" ]; then
-  grep -E "^stage clock switch|^switches|^clk_out|FAIL" "$log" | head -n 60
+  grep -E "^stage clock switch|^select changes|^clk_out|^rst_n in core mode:|FAIL" "$log" | head -n 60
   if [ $status -eq 0 ]; then
     echo "switch check PASS, $seeds seeds"
   else
