@@ -90,10 +90,10 @@ An input is valid 1.0 to 4.5 ns after the far end's forwarded edge and is captur
 room is 1.0 ns less that insertion delay.
 
 An output is launched on the falling edge of ``io_clk`` and captured by the far end on the next rising edge of
-``P_tx_clk``, with 4.5 ns of setup and 1.0 ns of hold at the pins. With the uncertainties of 0.30 ns (setup) and
-0.05 ns (hold), every output must change between 1.05 ns and 5.2 ns after the preceding forwarded edge, which is
-the output window of the interface specification. The same budgets hold for the pad enables, since the pads' enable
-and disable arcs end on the same port. The length of the ``u_tx_delay`` chain that centres the window is derived
+``P_tx_clk``, with 4.5 ns of setup and 1.0 ns of hold at the pins. With the uncertainties of 0.30 ns (setup) and 0.05 ns
+(hold), every output must change between 1.05 ns and 5.2 ns after the preceding forwarded edge, which is the output
+window of the Pennant-RBC Interface Specification, section 2. The same budgets hold for the pad enables, since the pads'
+enable and disable arcs end on the same port. The length of the ``u_tx_delay`` chain that centres the window is derived
 in the Pennant-RBC Design Specification, section 5.3.
 
 2.2 Board drivers and loads
@@ -221,22 +221,22 @@ are listed in the following table.
 ======================  =================================================  =====================================
 Scheme                  Sources                                            Modes
 ======================  =================================================  =====================================
-reset                   ``rst_n``                                          func, mbist
-other                   ``rst_n``, passed to every flop by the test        shift
+``reset``               ``rst_n``                                          func, mbist
+``other``               ``rst_n``, passed to every flop by the test        shift
                         bypass of each ``reset_sync``
-reset                   ``reset_hold`` of ``host_link`` and each           all
+``reset``               ``reset_hold`` of ``host_link`` and each           all
                         ``member_link`` (port reset)
-synchroniser            Gray pointers of the receive FIFOs and the host    all
+``synchroniser``        Gray pointers of the receive FIFOs and the host    all
                         link's command, configuration and status FIFOs
-synchroniser            Request and acknowledge toggles of ``host_link``   all
+``synchroniser``        Request and acknowledge toggles of ``host_link``   all
                         and ``member_link``
-synchroniser            Alive flags, receive FIFO backlog flag, core       all
+``synchroniser``        Alive flags, receive FIFO backlog flag, core       all
                         enable of the stage clock switch
-qualified               FIFO words, read behind the synchronized write     all
+``qualified``           FIFO words, read behind the synchronized write     all
                         pointer
-qualified               Payloads held from a request toggle until its      all
+``qualified``           Payloads held from a request toggle until its      all
                         acknowledge
-other                   Launch flops to capture flops of the same port,    all
+``other``               Launch flops to capture flops of the same port,    all
                         through the inout pads
 ======================  =================================================  =====================================
 

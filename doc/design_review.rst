@@ -1,21 +1,19 @@
-.. ---------------------------------------------------------------------------
-.. design_review.rst    Review findings, fixes and covering runs
-.. ---------------------------------------------------------------------------
+.. ===========================================================================
+.. design_review.rst : Review findings, fixes and covering runs
+.. ===========================================================================
 
-=============
-Design review
-=============
+====================================
+Pennant-RBC Design Review
+====================================
 
-1 Findings
-==========
+1. Findings
+===========
 
-The plan was reviewed against the requirements before design work started,
-and the ordering and error handling were reviewed a second time while the
-protocol was written. Each finding below was shown with a failing case. The
-following table gives its severity, the fix taken into the plan, and the
-testbench run (``+test=`` name) or the timing run that covers it. Cases
-C1 to C13 are the counterexamples of the protocol models (Protocol models,
-section 6).
+The Pennant-RBC Design Specification was reviewed against the requirements
+before design work started, and the ordering and error handling were
+reviewed a second time while the protocol was written. Each finding was
+shown with a failing case. Cases C1 to C13 are the counterexamples of the
+protocol models (Pennant-RBC Protocol Models, section 6).
 
 Rows W1 to W6 review the stage clock switch again after the RTL freeze, when
 its enable flops moved to the rising edge and each switch got its own select
@@ -23,6 +21,10 @@ and reset synchronizers. Their cases were worked on waveforms and run in the
 switch check (``make check-switch``), which simulates the switch alone with
 the kit's clock gate and OR models. A row without a fault has the severity
 none.
+
+The findings are listed in the following table with their severity, the fix
+taken into the design, and the testbench run (``+test=`` name) or the timing
+run that covers each.
 
 .. list-table::
    :header-rows: 1
@@ -36,8 +38,8 @@ none.
    * - R1
      - A rebuild window opens on a stripe while an older degraded write is
        between its reads and its writes. The window reads the old parity and
-       later writes stale data onto the spare, which a read returns with good
-       status.
+       later writes stale data onto the spare, which a read returns with status
+       OK.
      - high
      - The window enters the stripe compare as the youngest entry, waits for
        every older piece on the stripe and holds every later one until its
@@ -87,7 +89,7 @@ none.
        the core reads stale words and the sweep waits for ever.
      - high
      - A port reset aborts in both domains: grants stop, operations in
-       flight end with member-error, and both pointers and their
+       flight end as failed, and both pointers and their
        synchronized copies reset together through a handshake.
      - test=resets
    * - R8
@@ -138,7 +140,7 @@ none.
      - high
      - A failed or timed-out member write marks that member failed and the
        stripe stays recoverable. A second failure logs the stripe and
-       completes with member-error.
+       completes with MEDIUM.
      - test=member_errors (C6), model A
    * - S2
      - A long command's later piece is overtaken by a younger write on the
@@ -177,14 +179,14 @@ none.
      - Port output timing depends on the ``io_clk`` duty cycle, because
        outputs launch on the falling edge.
      - medium
-     - The interface specification states a duty cycle of 45 to 55%, the
-       outputs are timed at both extremes with SDC variants, and the
-       forwarded clock delay is centred in the window.
+     - The Pennant-RBC Interface Specification (section 1) states a duty
+       cycle of 45 to 55%, the outputs are timed at both extremes with SDC
+       variants, and the forwarded clock delay is centred in the window.
      - Output timing runs at both duty-cycle extremes
    * - W1
      - With the enable flops on the rising edge, ``io_enable`` falls just
        after the io edge that begins a high phase, and ``core_enable`` rises
-       just after a core edge. Worked case: the latch of
+       just after a core edge. In the worked case the latch of
        ``sg13g2_slgcp_1`` holds the old enable while its clock is high, so
        the last io pulse completes and the first core pulse is whole.
      - none
@@ -196,7 +198,7 @@ none.
      - ``mbist_active`` rises and falls while port B is clocked, with the
        select launched at each of 73 phases (0.1 ns apart) of ``core_clk``
        against the io edge, three times each way, at ``io_clk`` duty cycles
-       of 45 and 55%. Worked case: no pulse on ``b_clk`` is shorter than
+       of 45 and 55%. In the worked case no pulse on ``b_clk`` is shorter than
        the 3.64 ns half-period of ``core_clk``, the two enables are never
        high together, and the first pulse of the new clock comes at most
        60.1 ns after the select.
@@ -214,8 +216,8 @@ none.
      - low
      - None in the RTL, provided ``mbist_active`` stays high for the whole
        test. The select must hold each value for at least 8 io cycles,
-       which leaves a cycle for late resolution in each synchronizer, and
-       the clock structure section of the plan should state this.
+       which leaves a cycle for late resolution in each synchronizer. The
+       Pennant-RBC Design Specification, section 5.2, states this rule.
      - ``make check-switch`` (select pulses of 8 to 12 cycles at every
        phase). The same run with ``+pulse=1`` fails.
    * - W4
@@ -234,8 +236,8 @@ none.
    * - W5
      - One side alone in reset. Both reset synchronizers take ``rst_n``,
        so a side is alone in reset only while its clock is stopped or
-       during release. Worked case: with ``io_clk`` stopped the io side
-       stays in reset and the core gate stays shut. With ``core_clk``
+       during release. In the worked case, with ``io_clk`` stopped, the io
+       side stays in reset and the core gate stays shut. With ``core_clk``
        stopped and the select high the io gate closes and ``b_clk`` waits
        for ``core_clk``. Released in either order, or with the select
        already high, the switch starts on the selected clock without a
@@ -253,7 +255,8 @@ none.
        whatever scan leaves in the enables.
      - low
      - None in the RTL. The tester changes ``test_mode`` with both clocks
-       stopped low and leaves test mode under ``rst_n``, and the test
-       section of the interface specification should say so.
+       stopped low and leaves test mode under ``rst_n``. The Pennant-RBC
+       Design Specification, section 5.2, states this rule, and the
+       Pennant-RBC Interface Specification, section 10, should state it as well.
      - ``make check-switch`` (entry and exit at random phase). The same run
        with ``+test_mode_live`` fails.

@@ -9,9 +9,9 @@ Pennant-RBC Integration Notes
 Pennant-RBC is the scrub and rebuild engine of a stand-alone SATA RAID-5 bridge. On the board it sits between the
 host-side SATA link chip and four drive-side SATA link chips, three members and a spare, each connected to one of its
 five 8-bit half-duplex ports. Behaviour at the pins is specified in the Pennant-RBC Interface Specification, and the
-design in the Pennant-RBC Design Specification. These notes give what a board designer, a chip integrator and the
-test floor need beyond them. Figures marked with a run name were measured in that run. The design is not signed off,
-and section 9 lists what is still missed.
+design in the Pennant-RBC Design Specification. These notes give what board design, chip integration and production test
+need beyond them. Figures marked with a run name were measured in that run. The design is not signed off, and section 9
+lists what is still missed.
 
 1. Package and Supplies
 =======================
@@ -257,8 +257,8 @@ it leaves reset, so a rebuild must not be started onto a spare slot that is not 
 4. Clocking Requirements
 ========================
 
-The clock inputs are listed in the following table. The setup uncertainties of the timing (0.22 ns on ``core_clk``
-and 0.30 ns on the port clocks) must cover each source's cycle-to-cycle jitter.
+The setup uncertainties of the timing (0.22 ns on ``core_clk`` and 0.30 ns on the port clocks) must cover each
+source's cycle-to-cycle jitter. The clock inputs are listed in the following table.
 
 ================  ===============  ==================  ===================================================
 Clock             Frequency        Duty cycle          Requirement
@@ -434,7 +434,7 @@ Addr     Register          Access  Bits used
                                    [6] window 0, [7] window 1, [8] map
 =======  ================  ======  ==============================================================================
 
-The test is run as follows, with the packets of each step given in the table after the list:
+The test is run as follows:
 
 #. Reset the chip as in section 5.1 and let the host reclaim the token.
 #. Start MBIST by writing 4 to ``CONTROL``. The request is refused while the sweep is busy (``STATUS`` bit 0), and
@@ -444,6 +444,8 @@ The test is run as follows, with the packets of each step given in the table aft
    configuration packets are served.
 #. Read ``MBIST_RESULT``, which is 0 on a passing part, and ``MBIST_CYCLES``.
 #. Clear the done flag by writing 4 to ``ALERT_FLAGS``.
+
+The packets of each step are listed in the following table.
 
 =========================  ================================  ===========================================
 Step                       Packet                            Bytes on ``host_data``, first byte first
@@ -496,7 +498,7 @@ stands on the west wall just above it. The nearest pads are the first VDD pad of
 ---------
 
 ``make views`` builds the hand-off views from the final database of the flow (``final.odb``) into the ``views``
-folder of the build folder (``FLOW_DIR``), one OpenROAD session for each step and corner. ``make signoff`` builds them
+folder of the build folder (``FLOW_DIR``), one OpenROAD process for each step and corner. ``make signoff`` builds them
 before it runs the sign-off command. The GDS is the one that the fill stage wrote, linked and not rebuilt. The
 parasitics are extracted once as sign-off extracts them, with the kit's pattern rules and sign-off's via resistances,
 and each corner's copy carries the capacitance unit scaled by 1.12 (slow), 1.0 (typical) or 0.88 (fast). The views,
@@ -535,8 +537,8 @@ Timing reports            Section 8.2                                 ``make rep
                                                                                         run, compared by hand
 ========================  ==========================================  ================  ================================
 
-``make views-check`` runs after ``make signoff`` and runs every comparison before a failing one fails the target. The
-results of the release run will be added to these notes after that run.
+``make views-check`` runs after ``make signoff`` and runs every comparison before a failing one fails the target. No
+results of a release run are recorded yet.
 
 The timing model holds arcs only for the pure inputs and outputs (clocks, ``rst_n``, ``alert`` and the forwarded
 clocks). The timing model writer of the installed OpenROAD skips bidirectional pins, so the 45 ``P_data`` and
@@ -546,7 +548,7 @@ of section 2 is part of the hand-off.
 8.2 Timing reports
 ------------------
 
-``make reports`` times each mode (func, shift, mbist) at each corner (slow, typical, fast) in a session of its own,
+``make reports`` times each mode (func, shift, mbist) at each corner (slow, typical, fast) in a process of its own,
 on the final database and the SPEF view of that corner, and writes the files listed in the following table into the
 ``reports`` folder of the build folder.
 
@@ -571,8 +573,9 @@ The electrical report holds the pad pins to their Liberty limits, whereas sign-o
 delay tables, so it lists more pins than sign-off does. The flow reads the kit's standard-cell Liberty (revision
 0.1.4), and sign-off reads the flow platform's (revision 0.1.3), so the reports' slack can differ from sign-off's.
 Sign-off's own timing remains the reference for the verdict.
+
 ``make timing-excerpts EXCERPTS_DIR=runs/timing-release`` cuts one short file for each mode and corner from the
-reports: the summary and the worst setup and hold path.
+reports, holding the summary and the worst setup and hold path.
 
 9. Limitations
 ==============
@@ -585,14 +588,14 @@ that bear on the chip's use are listed in the following table with the later fig
 ======================================================  ==================================================  ==========
 Limitation                                              Figure                                              Run
 ======================================================  ==================================================  ==========
-Setup at the slow corner, func and mbist: the stage     -0.447 ns, 95 endpoints                             signoff-02
-clock switches' falling-edge enable flops
+Setup of the stage clock switches' falling-edge         -0.447 ns, 95 endpoints                             signoff-02
+enable flops, slow corner, func and mbist
 Func ``core_clk`` setup at placement after the switch   +0.474 ns (ideal clocks, placement parasitics)      place-10
 change (rising-edge enable flops, own synchronizers)
-Recovery at the slow corner, func and mbist: the        -0.310 ns, 62 endpoints                             signoff-02
-merged reset synchronizer of the stage clock switches
-Setup at the slow corner, shift: ``scan_en`` into the   -0.630 ns, 6 endpoints                              signoff-02
-stage clock switches' falling-edge flops
+Recovery of the merged reset synchronizer of the        -0.310 ns, 62 endpoints                             signoff-02
+stage clock switches, slow corner, func and mbist
+Setup of ``scan_en`` into the stage clock switches'     -0.630 ns, 6 endpoints                              signoff-02
+falling-edge flops, slow corner, shift
 Shift ``core_clk`` setup at placement after the         -3.693 ns, 93 endpoints (ideal clocks, not          place-10
 switch change                                           analysed)
 Output hold at the slow corner, func and mbist          -0.108 ns on ``host_data[7]``, 3 of 45 pins         signoff-02

@@ -15,8 +15,8 @@ the chip from it.
 1. Pins
 =======
 
-The chip has five identical ports and six other signal pins. The port pins are listed below for a port prefix ``P``
-(``host``, ``m0``, ``m1``, ``m2``, ``m3``).
+The chip has five identical ports and six other signal pins. The port pins are listed in the following table for a
+port prefix ``P`` (``host``, ``m0``, ``m1``, ``m2``, ``m3``).
 
 ============  =====  =================================================================
 Pin           Dir    Function
@@ -27,7 +27,7 @@ P_rx_clk      in     Clock forwarded by the far end, free-running, 100 MHz
 P_tx_clk      out    ``io_clk`` forwarded through a fixed delay, free-running
 ============  =====  =================================================================
 
-The other signal pins are listed below.
+The other signal pins are listed in the following table.
 
 ============  =====  =================================================================
 Pin           Dir    Function
@@ -35,7 +35,7 @@ Pin           Dir    Function
 core_clk      in     Core clock, 137 MHz (7.299 ns)
 io_clk        in     Port clock, 100 MHz, duty cycle 45 to 55%, asynchronous to core_clk
 rst_n         in     Chip reset, active low, asynchronous assertion
-test_mode     in     0 in operation; 1 selects scan
+test_mode     in     0 in operation, 1 selects scan
 scan_en       in     Scan shift enable (test_mode = 1 only)
 alert         out    High while any unmasked alert flag is set
 ============  =====  =================================================================
@@ -46,7 +46,8 @@ Member slot ``m3`` holds the spare after reset. The board must pull every ``P_fr
 ==============
 
 Every port is an 8-bit half-duplex SDR bus. Each side launches data and ``P_frame`` from its own 100 MHz clock and
-forwards that clock. A far end's clock must lie within 1,000 ppm of ``io_clk``. A byte launched with forwarded edge N is sampled by the receiver on forwarded edge N+1.
+forwards that clock. A far end's clock must lie within 1,000 ppm of ``io_clk``. A byte launched with forwarded edge N
+is sampled by the receiver on forwarded edge N+1.
 
 The input and output windows are given in the following table, measured at the chip's pins against the forwarded
 clock's rising edge.
@@ -70,9 +71,9 @@ ends of the ``io_clk`` duty-cycle range.
 --------------------
 
 Exactly one side, the token holder, may drive a port's ``P_data`` and ``P_frame``. The initiator holds the token after
-reset: the host on the host port and the chip on each member port. The holder sends zero or more packets and then a
-turnaround marker (``TURN``), which passes the token. A side that receives the token and has nothing to send passes it
-back at once, so an idle port exchanges ``TURN`` markers continuously.
+reset, which is the host on the host port and the chip on each member port. The holder sends zero or more packets and
+then a turnaround marker (``TURN``), which passes the token. A side that receives the token and has nothing to send
+passes it back at once, so an idle port exchanges ``TURN`` markers continuously.
 
 ``P_frame`` is high on every byte of a packet and low for at least one cycle between two packets. The packet type in the
 first byte fixes the packet's length. A packet whose ``P_frame`` falls early, or stays high past its length, is
@@ -84,7 +85,7 @@ hold is not specified, except that every data packet of a command precedes its `
 
 Cycle numbers below count cycles at the pins, with the ``TURN`` byte in cycle T. The old holder's events count in its
 own forwarded clock and the new holder's in its own, so a window edge may move by one cycle between two clocks of
-slightly different phase.
+slightly different phase. The events of a turnaround are listed in the following table.
 
 ========================================  ====================
 Event                                     Cycle
@@ -105,7 +106,7 @@ Between T+2 and the new holder's first drive, the bus floats. The receiver ignor
 
 After ``rst_n`` or a port reset (section 8), the chip drives no port until the logic behind it has left reset. On a
 member port it then waits until ``P_frame`` has been low for 600 consecutive cycles, which is longer than the longest
-packet, and only then takes the token and drives ``P_frame`` low. On the host port it never drives first: it waits for
+packet, and only then takes the token and drives ``P_frame`` low. On the host port it never drives first. It waits for
 the host's next packet, and it accepts a packet only after it has seen ``P_frame`` low. The host must reclaim the token
 after its own reset or a host port reset by leaving the bus quiet for at least 700 cycles and then sending any packet
 (usually ``TURN``).
@@ -143,7 +144,7 @@ TURN        0xF0    1       none
 A packet with an unknown type or a tag of 32 or more is discarded and flags a protocol error, and so does a ``WDATA``
 that was not requested or carries another tag. In one token hold the host must send at most four ``CMD`` packets and at
 most eight configuration packets. The chip serves every packet within these limits. Beyond them the outcome is not
-specified: a packet may be served, or discarded with a protocol error.
+specified, and a packet may be served or discarded with a protocol error.
 
 4.1 Commands
 ------------
@@ -155,18 +156,18 @@ write. Tags range from 0 to 31, and the host must not reuse a tag before its STA
 ======  ===========  ======================================================================
 Code    Name         Meaning
 ======  ===========  ======================================================================
-0x00    OK           Completed; every sector read or written with full redundancy or rebuilt
+0x00    OK           Completed, every sector read or written with full redundancy or rebuilt
 0x01    MEDIUM       A sector could not be read or written (double failure or unreadable)
-0x02    RANGE        LBA + count exceeds 2^33; refused before any transfer
-0x03    BUSY         Table full, map clear or MBIST fence; refused before any transfer
-0x04    INVALID      Unknown opcode; refused before any transfer
+0x02    RANGE        LBA + count exceeds 2^33, refused before any transfer
+0x03    BUSY         Table full, map clear or MBIST fence, refused before any transfer
+0x04    INVALID      Unknown opcode, refused before any transfer
 ======  ===========  ======================================================================
 
 A write's data moves only on request. For each step of a write (section 5.2), the chip sends ``XFER_RDY`` with the tag
-and a sector count of 1 or 2, and the host must send that many ``WDATA`` packets with that tag, in LBA order, in its next
-token hold. A read's data is sent as ``RDATA`` packets in LBA order within each command. Sectors of different commands
-may interleave. ``STATUS`` is sent after the last data packet of the command. On MEDIUM, ``RDATA`` is still sent for
-every sector, and the contents of the failed sectors are undefined.
+and a sector count of 1 or 2, and the host must send that many ``WDATA`` packets with that tag, in LBA order, in its
+next token hold. A read's data is sent as ``RDATA`` packets in LBA order within each command. Sectors of different
+commands may interleave. ``STATUS`` is sent after the last data packet of the command. On MEDIUM, ``RDATA`` is still
+sent for every sector, and the contents of the failed sectors are undefined.
 
 4.2 Configuration
 -----------------
@@ -190,8 +191,8 @@ to each member and to the spare. A region is 2^18 member sectors (128 MiB), so t
 ---------
 
 Every command is split at chunk boundaries into pieces, and each piece into steps that each cover at most one 1 KiB
-aligned window (two sectors at an even member LBA). A step is one operation: member reads, an XOR, and member writes. The
-operations for each case are listed in the following table, where D is the data member, P the parity member, O the
+aligned window (two sectors at an even member LBA). A step is one operation of member reads, an XOR and member writes.
+The operations for each case are listed in the following table, where D is the data member, P the parity member, O the
 other data member, F the failed member and S the spare.
 
 ================================  =========================  ======================================
@@ -208,14 +209,15 @@ Write, O = F                      D, P                       D, P (P' = P ^ D ^ 
 
 A member read that fails is reconstructed from the other two members when no member has failed. A read error in the
 read phase of a write makes the step read the other data chunk instead, and write D (new) and P (O ^ new). If O has
-failed, that write completes with MEDIUM and writes nothing. The targets of a step are chosen when it is granted its members. A member
-that the chip marks failed during the step's own read phase makes the step plan again with the spare. A failure that
-the host declares through ``MEMBER_MAP`` takes effect for steps granted after the write (section 7), and a step already
-granted still writes that member. This is safe because a rebuild starts later and rebuilds that stripe from the
-survivors. A member whose write
-fails, or which is lost after a timeout (section 6), is marked failed in ``MEMBER_MAP`` if no member has failed yet, so
-the stripe stays consistent and the write completes with OK. With a member already failed, such an error leaves the
-stripe without redundancy: the step completes with MEDIUM and ``ALERT_FLAGS`` bit 5 is set. Marking a member failed
+failed, that write completes with MEDIUM and writes nothing.
+
+The targets of a step are chosen when it is granted its members. A member that the chip marks failed during the step's
+own read phase makes the step plan again with the spare. A failure that the host declares through ``MEMBER_MAP`` takes
+effect for steps granted after the write (section 7), and a step already granted still writes that member. This is
+safe because a rebuild starts later and rebuilds that stripe from the survivors. A member whose write fails, or which
+is lost after a timeout (section 6), is marked failed in ``MEMBER_MAP`` if no member has failed yet, so the stripe
+stays consistent and the write completes with OK. With a member already failed, such an error leaves the stripe
+without redundancy. The step then completes with MEDIUM and ``ALERT_FLAGS`` bit 5 is set. Marking a member failed
 ends every operation outstanding on it, and a write to it that is lost that way is ignored.
 
 A spare whose write fails, or which is lost after a timeout, stops the rebuild and clears the map, because the bits
@@ -230,33 +232,33 @@ Steps on different stripes may execute in any order. A step may start only when 
 unfinished part of its range on the step's stripe, and no sweep window that entered before the step's command arrived
 is open or waiting there. Each command therefore reserves every stripe of its remaining range against younger
 commands, including pieces that wait for their map lookup. Commands that touch one stripe take effect in
-arrival order: a read returns the data of the last write that arrived before it, and of two writes to one sector the
+arrival order. A read returns the data of the last write that arrived before it, and of two writes to one sector the
 later one stays. Their ``STATUS`` packets may still leave in any order.
 
 5.4 Sweep
 ---------
 
-The sweep walks member windows (1 KiB, window index w = member LBA >> 1) from ``SWEEP_POS`` up to ``SWEEP_END``. A window
-is on stripe w >> 6. When the sweep opens a window it enters the stripe order as the youngest entry: it waits for every
-older command with range on that stripe, and it holds every step of a later command there until the window's member
-writes have completed. The set of older commands is taken when the window enters, and a command registered in the same
-cycle counts as younger.
+The sweep walks member windows (1 KiB, window index w = member LBA >> 1) from ``SWEEP_POS`` up to ``SWEEP_END``. A
+window is on stripe w >> 6. When the sweep opens a window it enters the stripe order as the youngest entry. It waits for
+every older command with range on that stripe, and it holds every step of a later command there until the window's
+member writes have completed. The set of older commands is taken when the window enters, and a command registered in the
+same cycle counts as younger.
 
-A scrub reads all three members of the window and XORs them. A non-zero result increments ``MISMATCH_COUNT``, records the
-window in ``MISMATCH_LAST``, and sets ``ALERT_FLAGS`` bit 1. A scrub corrects nothing.
+A scrub reads all three members of the window and XORs them. A non-zero result increments ``MISMATCH_COUNT``, records
+the window in ``MISMATCH_LAST``, and sets ``ALERT_FLAGS`` bit 1. A scrub corrects nothing.
 
 A rebuild needs a failed member F (``MEMBER_MAP`` bit 8). It reads both survivors, writes their XOR to S, and advances.
 A survivor read that fails is retried twice. After that the window is counted in ``BAD_COUNT``, recorded in
 ``BAD_LAST``, ``ALERT_FLAGS`` bit 4 is set, and the sweep goes on. A region's map bit is set after the member writes of
 its last window complete, and only if every window of that region since the sweep entered it (or since the start of a
-resumed rebuild) was rebuilt. Every write whose data or parity member is F also writes S, whatever the map bit says, so a
-stripe behind the sweep never goes stale.
+resumed rebuild) was rebuilt. Every write whose data or parity member is F also writes S, whatever the map bit says, so
+a stripe behind the sweep never goes stale.
 
 A rebuild started without ``resume`` first holds host commands (BUSY), clears the whole map, then starts at window 0.
 With ``resume`` it keeps the map and starts at ``SWEEP_POS``, and the windows of the starting region below
 ``SWEEP_POS`` are taken as rebuilt. The host must therefore resume only from a position that an earlier rebuild of the
-same failure reached. The map is also cleared after ``rst_n`` before the first
-command is accepted, because the SRAM powers up random, and it is clear after MBIST.
+same failure reached. The map is also cleared after ``rst_n`` before the first command is
+accepted, because the SRAM powers up random, and it is clear after MBIST.
 
 The sweep takes each member's bus time only up to ``SHARE.share``/256 of every accounting window, and a sweep operation
 that has waited a whole accounting window is granted next. Foreground operations win every tie. A share of zero pauses
@@ -291,7 +293,8 @@ Chip packets on a member port are listed in the following table.
 ==========  ======  ======  ================================================================
 Packet      Type    Bytes   Fields after the type byte
 ==========  ======  ======  ================================================================
-MCMD        0x30    8       operation id, opcode (0x01 read, 0x02 write), member LBA (4 bytes), sector count (1 or 2)
+MCMD        0x30    8       operation id, opcode (0x01 read, 0x02 write), member LBA (4 bytes),
+                            sector count (1 or 2)
 MWDATA      0x31    514     operation id, 512 data bytes
 MABORT      0x32    2       operation id
 TURN        0xF0    1       none
@@ -308,24 +311,25 @@ TURN        0xF0    1       none
 ==========  ======  ======  ================================================================
 
 The chip keeps at most one operation outstanding on each member port. A write's ``MCMD`` is followed by its ``MWDATA``
-packets in the same token hold. The link chip answers a read with its ``MRDATA`` packets and then ``MSTATUS``, and a write
-with ``MSTATUS``, in any later hold. The operation id is 0 for the first operation after ``rst_n`` and increases by one
-for every ``MCMD`` sent on the port. It is cleared only by ``rst_n``. A packet whose id is not that of the outstanding
-operation is discarded, so a late reply is never taken for another operation. A read whose ``MSTATUS`` reports OK after
-fewer ``MRDATA`` packets than requested counts as failed. The link chip must send the packets of its operations in
-request order and answer an ``MABORT`` with an ``MSTATUS`` sent after every packet of the aborted operation, so nothing
-with an aborted id arrives after its abort status. An unknown packet type flags a protocol error.
+packets in the same token hold. The link chip answers a read with its ``MRDATA`` packets and then ``MSTATUS``, and a
+write with ``MSTATUS``, in any later hold. The operation id is 0 for the first operation after ``rst_n`` and increases
+by one for every ``MCMD`` sent on the port. It is cleared only by ``rst_n``. A packet whose id is not that of the
+outstanding operation is discarded, so a late reply is never taken for another operation. A read whose ``MSTATUS``
+reports OK after fewer ``MRDATA`` packets than requested counts as failed. The link chip must send the packets of its
+operations in request order and answer an ``MABORT`` with an ``MSTATUS`` sent after every packet of the aborted
+operation, so nothing with an aborted id arrives after its abort status. An unknown packet type flags a protocol error.
 
 An operation that has not completed within ``TIMEOUT`` x 256 ``io_clk`` cycles of its ``MCMD`` is aborted (a
 ``TIMEOUT`` of zero acts as one). The chip sends ``MABORT`` in its next hold and keeps the stripe locked until the link
-chip's ``MSTATUS`` for that id arrives. The operation then completes as failed, whatever the status code. Data of a read that ends with an error status is
-discarded. If no such status arrives within a second ``TIMEOUT`` period, the member is lost: it
-is treated as a failed write (section 5.2), and ``ALERT_FLAGS`` bit 3 is set.
+chip's ``MSTATUS`` for that id arrives. The operation then completes as failed, whatever the status code.
+Data of a read that ends with an error status is discarded. If no such status arrives within a second ``TIMEOUT``
+period, the member is lost. It is treated as a failed write (section 5.2), and ``ALERT_FLAGS`` bit 3 is set.
 
 7. Registers
 ============
 
-Registers are 32 bits wide at 8-bit addresses. They are listed in the following table. Reserved bits read zero.
+Registers are 32 bits wide at 8-bit addresses, and reserved bits read zero. The registers are listed in the following
+table.
 
 =======  ==================  ======  ============  =====================================================
 Addr     Name                Access  Reset         Fields
@@ -333,10 +337,10 @@ Addr     Name                Access  Reset         Fields
 0x00     ID                  RO      0x52424301    Chip identifier
 0x01     CONTROL             W       0             [0] sweep start, [1] sweep stop, [2] MBIST start,
                                                    [8] host port reset, [12:9] m0 to m3 port reset
-0x02     SWEEP_MODE          RW      0             [0] 1 = rebuild, 0 = scrub; [1] resume
+0x02     SWEEP_MODE          RW      0             [0] rebuild (1) or scrub (0), [1] resume
 0x03     MEMBER_MAP          RW      0x000000E4    [1:0] port of member 0, [3:2] member 1, [5:4] member 2,
-                                                   [7:6] spare; [8] failed valid; [10:9] failed member
-0x04     SHARE               RW      0x00010040    [7:0] share in 1/256; [23:8] accounting window in units
+                                                   [7:6] spare, [8] failed valid, [10:9] failed member
+0x04     SHARE               RW      0x00010040    [7:0] share in 1/256, [23:8] accounting window in units
                                                    of 16 core cycles
 0x05     SWEEP_POS           RW      0             Next window index (member LBA >> 1)
 0x06     SWEEP_END           RW      0x80000000    Window index at which the sweep stops
@@ -361,18 +365,19 @@ Addr     Name                Access  Reset         Fields
                                                    staging, window 0, window 1, map
 =======  ==================  ======  ============  =====================================================
 
-A write to ``MEMBER_MAP`` port fields is ignored while a command is outstanding or the sweep is busy. Bits [10:8] may be
-written at any time, and take effect for steps that start after the write. ``SWEEP_MODE``, ``SWEEP_POS`` and
-``SWEEP_END`` ignore writes while the sweep is busy. A sweep start is ignored while the sweep is busy, and a rebuild start
-without a failed member is ignored.
+A write to ``MEMBER_MAP`` port fields is ignored while a command is outstanding or the sweep is busy. Bits [10:8] may
+be written at any time, and take effect for steps that start after the write. ``SWEEP_MODE``, ``SWEEP_POS`` and
+``SWEEP_END`` ignore writes while the sweep is busy. A sweep start is ignored while the sweep is busy, and a rebuild
+start without a failed member is ignored.
 
 8. Resets
 =========
 
-``rst_n`` resets the whole chip. It asserts asynchronously in every domain and is released by a synchronizer in each,
-so the core, ``io_clk`` and each ``P_rx_clk`` domain leave reset within three cycles of their own clock. A domain whose
-clock is stopped stays in reset. No port accepts a transfer while any logic behind it is in reset: it drives nothing
-and ignores ``P_frame``. After release the map is cleared (256 core cycles), and commands arriving before that get BUSY.
+``rst_n`` resets the whole chip. It asserts asynchronously in every domain and is released by a synchronizer in each, so
+the core, ``io_clk`` and each ``P_rx_clk`` domain leave reset within three cycles of their own clock. A domain whose
+clock is stopped stays in reset. No port accepts a transfer while any logic behind it is in reset, and such a port
+drives nothing and ignores ``P_frame``. After release the map is cleared (256 core cycles), and commands arriving before
+that get BUSY.
 
 A port reset (``CONTROL`` bits 8 to 12) takes effect after the ``CFG_RESP`` of that write has been sent. It resets the
 port's receive, transmit and link logic in the ``io_clk`` and ``P_rx_clk`` domains together with the core-side
@@ -382,7 +387,9 @@ On a member port reset, the core stops granting the port. An operation in flight
 completes as failed once the link chip confirms the abort or the member is lost. The record of that operation, its id
 counter and its timer are therefore kept through a member port reset and cleared only by ``rst_n``. An operation whose
 ``MCMD`` had not reached the bus when the reset came fails at once, without ``MABORT``. A sweep window affected by it is
-retried. On a host port reset, every outstanding command ends without data or status. Steps already in flight complete on the
+retried.
+
+On a host port reset, every outstanding command ends without data or status. Steps already in flight complete on the
 members, and a write step writes the members only if all its ``WDATA`` had arrived. The host must reissue the commands.
 
 A port reset and ``rst_n`` release the port's pad drivers at once, without waiting for ``io_clk``, so the output window
@@ -397,9 +404,9 @@ The outcome wherever two requests can meet on one address or resource is listed 
 Requests                                Outcome
 ======================================  ==================================================================
 Two commands on one stripe              Arrival order (section 5.3)
-Command and sweep window on one stripe  Arrival order; the sweep window is the youngest when it opens
+Command and sweep window on one stripe  Arrival order, with the sweep window the youngest when it opens
 Map bit set and lookup in one cycle     The lookup sees the new bit (bypass)
-Both ports of a staging SRAM, one word  Cannot occur; each buffer is owned by one side at a time
+Both ports of a staging SRAM, one word  Cannot occur, because each buffer is owned by one side at a time
 Configuration writes to one register    Arrival order
 Two STATUS packets                      Order free
 ======================================  ==================================================================
@@ -407,11 +414,14 @@ Two STATUS packets                      Order free
 10. MBIST and Test
 ==================
 
-``CONTROL`` bit 2 requests MBIST. It is refused (``STATUS`` bit 16) while the sweep is busy. Otherwise the chip fences:
-new commands get BUSY, outstanding commands drain, then March C- runs on all nine SRAMs through their A ports in
-parallel, then on the six two-port SRAMs through their B ports. During MBIST the host port serves only configuration
-packets. When done, ``MBIST_RESULT`` and ``MBIST_CYCLES`` are valid, ``STATUS`` bit 3 is set, ``ALERT_FLAGS`` bit 2 is
-set, the staging contents are lost and the map is clear. The test takes at most 30,000 core cycles.
+``CONTROL`` bit 2 requests MBIST. It is refused (``STATUS`` bit 16) while the sweep is busy. Otherwise the chip fences.
+New commands get BUSY and outstanding commands drain. March C- then runs on all nine SRAMs through their A ports in
+parallel, and after that on the six two-port SRAMs through their B ports. During MBIST the host port serves only
+configuration packets. When done, ``MBIST_RESULT`` and ``MBIST_CYCLES`` are valid, ``STATUS`` bit 3 is set,
+``ALERT_FLAGS`` bit 2 is set, the staging contents are lost and the map is clear. The test takes at most 30,000 core
+cycles.
 
 With ``test_mode`` high, every clock domain runs on ``core_clk``, ``scan_in[7:0]`` enter on ``m0_data[7:0]`` and
-``scan_out[7:0]`` leave on ``m2_data[7:0]``. Each of the eight chains ends on a lockup latch.
+``scan_out[7:0]`` leave on ``m2_data[7:0]``. Each of the eight chains ends on a lockup latch. ``test_mode`` may change only
+while ``core_clk`` and ``io_clk`` are stopped low, and test mode is left with ``rst_n`` asserted, because the clock
+multiplexers and the stage clock switches can otherwise pass a short clock pulse.

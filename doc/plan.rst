@@ -80,8 +80,8 @@ Total                                                                           
 The total lies 5% above the requirements' estimate of 32,000 cells. ``cmd_table`` holds over a quarter of it, so
 ``CMD_DEPTH`` is the sizing parameter (8 to 24 accepted). The first synthesis gave 43,421 cells at a depth of 16 and
 36,705 at 8, with about 760 cells for each entry, so the depth is set to 8, the value nearest the planned 32,000 cells
-(run synth-depth). SRAMs, clock gates, clock muxes, the stage clock switch,
-synchronizers and reset synchronizers stand behind wrapper modules.
+(run synth-depth). SRAMs, clock gates, clock muxes, the stage clock switch, synchronizers and reset synchronizers
+stand behind wrapper modules.
 
 3. Data Layout and Map Decision
 ===============================
@@ -113,12 +113,12 @@ uncertainty (0.22 ns) only 1.33 ns of the 7.299 ns period is left, or about 2.0 
 section 5.4. A 64:1 select takes three levels of 4:1 multiplexers plus the member compare and the wire from the
 central macro, so the select gets a cycle of its own.
 
-A sweep update of a map bit is a single masked write. When it meets a lookup at the macro's single port, the lookup
-goes first and the update waits. A bit set by an update that is still waiting or in flight is merged into the
-decision by a compare of row and bit (the bypass of the Pennant-RBC Interface Specification, section 9). The plan
-therefore loads at E4 in every case, one cycle inside the specification's five. An RTL assertion holds the fixed
-latency, and ``make check-map-decision`` measures it from E0 on reads and writes with a healthy array, a failed
-member and a running rebuild, over rebuilt and unrebuilt regions (4 cycles on every step).
+A sweep update of a map bit is a single masked write. When it meets a lookup at the macro's single port, the lookup goes
+first and the update waits. A bit set by an update that is still waiting or in flight is merged into the decision by a
+compare of row and bit (the bypass of the Pennant-RBC Interface Specification, section 9). The step slot therefore loads
+its plan at E4 in every case, one cycle inside the specification's five. An RTL assertion holds the fixed latency, and
+``make check-map-decision`` measures it from E0 on reads and writes with a healthy array, a failed member and a running
+rebuild, over rebuilt and unrebuilt regions (4 cycles on every step).
 
 4. Operation and Ordering
 =========================
@@ -191,11 +191,11 @@ A switch built from plain AND gates needs its enable flops on the falling edge, 
 its clock is high. The clock gate's latch already holds the enable while the clock is high, so the enable flops use
 the rising edge and their inputs get a whole cycle. With falling-edge flops the enables had half a cycle, and 95
 setup and 62 recovery endpoints failed by up to 0.447 ns in run signoff-02. Every switch has its own select
-synchronizer and its own reset synchronizer in each domain, placed beside it. A select must be held for at least
-8 ``io_clk`` cycles, because a shorter pulse can open both gates (review finding W3). ``mbist_active`` changes only
-on host packets, which are far longer apart. ``test_mode`` may change only with both clocks stopped low, and test
-mode is left under ``rst_n`` (finding W6). Synthesis keeps them separate, because
-one shared copy sent the synchronized nets across the die.
+synchronizer and its own reset synchronizer in each domain, placed beside it. Synthesis keeps them separate, because
+one shared copy sent the synchronized nets across the die. A select must be held for at least 8 ``io_clk`` cycles,
+because a shorter pulse can open both gates (Pennant-RBC Design Review, finding W3). ``mbist_active`` changes only on
+host packets, which are far longer apart. ``test_mode`` may change only with both clocks stopped low, and test mode is
+left under ``rst_n`` (Pennant-RBC Design Review, finding W6).
 
 Port outputs (data, ``P_frame`` and both pad enables) launch on the falling edge of ``io_clk_muxed``, from flops
 clocked by ``u_launch_clock_invert`` (one ``sg13g2_inv_1``). Each ``P_tx_clk`` is ``io_clk_muxed`` passed through
@@ -324,15 +324,15 @@ same tap buffer, so data and forwarded clock leave the tree at one point and the
           |                P_tx_clk pad
      launch registers
 
-At the clock tree stage of run signoff-03 (placement parasitics), the launch registers of the five ports land 0.09 to 0.66 ns after the io
-mean (1.40 ns in run signoff-02). A tap is sought within 1,500 um of its port, so a port far from the trunk (m1, in
-the north-east) keeps a residue.
+At the clock tree stage of run signoff-03 (placement parasitics), the launch registers of the five ports land 0.09 to
+0.66 ns after the io mean (1.40 ns in run signoff-02). A tap is sought within 1,500 um of its port, so a port far from
+the trunk (m1, in the north-east) keeps a residue.
 
 6. Modes
 ========
 
-The chip is timed in three modes, listed in the following table. Each mode has its own constraint file, and each
-exception carries its reason in the Pennant-RBC Timing Constraints.
+Each mode has its own constraint file, and the reason for each exception is given in the Pennant-RBC Timing
+Constraints. The chip is timed in the three modes listed in the following table.
 
 =========  ===========  ================  ======================================================================
 Mode       test_mode    mbist_active      Clocks and checks
@@ -363,10 +363,9 @@ muxing sits in ``rbc_chip``. No chain ends on the first stage of a synchronizer.
 The scan outputs are timed against ``m2_tx_clk``, which carries the scan clock in shift mode, and must change between
 5.05 ns and 29.70 ns after its rising edge at the pin (10% and 40% of 50 ns, with the uncertainties). A chain that
 ended on a rising-edge flop would change the pins 1 to 2 ns before the forwarded edge of the same scan clock edge,
-because the forwarded clock passes the
-delay chain and the scan path passes only a flop and a multiplexer before pads of nearly equal delay. Each chain
-therefore ends on a lockup latch (``sg13g2_dllrq_1``, transparent while the clock is low), which moves the change
-half a period later, to about 24 ns, with about 6 ns left at the slow corner (estimate).
+because the forwarded clock passes the delay chain and the scan path passes only a flop and a multiplexer before pads
+of nearly equal delay. Each chain therefore ends on a lockup latch (``sg13g2_dllrq_1``, transparent while the clock is
+low), which moves the change half a period later, to about 24 ns, with about 6 ns left at the slow corner (estimate).
 
 With about 6,000 flops (estimate, section 8.1) a chain is about 750 flops long, and one shift of a pattern takes about
 37.5 us at 20 MHz. Measured chain lengths are in the README's results table.
@@ -480,14 +479,14 @@ Instance (``u_sram`` inside)    Macro                 Place           Orientatio
 
 The member staging macros stand on the side walls, turned so that their 703 um length runs north to south. The west
 wall starts above the keep-out, and the east wall is level with it. The host staging macros sit side by side along
-the north edge, pins facing south, since the core is at least 1,450 um wide (1,541.8 um: two macros of 702.83 um and
-a gap of 136 um for the north pad nets).
+the north edge, pins facing south, since the core is at least 1,450 um wide. At 1,541.8 um it holds two macros of
+702.83 um and a gap of 136 um for the north pad nets.
 
 The map and the two windows stand upright in one column at the core centre. Lying flat, the map (784 um) and the
 window pair (853 um) closed Metal2 and Metal4 over most of the width between the walls, and the global route
 overflowed in the two channels beside them (runs grt-01 and fp-trial-01). Upright, they close only Metal3, and
 Metal5 crosses them. The map stands in the upper part of the column with its pins facing west, 100 um below the
-host macros' pin channel; the windows stand back to back 200 um below it, window 0 facing west and window 1 east. The
+host macros' pin channel. The windows stand back to back 200 um below it, window 0 facing west and window 1 east. The
 two bands carry the east-west nets on Metal3, and the core logic fills the core on both sides of the column.
 
 A channel of at least 40 um is kept free of cells in front of every pin edge, for the functional bus and the BIST bus
@@ -505,10 +504,11 @@ above it.
 8.5 Routing layers
 ------------------
 
-Signals are routed on Metal1 to Metal5, with Metal1 used only for cell pins and short connections. Metal5 is
-horizontal, so east and west pad nets cross the turned wall macros on it (137 um each), and east-west nets cross the
-centre column on it. The north pad nets reach the core through the gap between the host macros. The power grid uses Metal5, TopMetal1 and TopMetal2, and the core
-ring uses TopMetal1 and TopMetal2. No signal or clock net runs above Metal5. The GDS carries the seal ring and fill.
+Signals are routed on Metal1 to Metal5, with Metal1 used only for cell pins and short connections. Metal5 is horizontal,
+so east and west pad nets cross the turned wall macros on it (137 um each), and east-west nets cross the centre column
+on it. The north pad nets reach the core through the gap between the host macros. The power grid uses Metal5, TopMetal1
+and TopMetal2, and the core ring uses TopMetal1 and TopMetal2. No signal or clock net runs above Metal5. The GDS carries
+the seal ring and fill.
 
 9. Power
 ========
@@ -547,7 +547,7 @@ connect the macros' supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``), which are M
 the unturned macros the Metal5 straps cross the stripes. On the turned macros (the walls and the centre column) both
 run east to west, so a Metal5 strap lies along a stripe with vias over its length, and the TopMetal1 stripes cross
 the straps. There only every fourth stripe of each net gets a strap (about one strap every 23 um), so that Metal5
-keeps tracks for the signals that cross those macros; with a strap on every stripe the global router found no
+keeps tracks for the signals that cross those macros. With a strap on every stripe the global router found no
 Metal5 track over them (run fp-col-01). The stripes are joined inside the macro.
 
 The ring is 10 um wide for each net, with 5 um spacing, 5 um from the core. The stripes are 4 um wide at a 50.4 um

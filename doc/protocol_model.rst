@@ -1,13 +1,13 @@
-.. ---------------------------------------------------------------------------
-.. protocol_model.rst    Murphi models of ordering and map
-.. ---------------------------------------------------------------------------
+.. ===========================================================================
+.. protocol_model.rst : Murphi models of ordering and map
+.. ===========================================================================
 
-===============
-Protocol models
-===============
+====================================
+Pennant-RBC Protocol Models
+====================================
 
-1 Models
-========
+1. Models
+=========
 
 The ordering between foreground steps, sweep windows and region map bits is
 the main hazard of ``cmd_table``, ``arbiter`` and ``sweep_seq``. It is checked
@@ -15,21 +15,22 @@ in two Murphi models before their RTL is written. Both are explicit-state
 models for rumur, sized at one region of two stripes, which is the smallest
 size at which host pieces, a sweep window and map updates meet on one stripe.
 
-The two models are listed in the following table. Run times were measured
-with four verifier threads, compiled with ``cc -O2 -mcx16``.
+The models are kept in ``model/murphi``. Run times were measured with four
+verifier threads, compiled with ``cc -O2 -mcx16``. The two models are listed
+in the following table.
 
 ==============  ============================  ===========  ==========  ========
 Model           File                          States       Run time    Memory
 ==============  ============================  ===========  ==========  ========
-A, messages     model/murphi/rbc_messages.m   9,812,314    130 s       1.0 GB
-B, pipeline     model/murphi/rbc_pipeline.m   210,059      50 s        10 MB
+A, messages     ``rbc_messages.m``            9,812,314    130 s       1.0 GB
+B, pipeline     ``rbc_pipeline.m``            210,059      50 s        10 MB
 ==============  ============================  ===========  ==========  ========
 
 Each model reports no error. The limit for either run is five minutes.
 Most of the time of model B goes into its liveness proof.
 
-2 Model A, messages
-===================
+2. Model A, Messages
+====================
 
 2.1 Scope
 ---------
@@ -37,7 +38,7 @@ Most of the time of model B goes into its liveness proof.
 Model A holds the members as arrays of one-bit data values, one value per
 member and stripe, with parity as the XOR of the two data values. Host
 writes choose either value, so that a stale value is always seen on some
-path. The stripe layout is the chip's: stripe 0 has data on members 0 and 1
+path. The stripe layout is the chip's. Stripe 0 has data on members 0 and 1
 and parity on member 2, stripe 1 has data on members 2 and 0 and parity on
 member 1. Member 3 is the spare.
 
@@ -74,8 +75,8 @@ content that differs from the stripe data.
 2.2 Properties
 --------------
 
-The properties are listed in the following table. A message that no
-operation expects, or a reply of the wrong kind, is an error.
+A message that no operation expects, or a reply of the wrong kind, is an
+error. The properties are listed in the following table.
 
 ==============  ==========================================================
 Property        Check
@@ -126,8 +127,8 @@ Model A leaves out the following:
 * staging buffers and the grant of host staging space, and the arbiter's
   sweep share
 
-3 Model B, pipeline
-===================
+3. Model B, Pipeline
+====================
 
 3.1 Pipeline
 ------------
@@ -191,13 +192,14 @@ Model B leaves out data, member operations and faults, which model A
 covers. It has one map row, so that every lookup and update meet on the same
 row. The arbiter grants at most one step start per cycle.
 
-4 Rules found or decided
-========================
+4. Rules Found or Decided
+=========================
 
-The models were written from the plan and its review fixes. The rules in
-the following table were added or made exact while writing them, and the
-specification states each of them. The fault run named with a rule shows
-the failure that the rule prevents.
+The models were written from the Pennant-RBC Design Specification and the
+fixes of the Pennant-RBC Design Review. Some rules were added or made exact
+while the models were written, and the Pennant-RBC Interface Specification
+states each of them. The fault run named with a rule shows the failure that
+the rule prevents. These rules are listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -236,7 +238,7 @@ the failure that the rule prevents.
      - B2
    * - M6
      - A failed spare (write error or second timeout on it) clears the map
-       and stops the rebuild. The host write completes with good status,
+       and stops the rebuild. The host write completes with OK,
        because the three members still hold the data.
      - A9
    * - M7
@@ -252,7 +254,7 @@ the failure that the rule prevents.
    * - M9
      - A read error in the read phase of a write makes it read the other
        data chunk and write data and parity (other data XOR new data). If
-       that member has failed, the write ends with member-error and writes
+       that member has failed, the write ends with MEDIUM and writes
        nothing.
      - none
    * - M10
@@ -271,14 +273,14 @@ the failure that the rule prevents.
        released, and the region bit stays clear.
      - A5
 
-The runs also confirm the rules of the plan that they break: the window
+The runs also confirm the design rules that they break: the window
 waits for older steps (A1), a degraded write writes the spare whatever the
 map bit says (A7), the map is cleared after reset and at a rebuild start
 (A3), a failed write marks its member failed instead of being retried (A6),
 and a region bit is set only if every window of the region was rebuilt (A5).
 
-5 Fault runs
-============
+5. Fault Runs
+=============
 
 Each model has a constant ``FAULT`` that selects one deliberate protocol
 bug. ``make model-faults`` runs every variant and passes only if each of
@@ -354,13 +356,13 @@ instead. A degraded write to stripe 0 with parity on the failed member
 writes the spare while the window reads the survivors, and the window then
 writes the old parity over it.
 
-6 Testbench cases
-=================
+6. Testbench Cases
+==================
 
 Each counterexample is turned into a case of the top-level testbench. The
-cases are listed in the following table with the run that holds them
-(``+test=`` name). The spare content is checked from the member models at
-the end of each case.
+spare content is checked from the member models at the end of each case.
+The cases are listed in the following table with the run that holds them
+(``+test=`` name).
 
 .. list-table::
    :header-rows: 1
@@ -399,13 +401,13 @@ the end of each case.
      - Member 0 failed, rebuild running. Member 2 returns a media error for
        every read of stripe 1. The window is logged and released after the
        bounded retry, the rebuild finishes, and the region bit stays clear.
-       Reads of member-0 data return member-error on stripe 1 and correct
+       Reads of member-0 data return MEDIUM on stripe 1 and correct
        data on stripe 0.
      - member_errors
    * - C6
      - No member failed. A write to chunk 0 of stripe 1 gets a write error
        from member 2. Member 2 is marked failed, the command completes with
-       good status, a read of the chunk returns the new data, and the parity
+       OK, a read of the chunk returns the new data, and the parity
        on member 1 matches.
      - member_errors
    * - C7
@@ -422,8 +424,8 @@ the end of each case.
    * - C9
      - Member 0 failed, rebuild ending. The spare returns a write error for
        a write to chunk 0 of stripe 0. The spare is reported failed, the
-       region bit is clear, the rebuild stops, the write completes with good
-       status, and later reads of member-0 data are reconstructed.
+       region bit is clear, the rebuild stops, the write completes with
+       OK, and later reads of member-0 data are reconstructed.
      - degraded
    * - C10
      - Member 0 failed, rebuild running. A read of member-0 data waits
@@ -450,8 +452,8 @@ the end of each case.
        when window 1 enters. Both wait for the older piece.
      - ordering
 
-7 Running the models
-====================
+7. Running the Models
+=====================
 
 ``make model`` needs the Debian package rumur and installs nothing. For
 each model it generates the verifier, compiles it with

@@ -39,10 +39,10 @@ runs written as module tasks formed one coroutine that took 25 minutes to compil
 1.2 Clocks and reset
 --------------------
 
-The clocks are listed in the following table. The far ends share two clocks at the limits of the specified 1,000 ppm,
-one fast and one slow, so that every port is asynchronous to ``io_clk`` and ``core_clk`` while the number of distinct
-time steps, which sets Verilator's speed, stays low. A slow far end makes the chip's receive FIFO run empty once in
-1,000 cycles, and a fast one makes it drop idle samples.
+The far ends share two clocks at the limits of the specified 1,000 ppm, one fast and one slow, so that every port is
+asynchronous to ``io_clk`` and ``core_clk`` while the number of distinct time steps, which sets Verilator's speed,
+stays low. A slow far end makes the chip's receive FIFO run empty once in 1,000 cycles, and a fast one makes it drop
+idle samples. The clocks are listed in the following table.
 
 =============================  ===========  ===========  ==================================================
 Clock                          Period (ns)  Duty         Source
@@ -66,7 +66,7 @@ return.
 
 Each far end drives its port through a tri-state driver (``assign bus = on ? value : 'z``). The board pull-down on
 ``P_frame`` and the floating bus between two holders are weak drivers (``assign (weak0, weak1)``) whose values each far
-end sets. They sit in ``rbc_tb`` because Verilator resolves drive strengths only within one module: a weak driver inside
+end sets. They sit in ``rbc_tb`` because Verilator resolves drive strengths only within one module. A weak driver inside
 the far-end module was combined with the pads' strong drivers by OR. A ``pulldown`` primitive was not used because the
 bench must also make the floating bus show other values.
 
@@ -80,7 +80,7 @@ weak ``P_frame`` is low, as the pull-down keeps it.
 
 The model holds the member disks as sparse associative arrays of 512-byte sectors, one per physical port, so that a
 drive moves with its port when ``MEMBER_MAP`` swaps ports. A sector never written reads as a pattern derived from its
-address: ports 0 to 2 start as a consistent array in the reset map, and port 3 holds unrelated data.
+address. Ports 0 to 2 start as a consistent array in the reset map, and port 3 holds unrelated data.
 
 Every host write is recorded per LBA with its arrival number. A write takes effect when the chip asks for its data
 (``XFER_RDY``). A read must return the newest write that arrived before it and whose data the chip has asked for. A
@@ -89,8 +89,8 @@ before any transfer leave no record, and writes ending in MEDIUM or dropped by a
 read of the failed member's data is undefined too where a resumed rebuild has set the region's map bit but neither the
 rebuild nor a write has reached the spare's sector, because the chip then serves the spare's old contents.
 
-For each host command the model lists the member sector operations of every step (section 5.2 of the Interface
-Specification), and for each sweep window those of a rebuild or a scrub. A run compares these lists with the operations
+For each host command the model lists the member sector operations of every step (Pennant-RBC Interface Specification,
+section 5.2), and for each sweep window those of a rebuild or a scrub. A run compares these lists with the operations
 that the link chips saw, as multisets of (port, read or write, member LBA). The link chips also log the time of every
 ``MCMD`` and of every answer, so that a run can check that a step started only after an older operation on its stripe
 had completed.
@@ -112,7 +112,7 @@ Behaviour              Effect at the port
 =====================  ===================================================================================
 Error status           ``MSTATUS`` error without data, for reads or writes of a given sector
 Error after data       Wrong ``MRDATA`` for every sector of the read, then ``MSTATUS`` error
-Silent operation       No answer, so the chip's timeout sends ``MABORT``; the link chip answers it with
+Silent operation       No answer, so the chip's timeout sends ``MABORT``. The link chip answers it with
                        an aborted status after 1.5 us
 Lost member            No answer to the operation nor to its ``MABORT``
 Late reply             ``MABORT`` answered with the operation's own (wrong) data and an OK status
@@ -173,21 +173,21 @@ holder                 (frame and data read the weak probe) at T+2
 Token, chip new        After a far-end ``TURN``, the chip's first drive of ``P_frame`` lies in T+3 to T+13, and
 holder                 its first packet starts at T+14 or later
 Noise in the gaps      With noise on, data and ``P_frame`` take random values in every gap before the new holder
-                       drives; ``ALERT_FLAGS`` bit 6 must stay clear
+                       drives. ``ALERT_FLAGS`` bit 6 must stay clear
 Output window          Every change of a chip output (data, frame, pad enables) lies 1.05 to 5.2 ns after the
                        port's ``P_tx_clk`` edge, except across ``rst_n`` and a port reset
 Reset release          Every pad of every port reads the weak probe 0.1 ns after each assertion of ``rst_n``
                        but the first, with no clock edge needed
-Resets                 No data driven during ``rst_n``; a member port taken only after 600 cycles of low
+Resets                 No data driven during ``rst_n``. A member port taken only after 600 cycles of low
                        ``P_frame``, and within 616 cycles of the release of ``rst_n`` (630 after a ``TURN`` that
-                       the link chip never answers); the host port never driven after its reset before the host's
+                       the link chip never answers). The host port never driven after its reset before the host's
                        packet
-Member protocol        One operation outstanding per port; ids 0, 1, 2 and so on from ``rst_n``, kept through
-                       port resets; ``MWDATA`` in the hold of its ``MCMD``; two-sector operations at even LBAs;
+Member protocol        One operation outstanding per port. Ids 0, 1, 2 and so on from ``rst_n``, kept through
+                       port resets. ``MWDATA`` in the hold of its ``MCMD``. Two-sector operations at even LBAs.
                        ``MABORT`` only for the last id
-Host protocol          ``XFER_RDY`` of one sector or an aligned pair, never beyond the command; ``RDATA`` in LBA
-                       order; ``STATUS`` after the last data packet; no data for refused commands; ``CFG_RESP``
-                       for the right address, in arrival order; no packet for a command that a host port reset
+Host protocol          ``XFER_RDY`` of one sector or an aligned pair, never beyond the command. ``RDATA`` in LBA
+                       order. ``STATUS`` after the last data packet. No data for refused commands. ``CFG_RESP``
+                       for the right address, in arrival order. No packet for a command that a host port reset
                        has ended
 Data                   Every ``RDATA`` sector equals the model's, unless MEDIUM was allowed or the sector is
                        undefined
@@ -196,12 +196,12 @@ Disks                  Final consistency of every written member sector (section
 Watchdog               A run that exceeds its time, or waits forever for a packet, fails and names the wait
 =====================  ========================================================================================
 
-Turnaround cycles are counted per side, as section 3.2 of the Interface Specification states. The chip's events as old
-holder are sampled on its own forwarded clock, so T+1 and T+2 are exact. As new holder, cycle T is the chip's
-``P_tx_clk`` cycle in which the far end's ``TURN`` byte reaches the pins. That is the earliest choice, so the lower
-bounds T+3 and T+14 hold exactly, and the upper bound of the first drive moves by one cycle to T+13. The far-end models
-count their own events on their own clocks from the sample of the chip's ``TURN``, which places them at or after the
-specified cycle.
+Turnaround cycles are counted per side, as the Pennant-RBC Interface Specification states in section 3.2. The chip's
+events as old holder are sampled on its own forwarded clock, so T+1 and T+2 are exact. As new holder, cycle T is the
+chip's ``P_tx_clk`` cycle in which the far end's ``TURN`` byte reaches the pins. That is the earliest choice, so the
+lower bounds T+3 and T+14 hold exactly, and the upper bound of the first drive moves by one cycle to T+13. The far-end
+models count their own events on their own clocks from the sample of the chip's ``TURN``, which places them at or after
+the specified cycle.
 
 The far end adds one cycle of grace to its sampled check of the data bus at the assertion of ``rst_n``, because a
 gate-level start leaves flops random until their first clock edge. The first assertion in each run is left out of the
@@ -213,52 +213,52 @@ The checks made at given points of the runs are listed in the following table.
 Area                   Check
 =====================  ========================================================================================
 Sweep status           ``STATUS`` bit 5 set after a rebuild reaches ``SWEEP_END`` and clear after a scrub, after
-                       a stopped sweep and from the next sweep start; bit 6 set after a spare write fails and
-                       clear from the next sweep start; ``ALERT_FLAGS`` bit 0 set only when ``SWEEP_POS``
+                       a stopped sweep and from the next sweep start. Bit 6 set after a spare write fails and
+                       clear from the next sweep start. ``ALERT_FLAGS`` bit 0 set only when ``SWEEP_POS``
                        reaches ``SWEEP_END``, never by a sweep stop
 MBIST status           ``STATUS`` bit 16 set by a refused request, kept through the stop of the sweep, clear as
-                       soon as a later request is accepted; a refused request sets neither ``STATUS`` bit 3 nor
+                       soon as a later request is accepted. A refused request sets neither ``STATUS`` bit 3 nor
                        ``ALERT_FLAGS`` bit 2
 Map clear              A command in the first legal cycle after ``rst_n`` gets BUSY while ``STATUS`` shows the
                        map clearing. Afterwards reads of the failed member in eight regions, one in each of eight
                        map rows from 0 to 255 at a bit that the map SRAM started set, are rebuilt from the
                        survivors, with their data and traffic checked
 MBIST faults           ``MBIST_RESULT`` names exactly the macros with a planted fault, ``ALERT_FLAGS`` bit 2 is
-                       set and the map clear follows; a pass with no fault reports no macro
+                       set and the map clear follows. A pass with no fault reports no macro
 Sweep share            In every measured accounting window, each member's sweep time is at most the budget
                        (share/256 of the window) plus the longest sweep operation plus 1 us, and every member
-                       starts a sweep operation in the window or the one before; at share 0x80 with no host
-                       command the sweep reaches the budget less 1 us; each window completes a host command
+                       starts a sweep operation in the window or the one before. At share 0x80 with no host
+                       command the sweep reaches the budget less 1 us. Each window completes a host command
 Spare failure          A spare write error, from a host write or from a rebuild window, stops the rebuild before
                        ``SWEEP_END``, sets ``STATUS`` bit 6 and ``ALERT_FLAGS`` bit 3, leaves the host write OK,
                        and clears the map, so reads of the failed member are rebuilt from the survivors
 Stripe order           A read of the other chunk of an older write's stripe, which shares no member with it,
-                       sends its ``MCMD`` only after the write's member writes have been answered; a command that
+                       sends its ``MCMD`` only after the write's member writes have been answered. A command that
                        arrives after a rebuild window has entered its stripe sends its ``MCMD`` only after the
                        window's spare writes have been answered
 Map decision           A read waiting behind an older read on its stripe follows the map as it stands when the read
                        starts: rebuilt from the survivors after a rebuild start cleared the map, read from the
-                       spare after its region's last window set the bit; a read waiting for a member's port when
+                       spare after its region's last window set the bit. A read waiting for a member's port when
                        ``MEMBER_MAP`` marks that member failed is rebuilt from the other two
 Host port reset        No packet of a command open at the reset's ``CFG_RESP`` arrives afterwards, and no member
                        write reaches a sector whose ``WDATA`` never left the host
 Error after data       A read whose link chip sends data and then an error status returns the sector rebuilt
                        from the other two members
-Stopped clocks         With the port clocks stopped, no pad is driven after ``rst_n`` rises; after they restart
+Stopped clocks         With the port clocks stopped, no pad is driven after ``rst_n`` rises. After they restart
                        every member port is taken after 600 quiet cycles and operation ids start at 0 again
 =====================  ========================================================================================
 
-The checks were seen to fail on scratch copies of the bench or the RTL with one deliberate fault each, and on mutants
-of the sign-off mutant check, as listed in the following table. During development the framing, data, traffic and output window checks also failed on real faults of
-the bench, and the sweep status and spare failure checks failed on the RTL before the spare failure was handled as
-specified.
+During development the framing, data, traffic and output window checks failed on real faults of the bench, and the
+sweep status and spare failure checks failed on the RTL before the spare failure was handled as specified. The checks
+were also seen to fail on scratch copies of the bench or the RTL with one deliberate fault each, and on mutants of the
+sign-off mutant check, as listed in the following table.
 
 =================================================  =============  ==================================================
 Fault in the copy                                  Run            Result
 =================================================  =============  ==================================================
 Output window limit 4.9 ns instead of 5.2 ns       rw_normal      Fails at the first chip output (5.0 ns)
-One bit flipped in m1's read data                  rw_normal      14 failures: ``RDATA`` differs from the model
-Parity rotation s mod 3 in the model               degraded       32 failures: traffic and data differ
+One bit flipped in m1's read data                  rw_normal      14 failures where ``RDATA`` differs from the model
+Parity rotation s mod 3 in the model               degraded       32 failures in traffic and data
 Launch flops of ``port_phy`` reset on the clock    resets         Pads of m0, m2 and m3 still driven 0.1 ns after
 edge only                                                         ``rst_n`` and while the clocks are stopped
 Host commands ended 1.8 us before the host port    resets         ``XFER_RDY`` for tag 0 after the reset ended it
@@ -277,7 +277,7 @@ Host receive FIFO valid when empty (mutant)        mbist          The slow host 
 Protocol error of m3 never flagged (mutant)        member_errors  No ``ALERT_FLAGS`` bit 6 after the unknown packet
                                                                   from m3
 Map clear ending after row 127 instead of 255      resets         The reads in rows 146 to 255 are served by the
-                                                                  spare: ``RDATA`` differs, and m3 is read instead
+                                                                  spare, so ``RDATA`` differs and m3 is read instead
                                                                   of m0 and m2
 =================================================  =============  ==================================================
 
@@ -292,78 +292,78 @@ Run                Covers                                                      C
 =================  ==========================================================  ===========  ======  =====
 ``workload``       Resumed rebuild of the last four windows of region 0 and    R4           404 us  1.8 s
                    the first two of region 1 beside host reads and writes,
-                   ``FIGURE xor_window_cycles``; afterwards reads of the
+                   ``FIGURE xor_window_cycles``. Afterwards reads of the
                    failed member in region 0 come from the spare (one read),
                    in region 1 from the survivors (two)
 ``mbist``          MBIST refused while a scrub runs, the refusal kept until    R8, S3       260 us  1.5 s
-                   a request is accepted; MBIST under load: older commands
+                   a request is accepted. MBIST under load: older commands
                    complete, younger ones get BUSY, commands during MBIST
-                   get BUSY, configuration is served; ``MBIST_RESULT`` 0,
-                   ``FIGURE mbist_cycles`` within 30,000; the map is clear
+                   get BUSY, configuration is served. ``MBIST_RESULT`` 0,
+                   ``FIGURE mbist_cycles`` within 30,000. The map is clear
                    afterwards
-``rw_normal``      Reset values and access rules of every register; reads on   none         321 us  2.7 s
-                   all parity rotations; writes of one sector and of aligned
-                   and unaligned pairs with their traffic; six tags at once;
-                   discarded packets (unknown type, tag 40, too long, cut
+``rw_normal``      Reset values and access rules of every register. Reads on   none         321 us  2.7 s
+                   all parity rotations. Writes of one sector and of aligned
+                   and unaligned pairs with their traffic. Six tags at once.
+                   Discarded packets (unknown type, tag 40, too long, cut
                    short, unrequested ``WDATA``, two bad packets back to
-                   back); alert mask
-``degraded``       ``MEMBER_MAP`` port fields held while a command is open;    R3, S3, C7,  794 us  3.9 s
-                   members swapped between ports; a read waiting for m1 when   C9, C10
-                   member 1 is marked failed; every read and write case
+                   back). Alert mask
+``degraded``       ``MEMBER_MAP`` port fields held while a command is open.    R3, S3, C7,  794 us  3.9 s
+                   Members swapped between ports. A read waiting for m1 when   C9, C10
+                   member 1 is marked failed. Every read and write case
                    of section 5.2 with member 1 failed, and D = F with
-                   members 0 and 2; a write behind a running rebuild also
+                   members 0 and 2. A write behind a running rebuild also
                    writes the spare, which serves it once the region is
-                   complete; reads waiting behind an older read across a
-                   rebuild start and across their region's last window; a
+                   complete. Reads waiting behind an older read across a
+                   rebuild start and across their region's last window. A
                    spare write error from a host write and from a rebuild
                    window stops the rebuild and clears the map while the
                    host write completes
 ``scrub``          Scrub with one corrupted member sector: traffic (three      none         299 us  2.2 s
                    reads a window, no writes), ``MISMATCH_COUNT``, ``_LAST``,
-                   flags, alert, mask, no rebuild-complete bit; a scrub
-                   beside writes on its stripe finds nothing; sweep
-                   registers held while busy; share of zero pauses; stop
+                   flags, alert, mask, no rebuild-complete bit. A scrub
+                   beside writes on its stripe finds nothing. Sweep
+                   registers held while busy. Share of zero pauses. Stop
                    sets no flag
-``boundaries``     Commands across a chunk, a stripe and a region; the last    R3           273 us  2.2 s
-                   LBA; RANGE at 2^33 and beyond, with counts of 300 and
-                   65,536; INVALID opcodes; a 10-sector command split at a
+``boundaries``     Commands across a chunk, a stripe and a region. The last    R3           273 us  2.2 s
+                   LBA. RANGE at 2^33 and beyond, with counts of 300 and
+                   65,536. INVALID opcodes. A 10-sector command split at a
                    chunk
 ``member_errors``  Error status rebuilt from two members, also after wrong     S1, S4, S5,  590 us  3.8 s
-                   data; a read error in a write's read phase while an older   C4, C5, C6
-                   read holds the member it replans to; timeout with
-                   ``MABORT`` timed against ``TIMEOUT``; an aborted operation
+                   data. A read error in a write's read phase while an older   C4, C5, C6
+                   read holds the member it replans to. Timeout with
+                   ``MABORT`` timed against ``TIMEOUT``. An aborted operation
                    answered with its own late data and an OK status still
-                   fails; a short read; an unknown packet on every member
+                   fails. A short read. An unknown packet on every member
                    port, a cut-short ``MSTATUS``, two bad packets back to
-                   back; a link chip that keeps the token silent loses it
-                   after 600 cycles; second timeout in a write's read phase,
+                   back. A link chip that keeps the token silent loses it
+                   after 600 cycles. Second timeout in a write's read phase,
                    on its data member and on its parity member, and in a
-                   read: member lost, marked failed, write OK; a late reply
-                   while a write waits on the member; write error: member
-                   marked failed, write OK; double failures: MEDIUM and bit
-                   5; unreadable survivor during a rebuild read three times,
+                   read: member lost, marked failed, write OK. A late reply
+                   while a write waits on the member. Write error: member
+                   marked failed, write OK. Double failures: MEDIUM and bit
+                   5. Unreadable survivor during a rebuild read three times,
                    ``BAD_COUNT``, ``BAD_LAST``, MEDIUM there, region bit not
                    set
 ``resets``         ``rst_n`` then a command (BUSY, map clearing) in the first  R6, R7, S3,  571 us  3.4 s
-                   legal cycle; reads of the failed member where the map       C3
-                   SRAM started set, one region in each of eight rows;
-                   port resets of m0 (reads in flight), m1 (link
+                   legal cycle. Reads of the failed member where the map       C3
+                   SRAM started set, one region in each of eight rows.
+                   Port resets of m0 (reads in flight), m1 (link
                    chip sending data), m2 (in a rebuild window), m3 (then a
                    write that needs it) and the host (no data or status of
                    the ended commands, no member write without ``WDATA``,
-                   reclaim after 700 quiet cycles); ``rst_n`` during a data
+                   reclaim after 700 quiet cycles). ``rst_n`` during a data
                    packet with the port clocks stopped: pads released at
                    once, the region map of a rebuilt region cleared
 ``ordering``       Overlapping commands in arrival order, a read of the other  R1, R2, S2,  793 us  4.0 s
-                   chunk held until an older write's member writes complete;   S3, C1, C2,
-                   a command over two stripes with its first stripe held,      C3, C8,
+                   chunk held until an older write's member writes complete.   S3, C1, C2,
+                   A command over two stripes with its first stripe held,      C3, C8,
                    against a younger write and a scrub window on its second    C12, C13
-                   stripe; crossed read-modify-writes (data m0 and parity m2,
+                   stripe. Crossed read-modify-writes (data m0 and parity m2,
                    and the reverse) with the table full and a ninth command
-                   BUSY; a rebuild window entering behind a held degraded
-                   write, with a read and writes queued around it; a command
+                   BUSY. A rebuild window entering behind a held degraded
+                   write, with a read and writes queued around it. A command
                    in a reused table slot held until the window's spare
-                   writes complete; a rebuild without resume clears the map
+                   writes complete. A rebuild without resume clears the map
                    and the rebuild-complete bit, and its stop sets no flag
 ``turnaround``     Random bus values in every turnaround gap, random launch    R5, S6       264 us  2.7 s
                    delays, random first drive (T+3 to T+12) and first packet
@@ -372,37 +372,37 @@ Run                Covers                                                      C
 ``mbist_faults``   Two MBIST passes with planted faults. The first has         none         194 us  0.8 s
                    stuck-at bits on port A of the host write, m0 and m2
                    staging, window 0 and map SRAMs and coupling faults on
-                   port B of the host read, m1 and m3 staging SRAMs; the
+                   port B of the host read, m1 and m3 staging SRAMs. The
                    second has coupling faults on port A of the other four
                    and stuck-at bits on port B of the other three two-port
                    SRAMs. Half of the coupling faults have the aggressor
                    below the victim. Each pass must report exactly its
                    faulty macros in ``MBIST_RESULT``, read over the host
-                   port, and a clean pass none; a write and a read follow
+                   port, and a clean pass none. A write and a read follow
 ``sweep_share``    Scrub in accounting windows of 1,024 units (119.6 us):      none         1.3 ms  5.1 s
                    alone in the first window at share 0x80 (lower bound),
                    then beside two open host commands on stripes 0 to 63
                    for three windows at each of the shares 0x20, 0x40 and
-                   0x80 (upper bound, host latency, figures); ``rst_n``
+                   0x80 (upper bound, host latency, figures). ``rst_n``
                    after the sweep has used twice the budget of share 0x20
                    in one window, after which a scrub at 0x20 must start
                    an operation within 20 us
 =================  ==========================================================  ===========  ======  =====
 
-The runs take 27 s to 43 s together as sign-off counts them, depending on the load of the machine. The cases are those
-of the Pennant-RBC design review: the R cases of the plan review, the S cases of the second review, and the C cases,
-which are the counterexamples of the protocol models. Cases whose stimulus needs control finer than the pins give are
-driven in a nearby form: the member replies that the models delay are held back by the link chip, and long commands are
-shortened. Each C case is placed as listed in the following table.
+The runs take 27 s to 43 s together as sign-off counts them, depending on the load of the machine. The cases are the
+findings of the Pennant-RBC Design Review, section 1. The R cases come from the first review and the S cases from the
+second, and the C cases are the counterexamples of the Pennant-RBC Protocol Models, section 6. Cases whose stimulus
+needs control finer than the pins give are driven in a nearby form. The member replies that the models delay are held
+back by the link chip, and long commands are shortened. Each C case is placed as listed in the following table.
 
 ======  ===============  ===================================================================================
 Case    Where            Form
 ======  ===============  ===================================================================================
 C1      ordering         Member 2 failed, write to chunk 1 of stripe 0 with its read of m0 held, window 0
-                         entering; the final disk check covers the spare
+                         entering. The final disk check covers the spare
 C2      ordering         A four-sector write over stripes 0 and 1 with its stripe-0 replies held, younger
-                         commands on stripe 1; data read back
-C3      resets,          A map bit set by a rebuild, then ``rst_n``; and a rebuild start after a finished
+                         commands on stripe 1. Data read back
+C3      resets,          A map bit set by a rebuild, then ``rst_n``, and a rebuild start after a finished
         ordering         rebuild. Reads of the failed member are checked to be rebuilt from the survivors.
                          The map SRAM starts random in every run and all ones in the gate-level all-ones
                          start, and the resets run reads regions whose map bits started set
@@ -465,7 +465,7 @@ last requested ``WDATA``                              is reached, and the next r
                                                       after reset, before it is used
 ``u_member_link1.u_io_reset``: second stage not       It holds its value only until the first ``io_clk`` edge in
 reset                                                 reset, which comes before the domain is released even with the
-                                                      clock stopped; the port's pads have their own reset
+                                                      clock stopped. The port's pads have their own reset
 ``u_host_link.u_cmd_fifo``: read pointer              Flushed by the first edge of the write clock, two edges before
 synchronizer stage not reset                          the write side leaves reset
 ``u_step_write``: port 2 released by a failed read    The member link keeps one operation per port, so the port
@@ -488,9 +488,9 @@ Stripe compare ignored at step issue                  A read of the other chunk 
                                                       until the write's member writes are answered (ordering)
 Protocol error of m3 never flagged                    An unknown packet on every member port (member_errors)
 Quiet count of m2 ending 128 cycles late              The port must be taken within 616 cycles of the release of
-                                                      ``rst_n``; m2 is now seen taken after 735
+                                                      ``rst_n``. Port m2 is now seen taken after 735
 Recovery plan of a lost write inverted                Member lost in a write's read phase, once on its data member
-                                                      and once on its parity member (member_errors); the second
+                                                      and once on its parity member (member_errors). The second
                                                       now returns wrong data
 ``u_stage_m3``: port A compare of MBIST stuck off     Faults planted in the SRAM models (mbist_faults)
 ``arbiter``: usage not reset                          A scrub must start an operation within 20 us in the first
@@ -517,9 +517,9 @@ principle but need a timing that the pins do not set.
 =============================================  ===================================================================
 Place                                          Reason
 =============================================  ===================================================================
-``reset_sync``: the ``test_mode`` arm          ``test_mode`` is low in every functional run; scan is simulated
+``reset_sync``: the ``test_mode`` arm          ``test_mode`` is low in every functional run. Scan is simulated
                                                separately
-``step_engine`` lines 418 and 579: a map       A map update in one of the three cycles of a lookup; the cycle is
+``step_engine`` lines 418 and 579: a map       A map update in one of the three cycles of a lookup. The cycle is
 update during the lookup                       not set from the pins, and model B covers it (C11)
 ``cfg_regs``: two engines marking a member in  Two member failures in the same core cycle
 one cycle, and the sweep marking first
@@ -530,11 +530,11 @@ data request
 ``member_link``: abort before the ``MCMD``     A member port reset between the operation's handshake and its
 left                                           ``MCMD`` on the bus
 ``step_engine``: dropped or aborted write in   A host port reset while a write step waits in its read phase,
-its read phase; lost operation with no         a member lost while another has failed, a spare port reset
-recovery; sweep mark after a failure; spare    during a window's spare write, and host read staging still busy
-write retried after a port reset; host read    when a read step ends
+its read phase. Lost operation with no         a member lost while another has failed, a spare port reset
+recovery. Sweep mark after a failure. Spare    during a window's spare write, and host read staging still busy
+write retried after a port reset. Host read    when a read step ends
 staging busy
-``step_engine`` line 620: a plan found stale   A ``MEMBER_MAP`` write between a step's plan and its grant; the
+``step_engine`` line 620: a plan found stale   A ``MEMBER_MAP`` write between a step's plan and its grant. The
 at the grant                                   read that waits for m1 while member 1 is marked failed is
                                                rebuilt, but through an earlier path
 ``sweep_seq``: waiting for the map set         The map write port busy in the cycle the window closes
@@ -549,35 +549,35 @@ are therefore left out or shortened, as listed in the following table with the o
 ===================================================  ==============================================================
 Item                                                 Coverage instead
 ===================================================  ==============================================================
-Commands of more than 10 sectors                     RANGE refusals decode counts of 300 and 65,536; a 10-sector
+Commands of more than 10 sectors                     RANGE refusals decode counts of 300 and 65,536. A 10-sector
                                                      command crosses a chunk
 Rebuild of a whole region                            Resumed rebuilds of a region's last windows set its map bit
 Output window at 55% duty                            The cell models have no delay, so the forwarded clock lacks
                                                      its delay cell and the launch lands 5.5 ns after
-                                                     ``P_tx_clk``; at 55% the bench checks the launch against the
+                                                     ``P_tx_clk``. At 55% the bench checks the launch against the
                                                      falling edge of ``io_clk``, and static timing covers the window
-Contention between two strong drivers                Not visible in a two-state simulation; the weak-probe release
+Contention between two strong drivers                Not visible in a two-state simulation. The weak-probe release
                                                      and first-drive checks bound the overlap instead
 X and Z on the bus                                   Random values instead (two-state simulation)
-SRAM faults other than stuck-at and coupling         Not modelled; ``mbist_faults`` plants one fault of the two
+SRAM faults other than stuck-at and coupling         Not modelled. ``mbist_faults`` plants one fault of the two
                                                      kinds in each macro and port
-``TIMEOUT`` of zero                                  Not run: every operation would time out
-More than four commands or eight configuration       The outcome is not specified; the host model keeps to the
+``TIMEOUT`` of zero                                  Not run, because every operation would time out
+More than four commands or eight configuration       The outcome is not specified. The host model keeps to the
 packets in one hold                                  limits
-Map bit set in the cycle of a step's registration    Not reached from the pins (C11), and covered by model B;
+Map bit set in the cycle of a step's registration    Not reached from the pins (C11), and covered by model B.
                                                      ``workload`` reads the failed member's data while region 0
                                                      completes and accepts either source, then checks the spare
-                                                     serves it; ``degraded`` covers steps that wait (C10)
+                                                     serves it. ``degraded`` covers steps that wait (C10)
 Sweep share of a rebuild, and other window lengths   ``sweep_share`` measures a scrub's share in windows of 1,024
-                                                     units; a rebuild completes under host load, and a share of
+                                                     units. A rebuild completes under host load, and a share of
                                                      zero pauses the sweep
 Scan (``test_mode`` high)                            Covered by the scan shift simulation, not by this bench
 Far-end clocks between the limits                    Run at the two limits of 1,000 ppm only
-Moment at which a port reset takes effect            Not timed; the output window is not checked across it, and the
+Moment at which a port reset takes effect            Not timed. The output window is not checked across it, and the
                                                      far end accepts cut packets until the chip takes the port
-A write step with only part of its ``WDATA`` at a    Not forced; the bench checks that sectors whose ``WDATA``
+A write step with only part of its ``WDATA`` at a    Not forced. The bench checks that sectors whose ``WDATA``
 host port reset                                      never left the host reach no member
-Rebuild throughput and the alternation of the two    Not specified; only ``XOR_CYCLES`` is checked against 512
+Rebuild throughput and the alternation of the two    Not specified. Only ``XOR_CYCLES`` is checked against 512
 window SRAMs
 ===================================================  ==============================================================
 
@@ -591,21 +591,21 @@ in the following table.
 =======================  ===========================================================  ==============================
 Target                   Check                                                        Bad inputs
 =======================  ===========================================================  ==============================
-Scan chains shift, and   ``make check-scan-shift``: Icarus on the chip netlist with   One flop taken out of a chain;
-lengths within 10%       ``test_mode`` and ``scan_en`` high. Markers, ``0011`` and    two scan outputs crossed
-                         PRBS-15 patterns go through all eight chains, no X is
+Scan chains shift, and   ``make check-scan-shift`` runs Icarus on the chip netlist    One flop taken out of a chain.
+lengths within 10%       with ``test_mode`` and ``scan_en`` high. Markers, ``0011``   Two scan outputs crossed
+                         and PRBS-15 patterns go through all eight chains, no X is
                          allowed once the first bit is out, and each length must
                          equal the flow's chain report
-No control output        ``make check-four-state``: Icarus on the RTL and on the      ``alert`` flags without reset
+No control output        ``make check-four-state`` runs Icarus on the RTL and on the  ``alert`` flags without reset
 unknown after reset      placed or final netlist, in functional and test mode. The
                          forwarded clocks, ``alert``, frame pins and every pad
                          enable must be 0 or 1 from a few cycles after reset, and
                          the enables 0 during reset
-Map decision within 5    ``make check-map-decision``: Verilator on ``rbc_core`` with  Plan loaded two cycles late
-core cycles              host and link-chip models. It measures each step from E0
-                         to the plan load (Pennant-RBC Design Specification, section
-                         3), over reads and writes, a failed member, a running
-                         rebuild, and rebuilt and unrebuilt regions
+Map decision within 5    ``make check-map-decision`` runs Verilator on ``rbc_core``   Plan loaded two cycles late
+core cycles              with host and link-chip models. It measures each step from
+                         E0 to the plan load (Pennant-RBC Design Specification,
+                         section 3), over reads and writes, a failed member, a
+                         running rebuild, and rebuilt and unrebuilt regions
 =======================  ===========================================================  ==============================
 
 The floorplan and scan target check (``make check-floorplan`` on the placed database in CI, ``make
@@ -626,6 +626,6 @@ The bench runs under sign-off::
 
     signoff run signoff/rbc_chip.toml --only design,bench
 
-which builds it with Verilator (``--binary --timing``) and runs every entry of ``design.json`` from the project root with
-``+period_ns=7.299`` appended. A single run is started with ``+test=NAME``. ``+trace`` prints every packet that a far end
-sends or receives, and ``+sram_seed=N`` starts the SRAM models from other contents.
+which builds it with Verilator (``--binary --timing``) and runs every entry of ``design.json`` from the project root
+with ``+period_ns=7.299`` appended. A single run is started with ``+test=NAME``. ``+trace`` prints every packet that a
+far end sends or receives, and ``+sram_seed=N`` starts the SRAM models from other contents.

@@ -74,8 +74,29 @@ postroute: eco
 	    done; \
 	    cp $(FLOW_DIR)/$$input.odb $(FLOW_DIR)/postroute.odb'
 
-finish: postroute
-	@$(STAGE) finish $(FLOW_DIR)/final.odb flow/finish.tcl flow/settings.tcl $(KIT) $(SDC_FILES) $(FLOW_DIR)/postroute.odb -- \
+# Timing ECO rounds on the routed chip, every mode in each round, each on
+# the sign-off extraction of the database before it.
+ECO_ROUNDS := 1 2
+
+.PHONY: timing-eco
+
+timing-eco: postroute
+	@$(STAGE) timing_eco $(FLOW_DIR)/timing_eco.odb flow/timing_eco.tcl flow/settings.tcl $(KIT) $(SDC_FILES) \
+	  $(FLOW_DIR)/postroute.odb -- \
+	  sh -c 'input=postroute; \
+	    for round in $(ECO_ROUNDS); do \
+	      for mode in $(POST_MODES); do \
+	        output=timing_eco_$${round}_$$mode; \
+	        ECO_STEP=extract ECO_IN=$$input $(OPENROAD) flow/timing_eco.tcl || exit 1; \
+	        ECO_STEP=repair ECO_IN=$$input ECO_OUT=$$output ECO_MODE=$$mode \
+	          $(OPENROAD) flow/timing_eco.tcl || exit 1; \
+	        input=$$output; \
+	      done; \
+	    done; \
+	    cp $(FLOW_DIR)/$$input.odb $(FLOW_DIR)/timing_eco.odb'
+
+finish: timing-eco
+	@$(STAGE) finish $(FLOW_DIR)/final.odb flow/finish.tcl flow/settings.tcl $(KIT) $(SDC_FILES) $(FLOW_DIR)/timing_eco.odb -- \
 	  $(OPENROAD) flow/finish.tcl
 
 # The kit's seal ring script runs as it is. It wants the kit's name in PDK
