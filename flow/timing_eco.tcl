@@ -59,6 +59,7 @@ report_worst_slack -min
 # Repair
 # ----------------------------------------------------------------------------
 
+
 set block [ord::get_db_block]
 set old_cells [dict create]
 foreach inst [$block getInsts] {
@@ -70,6 +71,58 @@ dict for {layer adjustment} $grt_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
+
+# Macro inputs driven from beyond the macro
+# The map SRAM stands upright with its pins facing west, and the logic that
+# feeds it lies east of it, so its input nets run around the macro (run
+# signoff-03: A_BM[38] at 1.28 ns against 0.60 ns at the slow corner). A
+# buffer beside each pin whose driver lies behind the pin edge, beyond the
+# pin channel, takes the pin.
+set pin_reach  150.0
+set pin_offset 50.0
+set pin_buffers 0
+foreach inst [block_macros] {
+  set edge [macro_pin_edge $inst]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq "" || [[[$driver getInst] getMaster] getType] ne "CORE"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    lassign [$driver getAvgXY] found dx dy
+    set box [$inst getBBox]
+    set behind [dict get [dict create west [expr {$dx > [$box xMin]}] east [expr {$dx < [$box xMax]}] \
+      south [expr {$dy > [$box yMin]}] north [expr {$dy < [$box yMax]}]] $edge]
+    if {!$behind || abs($x - $dx) + abs($y - $dy) < [dbu $pin_reach]} {
+      continue
+    }
+    switch $edge {
+      west  {set x [expr {$x - [dbu $pin_offset]}]}
+      east  {set x [expr {$x + [dbu $pin_offset]}]}
+      south {set y [expr {$y - [dbu $pin_offset]}]}
+      north {set y [expr {$y + [dbu $pin_offset]}]}
+    }
+    set loads {}
+    foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+      if {[string first "[$inst getName]/" [get_full_name $pin]] == 0} {
+        lappend loads $pin
+      }
+    }
+    insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 -load_pins $loads \
+      -location [list [microns $x] [microns $y]] -buffer_name macro_pin -net_name macro_pin
+    incr pin_buffers
+  }
+}
+puts "timing_eco: $mode $pin_buffers macro pin buffers"
 
 set setup_margin 0.20
 set hold_margin  0.05
