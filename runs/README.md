@@ -35,6 +35,7 @@ utilization over the core (cells and SRAMs).
 | signoff-02 | 1480.80 x 2071.44 | finish with antenna repair and supply pins (90e72e2), GDS, full sign-off (SIGNOFF FAIL) | -0.447 (func, slow), sign-off extraction | -12.32 | -0.108 (three port outputs) | 0 | 25 (density), 0 router markers | 994,534, 57.5% | [signoff-02](signoff-02.rst) |
 | place-10 | 1541.76 x 2158.38 (trial) | place, RTL of 14a1dd3 (own switch synchronizers, rising-edge enables) | +0.474 (func core_clk, ideal clocks) | 0.000 | -0.430 | - | - | 890,533, 49.9% (own check fails) | [place-10](place-10.rst) |
 | fill-01 | 1480.80 x 2071.44 | fill trials on the signoff-02 layout | - | - | - | - | 0 density markers (kit's density rules alone) | - | [fill-01](fill-01.rst) |
+| signoff-03 | 1541.76 x 2158.38 | full flow from the floorplan and full sign-off (SIGNOFF FAIL) | -0.398 (func, slow), sign-off extraction | -0.398 | +0.058 | 0 | 0 | 1,005,943, 53.4% | [signoff-03](signoff-03.rst) |
 
 The RTL changed between runs: 42,818 cells at place-02, 43,564 at place-03,
 43,393 at place-04, 36,713 at place-05 and place-06, 37,043 at place-07 and
