@@ -66,8 +66,8 @@ The timing corners are 1.08 V and 3.0 V at 125 C (slow), 1.2 V and 3.3 V at 25 C
 
 Sign-off measures the power on the testbench's sustained workload with extracted parasitics, and the static drop of
 the core grid fed at the three VDD and three VSS pads, one feed point on the core ring in front of each pad. The limit
-is a static drop of 3% on each rail, 36 mV on VDD and on VSS. For the measured drop and power, see the results table
-of the README.
+is a static drop of 3% on each rail, 36 mV on VDD and on VSS. Release 1.0 (run signoff-04) drops 7.07 mV (0.59%)
+and draws 252.6 mW on the workload, 164.1 mW of it in the pads and 45.6 mW in the clock trees.
 
 Most of the power is drawn from IOVDD, because every port output drives 10 pF at 3.3 V (about 115 mW on IOVDD
 against about 50 mW on VDD at full load, estimate of the Pennant-RBC Design Specification, section 9.1). The current
@@ -412,7 +412,8 @@ One load of the longest chain takes 1,008 x 50 ns, about 50 us. Chains 3, 4, 5 a
 (receive FIFO, command FIFO and staging read registers), and the m2 capture registers sample the scan outputs while
 ``scan_en`` is low, so a scan output can be unknown until its chain has been loaded once. The tester must not compare
 the scan outputs before the first pattern has been shifted in. The scan shift simulation passed every chain on the
-final netlist of run signoff-02 (996 to 997 flops a chain). Capture is timed but not simulated.
+final netlist of release 1.0 (run signoff-04, 1,881 shift cycles without an unknown value). Capture is timed but not
+simulated.
 
 6.2 Memory BIST
 ---------------
@@ -459,7 +460,7 @@ Clear                      ``CFG_WR`` to ``ALERT_FLAGS``     0x20 0x08 0x00 0x00
 
 Each packet is answered by one ``CFG_RESP`` (0x22, the address, then the register's 32 bits, most significant byte
 first). ``MBIST_CYCLES`` must not exceed 30,000 core cycles (219 us at 137 MHz). The testbench measured 5,130 cycles
-(run signoff-02, bench figure), so the test ends after about 37 us at 137 MHz. MBIST destroys the staging contents and
+(run signoff-04, bench figure, on the RTL and the final netlist), so the test ends after about 37 us at 137 MHz. MBIST destroys the staging contents and
 leaves the region map clear. The testbench checks ``MBIST_RESULT`` to be 0 on fault-free SRAM models, and planted
 stuck-at and coupling faults in the SRAM models check that each failing macro sets its bit
 (``make check-mbist-faults``).
@@ -537,8 +538,10 @@ Timing reports            Section 8.2                                 ``make rep
                                                                                         run, compared by hand
 ========================  ==========================================  ================  ================================
 
-``make views-check`` runs after ``make signoff`` and runs every comparison before a failing one fails the target. No
-results of a release run are recorded yet.
+``make views-check`` runs after ``make signoff`` and runs every comparison before a failing one fails the target.
+In release 1.0 (run signoff-04) the netlist view passed sign-off's equivalence, gate simulation and LVS checks, and
+the GDS view its DRC and LVS checks. ``make views-check``, the comparison of the Liberty models with the chip's own
+timing and that of the SPEF views with sign-off's extraction were not run.
 
 The timing model holds arcs only for the pure inputs and outputs (clocks, ``rst_n``, ``alert`` and the forwarded
 clocks). The timing model writer of the installed OpenROAD skips bidirectional pins, so the 45 ``P_data`` and
@@ -580,49 +583,28 @@ reports, holding the summary and the worst setup and hold path.
 9. Limitations
 ==============
 
-The design is not signed off. The last full sign-off run, signoff-02, was made on the previous die of 2,241 by
-2,832 um and on the RTL before the stage clock switch change of the README's RTL freeze section. No routed run of the
-present die and RTL has been recorded yet. The misses of signoff-02 stand in the sign-off pending list, and those
-that bear on the chip's use are listed in the following table with the later figures of committed runs.
+The design is not signed off. Release 1.0 is run signoff-04, and its misses stand in the sign-off pending list. Those
+that bear on the chip's use are listed in the following table.
 
 ======================================================  ==================================================  ==========
 Limitation                                              Figure                                              Run
 ======================================================  ==================================================  ==========
-Setup of the stage clock switches' falling-edge         -0.447 ns, 95 endpoints                             signoff-02
-enable flops, slow corner, func and mbist
-Func ``core_clk`` setup at placement after the switch   +0.474 ns (ideal clocks, placement parasitics)      place-10
-change (rising-edge enable flops, own synchronizers)
-Recovery of the merged reset synchronizer of the        -0.310 ns, 62 endpoints                             signoff-02
-stage clock switches, slow corner, func and mbist
-Setup of ``scan_en`` into the stage clock switches'     -0.630 ns, 6 endpoints                              signoff-02
-falling-edge flops, slow corner, shift
-Shift ``core_clk`` setup at placement after the         -3.693 ns, 93 endpoints (ideal clocks, not          place-10
-switch change                                           analysed)
-Output hold at the slow corner, func and mbist          -0.108 ns on ``host_data[7]``, 3 of 45 pins         signoff-02
-Slew at the slow corner (func)                          139 pins over, worst the map SRAM's ``A_BM[31]``    signoff-02
-                                                        at 2.42 ns against 0.60 ns
-Capacitance at the slow corner (func)                   155 pins over, 51 of them pad pins at 10.29 pF      signoff-02
-                                                        against the 10 pF of their tables
-Fanout of the received-clock tree roots                 6 buffers at 16 against 8                           signoff-02
-Port register skew (io_clk)                             1.40 ns from the mean at the slow corner against    signoff-02
-                                                        0.5 ns (0.59 ns fast)
-Clock-pin slew at the typical corner                    5 pins at up to 246 ps against 150 ps               signoff-02
-Density of the fill (DRC)                               25 markers in 5 rules (AFil.g 1, GFil.g 1,          signoff-02
-                                                        M2Fil.h 11, M3Fil.h 6, M4Fil.h 6)
-Density with the new fill, kit's density rules alone    No marker (development measurement, no sign-off)    fill-01
-Core utilization on the finished chip                   57.5% against 53% (previous core)                   signoff-02
-Core utilization at placement, present core             49.9%, the core being sized for 53% on the          place-10
-                                                        finished chip
-Mutants caught by the testbench                         24 of 30 against 26                                 signoff-02
-Mutants caught with the planted SRAM faults             25 of 30 against 26                                 CI of
-                                                                                                            14a1dd3
+Output setup of the host pads' enables, fast and        -0.169 ns (fast) and -0.155 ns (typical) on         signoff-04
+typical corners, func and mbist                         ``host_data[2]``, 8 of 46 pins at fast
+Port register skew (io_clk)                             1.23 ns from the mean at the slow corner against    signoff-04
+                                                        0.5 ns (0.78 ns typical)
+Clock-pin slew at the typical corner                    1 pin at 267 ps against 150 ps                      signoff-04
+Slew at the slow corner                                 2 pins at 2.73 ns against 2.51 ns                   signoff-04
+Capacitance of the pad pins                             10.29 pF against the 10 pF of the bidirectional     signoff-04
+                                                        pads' tables (board load 10 pF plus bond pad)
+Mutants caught by the testbench                         25 of 30 against 26                                 signoff-04
 Simultaneous switching of a port's outputs into 10 pF   Not measured                                        none
 IR drop of the pad ring (IOVDD, IOVSS)                  Not measured                                        none
 Scan capture simulation                                 Not measured                                        none
 ======================================================  ==================================================  ==========
 
 Sign-off's ``top_layer`` item counts the TopMetal2 pin of every bond pad as a signal net above Metal5. The project's
-own check of the final database of run signoff-02 found no routed signal wire above Metal5. The following hold by
+own check of the final database of run signoff-04 found no routed signal wire above Metal5. The following hold by
 design or by the tools:
 
 * The timing model has no arcs on the 45 bidirectional pins (section 8.1).

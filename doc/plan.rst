@@ -326,7 +326,9 @@ same tap buffer, so data and forwarded clock leave the tree at one point and the
 
 At the clock tree stage of run signoff-03 (placement parasitics), the launch registers of the five ports land 0.09 to
 0.66 ns after the io mean (1.40 ns in run signoff-02). A tap is sought within 1,500 um of its port, so a port far from
-the trunk (m1, in the north-east) keeps a residue.
+the trunk (m1, in the north-east) keeps a residue. On the routed chip sign-off puts the io mean at 2.14 ns, not the
+2.73 ns of the placement estimate, so the launch registers land 0.7 to 1.23 ns late (run signoff-04). The taps must
+therefore be set against the routed tree, which the flow does not yet do.
 
 6. Modes
 ========

@@ -1,4 +1,4 @@
-# Pennant-RBC
+# Pennant-RBC, release 1.0 (built from commit 1fee25a)
 
 Pennant-RBC is the scrub and rebuild engine of a stand-alone SATA RAID-5 bridge, built as one flat IHP SG13G2 chip
 with its pad ring (73 bonded pads, 100-lead QFP). It sits between a host-side SATA link chip and four drive-side link
@@ -6,121 +6,100 @@ chips on 8-bit half-duplex 100 MHz ports, maps host sectors onto three RAID-5 me
 rebuilds a failed member onto the hot spare in the background, scrubs parity, and serves reads of unrebuilt regions
 by reconstruction. The core runs at 137 MHz (7.299 ns) with nine SRAM macros, memory BIST and eight scan chains.
 
-![Routed and filled chip, run signoff-01](runs/route-final.png)
+![Release 1.0 GDS with fill and the top metals hidden, run signoff-04](runs/release-1.0.png)
 
-The design is **not signed off**. Two full sign-off runs (`make signoff`, every mode at the slow, typical and fast
-corners) are recorded. Run signoff-01 (flow of commit 646d6e9) ended SIGNOFF FAIL with 20 checks passed, eight failed
-and one open. Run signoff-02 (flow of commit 988aaa4, whose finish stage adds antenna repair and joins the supply pins
-of the forwarded-clock cells) passes antenna, grid and IR as well, and ended SIGNOFF FAIL, with 20 checks passed,
-failed only on the pending rows of grid, antenna and ir, under which nothing failed any more (the rows are now
-removed), and with every other miss open on its pending row. The misses of signoff-02 stand in `signoff/pending`, one
-row each, and its figures in `runs/signoff.csv`. The chip was carried from the RTL of commit 590defa (frozen) through
-synthesis, scan, floorplan, power grid, placement, clock trees, repair, global and detailed routing, the eco and
-postroute stages, fill and the seal ring to a GDS. The picture is the GDS of signoff-01 with fill and the top metals
-hidden (signoff-02 differs by 14 antenna diodes and their wires). Timing is flat, since the chip has one level: every
-mode is timed on the whole chip, pads included.
+Release 1.0 is **not signed off**. Its database is run signoff-04 (flow of commit 2b9ece5, built from commit 1fee25a,
+record `runs/release-1.0.rst`): `make signoff` ended SIGNOFF FAIL with 23 checks passed, failed on the mutant bar
+only, and open on slack, clocks, electrical and routing, and `signoff run --release` ended SIGNOFF FAIL on the same
+misses. The misses stand in `signoff/pending`, one row each. The chip was carried from the RTL of commit 590defa
+(frozen) with one later change (section 3) through synthesis, scan, floorplan, power grid, placement, clock trees,
+repair, global and detailed routing, the eco, postroute and timing ECO stages, seal ring and fill to a GDS, the
+hand-off views and the timing reports. Timing is flat, since the chip has one level.
 
 ## 1. Targets and Results
 
-The specification's targets and the measured figures are listed in the following table. Figures of run signoff-02
-come from the flow of commit 988aaa4; the others name their run.
+The specification's targets and the measured figures are listed in the following table. Figures come from run
+signoff-04, the release database, unless another run is named.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, setup at the slow corner, 5% OCV, all modes | 137 MHz (7.299 ns), slack >= 0 | func and mbist -0.447 ns (95 endpoints, the stage clock switches' enable flops), recovery -0.310 ns; shift -0.630 ns (scan_en); typical +0.185 ns, fast +0.033 ns | signoff-02 | open |
-| Hold, slow and fast corners, all modes | slack >= 0 | every register and SRAM path met (slow +0.039 ns in shift, fast +0.069 ns); three port outputs short, worst -0.108 ns at the slow corner | signoff-02 | open (three pins) |
-| Port outputs | 4.5 / -1.0 ns into 10 pF | setup met at every corner; hold -0.108 ns on host_data[7] (3 of 45 pins) at the slow corner | signoff-02 | open |
-| Port register skew | within 0.5 ns of the mean (with macros) | io_clk port registers 1.40 ns (slow) | signoff-02 | open |
-| Slew, capacitance, fanout | Liberty and SDC limits | 139 pins over slew and 155 over capacitance (51 pad pins at 10.29 pF against their 10 pF tables) at the slow corner; 6 clock roots at fanout 16 | signoff-02 | open |
-| Map decision | within 5 core cycles | 4 cycles on every step from E0 to the plan load (`make check-map-decision`, 67 steps); RTL assertion in every bench run | signoff-01 (own check; RTL unchanged since) | closed |
-| XOR of a rebuilt window | at most 512 cycles | 259 cycles (`FIGURE xor_window_cycles`) | signoff-02 (bench) | closed |
-| MBIST March pass over nine macros | at most 30,000 cycles | 5,130 cycles (`FIGURE mbist_cycles`), result read over the host port | signoff-02 (bench) | closed |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 19 of 19 bench items; 98.06% lines, 97.75% branches; 24 of 30 (open) and 16 of 20 mutants (signoff-02); 25 of 30 with the planted SRAM faults (CI of 14a1dd3) | signoff-02, CI of 14a1dd3 | mutants open |
-| Equivalence, RTL match, gate simulation, crossings, structure, LVS | pass | all pass on the final netlist and GDS in both runs | signoff-01, signoff-02 | closed |
-| Core utilization | 53% | 53.9% at placement; 57.5% on the final database (own check) | place stage, signoff-02 | open on the final database |
-| Core aspect | height 1.4 x width | core 1,480.80 x 2,071.44 um (1.399), die 2,241 x 2,832 um | signoff-02 | closed |
-| Scan | 8 chains within 10% | 8 chains of 996 to 997 flops, each ending on a lockup latch; every chain shifts markers, 0011 and PRBS-15 with no X on the final netlist (`make check-scan-shift`) | signoff-02 (own check) | closed |
-| Static IR drop | 3% per rail | 0.53% on VDD (6.34 mV) and 0.56% on VSS (6.67 mV), fed at the three pads of each rail | signoff-02 | closed |
-| Power | estimate | 248.6 mW on the workload, 161.3 mW of it in the pads and 44.8 mW in the clock trees | signoff-02 | - |
-| Keep-out | square of 15% of core width, south-west | 222 um square, no cells, macros or signal wires (own check on the final database) | signoff-02 | closed |
-| Routing on Metal1 to Metal5, antennas | clean | no router marker; no antenna violation; no routed signal wire above Metal5 (own check; sign-off's top_layer item counts the bond pads' pins) | signoff-02 | closed (top_layer a fault of the command) |
-| GDS with seal ring and fill, DRC | clean | GDS built; 25 density markers in 5 rules (AFil.g 1, GFil.g 1, M2Fil.h 11, M3Fil.h 6, M4Fil.h 6), none of any other rule | signoff-02 | open |
+| Core clock, setup, 5% OCV, all modes | 137 MHz (7.299 ns), slack >= 0 | slow +0.060 ns (func, mbist), +0.613 ns (shift); every register path met at typical and fast | signoff-04 | closed |
+| Hold, slow and fast corners, all modes | slack >= 0 | +0.068 ns worst (fast), +0.071 ns slow | signoff-04 | closed |
+| Port outputs | 4.5 / -1.0 ns into 10 pF | hold met at every corner; setup -0.169 ns at fast and -0.155 ns at typical on `host_data[2]` (8 of 46 pins, the host pads' enables) | signoff-04 | open |
+| Port register skew | within 0.5 ns of the mean (with macros) | io_clk port registers 1.23 ns (slow), 0.78 ns (typical) | signoff-04 | open |
+| Clock pin slew | 150 ps at typical | 267 ps on one pin (`u_port_host.u_rx_fifo.rd_bin[2]`) | signoff-04 | open |
+| Slew, capacitance, fanout | Liberty and SDC limits | fanout met; slew over on 2 pins (2.72 ns against 2.51 ns); capacitance over on the 51 pad pins (10.29 pF against their 10 pF tables) and a few others | signoff-04 | open |
+| Map decision | within 5 core cycles | 4 cycles on every step (`make check-map-decision`) | signoff-04 (own check) | closed |
+| XOR of a rebuilt window | at most 512 cycles | 259 cycles (`FIGURE xor_window_cycles`) | signoff-04 (bench) | closed |
+| MBIST March pass over nine macros | at most 30,000 cycles | 5,130 cycles, result read over the host port; planted faults found in every macro and port | signoff-04 (bench), `runs/mbist-1.0.rst` | closed |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 21 of 21 bench items; 98.3% lines, 98.0% branches; 25 of 30 (26 in signoff-03) and 17 of 20 mutants | signoff-04 | mutants open |
+| Equivalence, RTL match, gate simulation, crossings, structure, LVS | pass | all pass | signoff-04 | closed |
+| Core utilization | 53% | 53.6% on the finished chip (49.9% at placement) | signoff-04 | closed |
+| Core aspect and die | height 1.4 x width; die at most 6,730,000 um2 | core 1,541.76 x 2,158.38 um (1.400), die 2,302 x 2,919 um (6,719,538 um2) | signoff-04 | closed |
+| Scan | 8 chains within 10% | 8 chains of 1,008 to 1,009 flops; every chain shifts on the final netlist (`make check-scan-shift`) | signoff-04 (own check), `runs/scan-1.0.rst` | closed |
+| Static IR drop | 3% per rail | 0.59% (7.07 mV) | signoff-04 | closed |
+| Power | estimate | 252.6 mW on the workload, 164.1 mW of it in the pads and 45.6 mW in the clock trees | signoff-04 | - |
+| Keep-out | square of 15% of core width, south-west | 231.26 um, no cells, macros or signal wires (own check) | signoff-04 | closed |
+| Routing on Metal1 to Metal5, antennas | clean | no router marker, no antenna violation, no routed signal wire above Metal5 (own check; sign-off's `top_layer` counts the bond pads' pins) | signoff-04 | closed (`top_layer` a fault of the command) |
+| GDS with seal ring and fill, DRC | clean | no marker of the kit's deck | signoff-04 | closed |
 
 ## 2. What Is Closed and What Is Open
 
 Closed: the interface specification, the plan, two Murphi protocol models (`make model`), the full-size RTL, the
-self-checking bench with its reference model, the constraints for `func`, `shift` and `mbist`, coverage in CI, the
-flow from RTL to a filled GDS with its seal ring (`make gds`) and the hand-off views (`make views`), and in run
-signoff-01 the checks lock, design, bench, coverage, size, structure, equiv, rtl, crossings, gatesim, placement,
-macros, parasitics, corners, sdc, constrained, exceptions, power, lvs and goals; in run signoff-02 also antenna, grid
-and IR (IR drop 0.53% on VDD and 0.56% on VSS). Of the project's own checks, scan shift, four-state reset and the map-decision bound pass on the
-final databases of both runs, and the floorplan and scan
-target check passes every item but utilization. That check first stopped on the routed database (it read wires
-through a method that this OpenROAD build lacks) and took the clock tree's split of a lockup latch's clock net for a
-fault; both were corrected after the run, and its new cases on a spoiled copy of the final database fail as they
-should (`make check-floorplan-final-cases`).
+self-checking bench with its reference model, the constraints for `func`, `shift` and `mbist`, the flow from RTL to
+a filled GDS with its seal ring and the hand-off views (`make views`) and reports (`make reports`). In run signoff-04
+the checks design, size, placement, structure, antenna, grid, bench, parasitics, corners, equiv, crossings, macros,
+constrained, exceptions, sdc, coverage, gatesim, power, ir, rtl, drc, lvs and goals pass. The project's own checks
+pass on the release database: floorplan and utilization with their routed cases, scan shift, four-state reset,
+map decision, MBIST faults, power feed points and the stage clock switch alone (results in `runs/release-1.0.rst`).
 
-The floorplan stands the map and window SRAMs upright in a centre column and puts Metal5 straps on
-every fourth supply stripe of the turned macros: global routing went from 28 overflowing edges after 52 minutes to
-none in five minutes, and detailed routing ended with no violation in 49 minutes (runs fp-col-01, fp-col-02,
-route-01). The eco stage closes the port outputs against their forwarded clocks (run eco-02), and the postroute stage
-repairs slew, capacitance, setup and hold on the routed chip, one mode at a time, on extracted parasitics.
+The closure since signoff-02, each with its run:
 
-Open, from run signoff-02 (each with its figure and cause in `signoff/pending`):
+- The stage clock switches keep their own synchronizers and take the rising edge (section 3). Recovery and the
+  switch setup paths pass (signoff-03). A review of the changed switch with its own unit simulation
+  (`make check-switch`) found no fault in operation and three low-severity hazards at the edges of its operating
+  conditions (Pennant-RBC Design Review, W3, W4 and W6).
+- The postroute and eco stages, the timing ECO stage and the flow's reports extract and time as sign-off does. On the
+  release database the flow's worst slack lies within 0.06 ns of sign-off's in every mode and corner (signoff-04).
+- The timing ECO stage repairs every mode twice more on the routed chip and buffers macro pins driven from behind
+  the macro, which closed the last setup miss (-0.398 ns in signoff-03) and the map SRAM's pin slew (46 pins).
+- The port hold cells are sized on the sign-off extraction. Output hold passes at both corners (signoff-03).
+- The receive-clock roots keep a fanout of 8, and leaf buffers group their loads by bisection (signoff-03).
+- The fill is a stage of its own (`flow/fill.mk`), tiled, with Activ and GatPoly fill; no density marker is left
+  (signoff-03, run fill-01).
+- The core is sized for 53% on the finished chip, and the power feed points follow the die by query
+  (`make check-power-sources`).
 
-- Setup and recovery at the slow corner: the stage clock switches' falling-edge enable flops take their reset and
-  select from one synchronizer in `u_stage_m3`, which synthesis merged from six, across the die in half a cycle
-  (func and mbist setup -0.447 ns on 95 endpoints, recovery -0.310 ns on 62); in shift, `scan_en` reaches a switch
-  flop's scan enable 0.630 ns late. The flow's own extraction saw -0.090 ns before the finish stage's antenna diodes;
-  sign-off's slow corner takes the maximum-RC rules, and no stage times the chip after those diodes.
-- Port outputs: three host data pins miss hold at the slow corner, by up to 0.108 ns (func, mbist).
-- Electrical: slew at the map SRAM's inputs (up to 2.4 ns against 0.6 ns at the slow corner) and on other long nets
-  (139 pins at the slow corner), the pad pins' load (the board's 10 pF plus 0.29 pF of bond pad is above the 10 pF
-  that the bidirectional pads' tables reach), and six clock root buffers with a fanout of 16 against 8.
-- Clocks: the io_clk port registers of the five ports spread by up to 1.4 ns at the slow corner against 0.5 ns, and
-  five clock pins see 246 ps of slew at the typical corner against 150 ps.
-- DRC: 25 density markers (global Activ and GatPoly, and 800 um windows of Metal2 to Metal4 in the core); no
-  other rule of the kit's deck fails. The kit's fill script runs without its Activ step, and the project's fill
-  does not reach the densities. LVS passes.
+Open (each with its figure and cause in `signoff/pending`):
+
+- Port output setup at the fast and typical corners on the host port's pad enables, -0.169 ns. The eco stage trades
+  slow hold against fast setup on estimates, and the window of these pins is narrower than the estimate's error.
+  Signoff-02 missed slow hold on three of them instead.
+- io_clk port-register skew, 1.23 ns against 0.5 ns. The launch taps were set against the clock tree stage's
+  placement estimate of the io tree, which the routed tree beat by 0.6 ns. Signoff-02 had 1.40 ns.
+- One clock pin at 267 ps of slew at typical, two pins over slew at the slow corner, and the pad pins' 10.29 pF.
+  The board's 10 pF stays as the specification gives it, and no bidirectional pad of the kit is characterized above
+  10 pF.
 - Routing: `top_layer` counts the TopMetal2 pin of each bond pad cell as a signal net above Metal5. This is a fault of
-  the command (a `tool:` row); the own check `check-floorplan-final` (routing-layers) stands in and finds no routed
-  signal wire above Metal5 in the final database.
-- Utilization: 57.5% of the core on the final database against 53% (53.9% at placement; the tree, repair, eco and
-  postroute cells add the rest), from the own floorplan check.
-- The mutant bar over all modules (24 of 30 caught against 26; 25 of 30 in CI of 14a1dd3).
-
-Changed since signoff-02 and not yet run through routing or sign-off (commit 14a1dd3):
-
-- The stage clock switches keep their own synchronizers, and their enable flops take the rising edge (section 3;
-  run place-10: +0.474 ns of func core_clk setup at placement). The plan's clocking section still describes the
-  falling-edge flops.
-- The postroute and eco stages extract as sign-off does (via resistances, capacitance scaled 1.12 at slow and 0.88 at
-  fast), postroute places antenna diodes in each round and repairs slew and capacitance with a margin, and the port
-  hold target is 0.15 ns.
-- The bench plants stuck-at and coupling faults in the SRAM models (runs mbist_faults and sweep_share), and
-  `check-mbist-faults` covers each macro and port. Run fill-01 passed the kit's density rules with a new metal fill,
-  but `flow/fill.mk` and the hand-off targets in `flow/views.mk` are not yet included by `flow/backend.mk`.
-- Not started: io_clk port-register skew, the receive-clock roots' fanout, clock pin slew, and a core sized for 53%
-  on the final database (run place-10).
+  the command (a `tool:` row). The own check `check-floorplan-final` (routing-layers) stands in and finds no routed
+  signal wire above Metal5.
+- The mutant bar over all modules, 25 of 30 against 26. Sign-off's draw sets survivor 23 aside in some runs (26 of 30
+  in signoff-03). The five survivors are explained in `signoff/pending`, and no test has caught them.
 
 Known weaknesses, none of them failing a check of its own:
 
-- The BIST register and compare logic is repeated in the three SRAM wrappers, and `host_link` and `member_link`
-  repeat their crossing code. A shared module would serve each pair.
-- In the netlist of signoff-02, synthesis had merged the reset synchronizers of the six stage clock switches into one
-  flop. Commit 14a1dd3 keeps them apart, but no routed run has been made of it yet.
+- The release build reused signoff-03's stage outputs up to postroute, which make built from the floorplan on with
+  the same flow files. A build of the release commit from an empty build folder has not been made.
+- The clock tree stage sets its taps and chains on placement parasitics. Several SRAM and switch groups miss their
+  targets there (`clock_taps.txt`), and hold cells make up the rest (1,953 in the repair stage, 31,855 um2).
+- A short select pulse of the stage clock switch (under 5 io cycles) can open both gates, and `rst_n` falling in core
+  mode can leave a runt pulse on `b_clk` (review W3, W4). Neither occurs in the chip's own use.
 - Every scan chain begins on a falling-edge flop, so a chain shifts in one cycle less than its length at tester
-  timing, and chain 7 ends on a staging read register without reset, so `scan_out[7]` and, through the m2 pads,
-  `scan_out[2]` are unknown until the first shift.
-- `extract_parasitics` in this OpenROAD build leaves the timer unannotated; every script that extracts writes the
-  SPEF and reads it back. The flow's extraction is the kit's nominal rules, so its slack reads better than sign-off's
-  slow corner (-0.090 against -0.423 ns on the same paths in run signoff-01, before the antenna diodes).
-- The postroute stage estimates its new nets from placement; after routing, each pass found new misses (func setup
-  -2.56 ns, then -1.45 ns in the next mode's extraction). One pass per mode is all that the flow runs.
-- The SRAM inputs carry no antenna diodes of their own, and the stricter antenna deck that counts them has not been
-  run on the GDS.
-- The detailed route stage runs one antenna reroute more than needed: it reads the return value of
-  `repair_antennas` as a count (about six minutes a run).
+  timing.
+- The BIST register and compare logic is repeated in the three SRAM wrappers, and `host_link` and `member_link`
+  repeat their crossing code.
+- `extract_parasitics` in this OpenROAD build leaves the timer unannotated, so every script that extracts writes the
+  SPEF and reads it back, scaled to the corner.
 
 ## 3. RTL Freeze
 
@@ -129,15 +108,14 @@ One change has been made since, at commit 14a1dd3, with run signoff-02 as its re
 and recovery (-0.310 ns) paths started at the stage clock switches' synchronizers, which synthesis had merged from six
 into one, and ended at the switches' falling-edge enable flops half a cycle later across the die. `sync_bit` and
 `reset_sync` now carry `(* keep *)`, so each switch keeps its own synchronizers, and the enable flops take the rising
-edge, because the switch's clock gate latch already holds the enable while the clock is high. The figures in sections 1
-and 2 come from the flow before this change; no routed run of the changed RTL has been made yet (its placement, in a
-trial build, gives +0.474 ns of core_clk setup in func).
+edge, because the switch's clock gate latch already holds the enable while the clock is high. Runs signoff-03 and
+signoff-04 are the first routed runs of it, and both pass recovery and the switch paths.
 
 ## 4. Use
 
-The tools are the installed Yosys (with `read_slang`), OpenROAD, Verilator, KLayout and the IHP SG13G2 kit in
-`$PDK_ROOT`, rumur for the protocol models, and **`signoff`**, the project's sign-off command, which the project needs and
-does not contain. Only its verdict SIGNOFF PASS signs the design off.
+The tools are the installed Yosys (with `read_slang`), OpenROAD, Verilator, Icarus Verilog, KLayout and the IHP
+SG13G2 kit in `$PDK_ROOT`, rumur for the protocol models, and **`signoff`**, the project's sign-off command, which the
+project needs and does not contain. Only its verdict SIGNOFF PASS signs the design off.
 
 The test command is
 
@@ -145,25 +123,32 @@ The test command is
 
 which runs `signoff run signoff/rbc_chip.toml --only lock,design,bench,mutants,coverage`, the flow through global
 placement (`make place`, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro
-or an unconnected supply), `signoff run --early` on the placed database in all three modes, and the floorplan and scan
-target check with its bad-input cases. `.ci/run` calls it.
+or an unconnected supply), `signoff run --early` on the placed database in all three modes, the floorplan and scan
+target check with its bad-input cases, the power feed points against the sign-off configuration
+(`check-power-sources`), and the stage clock switch's unit simulation with its failing case (`check-switch`,
+`check-switch-case`). `.ci/run` calls it.
 
     make signoff
 
-rebuilds the chip from a clean checkout to the GDS and the hand-off views, runs the full sign-off command on them, and
-then the project's own checks: the floorplan, utilization and scan chain targets on the finished database
-(`check-floorplan-final`, with its cases on a spoiled copy of that database, `check-floorplan-final-cases`), the scan shift simulation through every chain of the final netlist (`check-scan-shift`),
-the four-state reset simulation (`check-four-state`) and the map-decision bound (`check-map-decision`). Each own check
-has bad-input cases (`check-cases`, `check-scan-shift-case`, `check-four-state-case`, `check-map-decision-case`). It
-takes hours and runs outside CI. `FLOW_DIR` names the build folder (default `build/flow`), `THREADS` the thread count
-of every OpenROAD stage and `DRT_THREADS` that of detailed routing.
+rebuilds the chip from a clean checkout to the filled GDS and the hand-off views, runs the full sign-off command on
+them, and then the project's own checks: the floorplan, utilization and scan chain targets on the finished database
+(`check-floorplan-final`, with its cases on a spoiled copy of that database, `check-floorplan-final-cases`), the scan
+shift simulation through every chain of the final netlist (`check-scan-shift`), the four-state reset simulation
+(`check-four-state`), the map-decision bound (`check-map-decision`), the planted SRAM faults (`check-mbist-faults`),
+the power feed points (`check-power-sources`) and the stage clock switch (`check-switch`). Each own check has
+bad-input cases (`check-cases`, `check-scan-shift-case`, `check-four-state-case`, `check-map-decision-case`,
+`check-mbist-faults-case`, `check-switch-case`). It takes about three hours and runs outside CI. `FLOW_DIR` names the
+build folder (default `build/flow`), `THREADS` the thread count of every OpenROAD stage and `DRT_THREADS` that of
+detailed routing. A stage's hash includes its command line, so a build folder must always be driven with the same
+thread counts. `make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
 
 Other targets: `make synth`, `floorplan`, `scan`, `pdn`, `place`, `timing`, `check-floorplan`, `model`,
 `model-faults`, the back-end stages `cts`, `repair`, `grt`, `drt`, `eco` (forwarded-clock delay and port hold on the
-routed chip), `postroute` (slew, capacitance, setup and hold repair on the routed chip, one mode at a time, on
-extracted parasitics), `finish`, `gds`, `views`, and `slack` (reports by mode and corner; routed databases are
-extracted). `make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. Each flow stage saves a database under `FLOW_DIR` and is redone only when the content of
-its inputs or its command changes.
+routed chip), `postroute` (slew, capacitance, setup and hold repair, one mode at a time, on the sign-off extraction),
+`timing-eco` (two more repair rounds over every mode), `finish`, `gds` (seal ring and merge), `fill`, `views`,
+`reports` (timing reports of each mode and corner), `timing-excerpts`, and `slack` (the flow's slack by mode and
+corner). Each flow stage saves a database under `FLOW_DIR` and is redone only when the content of its inputs or its
+command changes. `python3 scripts/added_cells.py` tabulates the cells that each stage added.
 
 ## 5. Contents
 
@@ -175,6 +160,6 @@ its inputs or its command changes.
 | `constraints/` | SDC for `func`, `shift` and `mbist` |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `signoff/` | Sign-off configuration, locked limits, pending list |
-| `scripts/`, `tests/` | Own checks (floorplan and scan targets, scan shift, four-state reset, map decision), their benches and bad inputs in `tests/cases/` |
+| `scripts/`, `tests/` | Own checks (floorplan and scan targets, power feed points, scan shift, four-state reset, map decision, MBIST faults, stage clock switch), their benches and bad inputs in `tests/cases/` |
 | `doc/` | Plan, interface specification, integration notes, constraints, protocol models, verification, design review |
-| `runs/` | Run table, run records, layout pictures, timing excerpts and the sign-off figures (`signoff.csv`) |
+| `runs/` | Run table, run records (release 1.0 in `release-1.0.rst`, `scan-1.0.rst`, `mbist-1.0.rst`), layout pictures, timing excerpts (`timing-release/`) and the sign-off figures (`signoff.csv`) |

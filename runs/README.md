@@ -36,6 +36,7 @@ utilization over the core (cells and SRAMs).
 | place-10 | 1541.76 x 2158.38 (trial) | place, RTL of 14a1dd3 (own switch synchronizers, rising-edge enables) | +0.474 (func core_clk, ideal clocks) | 0.000 | -0.430 | - | - | 890,533, 49.9% (own check fails) | [place-10](place-10.rst) |
 | fill-01 | 1480.80 x 2071.44 | fill trials on the signoff-02 layout | - | - | - | - | 0 density markers (kit's density rules alone) | - | [fill-01](fill-01.rst) |
 | signoff-03 | 1541.76 x 2158.38 | full flow from the floorplan and full sign-off (SIGNOFF FAIL) | -0.398 (func, slow), sign-off extraction | -0.398 | +0.058 | 0 | 0 | 1,005,943, 53.4% | [signoff-03](signoff-03.rst) |
+| signoff-04 | 1541.76 x 2158.38 | timing ECO stage on signoff-03, finish, fill, views, full sign-off and release run (release 1.0) | +0.060 (func, slow); port outputs -0.169 (fast) | -0.76 (fast, port outputs) | +0.068 | 0 | 0 | 1,013,072, 53.6% | [release-1.0](release-1.0.rst) |
 
 The RTL changed between runs: 42,818 cells at place-02, 43,564 at place-03,
 43,393 at place-04, 36,713 at place-05 and place-06, 37,043 at place-07 and
@@ -49,7 +50,8 @@ before the clock tree.
 
 Timing excerpts by mode and corner: the worst setup and hold path of each
 mode and corner of the full sign-off runs are in `timing-signoff-01/` and
-`timing-signoff-02/` (cut from the run's reports by
+`timing-signoff-02/`, and the summaries and worst paths of the release
+database (run signoff-04, `make reports`) in `timing-release/` (cut from the run's reports by
 `scripts/timing_excerpts.sh`). Summaries by clock from the flow's own
 reports are in `timing-cts-02/` (placement parasitics), `timing-route-01/`
 and `timing-eco-02/` (extracted, SPEF read back), from `make slack`.
