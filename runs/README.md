@@ -35,6 +35,7 @@ utilization over the core (cells and SRAMs).
 | signoff-02 | 1480.80 x 2071.44 | finish with antenna repair and supply pins (90e72e2), GDS, full sign-off (SIGNOFF FAIL) | -0.447 (func, slow), sign-off extraction | -12.32 | -0.108 (three port outputs) | 0 | 25 (density), 0 router markers | 994,534, 57.5% | [signoff-02](signoff-02.rst) |
 | place-10 | 1541.76 x 2158.38 (trial) | place, RTL of 14a1dd3 (own switch synchronizers, rising-edge enables) | +0.474 (func core_clk, ideal clocks) | 0.000 | -0.430 | - | - | 890,533, 49.9% (own check fails) | [place-10](place-10.rst) |
 | fill-01 | 1480.80 x 2071.44 | fill trials on the signoff-02 layout | - | - | - | - | 0 density markers (kit's density rules alone) | - | [fill-01](fill-01.rst) |
+| cts-03 | 1541.76 x 2158.38 | clock tree trials of the io_clk launch taps (5 settings, one crash) | - | - | - | - | - | - | [cts-03](cts-03.rst) |
 | signoff-03 | 1541.76 x 2158.38 | full flow from the floorplan and full sign-off (SIGNOFF FAIL) | -0.398 (func, slow), sign-off extraction | -0.398 | +0.058 | 0 | 0 | 1,005,943, 53.4% | [signoff-03](signoff-03.rst) |
 | signoff-04 | 1541.76 x 2158.38 | timing ECO stage on signoff-03, finish, fill, views, full sign-off and release run (release 1.0) | +0.060 (func, slow); port outputs -0.169 (fast) | -0.76 (fast, port outputs) | +0.068 | 0 | 0 | 1,013,072, 53.6% | [release-1.0](release-1.0.rst) |
 
@@ -46,7 +47,7 @@ nothing, no endpoint is unconstrained, the macros are legal and both
 supplies are connected. Setup and hold misses are reported, not failed,
 before the clock tree.
 
-![signoff-01](route-final.png)
+![Release 1.0, run signoff-04](release-1.0.png)
 
 Timing excerpts by mode and corner: the worst setup and hold path of each
 mode and corner of the full sign-off runs are in `timing-signoff-01/` and
