@@ -51,12 +51,11 @@ FOURSTATE_CASES := $(wildcard tests/cases/fourstate_*.patch)
 
 .PHONY: check-four-state check-four-state-case
 
-# The RTL and the netlist of the placed database, each in functional and
-# test mode
+# RTL and placed netlist, functional and test mode
 check-four-state:
 	@python3 scripts/four_state.py --netlist-db $(FOURSTATE_DB)
 
-# Each case patches a copy of the RTL, and the check must then fail
+# Each case patches a copy of the RTL, and the check must then fail.
 check-four-state-case:
 	@test -n "$(FOURSTATE_CASES)" || { echo "no four-state cases"; exit 1; }; \
 	for case in $(FOURSTATE_CASES); do \
@@ -74,7 +73,7 @@ MAP_DECISION_CASES := $(wildcard tests/cases/mapdecision_*.patch)
 check-map-decision:
 	@python3 scripts/map_decision.py
 
-# Each case patches a copy of the RTL, and the check must then fail
+# Each case patches a copy of the RTL, and the check must then fail.
 check-map-decision-case:
 	@test -n "$(MAP_DECISION_CASES)" || { echo "no map decision cases"; exit 1; }; \
 	for case in $(MAP_DECISION_CASES); do \
@@ -90,13 +89,12 @@ MBIST_CASES := $(wildcard tests/cases/mbist_*.patch)
 
 .PHONY: check-mbist-faults check-mbist-faults-case
 
-# The own SRAM models against the kit's, every macro and port with a
-# stuck-at bit and a coupling fault, and stuck-at cells in the kit's models
+# SRAM models with planted faults
 check-mbist-faults:
 	@python3 tests/mbist/mbist_faults.py --out $(MBIST_WORK)
 
 # Each case patches a copy of the RTL or the models, and the check must then
-# fail
+# fail.
 check-mbist-faults-case:
 	@test -n "$(MBIST_CASES)" || { echo "no MBIST fault cases"; exit 1; }; \
 	for case in $(MBIST_CASES); do \
@@ -112,11 +110,11 @@ SWITCH_CASES := $(wildcard tests/cases/switch_*.patch)
 
 .PHONY: check-switch check-switch-case
 
-# The switch alone in Icarus with the kit's gate and OR models, four seeds
+# Switch alone in Icarus, four seeds
 check-switch:
 	@SWITCH_WORK=$(SWITCH_WORK) tests/switch/run_switch.sh
 
-# Each case patches a copy of the switch RTL, and the check must then fail
+# Each case patches a copy of the switch RTL, and the check must then fail.
 check-switch-case:
 	@test -n "$(SWITCH_CASES)" || { echo "no switch cases"; exit 1; }; \
 	for case in $(SWITCH_CASES); do \

@@ -9,7 +9,7 @@ CI_CHECKS  := ci-signoff ci-flow ci-early ci-floorplan ci-floorplan-cases ci-pow
 
 .PHONY: ci $(CI_CHECKS)
 
-# Every check runs, so that one failure does not hide the next; the summary
+# Every check runs, so that one failure does not hide the next. The summary
 # line counts them.
 ci:
 	@mkdir -p $(CI_DIR); \
@@ -33,7 +33,7 @@ ci-signoff:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out $(CI_DIR)/signoff
 
 # ----------------------------------------------------------------------------
-# Flow through global placement, then constraints and floorplan targets
+# Flow, constraints and floorplan targets
 # ----------------------------------------------------------------------------
 
 ci-flow:

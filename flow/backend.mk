@@ -1,6 +1,6 @@
 # ============================================================================
 # backend.mk
-# Physical flow stages of rbc_chip, from clock tree to sign-off
+# Flow stages of rbc_chip from clock tree to sign-off
 # ============================================================================
 
 KLAYOUT := klayout

@@ -1,6 +1,6 @@
 # ============================================================================
 # checks.tcl
-# Database queries used by the stages and the floorplan check
+# Database queries for the stages and floorplan check
 # ============================================================================
 
 proc dbu {microns} {

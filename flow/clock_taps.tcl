@@ -3,19 +3,28 @@
 # Clock sinks hung on a built tree by arrival
 # ============================================================================
 
-# A group is a dict: name, pins ({instance pin} pairs), measure (the pin
-# whose arrival is set), root (the tree's root net) and advance (ns ahead of
-# the mean register arrival of the root's tree). Optional: lead_from, two
-# pins whose delay is taken off the target as well, which serves a pin that
-# carries no clock in the mode at hand; lead_tree, a root net and a delay,
-# whose tree's insertion delay plus that delay is taken off the target, so
-# that the registers of that tree line up with the mean of this one;
-# lead_to, the clock pins of registers behind the measured pin (an
-# inverter's input), whose mean delay from that pin is taken off the target
-# as well, so that those registers land on the tree's mean; lead_guess, that
-# delay before it can be timed; reach, the distance in um within which taps
-# are sought (tap_reach when absent); bias, the first guess of the delay
-# from the group's buffer to the measured pin.
+# Tap group fields
+#   name        name of the group
+#   pins        {instance pin} pairs
+#   measure     pin whose arrival is set
+#   root        root net of the tree
+#   advance     ns ahead of the mean register arrival of the root's tree
+#
+# Optional fields
+#   lead_from   two pins whose delay is also taken off the target, for a pin
+#               that carries no clock in the mode at hand
+#   lead_tree   a root net and a delay. That tree's insertion delay plus the
+#               delay is taken off the target, so that the registers of that
+#               tree line up with the mean of this one.
+#   lead_to     clock pins of registers behind the measured pin (an
+#               inverter's input). Their mean delay from that pin is also
+#               taken off the target, so that they land on the tree's mean.
+#   lead_guess  the lead_to delay before it can be timed
+#   reach       distance in um within which taps are sought (tap_reach when
+#               absent)
+#   bias        first guess of the delay from the group's buffer to the
+#               measured pin
+#
 # Arrivals are the late ones at the slow corner.
 
 set tap_buffer_delay 0.12

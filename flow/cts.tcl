@@ -350,7 +350,7 @@ for {set i 0} {$i < $delay_count} {incr i} {
 $io_mux_scan_input connect [$pad_output getNet]
 
 # ----------------------------------------------------------------------------
-# Sinks with their own arrival
+# Taps and delay chains
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -placement

@@ -404,7 +404,7 @@ if {$eco_in eq "drt"} {
   set route_args [list -output_drc $flow_dir/eco_violations.rpt -verbose 1]
   detailed_route {*}$route_args
 
-  # Each round of diodes reroutes the nets it touched
+  # Each round of diodes reroutes the nets it touched.
   set antenna_rounds 3
   for {set round 1} {$round <= $antenna_rounds} {incr round} {
     if {![repair_antennas sg13g2_antennanp]} {

@@ -1,12 +1,10 @@
 # ============================================================================
 # fill.mk
-# Fill stage of rbc_chip, from merged layout to final GDS
+# Fill stage of rbc_chip from merged to final GDS
 # ============================================================================
 
-# The kit's metal fill runs as it is on the merged layout, on one core (its
-# script has no tiles). fill_flatten.py moves its fill cells' shapes into the
-# top cell, fill.py adds Activ and GatPoly outside the cells, and
-# fill_metal.py fills between the routed wires on FILL_THREADS threads.
+# The kit's metal fill runs as it is on the merged layout, on one core,
+# because its script has no tiles.
 FILL_THREADS  ?= 4
 FILL_KLAYOUT  := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 FILL_ENV      := env FLOW_DIR=$(FLOW_DIR) FILL_THREADS=$(FILL_THREADS) PDK=ihp-sg13g2 KLAYOUT_PATH=$(FILL_KLAYOUT)

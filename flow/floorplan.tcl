@@ -38,7 +38,7 @@ initialize_floorplan \
 puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um at (%.2f, %.2f)" \
   $die_width $die_height $core_width $core_height $core_x $core_y]
 
-# Tracks on the cells' own grid for the signal layers.
+# Signal tracks on the cell grid
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
 }
@@ -109,7 +109,7 @@ proc find_macro {pattern master} {
   return [lindex $found 0]
 }
 
-# Outline of a master once turned a quarter.
+# Outline of a master turned a quarter
 proc master_size {master turned} {
   set width  [microns [$master getWidth]]
   set height [microns [$master getHeight]]

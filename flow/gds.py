@@ -1,6 +1,6 @@
 # ============================================================================
 # gds.py
-# GDS of rbc_chip from the routed DEF and kit layouts
+# GDS of rbc_chip from routed DEF and kit layouts
 # ============================================================================
 
 # Run as: klayout -n sg13g2 -zz -r flow/gds.py, with FLOW_DIR and PDK_ROOT

@@ -1,13 +1,10 @@
 # ============================================================================
 # postroute.tcl
-# Repair of one mode on the routed chip, on extracted parasitics
+# Routed repair of one mode on extracted parasitics
 # ============================================================================
 
-# POST_STEP=extract writes the parasitics of POST_IN. POST_STEP=repair reads
-# them, repairs POST_MODE at the slow and fast corners together (slew,
-# capacitance and fanout in the first mode, then setup and hold), and routes
-# the changed nets. Extraction reorders the wires, and the detailed router
-# then rejects them (DRT-1010), so the two never share a session.
+# Extraction and repair run in separate sessions (POST_STEP). Extraction
+# reorders the wires, and the detailed router then rejects them (DRT-1010).
 
 source flow/kit.tcl
 source flow/checks.tcl

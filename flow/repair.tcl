@@ -1,6 +1,6 @@
 # ============================================================================
 # repair.tcl
-# Setup or hold repair of one mode with the built clock tree
+# Setup or hold repair of one mode after CTS
 # ============================================================================
 
 source flow/kit.tcl

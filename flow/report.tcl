@@ -1,6 +1,6 @@
 # ============================================================================
 # report.tcl
-# Slack of one mode and corner after the clock tree
+# Slack of one mode and corner after CTS
 # ============================================================================
 
 source flow/kit.tcl

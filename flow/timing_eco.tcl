@@ -8,8 +8,7 @@
 # -0.15 ns after its repair, -0.548 ns on the final database behind a chain
 # of buf_1 fanout buffers). Each ECO round repairs one mode on the sign-off
 # extraction of the round before, with a wider setup margin for the new
-# wires, and routes the changed nets. ECO_STEP=extract or repair, ECO_IN,
-# ECO_OUT and ECO_MODE name the step, databases and mode.
+# wires, and routes the changed nets.
 
 source flow/kit.tcl
 source flow/checks.tcl

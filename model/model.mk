@@ -1,6 +1,7 @@
-# ---------------------------------------------------------------------------
-# model.mk    Murphi protocol model runs and fault runs
-# ---------------------------------------------------------------------------
+# ============================================================================
+# model.mk
+# Murphi protocol model runs and fault runs
+# ============================================================================
 
 RUMUR         ?= rumur
 MODEL_SOURCE  := model/murphi
@@ -15,7 +16,7 @@ MODELS        := rbc_messages rbc_pipeline
 rbc_messages_FLAGS := --deadlock-detection stuck --pack-state off
 rbc_pipeline_FLAGS := --deadlock-detection off
 
-# each number selects one deliberate protocol bug through the FAULT constant
+# Deliberate protocol bugs, by FAULT value
 rbc_messages_FAULTS := 1 2 3 4 5 6 7 8 9
 rbc_pipeline_FAULTS := 1 2 3 4 5
 
@@ -35,10 +36,11 @@ model-tool:
 	@command -v $(RUMUR) >/dev/null 2>&1 || { echo "model: rumur not found, install the Debian package rumur"; exit 1; }
 	@mkdir -p $(MODEL_BUILD)
 
-# ---------------------------------------------------------------------------
-# Model runs: each must report no error within the time limit
-# ---------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
+# Model runs
+# ----------------------------------------------------------------------------
 
+# Each run must report no error within the time limit.
 $(MODEL_RUNS): model-%: model-tool
 	$(RUMUR) --quiet --threads $(MODEL_THREADS) $($*_FLAGS) --output $(MODEL_BUILD)/$*.c $(MODEL_SOURCE)/$*.m
 	cc -O2 -mcx16 -o $(MODEL_BUILD)/$* $(MODEL_BUILD)/$*.c -lpthread
@@ -52,11 +54,11 @@ $(MODEL_RUNS): model-%: model-tool
 	  echo "model: $* failed (exit $$status), see $(MODEL_BUILD)/$*.log"; exit 1; \
 	fi
 
-# ---------------------------------------------------------------------------
-# Fault runs: each variant must report an error, so these are expected to
-# find a counterexample, and a variant that passes fails the target
-# ---------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
+# Fault runs
+# ----------------------------------------------------------------------------
 
+# A fault variant that finds no counterexample fails the target.
 $(MODEL_FAULT_RUNS): model-fault-%: model-tool
 	@model=$(call fault_model,$*); \
 	fault=$(call fault_number,$*); \

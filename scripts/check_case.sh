@@ -6,12 +6,6 @@
 #
 # check_case.sh tests/cases/CASE
 #
-# floorplan_*.tcl  edits a copy of the placed database for the floorplan check
-# routed_*.tcl     edits a copy of the final database for the floorplan check
-# settings_*.tcl   overrides flow settings for the floorplan check
-# supply_*.tcl     edits a copy of the placed database for the supply check
-# sdc_*.sdc        replaces the functional constraints of the timing stage
-#
 # The check must fail, with the text that the case gives after "# expect:".
 
 case=$1

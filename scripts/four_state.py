@@ -91,7 +91,7 @@ def write_controls(path):
         lines.append("    " + check_line(index, *control))
     lines += ["  end", "endtask", ""]
 
-    # A member port that never took its token leaves its drive values unchecked
+    # A member port that never took its token leaves its drive values unchecked.
     lines += ["task check_coverage;", "  begin"]
     for index, (name, expression, rule, enable) in enumerate(controls):
         if rule == "enable" and name.endswith("_frame enable") and not name.startswith("host"):
@@ -244,7 +244,7 @@ def main():
         return 1
     design = json.load(open("design.json"))
 
-    # A case runs the patched RTL alone, and must fail with its stated text
+    # A case runs the patched RTL alone, and must fail with its stated text.
     if args.case:
         name = os.path.splitext(os.path.basename(args.case))[0]
         out_dir = os.path.join(args.out, "cases", name)

@@ -137,7 +137,7 @@ def main():
         return 1
     design = json.load(open("design.json"))
 
-    # A case runs the patched RTL, and must fail with its stated text
+    # A case runs the patched RTL, and must fail with its stated text.
     if args.case:
         name = os.path.splitext(os.path.basename(args.case))[0]
         out_dir = os.path.join(args.out, "cases", name)

@@ -1,6 +1,6 @@
 # ============================================================================
 # scan_shift_netlist.tcl
-# Gate netlist of a database for the scan shift check
+# Gate netlist for the scan shift check
 # ============================================================================
 
 source flow/kit.tcl

@@ -3,18 +3,6 @@
 # timing_excerpts.sh
 # Worst paths of each mode and corner, cut short
 # ============================================================================
-#
-# timing_excerpts.sh SIGNOFF_OUT DEST
-#   Copies the first path of OUT/timing/MODE/CORNER/setup.rpt and hold.rpt,
-#   up to its slack line, to DEST/MODE_CORNER_setup.txt and _hold.txt.
-#
-# timing_excerpts.sh --reports REPORTS DEST
-#   Writes DEST/MODE_CORNER.txt from the flow's reports (make reports): the
-#   summary, then the worst setup and hold path up to their slack lines.
-#   MODES and CORNERS name the set that must be there (default: func shift
-#   mbist, slow typical fast).
-#
-# Either form fails when a report is missing or holds no slack line.
 
 set -e
 
@@ -32,6 +20,7 @@ first_path() {
 # Flow reports
 # ----------------------------------------------------------------------------
 
+# timing_excerpts.sh --reports REPORTS DEST, after make reports
 if [ "$1" = "--reports" ]; then
   reports=$2
   dest=$3
@@ -70,6 +59,7 @@ fi
 # Sign-off run
 # ----------------------------------------------------------------------------
 
+# timing_excerpts.sh SIGNOFF_OUT DEST
 out=$1
 dest=$2
 test -d "$out/timing" || fail "no $out/timing"

@@ -1,6 +1,6 @@
 # ============================================================================
 # floorplan_wall_pins_outward.tcl
-# Member 0 staging SRAM turned to face the east wall
+# Member 0 staging SRAM turned toward the east wall
 # ============================================================================
 
 # expect: FAIL macro-orientation .*u_stage_m0

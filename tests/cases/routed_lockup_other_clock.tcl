@@ -1,6 +1,6 @@
 # ============================================================================
 # routed_lockup_other_clock.tcl
-# The lockup latch of chain 0 clocked from the io_clk tree after routing
+# Chain 0 lockup latch clocked from the routed io_clk tree
 # ============================================================================
 
 # expect: FAIL scan-chains .*chain 0: lockup latch is not clocked with its last flop

@@ -1,6 +1,6 @@
 # ============================================================================
 # routed_signal_on_topmetal1.tcl
-# A routed signal net gains a piece of wire on TopMetal1
+# Routed signal net given a wire piece on TopMetal1
 # ============================================================================
 
 # expect: FAIL routing-layers .*net rst_n_in is routed on TopMetal1

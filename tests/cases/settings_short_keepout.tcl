@@ -1,6 +1,6 @@
 # ============================================================================
 # settings_short_keepout.tcl
-# Flow settings with a keep-out of 10% of the core width
+# Keep-out cut to 10% of the core width
 # ============================================================================
 
 # expect: FAIL settings .*keep-out fraction

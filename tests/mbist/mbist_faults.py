@@ -200,7 +200,7 @@ def main():
         return 1
     design = json.load(open("design.json"))
 
-    # A case runs on a patched copy, and must fail with its stated text
+    # A case runs on a patched copy, and must fail with its stated text.
     if args.case:
         name = os.path.splitext(os.path.basename(args.case))[0]
         out_dir = os.path.join(args.out, "cases", name)
