@@ -59,7 +59,8 @@ Clock                          Period (ns)  Duty         Source
 ``test_mode`` and ``scan_en`` stay low. In the resets run one ``rst_n`` pulse is applied while the chip sends a data
 packet to a member, with ``io_clk`` and both far-end clocks stopped from 30 ns before its assertion until 300 ns after
 its release, so that the port domains must enter reset without a clock edge and stay in reset until their clocks
-return.
+return. A second pulse of 100 ns is applied in the same way in the middle of an ``MWDATA`` packet to m1, with the
+clocks returning 400 ns after the release.
 
 1.3 Bus model
 -------------
@@ -180,8 +181,8 @@ Reset release          Every pad of every port reads the weak probe 0.1 ns after
                        but the first, with no clock edge needed
 Resets                 No data driven during ``rst_n``. A member port taken only after 600 cycles of low
                        ``P_frame``, and within 616 cycles of the release of ``rst_n`` (630 after a ``TURN`` that
-                       the link chip never answers). The host port never driven after its reset before the host's
-                       packet
+                       the link chip never answers). The first drive of a member port after ``rst_n`` holds
+                       ``P_frame`` low. The host port never driven after its reset before the host's packet
 Member protocol        One operation outstanding per port. Ids 0, 1, 2 and so on from ``rst_n``, kept through
                        port resets. ``MWDATA`` in the hold of its ``MCMD``. Two-sector operations at even LBAs.
                        ``MABORT`` only for the last id
@@ -244,8 +245,10 @@ Host port reset        No packet of a command open at the reset's ``CFG_RESP`` a
                        write reaches a sector whose ``WDATA`` never left the host
 Error after data       A read whose link chip sends data and then an error status returns the sector rebuilt
                        from the other two members
-Stopped clocks         With the port clocks stopped, no pad is driven after ``rst_n`` rises. After they restart
-                       every member port is taken after 600 quiet cycles and operation ids start at 0 again
+Stopped clocks         With the port clocks stopped, no pad is driven from the rise of ``rst_n`` until the clocks
+                       restart, and every pad still reads the weak probe at the restart. After they restart every
+                       member port is taken after 600 quiet cycles (m1 once after the pulse in its packet), and
+                       operation ids start at 0 again
 =====================  ========================================================================================
 
 During development the framing, data, traffic and output window checks failed on real faults of the bench, and the
@@ -279,6 +282,10 @@ Protocol error of m3 never flagged (mutant)        member_errors  No ``ALERT_FLA
 Map clear ending after row 127 instead of 255      resets         The reads in rows 146 to 255 are served by the
                                                                   spare, so ``RDATA`` differs and m3 is read instead
                                                                   of m0 and m2
+Second stage of m1's launch reset synchronizer     resets         m1's pads driven (frame 1, data 0x77) 0.1 ns after
+not reset                                                         ``rst_n`` falls, 200 ns after it rises and when the
+                                                                  clocks restart. The bench passed it before the
+                                                                  ``rst_n`` in an m1 packet was added
 =================================================  =============  ==================================================
 
 3. Runs
@@ -344,7 +351,7 @@ Run                Covers                                                      C
                    5. Unreadable survivor during a rebuild read three times,
                    ``BAD_COUNT``, ``BAD_LAST``, MEDIUM there, region bit not
                    set
-``resets``         ``rst_n`` then a command (BUSY, map clearing) in the first  R6, R7, S3,  571 us  3.4 s
+``resets``         ``rst_n`` then a command (BUSY, map clearing) in the first  R6, R7, S3,  608 us  2.8 s
                    legal cycle. Reads of the failed member where the map       C3
                    SRAM started set, one region in each of eight rows.
                    Port resets of m0 (reads in flight), m1 (link
@@ -353,7 +360,10 @@ Run                Covers                                                      C
                    the ended commands, no member write without ``WDATA``,
                    reclaim after 700 quiet cycles). ``rst_n`` during a data
                    packet with the port clocks stopped: pads released at
-                   once, the region map of a rebuilt region cleared
+                   once, the region map of a rebuilt region cleared. A
+                   second such ``rst_n`` in an ``MWDATA`` packet to m1: m1
+                   floats until ``io_clk`` returns, is taken once with
+                   ``P_frame`` low, then serves a read
 ``ordering``       Overlapping commands in arrival order, a read of the other  R1, R2, S2,  793 us  4.0 s
                    chunk held until an older write's member writes complete.   S3, C1, C2,
                    A command over two stripes with its first stripe held,      C3, C8,
@@ -465,7 +475,8 @@ last requested ``WDATA``                              is reached, and the next r
                                                       after reset, before it is used
 ``u_member_link1.u_io_reset``: second stage not       It holds its value only until the first ``io_clk`` edge in
 reset                                                 reset, which comes before the domain is released even with the
-                                                      clock stopped. The port's pads have their own reset
+                                                      clock stopped. The port's pads have their own reset. The
+                                                      stopped-clock ``rst_n`` in an m1 packet (resets) passes with it
 ``u_host_link.u_cmd_fifo``: read pointer              Flushed by the first edge of the write clock, two edges before
 synchronizer stage not reset                          the write side leaves reset
 ``u_step_write``: port 2 released by a failed read    The member link keeps one operation per port, so the port

@@ -1460,6 +1460,7 @@ class rbc_bench;
     host_command c;
     cfg_request r;
     bit [31:0] value;
+    int takes;
     watchdog_ns = 8.0e5;
 
     phase("rst_n, then a command and a status read in the first legal cycle");
@@ -1554,6 +1555,24 @@ class rbc_bench;
     cfg_expect(REG_MEMBER_MAP, 32'h0e4, '1, "MEMBER_MAP after rst_n");
     set_failed(1'b1, 0);
     traffic_cmd(1'b0, region0_lba(0, 126), 1, "read after rst_n, map cleared");
+
+    phase("rst_n pulsed with io_clk stopped in the middle of an m1 data packet");
+    c = issue(OP_WRITE, lba_on(1, 60, 8), 2);
+    deadline = $realtime + 30000.0;
+    while (!links[1].chip_sending && $realtime < deadline)
+      #(10.0);
+    if (!links[1].chip_sending)
+      fail("setup: the chip sent no data packet to m1 before rst_n");
+    for (int k = 0; k < c.count; k++)
+      for (int p = 0; p < 4; p++)
+        exclude_sector(p, member_lba(c.lba + k));
+    takes = links[1].take_checks;
+    chip_reset_stopped(100.0, 400.0);
+    first_access_after_reset("first access after rst_n with io_clk stopped");
+    traffic_cmd(1'b0, lba_on(1, 70, 4), 1, "read from m1 after rst_n with io_clk stopped");
+    if (links[1].take_checks != takes + 1)
+      fail($sformatf("m1 taken %0d times after rst_n with io_clk stopped, once expected",
+                     links[1].take_checks - takes));
   endtask
 
   // ==========================================================================
@@ -2575,11 +2594,15 @@ module rbc_port_end #(
   // The chip must take the port within take_bound cycles of the quiet start
   real take_bound = 1.0e9;
 
+  // After rst_n the chip's first drive of a member port is P_frame low
+  bit take_after_reset = 1'b0;
+
   function automatic void enter_wait_take(realtime from, real bound = 1.0e9);
     rx_mode = RX_WAIT_TAKE;
     take_bound = bound;
     quiet_from = from;
     in_packet = 1'b0;
+    take_after_reset = 1'b0;
   endfunction
 
   always @(posedge chip_clk) begin : receive
@@ -2733,6 +2756,9 @@ module rbc_port_end #(
                            quiet_cycles, MEMBER_QUIET));
           if (check_quiet && quiet_cycles > link.quiet_max)
             link.quiet_max = quiet_cycles;
+          if (take_after_reset && level !== 1'b0)
+            fail($sformatf("%s: first drive after rst_n has P_frame %b, not low", name, level));
+          take_after_reset = 1'b0;
           rx_mode = RX_LISTEN;
           tolerant = 1'b0;
           check_quiet = 1'b1;
@@ -2820,6 +2846,7 @@ module rbc_port_end #(
     end else begin
       check_quiet = 1'b1;
       enter_wait_take(quiet_origin != 0.0 ? quiet_origin : at, real'(MEMBER_QUIET + TAKE_LATENCY));
+      take_after_reset = 1'b1;
     end
   endfunction
 
@@ -2861,6 +2888,20 @@ module rbc_port_end #(
     #(200.0);
     if (port_clocks_stopped && (data !== float_data || frame !== float_frame))
       fail($sformatf("%s: pads driven after rst_n rose with the port clocks stopped", name));
+  end
+
+  // No pad may be driven from the rise of rst_n until the clocks run
+  // again, and every pad must still float at the restart
+  always @(data or frame) begin : driven_while_stopped
+    if (port_clocks_stopped && pin_released && (data !== float_data || frame !== float_frame))
+      fail($sformatf("%s: pads driven (frame %b, data %02h) with rst_n high and the port clocks stopped",
+                     name, frame, data));
+  end
+
+  always @(port_clocks_restart) begin : floating_at_restart
+    if (pin_released && (data !== float_data || frame !== float_frame))
+      fail($sformatf("%s: pads driven (frame %b, data %02h) when the port clocks restart after rst_n",
+                     name, frame, data));
   end
 
   always @(reset_changed) begin : release_at_reset
