@@ -325,10 +325,21 @@ same tap buffer, so data and forwarded clock leave the tree at one point and the
      launch registers
 
 At the clock tree stage of run signoff-03 (placement parasitics), the launch registers of the five ports land 0.09 to
-0.66 ns after the io mean (1.40 ns in run signoff-02). A tap is sought within 1,500 um of its port, so a port far from
-the trunk (m1, in the north-east) keeps a residue. On the routed chip sign-off puts the io mean at 2.14 ns, not the
-2.73 ns of the placement estimate, so the launch registers land 0.7 to 1.23 ns late (run signoff-04). The taps must
-therefore be set against the routed tree, which the flow does not yet do.
+0.66 ns after the io mean (1.40 ns in run signoff-02). On the routed chip sign-off puts the io mean at 2.14 ns, not the
+2.73 ns of the placement estimate, so the launch registers land 0.7 to 1.23 ns late (run signoff-04). Two causes add
+to the estimate's error. The launch registers take the falling edge, which the ``io_clk`` input pad passes about
+0.5 ns later than the rising edge at the slow corner, and the taps of the host, m1 and m3 hang on branches in the
+middle of the core, so their clock runs from the root buffer beside the ``io_clk`` pad to the centre and back out.
+
+The taps are therefore set again on the routed chip, in the port ECO stage (``make port-eco``), which follows the timing ECO.
+Each round extracts the chip as sign-off does and measures, one corner to a session, the launch registers' arrival
+from the ``io_clk`` pad for the falling edge against the mean of the rising-edge io registers. A port more than
+0.25 ns from the mean at the slow corner gets the tree net whose arrival, plus a delay that grows with the distance to
+the tap (fitted to the present taps, about 0.2 ns per 300 um repeater stage at the slow corner), puts it on the mean.
+Its old repeaters are removed and new ones placed every 300 um. The host, m1 and m3 taps move to the root net, and
+the m0 and m2 taps to the trunk below the root's second buffer, which is the earliest net that reaches the south
+half of the core. Because the forwarded clock leaves the tree at the same tap, the output windows move by the clock
+reconvergence credit of the shorter common path only, about 0.03 ns at the slow corner.
 
 6. Modes
 ========

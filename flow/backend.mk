@@ -95,8 +95,30 @@ timing-eco: postroute
 	    done; \
 	    cp $(FLOW_DIR)/$$input.odb $(FLOW_DIR)/timing_eco.odb'
 
-finish: timing-eco
-	@$(STAGE) finish $(FLOW_DIR)/final.odb flow/finish.tcl flow/settings.tcl $(KIT) $(SDC_FILES) $(FLOW_DIR)/timing_eco.odb -- \
+# Launch taps, forwarded clocks and clock pin slew on the routed chip, two
+# rounds, each measured on the sign-off extraction at the three corners,
+# one corner to a session. The last measurement stays as the stage's record.
+PORT_ROUNDS := 1 2
+
+.PHONY: port-eco
+
+port-eco: timing-eco
+	@$(STAGE) port_eco $(FLOW_DIR)/port_eco.odb flow/port_eco.tcl flow/clock_taps.tcl flow/settings.tcl $(KIT) \
+	  $(SDC_FILES) $(FLOW_DIR)/timing_eco.odb -- \
+	  sh -c 'input=timing_eco; \
+	    for round in $(PORT_ROUNDS) last; do \
+	      ECO_STEP=extract ECO_IN=$$input $(OPENROAD) flow/port_eco.tcl || exit 1; \
+	      for corner in slow typical fast; do \
+	        ECO_STEP=measure ECO_IN=$$input CORNER=$$corner $(OPENROAD) flow/port_eco.tcl || exit 1; \
+	      done; \
+	      test $$round = last && break; \
+	      ECO_STEP=edit ECO_IN=$$input ECO_OUT=port_eco_$$round $(OPENROAD) flow/port_eco.tcl || exit 1; \
+	      input=port_eco_$$round; \
+	    done; \
+	    cp $(FLOW_DIR)/$$input.odb $(FLOW_DIR)/port_eco.odb'
+
+finish: port-eco
+	@$(STAGE) finish $(FLOW_DIR)/final.odb flow/finish.tcl flow/settings.tcl $(KIT) $(SDC_FILES) $(FLOW_DIR)/port_eco.odb -- \
 	  $(OPENROAD) flow/finish.tcl
 
 # The kit's seal ring script runs as it is. It wants the kit's name in PDK
