@@ -331,7 +331,8 @@ to the estimate's error. The launch registers take the falling edge, which the `
 0.5 ns later than the rising edge at the slow corner, and the taps of the host, m1 and m3 hang on branches in the
 middle of the core, so their clock runs from the root buffer beside the ``io_clk`` pad to the centre and back out.
 
-The taps are therefore set again on the routed chip, in the port ECO stage (``make port-eco``), which follows the timing ECO.
+The taps are therefore set again on the routed chip, in the port ECO stage (``make port-eco``), which runs after
+postroute and ahead of the timing ECO, so that the timing ECO repairs the io paths that the moved taps shift.
 Each round extracts the chip as sign-off does and measures, one corner to a session, the launch registers' arrival
 from the ``io_clk`` pad for the falling edge against the mean of the rising-edge io registers. A port more than
 0.25 ns from the mean at the slow corner gets the tree net whose arrival, plus a delay that grows with the distance to

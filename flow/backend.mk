@@ -74,38 +74,19 @@ postroute: eco
 	    done; \
 	    cp $(FLOW_DIR)/$$input.odb $(FLOW_DIR)/postroute.odb'
 
-# Timing ECO rounds on the routed chip, every mode in each round, each on
-# the sign-off extraction of the database before it.
-ECO_ROUNDS := 1 2
-
-.PHONY: timing-eco
-
-timing-eco: postroute
-	@$(STAGE) timing_eco $(FLOW_DIR)/timing_eco.odb flow/timing_eco.tcl flow/settings.tcl $(KIT) $(SDC_FILES) \
-	  $(FLOW_DIR)/postroute.odb -- \
-	  sh -c 'input=postroute; \
-	    for round in $(ECO_ROUNDS); do \
-	      for mode in $(POST_MODES); do \
-	        output=timing_eco_$${round}_$$mode; \
-	        ECO_STEP=extract ECO_IN=$$input $(OPENROAD) flow/timing_eco.tcl || exit 1; \
-	        ECO_STEP=repair ECO_IN=$$input ECO_OUT=$$output ECO_MODE=$$mode \
-	          $(OPENROAD) flow/timing_eco.tcl || exit 1; \
-	        input=$$output; \
-	      done; \
-	    done; \
-	    cp $(FLOW_DIR)/$$input.odb $(FLOW_DIR)/timing_eco.odb'
-
 # Launch taps, forwarded clocks and clock pin slew on the routed chip, two
-# rounds, each measured on the sign-off extraction at the three corners,
-# one corner to a session. The last measurement stays as the stage's record.
+# rounds, each measured on the sign-off extraction at the three corners, one
+# corner to a session. The last measurement stays as the stage's record. The
+# timing ECO follows, because a moved tap shifts the io paths' hold (a trial
+# on the signoff-04 database left +0.008 ns at a staging SRAM input).
 PORT_ROUNDS := 1 2
 
 .PHONY: port-eco
 
-port-eco: timing-eco
+port-eco: postroute
 	@$(STAGE) port_eco $(FLOW_DIR)/port_eco.odb flow/port_eco.tcl flow/clock_taps.tcl flow/settings.tcl $(KIT) \
-	  $(SDC_FILES) $(FLOW_DIR)/timing_eco.odb -- \
-	  sh -c 'input=timing_eco; \
+	  $(SDC_FILES) $(FLOW_DIR)/postroute.odb -- \
+	  sh -c 'input=postroute; \
 	    for round in $(PORT_ROUNDS) last; do \
 	      ECO_STEP=extract ECO_IN=$$input $(OPENROAD) flow/port_eco.tcl || exit 1; \
 	      for corner in slow typical fast; do \
@@ -117,8 +98,29 @@ port-eco: timing-eco
 	    done; \
 	    cp $(FLOW_DIR)/$$input.odb $(FLOW_DIR)/port_eco.odb'
 
-finish: port-eco
-	@$(STAGE) finish $(FLOW_DIR)/final.odb flow/finish.tcl flow/settings.tcl $(KIT) $(SDC_FILES) $(FLOW_DIR)/port_eco.odb -- \
+# Timing ECO rounds on the routed chip, every mode in each round, each on
+# the sign-off extraction of the database before it.
+ECO_ROUNDS := 1 2
+
+.PHONY: timing-eco
+
+timing-eco: port-eco
+	@$(STAGE) timing_eco $(FLOW_DIR)/timing_eco.odb flow/timing_eco.tcl flow/settings.tcl $(KIT) $(SDC_FILES) \
+	  $(FLOW_DIR)/port_eco.odb -- \
+	  sh -c 'input=port_eco; \
+	    for round in $(ECO_ROUNDS); do \
+	      for mode in $(POST_MODES); do \
+	        output=timing_eco_$${round}_$$mode; \
+	        ECO_STEP=extract ECO_IN=$$input $(OPENROAD) flow/timing_eco.tcl || exit 1; \
+	        ECO_STEP=repair ECO_IN=$$input ECO_OUT=$$output ECO_MODE=$$mode \
+	          $(OPENROAD) flow/timing_eco.tcl || exit 1; \
+	        input=$$output; \
+	      done; \
+	    done; \
+	    cp $(FLOW_DIR)/$$input.odb $(FLOW_DIR)/timing_eco.odb'
+
+finish: timing-eco
+	@$(STAGE) finish $(FLOW_DIR)/final.odb flow/finish.tcl flow/settings.tcl $(KIT) $(SDC_FILES) $(FLOW_DIR)/timing_eco.odb -- \
 	  $(OPENROAD) flow/finish.tcl
 
 # The kit's seal ring script runs as it is. It wants the kit's name in PDK

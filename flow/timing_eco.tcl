@@ -1,6 +1,6 @@
 # ============================================================================
 # timing_eco.tcl
-# Timing ECO rounds on the routed chip after postroute
+# Timing ECO rounds on the routed chip after the port ECO
 # ============================================================================
 
 # The postroute stage repairs each mode once, on estimates for the nets it
@@ -44,7 +44,7 @@ set_propagated_clock [all_clocks]
 # a time. The forwarded clocks' delay cells stay as that stage left them.
 set_false_path -to [all_outputs]
 set forward_cells [concat [get_cells *u_tx_delay.u_delay3] [get_cells -quiet clock_forward_*] \
-  [get_cells -quiet port_hold_*]]
+  [get_cells -quiet port_forward_*] [get_cells -quiet port_hold_*]]
 set_dont_touch $forward_cells
 
 # Maximum RC at the slow corner and minimum at the fast one, as sign-off
