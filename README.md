@@ -146,7 +146,8 @@ Other targets: `make synth`, `floorplan`, `scan`, `pdn`, `place`, `timing`, `che
 `model-faults`, the back-end stages `cts`, `repair`, `grt`, `drt`, `eco` (forwarded-clock delay and port hold on the
 routed chip), `postroute` (slew, capacitance, setup and hold repair, one mode at a time, on the sign-off extraction),
 `port-eco` (launch taps, forwarded-clock delay and clock pin slew, measured on the sign-off extraction at three
-corners), `timing-eco` (two more repair rounds over every mode), `finish`, `gds` (seal ring and merge), `fill`, `views`,
+corners), `timing-eco` (two more repair rounds over every mode), `final-eco` (launch inverters and slew buffers on the
+extracted chip), `finish`, `gds` (seal ring and merge), `fill`, `views`,
 `reports` (timing reports of each mode and corner), `timing-excerpts`, and `slack` (the flow's slack by mode and
 corner). Each flow stage saves a database under `FLOW_DIR` and is redone only when the content of its inputs or its
 command changes. `python3 scripts/added_cells.py` tabulates the cells that each stage added.

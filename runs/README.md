@@ -38,6 +38,7 @@ utilization over the core (cells and SRAMs).
 | cts-03 | 1541.76 x 2158.38 | clock tree trials of the io_clk launch taps (5 settings, one crash) | - | - | - | - | - | - | [cts-03](cts-03.rst) |
 | signoff-03 | 1541.76 x 2158.38 | full flow from the floorplan and full sign-off (SIGNOFF FAIL) | -0.398 (func, slow), sign-off extraction | -0.398 | +0.058 | 0 | 0 | 1,005,943, 53.4% | [signoff-03](signoff-03.rst) |
 | signoff-04 | 1541.76 x 2158.38 | timing ECO stage on signoff-03, finish, fill, views, full sign-off and release run (release 1.0) | +0.060 (func, slow); port outputs -0.169 (fast) | -0.76 (fast, port outputs) | +0.068 | 0 | 0 | 1,013,072, 53.6% | [release-1.0](release-1.0.rst) |
+| port-eco-01 | 1541.76 x 2158.38 | port ECO trials on the timing ECO database of signoff-04 (flow's sign-off extraction) | host port outputs +0.068 (fast), from -0.181; launch registers -0.23 to +0.50 from the io mean (slow), from 0.82 to 1.30 | - | +0.008 (fast, staging SRAM input) | - | - | - | [port-eco-01](port-eco-01.rst) |
 
 The RTL changed between runs: 42,818 cells at place-02, 43,564 at place-03,
 43,393 at place-04, 36,713 at place-05 and place-06, 37,043 at place-07 and
