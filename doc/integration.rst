@@ -66,8 +66,8 @@ The timing corners are 1.08 V and 3.0 V at 125 C (slow), 1.2 V and 3.3 V at 25 C
 
 Sign-off measures the power on the testbench's sustained workload with extracted parasitics, and the static drop of
 the core grid fed at the three VDD and three VSS pads, one feed point on the core ring in front of each pad. The limit
-is a static drop of 3% on each rail, 36 mV on VDD and on VSS. Release 1.0 (run signoff-04) drops 7.07 mV (0.59%)
-and draws 252.6 mW on the workload, 164.1 mW of it in the pads and 45.6 mW in the clock trees.
+is a static drop of 3% on each rail, 36 mV on VDD and on VSS. Release 1.1 (run signoff-06) drops 7.04 mV (0.59%)
+and draws 252.4 mW on the workload, 164.1 mW of it in the pads and 45.5 mW in the clock trees.
 
 Most of the power is drawn from IOVDD, because every port output drives 10 pF at 3.3 V (about 115 mW on IOVDD
 against about 50 mW on VDD at full load, estimate of the Pennant-RBC Design Specification, section 9.1). The current
@@ -539,9 +539,10 @@ Timing reports            Section 8.2                                 ``make rep
 ========================  ==========================================  ================  ================================
 
 ``make views-check`` runs after ``make signoff`` and runs every comparison before a failing one fails the target.
-In release 1.0 (run signoff-04) the netlist view passed sign-off's equivalence, gate simulation and LVS checks, and
-the GDS view its DRC and LVS checks. ``make views-check``, the comparison of the Liberty models with the chip's own
-timing and that of the SPEF views with sign-off's extraction were not run.
+In release 1.1 (run signoff-06) the netlist view passed sign-off's equivalence, gate simulation and LVS checks, and
+the GDS view its DRC and LVS checks. ``make views-check`` passed: the netlist equals the finish stage's, each SPEF view
+equals sign-off's extraction of its corner, and each written SDC times the slow corner as the committed one does. The
+Liberty models were not compared with the chip's own timing.
 
 The timing model holds arcs only for the pure inputs and outputs (clocks, ``rst_n``, ``alert`` and the forwarded
 clocks). The timing model writer of the installed OpenROAD skips bidirectional pins, so the 45 ``P_data`` and
@@ -583,29 +584,27 @@ reports, holding the summary and the worst setup and hold path.
 9. Limitations
 ==============
 
-The design is not signed off. Release 1.0 is run signoff-04, and its misses stand in the sign-off pending list. Those
+The design is not signed off. Release 1.1 is run signoff-06, and its misses stand in the sign-off pending list. Those
 that bear on the chip's use are listed in the following table.
 
 ======================================================  ==================================================  ==========
 Limitation                                              Figure                                              Run
 ======================================================  ==================================================  ==========
-Output setup of the host pads' enables, fast and        -0.169 ns (fast) and -0.155 ns (typical) on         signoff-04
-typical corners, func and mbist                         ``host_data[2]``, 8 of 46 pins at fast
-Port register skew (io_clk)                             1.23 ns from the mean at the slow corner against    signoff-04
-                                                        0.5 ns (0.78 ns typical)
-Clock-pin slew at the typical corner                    1 pin at 267 ps against 150 ps                      signoff-04
-Slew at the slow corner                                 2 pins at 2.73 ns against 2.51 ns                   signoff-04
-Capacitance of the pad pins                             10.29 pF against the 10 pF of the bidirectional     signoff-04
+Capacitance of the pad pins                             10.29 pF against the 10 pF of the bidirectional     signoff-06
                                                         pads' tables (board load 10 pF plus bond pad)
-Mutants caught by the testbench                         25 of 30 against 26                                 signoff-04
+Output setup of the host port at the fast corner        +0.091 ns on ``host_data[2]`` (met, narrow)         signoff-06
+Output hold of m0 at the slow corner                    +0.075 ns on ``m0_data[6]`` (met, narrow)           signoff-06
+Port register skew (io_clk), m2                         0.472 ns from the mean at the slow corner against    signoff-06
+                                                        0.5 ns (met, narrow)
+Mutants caught by the testbench                         26 of 30 against 26 (25 of 30 in other runs)         signoff-06
 Simultaneous switching of a port's outputs into 10 pF   Not measured                                        none
 IR drop of the pad ring (IOVDD, IOVSS)                  Not measured                                        none
 Scan capture simulation                                 Not measured                                        none
 ======================================================  ==================================================  ==========
 
-Sign-off's ``top_layer`` item counts the TopMetal2 pin of every bond pad as a signal net above Metal5. The project's
-own check of the final database of run signoff-04 found no routed signal wire above Metal5. The following hold by
-design or by the tools:
+Sign-off's ``top_layer`` item counts the port of every signal pad, whose pin is the bond pad on TopMetal2, as a
+signal net above Metal5. The project's own check of the final database of run signoff-06 found no routed signal wire
+above Metal5. The following hold by design or by the tools:
 
 * The timing model has no arcs on the 45 bidirectional pins (section 8.1).
 * The SRAM macros are timed and powered from the kit's Liberty views of the macros alone.

@@ -230,6 +230,13 @@ because the chain scales with the corner while the half period does not. One cel
 slow corner and 0.24 ns at the fast corner. Three cells leave no setup margin at the fast corner after derates, and
 five cells leave 0.13 ns of hold margin at the slow corner, so four cells centre the change best.
 
+On the routed chip the host port's pad enables came out slower than its data, and the host's output setup at the
+fast corner missed by 0.17 ns while its slow hold kept 0.77 ns (run signoff-04). The port ECO stage therefore measures
+every output pin's window at the three corners on the sign-off extraction and adds delay cells to a port's forwarded
+clock where they widen the port's narrowest margin. The host port takes one ``sg13g2_dlygate4sd3_1``, which left
++0.091 ns of fast setup (sign-off, run signoff-06) and +0.118 ns of slow hold (the flow's port report of the same
+database). The other ports keep their chains.
+
 The pad-enable release follows its own arc, which is 2.0 to 2.6 ns at the slow corner against 4.3 ns for data. A
 release launched with the data would change the pins about 0.9 ns before the hold limit at the slow corner. The
 enable is therefore released one cycle after the cycle that follows the turnaround marker, when the far end ignores

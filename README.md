@@ -1,4 +1,4 @@
-# Pennant-RBC, release 1.0 (built from commit 1fee25a)
+# Pennant-RBC, release 1.1 (built from commit 5edbb38)
 
 Pennant-RBC is the scrub and rebuild engine of a stand-alone SATA RAID-5 bridge, built as one flat IHP SG13G2 chip
 with its pad ring (73 bonded pads, 100-lead QFP). It sits between a host-side SATA link chip and four drive-side link
@@ -6,92 +6,93 @@ chips on 8-bit half-duplex 100 MHz ports, maps host sectors onto three RAID-5 me
 rebuilds a failed member onto the hot spare in the background, scrubs parity, and serves reads of unrebuilt regions
 by reconstruction. The core runs at 137 MHz (7.299 ns) with nine SRAM macros, memory BIST and eight scan chains.
 
-![Release 1.0 GDS with fill and the top metals hidden, run signoff-04](runs/release-1.0.png)
+![Release 1.1 GDS with fill and the top metals hidden, run signoff-06](runs/release-1.1.png)
 
-Release 1.0 is **not signed off**. Its database is run signoff-04 (flow of commit 2b9ece5, built from commit 1fee25a,
-record `runs/release-1.0.rst`): `make signoff` ended SIGNOFF FAIL with 23 checks passed, failed on the mutant bar
-only, and open on slack, clocks, electrical and routing, and `signoff run --release` ended SIGNOFF FAIL on the same
-misses. The misses stand in `signoff/pending`, one row each. The chip was carried from the RTL of commit 590defa
-(frozen) with one later change (section 3) through synthesis, scan, floorplan, power grid, placement, clock trees,
-repair, global and detailed routing, the eco, postroute and timing ECO stages, seal ring and fill to a GDS, the
-hand-off views and the timing reports. Timing is flat, since the chip has one level.
+Release 1.1 is **not signed off**. Its database is run signoff-06, built by make from an empty build folder with the
+flow of commit 5edbb38 (record `runs/release-1.1.rst`). `make signoff` ended SIGNOFF FAIL with 26 checks passed, open
+on electrical (pad pin capacitance) and routing (`top_layer`, a fault of the command), and failed on mutants only
+because that run caught 26 of 30 mutants, the bar, while the pending list still carries the bar as a miss. The mutant
+figure moves between 25 and 26 of 30 from run to run with the machine's load (section 2), and a mutants-only run on
+the same database caught 25. The misses stand in `signoff/pending`, one row each. The chip was carried from the RTL of
+commit 590defa (frozen) with one later change (section 3) through synthesis, scan, floorplan, power grid, placement,
+clock trees, repair, global and detailed routing, the eco, postroute, port ECO, timing ECO and final ECO stages, seal
+ring and fill to a GDS, the hand-off views and the timing reports. Timing is flat, since the chip has one level.
 
 ## 1. Targets and Results
 
 The specification's targets and the measured figures are listed in the following table. Figures come from run
-signoff-04, the release database, unless another run is named.
+signoff-06, the release database, unless another run is named.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, setup, 5% OCV, all modes | 137 MHz (7.299 ns), slack >= 0 | slow +0.060 ns (func, mbist), +0.613 ns (shift); every register path met at typical and fast | signoff-04 | closed |
-| Hold, slow and fast corners, all modes | slack >= 0 | +0.068 ns worst (fast), +0.071 ns slow | signoff-04 | closed |
-| Port outputs | 4.5 / -1.0 ns into 10 pF | hold met at every corner; setup -0.169 ns at fast and -0.155 ns at typical on `host_data[2]` (8 of 46 pins, the host pads' enables) | signoff-04 | open |
-| Port register skew | within 0.5 ns of the mean (with macros) | io_clk port registers 1.23 ns (slow), 0.78 ns (typical) | signoff-04 | open |
-| Clock pin slew | 150 ps at typical | 267 ps on one pin (`u_port_host.u_rx_fifo.rd_bin[2]`) | signoff-04 | open |
-| Slew, capacitance, fanout | Liberty and SDC limits | fanout met; slew over on 2 pins (2.72 ns against 2.51 ns); capacitance over on the 51 pad pins (10.29 pF against their 10 pF tables) and a few others | signoff-04 | open |
-| Map decision | within 5 core cycles | 4 cycles on every step (`make check-map-decision`) | signoff-04 (own check) | closed |
-| XOR of a rebuilt window | at most 512 cycles | 259 cycles (`FIGURE xor_window_cycles`) | signoff-04 (bench) | closed |
-| MBIST March pass over nine macros | at most 30,000 cycles | 5,130 cycles, result read over the host port; planted faults found in every macro and port | signoff-04 (bench), `runs/mbist-1.0.rst` | closed |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 21 of 21 bench items; 98.3% lines, 98.0% branches; 25 of 30 (26 in signoff-03) and 17 of 20 mutants | signoff-04 | mutants open |
-| Equivalence, RTL match, gate simulation, crossings, structure, LVS | pass | all pass | signoff-04 | closed |
-| Core utilization | 53% | 53.6% on the finished chip (49.9% at placement) | signoff-04 | closed |
-| Core aspect and die | height 1.4 x width; die at most 6,730,000 um2 | core 1,541.76 x 2,158.38 um (1.400), die 2,302 x 2,919 um (6,719,538 um2) | signoff-04 | closed |
-| Scan | 8 chains within 10% | 8 chains of 1,008 to 1,009 flops; every chain shifts on the final netlist (`make check-scan-shift`) | signoff-04 (own check), `runs/scan-1.0.rst` | closed |
-| Static IR drop | 3% per rail | 0.59% (7.07 mV) | signoff-04 | closed |
-| Power | estimate | 252.6 mW on the workload, 164.1 mW of it in the pads and 45.6 mW in the clock trees | signoff-04 | - |
-| Keep-out | square of 15% of core width, south-west | 231.26 um, no cells, macros or signal wires (own check) | signoff-04 | closed |
-| Routing on Metal1 to Metal5, antennas | clean | no router marker, no antenna violation, no routed signal wire above Metal5 (own check; sign-off's `top_layer` counts the bond pads' pins) | signoff-04 | closed (`top_layer` a fault of the command) |
-| GDS with seal ring and fill, DRC | clean | no marker of the kit's deck | signoff-04 | closed |
+| Core clock, setup, 5% OCV, all modes | 137 MHz (7.299 ns), slack >= 0 | func and mbist +0.256 ns (slow), +0.198 ns (typical), +0.091 ns (fast); shift +0.412, +2.152, +2.295 ns | signoff-06 | closed |
+| Hold, slow and fast corners, all modes | slack >= 0 | +0.073 ns worst (fast), +0.075 ns (slow) | signoff-06 | closed |
+| Port outputs | 4.5 / -1.0 ns into 10 pF | setup +0.091 ns (fast, `host_data[2]`), hold +0.075 ns (slow, `m0_data[6]`) | signoff-06 | closed |
+| Port register skew | within 0.5 ns of the mean (with macros) | io_clk port registers 0.472 ns (mbist, slow), 0.436 ns (func, slow), 0.28 ns (typical), 0.22 ns (fast); shift core_clk 1.22 ns against 1.5 ns | signoff-06 | closed |
+| Clock pin slew | 150 ps at typical | 114 ps worst | signoff-06 | closed |
+| Slew, capacitance, fanout | Liberty and SDC limits | slew and fanout met; capacitance over on 46 to 48 pad pins (10.29 pF against their 10 pF tables) and a few others | signoff-06 | open |
+| Map decision | within 5 core cycles | 4 cycles on every step (`make check-map-decision`) | signoff-06 (own check) | closed |
+| XOR of a rebuilt window | at most 512 cycles | 259 cycles (`FIGURE xor_window_cycles`) | signoff-06 (bench) | closed |
+| MBIST March pass over nine macros | at most 30,000 cycles | 5,130 cycles, result read over the host port; planted faults found in every macro and port | signoff-06 (bench), `runs/mbist-1.0.rst` | closed |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 21 of 21 bench items; 98.3% lines, 98.0% branches; 26 of 30 and 17 of 20 mutants (25 of 30 in signoff-05 and in a mutants-only run) | signoff-06 | open (load-dependent) |
+| Equivalence, RTL match, gate simulation, crossings, structure, LVS | pass | all pass | signoff-06 | closed |
+| Core utilization | 53% | 53.6% on the finished chip | signoff-06 | closed |
+| Core aspect and die | height 1.4 x width; die at most 6,730,000 um2 | core 1,541.76 x 2,158.38 um (1.400), die 2,302 x 2,919 um (6,719,538 um2) | signoff-06 | closed |
+| Scan | 8 chains within 10% | 8 chains of 1,008 to 1,009 flops; every chain shifts on the final netlist (`make check-scan-shift`) | signoff-06 (own check) | closed |
+| Static IR drop | 3% per rail | 0.59% (7.04 mV) | signoff-06 | closed |
+| Power | estimate | 252.4 mW on the workload, 164.1 mW of it in the pads and 45.5 mW in the clock trees | signoff-06 | - |
+| Keep-out | square of 15% of core width, south-west | 231.26 um, no cells, macros or signal wires (own check) | signoff-06 | closed |
+| Routing on Metal1 to Metal5, antennas | clean | no router marker, no antenna violation, no routed signal wire above Metal5 (own check; sign-off's `top_layer` counts the pad ports on the bond pads) | signoff-06 | closed (`top_layer` a fault of the command) |
+| GDS with seal ring and fill, DRC | clean | no marker of the kit's deck | signoff-06 | closed |
 
 ## 2. What Is Closed and What Is Open
 
 Closed: the interface specification, the plan, two Murphi protocol models (`make model`), the full-size RTL, the
 self-checking bench with its reference model, the constraints for `func`, `shift` and `mbist`, the flow from RTL to
-a filled GDS with its seal ring and the hand-off views (`make views`) and reports (`make reports`). In run signoff-04
-the checks design, size, placement, structure, antenna, grid, bench, parasitics, corners, equiv, crossings, macros,
-constrained, exceptions, sdc, coverage, gatesim, power, ir, rtl, drc, lvs and goals pass. The project's own checks
-pass on the release database: floorplan and utilization with their routed cases, scan shift, four-state reset,
-map decision, MBIST faults, power feed points and the stage clock switch alone (results in `runs/release-1.0.rst`).
+a filled GDS with its seal ring and the hand-off views (`make views`) and reports (`make reports`). In run signoff-06 the checks lock, design, size, structure, placement, antenna, grid, bench, equiv, crossings, parasitics, corners, slack, coverage, macros, clocks, constrained, exceptions, sdc, gatesim, power, ir, rtl, lvs, drc and goals pass. The
+project's own checks pass on the release database: floorplan and utilization with their routed cases, scan shift,
+four-state reset, map decision, MBIST faults, power feed points and the stage clock switch alone (results in
+`runs/release-1.1.rst`).
 
-The closure since signoff-02, each with its run:
+The closure since release 1.0, each with its run:
 
-- The stage clock switches keep their own synchronizers and take the rising edge (section 3). Recovery and the
-  switch setup paths pass (signoff-03). A review of the changed switch with its own unit simulation
-  (`make check-switch`) found no fault in operation and three low-severity hazards at the edges of its operating
-  conditions (Pennant-RBC Design Review, W3, W4 and W6).
-- The postroute and eco stages, the timing ECO stage and the flow's reports extract and time as sign-off does. On the
-  release database the flow's worst slack lies within 0.06 ns of sign-off's in every mode and corner (signoff-04).
-- The timing ECO stage repairs every mode twice more on the routed chip and buffers macro pins driven from behind
-  the macro, which closed the last setup miss (-0.398 ns in signoff-03) and the map SRAM's pin slew (46 pins).
-- The port hold cells are sized on the sign-off extraction. Output hold passes at both corners (signoff-03).
-- The receive-clock roots keep a fanout of 8, and leaf buffers group their loads by bisection (signoff-03).
-- The fill is a stage of its own (`flow/fill.mk`), tiled, with Activ and GatPoly fill; no density marker is left
-  (signoff-03, run fill-01).
-- The core is sized for 53% on the finished chip, and the power feed points follow the die by query
-  (`make check-power-sources`).
+- The port ECO stage sets the io_clk launch taps again on the routed tree, measured on the sign-off extraction at the
+  three corners, and chooses the forwarded clock's delay from the pins' measured windows (record `port-eco-01`). The
+  launch registers came from 1.23 ns to within 0.5 ns of the io mean at every corner but one (m2, mbist, slow, 0.511
+  ns in signoff-05; 0.472 ns in signoff-06), and the host port's output setup from -0.169 ns to +0.091 ns at the fast
+  corner (signoff-05 and signoff-06).
+- The same stage gave the one clock pin over the slew limit (267 ps) a buffer of its own (signoff-05).
+- The final ECO stage buffers the slew violators of the extraction, which `repair_design` on a routed database had not
+  seen, and moves m2's launch inverter to the middle of its leaf buffers (signoff-06).
+- The release was built from an empty build folder (signoff-05 and signoff-06).
+- The resets run puts an `rst_n` pulse in the middle of an m1 packet with the port clocks stopped, and checks that no
+  pad is driven until the clocks return (Pennant-RBC Verification, section 1.2).
+
+The closure from signoff-02 to release 1.0 is set out in `runs/release-1.0.rst`: own synchronizers and rising-edge
+enables in the stage clock switches (section 3), flow timing on the sign-off extraction, the timing ECO stage with
+macro-pin buffers, port hold on the sign-off extraction, receive-clock roots within the fanout limit, the fill stage,
+and the core sized for 53% on the finished chip.
 
 Open (each with its figure and cause in `signoff/pending`):
 
-- Port output setup at the fast and typical corners on the host port's pad enables, -0.169 ns. The eco stage trades
-  slow hold against fast setup on estimates, and the window of these pins is narrower than the estimate's error.
-  Signoff-02 missed slow hold on three of them instead.
-- io_clk port-register skew, 1.23 ns against 0.5 ns. The launch taps were set against the clock tree stage's
-  placement estimate of the io tree, which the routed tree beat by 0.6 ns. Signoff-02 had 1.40 ns.
-- One clock pin at 267 ps of slew at typical, two pins over slew at the slow corner, and the pad pins' 10.29 pF.
-  The board's 10 pF stays as the specification gives it, and no bidirectional pad of the kit is characterized above
-  10 pF.
-- Routing: `top_layer` counts the TopMetal2 pin of each bond pad cell as a signal net above Metal5. This is a fault of
-  the command (a `tool:` row). The own check `check-floorplan-final` (routing-layers) stands in and finds no routed
-  signal wire above Metal5.
-- The mutant bar over all modules, 25 of 30 against 26. Sign-off's draw sets survivor 23 aside in some runs (26 of 30
-  in signoff-03). The five survivors are explained in `signoff/pending`, and no test has caught them.
+- Capacitance of the pad pins, 10.29 pF against 10 pF. The board's 10 pF stays as the specification gives it, and no
+  bidirectional pad of the kit is characterized above 10 pF.
+- Routing: `top_layer` counts the port of every signal pad, whose pin is its bond pad on TopMetal2, as a signal net
+  above Metal5. This is a fault of the command (a `tool:` row), tried again with signoff 1.6d. The own check
+  `check-floorplan-final` (routing-layers) stands in and finds no routed signal wire above Metal5.
+- The mutant bar over all modules. Sign-off's analysis sets survivor 23 aside by rule only when it finishes, which it
+  did in signoff-03 and signoff-06 (26 of 30) and not in signoff-04, signoff-05 or a mutants-only run (25 of 30). The
+  other four survivors are explained in `signoff/pending`, and no test has caught them.
 
 Known weaknesses, none of them failing a check of its own:
 
-- The release build reused signoff-03's stage outputs up to postroute, which make built from the floorplan on with
-  the same flow files. A build of the release commit from an empty build folder has not been made.
-- The clock tree stage sets its taps and chains on placement parasitics. Several SRAM and switch groups miss their
-  targets there (`clock_taps.txt`), and hold cells make up the rest (1,953 in the repair stage, 31,855 um2).
+- The m0 port's output hold at the slow corner keeps +0.075 ns and the host port's setup at the fast corner +0.091
+  ns. Each is the narrow side of a window that the forwarded clock's delay cells cannot widen.
+- The io_clk port registers of m2 lie 0.472 ns from the mean at the slow corner, 28 ps inside the limit. The earliest
+  tree net that reaches the south-west lies in the centre of the core.
+- The clock tree stage sets its taps and chains on placement parasitics, and the port ECO stage corrects the launch
+  taps afterwards. Several SRAM and switch groups miss their targets at the clock tree stage (`clock_taps.txt`), and
+  hold cells make up the rest.
 - A short select pulse of the stage clock switch (under 5 io cycles) can open both gates, and `rst_n` falling in core
   mode can leave a runt pulse on `b_clk` (review W3, W4). Neither occurs in the chip's own use.
 - Every scan chain begins on a falling-edge flop, so a chain shifts in one cycle less than its length at tester
@@ -164,4 +165,4 @@ command changes. `python3 scripts/added_cells.py` tabulates the cells that each 
 | `signoff/` | Sign-off configuration, locked limits, pending list |
 | `scripts/`, `tests/` | Own checks (floorplan and scan targets, power feed points, scan shift, four-state reset, map decision, MBIST faults, stage clock switch), their benches and bad inputs in `tests/cases/` |
 | `doc/` | Plan, interface specification, integration notes, constraints, protocol models, verification, design review |
-| `runs/` | Run table, run records (release 1.0 in `release-1.0.rst`, `scan-1.0.rst`, `mbist-1.0.rst`), layout pictures, timing excerpts (`timing-release/`) and the sign-off figures (`signoff.csv`) |
+| `runs/` | Run table, run records (release 1.1 in `release-1.1.rst`, release 1.0 in `release-1.0.rst`, `scan-1.0.rst`, `mbist-1.0.rst`), layout pictures, timing excerpts (`timing-release/`) and the sign-off figures (`signoff.csv`) |

@@ -39,6 +39,8 @@ utilization over the core (cells and SRAMs).
 | signoff-03 | 1541.76 x 2158.38 | full flow from the floorplan and full sign-off (SIGNOFF FAIL) | -0.398 (func, slow), sign-off extraction | -0.398 | +0.058 | 0 | 0 | 1,005,943, 53.4% | [signoff-03](signoff-03.rst) |
 | signoff-04 | 1541.76 x 2158.38 | timing ECO stage on signoff-03, finish, fill, views, full sign-off and release run (release 1.0) | +0.060 (func, slow); port outputs -0.169 (fast) | -0.76 (fast, port outputs) | +0.068 | 0 | 0 | 1,013,072, 53.6% | [release-1.0](release-1.0.rst) |
 | port-eco-01 | 1541.76 x 2158.38 | port ECO trials on the timing ECO database of signoff-04 (flow's sign-off extraction) | host port outputs +0.068 (fast), from -0.181; launch registers -0.23 to +0.50 from the io mean (slow), from 0.82 to 1.30 | - | +0.008 (fast, staging SRAM input) | - | - | - | [port-eco-01](port-eco-01.rst) |
+| signoff-05 | 1541.76 x 2158.38 | full flow from an empty build folder with the port ECO stage, full sign-off (SIGNOFF FAIL) | +0.255 (func, slow); port outputs +0.091 (fast) | 0.000 | +0.074 | 0 | 0 | 1,013,627, 53.6% | [release-1.1](release-1.1.rst) |
+| signoff-06 | 1541.76 x 2158.38 | final ECO stage on signoff-05's build, finish to views, full sign-off (release 1.1) | +0.256 (func, slow); port outputs +0.091 (fast) | 0.000 | +0.073 | 0 | 0 | 1,013,642, 53.6% | [release-1.1](release-1.1.rst) |
 
 The RTL changed between runs: 42,818 cells at place-02, 43,564 at place-03,
 43,393 at place-04, 36,713 at place-05 and place-06, 37,043 at place-07 and
@@ -48,12 +50,12 @@ nothing, no endpoint is unconstrained, the macros are legal and both
 supplies are connected. Setup and hold misses are reported, not failed,
 before the clock tree.
 
-![Release 1.0, run signoff-04](release-1.0.png)
+![Release 1.1, run signoff-06](release-1.1.png)
 
 Timing excerpts by mode and corner: the worst setup and hold path of each
 mode and corner of the full sign-off runs are in `timing-signoff-01/` and
 `timing-signoff-02/`, and the summaries and worst paths of the release
-database (run signoff-04, `make reports`) in `timing-release/` (cut from the run's reports by
+database (run signoff-06, `make reports`) in `timing-release/` (cut from the run's reports by
 `scripts/timing_excerpts.sh`). Summaries by clock from the flow's own
 reports are in `timing-cts-02/` (placement parasitics), `timing-route-01/`
 and `timing-eco-02/` (extracted, SPEF read back), from `make slack`.
