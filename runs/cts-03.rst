@@ -28,7 +28,8 @@ Trial  Setting                                      Launch registers (ns)   Outc
 
 Trial 5 was taken into runs signoff-03 and signoff-04. On the routed chip sign-off's mean of the io tree is 2.14 ns,
 0.6 ns earlier than the placement estimate of 2.73 ns that the taps were set against, so the launch registers land
-1.23 ns from the mean at the slow corner (signoff-04). Setting the taps against the routed tree was not tried.
+1.23 ns from the mean at the slow corner (signoff-04). The port ECO stage now sets the taps again on the routed tree
+(record port-eco-01).
 
 The same runs split the four receive-clock roots that drove 16 branches into two groups of 8 each, which holds
 every clock buffer to the fanout limit in signoff-03 and signoff-04.
