@@ -454,10 +454,10 @@ Figure                       Run              Source                            
 -----------
 
 The sign-off mutant check draws 30 mutants over all modules and 20 more in control logic, and reruns the bench for
-each. Its results for the bench of this document are listed in the following table (run signoff-05 and a
-mutants-only run on the signoff-06 database). In runs signoff-03 and signoff-06 the check also set survivor 23 aside
-by its rule for synchronizer copies and drew one more mutant, which the bench caught, so 26 of 30 met the bar there.
-That analysis does not finish when the machine is loaded.
+each. Its results for the bench of this document are listed in the following table (run signoff-05 and a mutants-only
+run on the signoff-06 database). In runs signoff-03 and signoff-06 the check also set survivor 23 aside by its rule (a
+change that shows only at a RAM's idle pins, in unused reads or in scan mode) and drew one more mutant, which the
+bench caught, so 26 of 30 met the bar there. That analysis does not finish when the machine is loaded.
 
 ==============  ========  ==========  ======  =========
 Draw            Caught    Equivalent  Bar     Result
