@@ -88,6 +88,10 @@ Known weaknesses, none of them failing a check of its own:
 
 - The m0 port's output hold at the slow corner keeps +0.075 ns and the host port's setup at the fast corner +0.091
   ns. Each is the narrow side of a window that the forwarded clock's delay cells cannot widen.
+- The mutant check is not repeatable: its set-aside analysis of survivor 23 finished in 4 of 11 runs (signoff-03,
+  signoff-06, the CI run of b6e70d4 and one mutants-only run), and a `patience` of 8 or 16 did not change that. With
+  the pending row in place, `make ci` passes when the check catches 25 of 30 (CI of f13d637) and fails on the stale row
+  when it catches 26 (CI of b6e70d4). No setting of the project makes it repeatable.
 - The io_clk port registers of m2 lie 0.472 ns from the mean at the slow corner, 28 ps inside the limit. The earliest
   tree net that reaches the south-west lies in the centre of the core.
 - The clock tree stage sets its taps and chains on placement parasitics, and the port ECO stage corrects the launch
