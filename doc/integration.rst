@@ -596,7 +596,7 @@ Output setup of the host port at the fast corner        +0.091 ns on ``host_data
 Output hold of m0 at the slow corner                    +0.075 ns on ``m0_data[6]`` (met, narrow)           signoff-06
 Port register skew (io_clk), m2                         0.472 ns from the mean at the slow corner against    signoff-06
                                                         0.5 ns (met, narrow)
-Mutants caught by the testbench                         26 of 30 against 26 (25 of 30 in other runs)         signoff-06
+Mutants caught by the testbench                         25 of 30 against 26 (26 of 30 in signoff-06)         CI, e91a627
 Simultaneous switching of a port's outputs into 10 pF   Not measured                                        none
 IR drop of the pad ring (IOVDD, IOVSS)                  Not measured                                        none
 Scan capture simulation                                 Not measured                                        none

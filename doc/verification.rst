@@ -457,7 +457,10 @@ The sign-off mutant check draws 30 mutants over all modules and 20 more in contr
 each. Its results for the bench of this document are listed in the following table (run signoff-05 and a mutants-only
 run on the signoff-06 database). In runs signoff-03 and signoff-06 the check also set survivor 23 aside by its rule (a
 change that shows only at a RAM's idle pins, in unused reads or in scan mode) and drew one more mutant, which the
-bench caught, so 26 of 30 met the bar there. That analysis does not finish when the machine is loaded.
+bench caught, so 26 of 30 met the bar there. The analysis that sets a survivor aside runs under a CPU limit of 23 s.
+Run alone from its command file (``mutants/proofs/spread23.log.cmd``) without that limit, it proved survivor 23
+unobservable in 58 s of CPU time on the machine of the CI run of e91a627, where the check caught 25 of 30 in that run
+and in three mutants-only runs. The bar is therefore listed as a miss in the sign-off pending list.
 
 ==============  ========  ==========  ======  =========
 Draw            Caught    Equivalent  Bar     Result

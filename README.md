@@ -11,9 +11,9 @@ by reconstruction. The core runs at 137 MHz (7.299 ns) with nine SRAM macros, me
 Release 1.1 is **not signed off**. Its database is run signoff-06, built by make from an empty build folder with the
 flow of commit 5edbb38 (record `runs/release-1.1.rst`). `make signoff` ended SIGNOFF FAIL with 26 checks passed, open
 on electrical (pad pin capacitance) and routing (`top_layer`, a fault of the command), and failed on mutants only
-because that run caught 26 of 30 mutants, the bar, while the pending list then still carried the bar as a miss. The
-row has since been dropped, so the same results give SIGNOFF OPEN on the two open checks. The mutant figure moves
-between 25 and 26 of 30 with the machine's load (section 2). The misses stand in `signoff/pending`, one row each. The chip was carried from the RTL of
+because that run caught 26 of 30 mutants, the bar, while the pending list then still carried the bar as a miss. On the
+present machine the mutant check caught 25 of 30 in each of four runs (section 2), so the bar is listed as a miss again, and
+the same results give SIGNOFF OPEN on mutants, electrical and routing. The misses stand in `signoff/pending`, one row each. The chip was carried from the RTL of
 commit 590defa (frozen) with one later change (section 3) through synthesis, scan, floorplan, power grid, placement,
 clock trees, repair, global and detailed routing, the eco, postroute, port ECO, timing ECO and final ECO stages, seal
 ring and fill to a GDS, the hand-off views and the timing reports. Timing is flat, since the chip has one level.
@@ -34,7 +34,7 @@ signoff-06, the release database, unless another run is named.
 | Map decision | within 5 core cycles | 4 cycles on every step (`make check-map-decision`) | signoff-06 (own check) | closed |
 | XOR of a rebuilt window | at most 512 cycles | 259 cycles (`FIGURE xor_window_cycles`) | signoff-06 (bench) | closed |
 | MBIST March pass over nine macros | at most 30,000 cycles | 5,130 cycles, result read over the host port; planted faults found in every macro and port | signoff-06 (bench), `runs/mbist-1.0.rst` | closed |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 21 of 21 bench items; 98.3% lines, 98.0% branches; 26 of 30 and 17 of 20 mutants (25 of 30 in signoff-05 and in a mutants-only run) | signoff-06 | met in signoff-06 and on an idle machine (load-dependent) |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 21 of 21 bench items; 98.3% lines, 98.0% branches; 26 of 30 and 17 of 20 mutants in signoff-06; 25 of 30 in signoff-04, signoff-05 and every run on the present machine | signoff-06, CI run of e91a627 | open (25 of 30 on the present machine) |
 | Equivalence, RTL match, gate simulation, crossings, structure, LVS | pass | all pass | signoff-06 | closed |
 | Core utilization | 53% | 53.6% on the finished chip | signoff-06 | closed |
 | Core aspect and die | height 1.4 x width; die at most 6,730,000 um2 | core 1,541.76 x 2,158.38 um (1.400), die 2,302 x 2,919 um (6,719,538 um2) | signoff-06 | closed |
@@ -80,20 +80,20 @@ Open (each with its figure and cause in `signoff/pending`):
 - Routing: `top_layer` counts the port of every signal pad, whose pin is its bond pad on TopMetal2, as a signal net
   above Metal5. This is a fault of the command (a `tool:` row), tried again with signoff 1.6d. The own check
   `check-floorplan-final` (routing-layers) stands in and finds no routed signal wire above Metal5.
-- The mutant bar over all modules is met only when sign-off's analysis sets survivor 23 aside by rule, which it did
-  in signoff-03, signoff-06 and the CI runs on an idle machine (26 of 30), and not in signoff-04, signoff-05 or runs
-  beside other heavy jobs (25 of 30). The four other survivors are explained in the verification plan (section 5.1),
-  and no test has caught them. The pending row was dropped, so a loaded run fails this check.
+- The mutant bar over all modules: 25 of 30 against 26 on the present machine. Survivor 23 (the second stage of the
+  host command FIFO's read-pointer synchronizer without reset) changes no pin, and sign-off sets it aside by rule only
+  when its analysis finishes within a 23 s CPU limit. Run alone from its command file, that analysis took 58 s of CPU
+  time on the present machine; it finished within the limit in signoff-03, signoff-06 and two CI runs on an earlier
+  machine (26 of 30). The four other survivors are explained in the verification plan (section 5.1), and no test has
+  caught them.
 
 Known weaknesses, none of them failing a check of its own:
 
 - The m0 port's output hold at the slow corner keeps +0.075 ns and the host port's setup at the fast corner +0.091
   ns. Each is the narrow side of a window that the forwarded clock's delay cells cannot widen.
-- The mutant check is not repeatable: its set-aside analysis of survivor 23 finished in 5 of 12 runs (signoff-03,
-  signoff-06, the CI runs of b6e70d4 and fcad87a, and one mutants-only run), and a `patience` of 8 or 16 did not
-  change that. It finished in every CI run made on an otherwise idle machine and failed to finish in runs made beside
-  other heavy jobs, so the pending row for the bar was dropped after fcad87a. On a loaded machine the check can
-  still report 25 of 30 and fail `make ci`.
+- The mutant check's figure depends on the machine: where sign-off's analysis of survivor 23 finishes within its CPU
+  limit, the check catches 26 of 30 and then fails on the pending row as stale. On the present machine it did not
+  finish in the CI run of e91a627 or in three mutants-only runs.
 - The io_clk port registers of m2 lie 0.472 ns from the mean at the slow corner, 28 ps inside the limit. The earliest
   tree net that reaches the south-west lies in the centre of the core.
 - The clock tree stage sets its taps and chains on placement parasitics, and the port ECO stage corrects the launch
