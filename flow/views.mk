@@ -65,11 +65,16 @@ timing-excerpts: reports
 
 # After make signoff: the netlist must equal the finish stage's, each SPEF
 # sign-off's extraction of its corner (date line aside, capacitance unit as
-# a number), and each written SDC must time the slow corner as the
-# committed one does. Every comparison runs before a failing one fails the
-# target.
+# a number), each timing model the chip's own timing of its corner (delays
+# to the clocked outputs at the board load, and clock insertion), and each
+# written SDC must time the slow corner as the committed one does. Every
+# comparison runs before a failing one fails the target.
 SIGNOFF_CORNERS := slow:slow_1p08V_125C typical:typ_1p20V_25C fast:fast_1p32V_m40C
 VIEWS_CHECK_DIR := $(FLOW_DIR)/views_check
+# The board load of the constraints' set_load, at which the model's output
+# arcs are read, and the agreement asked of the model
+BOARD_LOAD_PF      := 10.0
+MODEL_TOLERANCE_NS := 0.005
 
 .PHONY: views-check
 
@@ -97,6 +102,18 @@ views-check: reports
 	  fi; \
 	done; \
 	rm -f $(VIEWS_CHECK_DIR)/ours.spef $(VIEWS_CHECK_DIR)/theirs.spef; \
+	for corner in $(HANDOFF_CORNERS); do \
+	  measured=$(VIEWS_CHECK_DIR)/liberty_$$corner.txt; \
+	  rm -f $$measured; \
+	  if env VIEW_STEP=measure CORNER=$$corner MEASURE_OUT=$$measured $(OPENROAD) flow/views.tcl \
+	       > $(VIEWS_CHECK_DIR)/liberty_$$corner.log 2>&1 && \
+	     scripts/liberty_compare.py $(VIEWS_DIR)/rbc_chip_$$corner.lib $$measured $(BOARD_LOAD_PF) $(MODEL_TOLERANCE_NS) \
+	       > $(VIEWS_CHECK_DIR)/liberty_$$corner.rpt 2>&1; then \
+	    echo "views-check liberty $$corner: $$(tail -1 $(VIEWS_CHECK_DIR)/liberty_$$corner.rpt)"; \
+	  else \
+	    echo "views-check liberty $$corner: FAIL, see $(VIEWS_CHECK_DIR)/liberty_$$corner.rpt and .log"; status=1; \
+	  fi; \
+	done; \
 	for mode in $(MODES); do \
 	  rm -f $(VIEWS_CHECK_DIR)/$${mode}_slow_summary.txt; \
 	  env MODE=$$mode CORNER=slow MODE_SDCS="$$mode $(VIEWS_DIR)/rbc_chip_$$mode.sdc" REPORTS_OUT=$(VIEWS_CHECK_DIR) \
