@@ -529,11 +529,12 @@ File                      Content                                     Built by  
                           with propagated clocks added                                  written SDC, and the summary
                                                                                         must equal the one timed with
                                                                                         the committed constraints
-``rbc_chip_CORNER.lib``   Timing model of the chip's pins at the      ``make views``    No check in the flow
-                          slow, typical and fast corners, written
-                          against the func constraints without the
-                          board's driving cells, with propagated
-                          clocks and that corner's SPEF
+``rbc_chip_CORNER.lib``   Timing model of the chip's pins at the      ``make views``    ``make views-check`` times the
+                          slow, typical and fast corners, written                       chip at the same corner in a
+                          against the func constraints without the                      session of its own, and each
+                          board's driving cells, with propagated                        output delay and clock insertion
+                          clocks and that corner's SPEF                                 must agree with the model within
+                                                                                        5 ps
 Timing reports            Section 8.2                                 ``make reports``  Sign-off's figures of the same
                                                                                         run, compared by hand
 ========================  ==========================================  ================  ================================
@@ -542,12 +543,33 @@ Timing reports            Section 8.2                                 ``make rep
 In release 1.1 (run signoff-06) the netlist view passed sign-off's equivalence, gate simulation and LVS checks, and
 the GDS view its DRC and LVS checks. ``make views-check`` passed: the netlist equals the finish stage's, each SPEF view
 equals sign-off's extraction of its corner, and each written SDC times the slow corner as the committed one does. The
-Liberty models were not compared with the chip's own timing.
+Liberty comparison was added after release 1.1 and has not run on the release database (section 9).
 
 The timing model holds arcs only for the pure inputs and outputs (clocks, ``rst_n``, ``alert`` and the forwarded
 clocks). The timing model writer of the installed OpenROAD skips bidirectional pins, so the 45 ``P_data`` and
 ``P_frame`` pins carry their capacitance and no arc. Their budgets are in the port reports of section 8.2. The pinout
 of section 2 is part of the hand-off.
+
+The model is read as follows:
+
+* Output arcs are indexed by the load outside the pin (1 to 15 pF), so the board's 10 pF is read at 10 pF; the bond
+  pad's own capacitance is inside the arc.
+* A forwarded clock ``P_tx_clk`` has a ``rising_edge`` and a ``falling_edge`` arc from ``io_clk``: the delay from the
+  ``io_clk`` pin to the ``P_tx_clk`` pin for the edge of the same direction. The constraints define each forwarded
+  clock on its own pin, where the writer would relate the pin to itself, so the model session removes those generated
+  clocks before it writes the model (releases 1.0 and 1.1 carry the self-related arcs).
+* ``min_clock_tree_path`` and ``max_clock_tree_path`` give each clock's earliest and latest insertion at its
+  registers, from the clock pin, without the source latency of the constraints.
+* The arcs carry no on-chip variation derate: the user's timing applies its own.
+
+``make views-check`` measures, for each corner in a session that loads that corner alone, the delay from each clock's
+pin to ``alert`` (from ``core_clk``) and to each forwarded clock (from ``io_clk``) at 10 pF, and the earliest and latest
+rising arrival at the registers that ``core_clk`` or one receive clock alone reaches, with the constraints' derates
+removed. Each figure must agree with the model within 5 ps (``scripts/liberty_compare.py``, which fails on a missing
+file, an unread line, an item without an arc, or no item). It is meant to catch, among others, a model written with
+several corners loaded, whose fast view takes the slow corner's delays; that case was not tried. On the fast model of a trial database (the postroute stage of the
+rebuild after release 1.1), all 24 items agreed within 0.01 ps, and a copy of that model with one value of ``alert``
+raised by 0.1 ns failed on that item.
 
 8.2 Timing reports
 ------------------
