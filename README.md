@@ -68,6 +68,17 @@ The closure since release 1.0, each with its run:
 - The resets run puts an `rst_n` pulse in the middle of an m1 packet with the port clocks stopped, and checks that no
   pad is driven until the clocks return (Pennant-RBC Verification, section 1.2).
 
+Since release 1.1 (no new sign-off run yet):
+
+- The timing models relate each forwarded clock pin to `io_clk`. In releases 1.0 and 1.1 those arcs were related to
+  the pin itself, because the constraints define the forwarded clock there (record `views-01`).
+- `make views-check` compares each corner's timing model with the chip's own timing of that corner: the delays to
+  `alert` and to the forwarded clocks at the 10 pF board load and each clock's insertion, within 5 ps
+  (`scripts/liberty_compare.py`). Tried at the fast corner on a trial database, where all 24 items agreed (record
+  `views-01`).
+- The mutant bar is listed as a miss again, since on the present machine sign-off's analysis of survivor 23 cannot
+  finish within its CPU limit (record `mutants-01`).
+
 The closure from signoff-02 to release 1.0 is set out in `runs/release-1.0.rst`: own synchronizers and rising-edge
 enables in the stage clock switches (section 3), flow timing on the sign-off extraction, the timing ECO stage with
 macro-pin buffers, port hold on the sign-off extraction, receive-clock roots within the fanout limit, the fill stage,
