@@ -91,7 +91,7 @@ shift  fast      +2.295 / +0.073      +2.278 / +0.050      0.017 / 0.023
 
 Every difference but one lies within 2% of the core_clk period (0.146 ns). At the slow corner in func and mbist the
 flow reads 0.152 ns less slack than sign-off on the same path (``u_arbiter.budget_sum[0]`` to ``budget_sum[23]``): the
-flow's data arrival is 8.561 ns against sign-off's 8.380 ns. The cause was not found in this session. The flow is the
+flow's data arrival is 8.561 ns against sign-off's 8.380 ns. The cause was not found in this session; record ``flow-signoff-01`` later traced it to the capacitance ranges of the kit's Liberty, which the flow reads and sign-off does not. The flow is the
 pessimistic side, so its repairs over-fix rather than miss.
 
 The worst output paths are the host port's setup at the fast corner (+0.091 ns, ``host_data[2]``) and m0's hold at

@@ -76,6 +76,11 @@ Since release 1.1 (no new sign-off run yet):
   `alert` and to the forwarded clocks at the 10 pF board load and each clock's insertion, within 5 ps
   (`scripts/liberty_compare.py`). Tried at the fast corner on a trial database, where all 24 items agreed (record
   `views-01`).
+- The flow's slow-corner slack lay up to 0.152 ns below sign-off's because the flow reads the kit's standard-cell
+  Liberty (revision 0.1.4), whose input pins carry capacitance ranges, while sign-off reads the flow platform's
+  (revision 0.1.3). With the platform's Liberty the flow's report equalled sign-off's worst setup (-0.403 ns) on the
+  same database (record `flow-signoff-01`). The flow still reads revision 0.1.4: the change redoes every stage and was
+  not run.
 - The mutant bar is listed as a miss again, since on the present machine sign-off's analysis of survivor 23 cannot
   finish within its CPU limit (record `mutants-01`).
 
@@ -89,7 +94,8 @@ Open (each with its figure and cause in `signoff/pending`):
 - Capacitance of the pad pins, 10.29 pF against 10 pF. The board's 10 pF stays as the specification gives it, and no
   bidirectional pad of the kit is characterized above 10 pF.
 - Routing: `top_layer` counts the port of every signal pad, whose pin is its bond pad on TopMetal2, as a signal net
-  above Metal5. This is a fault of the command (a `tool:` row), tried again with signoff 1.6d. The own check
+  above Metal5. This is a fault of the command (a `tool:` row), tried again with signoff 1.6d on the rebuild after
+  release 1.1 (same 61 items). The own check
   `check-floorplan-final` (routing-layers) stands in and finds no routed signal wire above Metal5.
 - The mutant bar over all modules: 25 of 30 against 26 on the present machine. Survivor 23 (the second stage of the
   host command FIFO's read-pointer synchronizer without reset) changes no pin, and sign-off sets it aside by rule only
