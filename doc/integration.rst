@@ -543,7 +543,8 @@ Timing reports            Section 8.2                                 ``make rep
 In release 1.1 (run signoff-06) the netlist view passed sign-off's equivalence, gate simulation and LVS checks, and
 the GDS view its DRC and LVS checks. ``make views-check`` passed: the netlist equals the finish stage's, each SPEF view
 equals sign-off's extraction of its corner, and each written SDC times the slow corner as the committed one does. The
-Liberty comparison was added after release 1.1 and has not run on the release database (section 9).
+Liberty comparison was added after release 1.1. On the rebuild of the release database (run rebuild-01) it agreed at
+all three corners, 24 items each within 0.01 ps; the rest of ``make views-check`` was not run on that build.
 
 The timing model holds arcs only for the pure inputs and outputs (clocks, ``rst_n``, ``alert`` and the forwarded
 clocks). The timing model writer of the installed OpenROAD skips bidirectional pins, so the 45 ``P_data`` and

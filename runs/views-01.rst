@@ -52,4 +52,5 @@ A copy of the model with the 9 pF point of ``alert``'s rising arc raised by 0.1 
   24 items, 1 beyond 0.005 ns
 
 A missing model file, a line of the measurement file without its figure, and an empty measurement file each ended
-the script with exit code 1. Not run here: the slow and typical corners, and the release database.
+the script with exit code 1. Not run here: the slow and typical corners, and the release database; record
+``rebuild-01`` has those.

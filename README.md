@@ -68,14 +68,15 @@ The closure since release 1.0, each with its run:
 - The resets run puts an `rst_n` pulse in the middle of an m1 packet with the port clocks stopped, and checks that no
   pad is driven until the clocks return (Pennant-RBC Verification, section 1.2).
 
-Since release 1.1 (no new sign-off run yet):
+Since release 1.1 (no new sign-off run yet). Release 1.1's flow was rebuilt from an empty build folder on the present
+machine, and its figures came out as in signoff-06 (record `rebuild-01`):
 
 - The timing models relate each forwarded clock pin to `io_clk`. In releases 1.0 and 1.1 those arcs were related to
   the pin itself, because the constraints define the forwarded clock there (record `views-01`).
 - `make views-check` compares each corner's timing model with the chip's own timing of that corner: the delays to
   `alert` and to the forwarded clocks at the 10 pF board load and each clock's insertion, within 5 ps
-  (`scripts/liberty_compare.py`). Tried at the fast corner on a trial database, where all 24 items agreed (record
-  `views-01`).
+  (`scripts/liberty_compare.py`, records `views-01` and `rebuild-01`). On the rebuild of the release database all 24
+  items agreed at each corner, and the fast measurements failed against the slow model.
 - The flow's slow-corner slack lay up to 0.152 ns below sign-off's because the flow reads the kit's standard-cell
   Liberty (revision 0.1.4), whose input pins carry capacitance ranges, while sign-off reads the flow platform's
   (revision 0.1.3). With the platform's Liberty the flow's report equalled sign-off's worst setup (-0.403 ns) on the
@@ -161,7 +162,8 @@ shift simulation through every chain of the final netlist (`check-scan-shift`), 
 (`check-four-state`), the map-decision bound (`check-map-decision`), the planted SRAM faults (`check-mbist-faults`),
 the power feed points (`check-power-sources`) and the stage clock switch (`check-switch`). Each own check has
 bad-input cases (`check-cases`, `check-scan-shift-case`, `check-four-state-case`, `check-map-decision-case`,
-`check-mbist-faults-case`, `check-switch-case`). It takes about three hours and runs outside CI. `FLOW_DIR` names the
+`check-mbist-faults-case`, `check-switch-case`). The flow takes about four and a half hours to the views on 15
+cores (record `rebuild-01`), and the sign-off run comes on top; it runs outside CI. `FLOW_DIR` names the
 build folder (default `build/flow`), `THREADS` the thread count of every OpenROAD stage and `DRT_THREADS` that of
 detailed routing. A stage's hash includes its command line, so a build folder must always be driven with the same
 thread counts. `make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.

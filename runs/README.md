@@ -43,6 +43,7 @@ utilization over the core (cells and SRAMs).
 | signoff-06 | 1541.76 x 2158.38 | final ECO stage on signoff-05's build, finish to views, full sign-off (release 1.1) | +0.256 (func, slow); port outputs +0.091 (fast) | 0.000 | +0.073 | 0 | 0 | 1,013,642, 53.6% | [release-1.1](release-1.1.rst) |
 | mutants-01 | - | sign-off's mutant check in CI and three mutants-only runs on the present machine (RTL and bench of e91a627) | - | - | - | - | - | - | [mutants-01](mutants-01.rst) |
 | views-01 | 1541.76 x 2158.38 | timing model step and its comparison with the chip's timing, fast corner, on the postroute database of the rebuild after release 1.1 | - | - | - | - | - | - | [views-01](views-01.rst) |
+| rebuild-01 | 1541.76 x 2158.38 | release 1.1's flow rebuilt from an empty build folder on the present machine, through the views | +0.474 (func core_clk, at placement, ideal clocks) | 0.000 | -0.430 | - | - | 1,013,642, 53.6% (finished) | [rebuild-01](rebuild-01.rst) |
 | flow-signoff-01 | 1541.76 x 2158.38 | sign-off's slack check and the flow's report on the port ECO database of the rebuild after release 1.1; flow report again with the platform's Liberty | -0.403 (sign-off), -0.553 (flow), -0.403 (flow, platform Liberty) | - | - | - | - | - | [flow-signoff-01](flow-signoff-01.rst) |
 
 The RTL changed between runs: 42,818 cells at place-02, 43,564 at place-03,
