@@ -12,11 +12,12 @@ Release 1.1 is **not signed off**. Its database is run signoff-06, built by make
 flow of commit 5edbb38 (record `runs/release-1.1.rst`). `make signoff` ended SIGNOFF FAIL with 26 checks passed, open
 on electrical (pad pin capacitance) and routing (`top_layer`, a fault of the command), and failed on mutants only
 because that run caught 26 of 30 mutants, the bar, while the pending list then still carried the bar as a miss. On the
-present machine the mutant check caught 25 of 30 in each of four runs (section 2), so the bar is listed as a miss again, and
-the same results give SIGNOFF OPEN on mutants, electrical and routing. The misses stand in `signoff/pending`, one row each. The chip was carried from the RTL of
-commit 590defa (frozen) with one later change (section 3) through synthesis, scan, floorplan, power grid, placement,
-clock trees, repair, global and detailed routing, the eco, postroute, port ECO, timing ECO and final ECO stages, seal
-ring and fill to a GDS, the hand-off views and the timing reports. Timing is flat, since the chip has one level.
+present machine the mutant check caught 25 of 30 in each of five runs (section 2), so the bar is listed as a miss
+again, and the same results give SIGNOFF OPEN on mutants, electrical and routing. The misses stand in
+`signoff/pending`, one row each. The chip was carried from the RTL of commit 590defa (frozen) with one later change
+(section 3) through synthesis, scan, floorplan, power grid, placement, clock trees, repair, global and detailed
+routing, the eco, postroute, port ECO, timing ECO and final ECO stages, seal ring and fill to a GDS, the hand-off
+views and the timing reports. Timing is flat, since the chip has one level.
 
 ## 1. Targets and Results
 
