@@ -43,5 +43,6 @@ at all three corners::
   typical:  24 items, 0 beyond 0.005 ns
   fast:     24 items, 0 beyond 0.005 ns
 
-The fast corner's measurements against the slow model failed on all 24 items. The rest of ``make views-check`` (the
+The fast corner's measurements against the slow model failed on all 24 items. No new layout picture was drawn: the
+rebuild's figures equal signoff-06's, whose picture is ``release-1.1.png``. The rest of ``make views-check`` (the
 netlist, SPEF and SDC comparisons) and ``make signoff`` were not run on this build.
