@@ -35,9 +35,13 @@ set corner_suffix [dict create \
   fast    {stdcell fast_1p32V_m40C  sram fast_1p32V_m55C  io fast_1p32V_3p6V_m40C} \
   typical {stdcell typ_1p20V_25C    sram typ_1p20V_25C    io typ_1p2V_3p3V_25C}]
 
+# The standard cells' Liberty is the flow platform's (revision 0.1.3), the one
+# that sign-off reads. The kit's revision 0.1.4 gives input pins capacitance
+# ranges, which made every stage's slow-corner setup about 0.15 ns more
+# pessimistic than sign-off's (run record flow-signoff-01).
 proc stdcell_lib {corner} {
   set suffix [dict get $::corner_suffix $corner stdcell]
-  return $::kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_$suffix.lib
+  return $::platform_dir/lib/sg13g2_stdcell_$suffix.lib
 }
 
 proc macro_libs {corner} {
