@@ -597,11 +597,11 @@ File                                Content
 ==================================  ======================================================================
 
 The electrical report holds the pad pins to their Liberty limits, whereas sign-off holds them to the range of their
-delay tables, so it lists more pins than sign-off does. The flow reads the kit's standard-cell Liberty (revision
-0.1.4), and sign-off reads the flow platform's (revision 0.1.3), so the reports' slack can differ from sign-off's.
-Revision 0.1.4 gives each input pin a capacitance range, whose upper end loads late paths and lower end early ones,
-so the reports are pessimistic: by up to 0.15 ns of setup slack at the slow corner (record ``flow-signoff-01``).
-Sign-off's own timing remains the reference for the verdict.
+delay tables, so it lists more pins than sign-off does. From commit 97bdb89 on, the flow reads the same
+standard-cell Liberty as sign-off, the flow platform's (revision 0.1.3), in every stage and in the views. Up to
+release 1.1 it read the kit's revision 0.1.4, which gives each input pin a capacitance range, whose upper end loads
+late paths and lower end early ones, so those reports were pessimistic by up to 0.15 ns of setup slack at the slow
+corner (record ``flow-signoff-01``). Sign-off's own timing remains the reference for the verdict.
 
 ``make timing-excerpts EXCERPTS_DIR=runs/timing-release`` cuts one short file for each mode and corner from the
 reports, holding the summary and the worst setup and hold path.
