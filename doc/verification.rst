@@ -479,10 +479,15 @@ Mutant                                                Why it survives
 last requested ``WDATA``                              is reached, and the next request sets the flag again
 ``arbiter``: ``last_unit`` not reset                  A registered compare that is computed again in the first cycle
                                                       after reset, before it is used
-``u_member_link1.u_io_reset``: second stage not       It holds its value only until the first ``io_clk`` edge in
-reset                                                 reset, which comes before the domain is released even with the
-                                                      clock stopped. The port's pads have their own reset. The
-                                                      stopped-clock ``rst_n`` in an m1 packet (resets) passes with it
+``u_member_link1.u_io_reset``: second stage not       With ``io_clk`` stopped through ``rst_n``, the port's
+reset                                                 ``io_clk`` logic is reset only at the first edge after the
+                                                      clock returns, one edge before its release. Until then the
+                                                      core side can see at most stale done and timeout-acknowledge
+                                                      toggles. The first ends an operation of a port that no step
+                                                      owns, which the arbiter and the steps ignore; the second only
+                                                      delays the timeout copy until the io side is reset. The
+                                                      port's pads have their own reset. The stopped-clock ``rst_n``
+                                                      in an m1 packet (resets) passes with it
 ``u_host_link.u_cmd_fifo``: read pointer              Flushed by the first edge of the write clock, two edges before
 synchronizer stage not reset                          the write side leaves reset
 ``u_step_write``: port 2 released by a failed read    The member link keeps one operation per port, so the port
