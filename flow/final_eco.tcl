@@ -76,9 +76,15 @@ foreach line $lines {
 # Edits
 # ----------------------------------------------------------------------------
 
+# Cells by name with their master: a cell that a repair resizes counts as
+# changed, so that it may move and its nets are routed again.
 set old_cells [dict create]
 foreach inst [$block getInsts] {
-  dict set old_cells [$inst getName] 1
+  dict set old_cells [$inst getName] [[$inst getMaster] getName]
+}
+proc unchanged_cell {inst} {
+  set name [$inst getName]
+  expr {[dict exists $::old_cells $name] && [dict get $::old_cells $name] eq [[$inst getMaster] getName]}
 }
 
 set_routing_layers -signal [join $signal_layers -]
@@ -167,7 +173,7 @@ foreach port $launch_ports {
 # Only new and moved cells move.
 set locked {}
 foreach inst [$block getInsts] {
-  if {[dict exists $old_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  if {[unchanged_cell $inst] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -179,7 +185,7 @@ foreach inst $locked {
 check_placement -verbose
 
 foreach inst [$block getInsts] {
-  if {![dict exists $old_cells [$inst getName]]} {
+  if {![unchanged_cell $inst]} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {

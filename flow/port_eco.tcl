@@ -178,9 +178,15 @@ foreach port $port_names {
 # Edits
 # ----------------------------------------------------------------------------
 
+# Cells by name with their master: a cell that a repair resizes counts as
+# changed, so that it may move and its nets are routed again.
 set old_cells [dict create]
 foreach inst [$block getInsts] {
-  dict set old_cells [$inst getName] 1
+  dict set old_cells [$inst getName] [[$inst getMaster] getName]
+}
+proc unchanged_cell {inst} {
+  set name [$inst getName]
+  expr {[dict exists $::old_cells $name] && [dict get $::old_cells $name] eq [[$inst getMaster] getName]}
 }
 
 set_routing_layers -signal [join $signal_layers -]
@@ -531,7 +537,7 @@ if {[dict exists $measured typical slew]} {
 # Only the new cells move.
 set locked {}
 foreach inst [$block getInsts] {
-  if {[dict exists $old_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  if {[unchanged_cell $inst] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -544,7 +550,7 @@ check_placement -verbose
 
 set new_cells {}
 foreach inst [$block getInsts] {
-  if {![dict exists $old_cells [$inst getName]]} {
+  if {![unchanged_cell $inst]} {
     lappend new_cells $inst
   }
 }
