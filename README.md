@@ -19,32 +19,40 @@ again, and the same results give SIGNOFF OPEN on mutants, electrical and routing
 routing, the eco, postroute, port ECO, timing ECO and final ECO stages, seal ring and fill to a GDS, the hand-off
 views and the timing reports. Timing is flat, since the chip has one level.
 
+The present flow (commit 28d4297) reads the standard-cell Liberty that sign-off reads, in every stage, and its own
+timing report of the finished chip now equals sign-off's worst setup and hold in every mode and corner to the
+picosecond. Its one full run from an empty build folder, signoff-07 (record `runs/signoff-07.rst`), is not a
+release: sign-off fails it on setup by -0.025 ns at the slow corner (two core endpoints of the command table's scan
+compare) and on one port output's setup by -0.022 ns at the fast corner (`host_data[3]`'s enable), and it gives the
+port outputs 0.103 ns of slow hold (+0.075 ns in signoff-06). Release 1.1 stays the database of record.
+
 ## 1. Targets and Results
 
 The specification's targets and the measured figures are listed in the following table. Figures come from run
-signoff-06, the release database, unless another run is named.
+signoff-06, the release database, unless another run is named. The last column gives run signoff-07, the present
+flow's one full run (commit 28d4297), where it was measured.
 
-| Target | Specification | Measured | Run | State |
-|---|---|---|---|---|
-| Core clock, setup, 5% OCV, all modes | 137 MHz (7.299 ns), slack >= 0 | func and mbist +0.256 ns (slow), +0.198 ns (typical), +0.091 ns (fast); shift +0.412, +2.152, +2.295 ns | signoff-06 | closed |
-| Hold, slow and fast corners, all modes | slack >= 0 | +0.073 ns worst (fast), +0.075 ns (slow) | signoff-06 | closed |
-| Port outputs | 4.5 / -1.0 ns into 10 pF | setup +0.091 ns (fast, `host_data[2]`), hold +0.075 ns (slow, `m0_data[6]`) | signoff-06 | closed |
-| Port register skew | within 0.5 ns of the mean (with macros) | io_clk port registers 0.472 ns (mbist, slow), 0.436 ns (func, slow), 0.28 ns (typical), 0.22 ns (fast); shift core_clk 1.22 ns against 1.5 ns | signoff-06 | closed |
-| Clock pin slew | 150 ps at typical | 114 ps worst | signoff-06 | closed |
-| Slew, capacitance, fanout | Liberty and SDC limits | slew and fanout met; capacitance over on 46 to 48 pad pins (10.29 pF against their 10 pF tables) and a few others | signoff-06 | open |
-| Map decision | within 5 core cycles | 4 cycles on every step (`make check-map-decision`) | signoff-06 (own check) | closed |
-| XOR of a rebuilt window | at most 512 cycles | 259 cycles (`FIGURE xor_window_cycles`) | signoff-06 (bench) | closed |
-| MBIST March pass over nine macros | at most 30,000 cycles | 5,130 cycles, result read over the host port; planted faults found in every macro and port | signoff-06 (bench), `runs/mbist-1.0.rst` | closed |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 21 of 21 bench items; 98.3% lines, 98.0% branches; 26 of 30 and 17 of 20 mutants in signoff-06; 25 of 30 in signoff-04, signoff-05 and every run on the present machine | signoff-06, CI run of e91a627 | open (25 of 30 on the present machine) |
-| Equivalence, RTL match, gate simulation, crossings, structure, LVS | pass | all pass | signoff-06 | closed |
-| Core utilization | 53% | 53.6% on the finished chip | signoff-06 | closed |
-| Core aspect and die | height 1.4 x width; die at most 6,730,000 um2 | core 1,541.76 x 2,158.38 um (1.400), die 2,302 x 2,919 um (6,719,538 um2) | signoff-06 | closed |
-| Scan | 8 chains within 10% | 8 chains of 1,008 to 1,009 flops; every chain shifts on the final netlist (`make check-scan-shift`) | signoff-06 (own check) | closed |
-| Static IR drop | 3% per rail | 0.59% (7.04 mV) | signoff-06 | closed |
-| Power | estimate | 252.4 mW on the workload, 164.1 mW of it in the pads and 45.5 mW in the clock trees | signoff-06 | - |
-| Keep-out | square of 15% of core width, south-west | 231.26 um, no cells, macros or signal wires (own check) | signoff-06 | closed |
-| Routing on Metal1 to Metal5, antennas | clean | no router marker, no antenna violation, no routed signal wire above Metal5 (own check; sign-off's `top_layer` counts the pad ports on the bond pads) | signoff-06 | closed (`top_layer` a fault of the command) |
-| GDS with seal ring and fill, DRC | clean | no marker of the kit's deck | signoff-06 | closed |
+| Target | Specification | Measured | Run | State | Present flow, signoff-07 |
+|---|---|---|---|---|---|
+| Core clock, setup, 5% OCV, all modes | 137 MHz (7.299 ns), slack >= 0 | func and mbist +0.256 ns (slow), +0.198 ns (typical), +0.091 ns (fast); shift +0.412, +2.152, +2.295 ns | signoff-06 | closed | func and mbist -0.025 ns (slow, 2 endpoints), +0.153 ns (typical), -0.022 ns (fast, a port output; core_clk +3.433); shift +0.367, +2.036, +2.197 ns |
+| Hold, slow and fast corners, all modes | slack >= 0 | +0.073 ns worst (fast), +0.075 ns (slow) | signoff-06 | closed | +0.052 ns worst (fast), +0.079 ns (slow) |
+| Port outputs | 4.5 / -1.0 ns into 10 pF | setup +0.091 ns (fast, `host_data[2]`), hold +0.075 ns (slow, `m0_data[6]`) | signoff-06 | closed | setup -0.022 ns (fast, `host_data[3]`), hold +0.103 ns (slow, `m2_data[1]`) |
+| Port register skew | within 0.5 ns of the mean (with macros) | io_clk port registers 0.472 ns (mbist, slow), 0.436 ns (func, slow), 0.28 ns (typical), 0.22 ns (fast); shift core_clk 1.22 ns against 1.5 ns | signoff-06 | closed | clocks check passes (45 of 45 items) |
+| Clock pin slew | 150 ps at typical | 114 ps worst | signoff-06 | closed | clocks check passes |
+| Slew, capacitance, fanout | Liberty and SDC limits | slew and fanout met; capacitance over on 46 to 48 pad pins (10.29 pF against their 10 pF tables) and a few others | signoff-06 | open | slew and fanout met; capacitance over on 45 to 50 pad pins (10.28 to 10.29 pF) and up to five core pins (345 fF against 300 fF worst) |
+| Map decision | within 5 core cycles | 4 cycles on every step (`make check-map-decision`) | signoff-06 (own check) | closed | own check passes |
+| XOR of a rebuilt window | at most 512 cycles | 259 cycles (`FIGURE xor_window_cycles`) | signoff-06 (bench) | closed | bench passes (21 of 21) |
+| MBIST March pass over nine macros | at most 30,000 cycles | 5,130 cycles, result read over the host port; planted faults found in every macro and port | signoff-06 (bench), `runs/mbist-1.0.rst` | closed | bench passes (21 of 21); planted faults found (own check) |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 21 of 21 bench items; 98.3% lines, 98.0% branches; 26 of 30 and 17 of 20 mutants in signoff-06; 25 of 30 in signoff-04, signoff-05 and every run on the present machine | signoff-06, CI run of e91a627 | open (25 of 30 on the present machine) | 21 of 21 bench items; coverage passes; 25 of 30 mutants |
+| Equivalence, RTL match, gate simulation, crossings, structure, LVS | pass | all pass | signoff-06 | closed | all pass (LVS 27 of 27 items) |
+| Core utilization | 53% | 53.6% on the finished chip | signoff-06 | closed | 53.8% on the finished chip (cells 1,019,067 um2, SRAMs 769,757 um2) |
+| Core aspect and die | height 1.4 x width; die at most 6,730,000 um2 | core 1,541.76 x 2,158.38 um (1.400), die 2,302 x 2,919 um (6,719,538 um2) | signoff-06 | closed | same outline |
+| Scan | 8 chains within 10% | 8 chains of 1,008 to 1,009 flops; every chain shifts on the final netlist (`make check-scan-shift`) | signoff-06 (own check) | closed | 8 chains of 1,008 to 1,009 flops; every chain shifts (own check) |
+| Static IR drop | 3% per rail | 0.59% (7.04 mV) | signoff-06 | closed | ir check passes |
+| Power | estimate | 252.4 mW on the workload, 164.1 mW of it in the pads and 45.5 mW in the clock trees | signoff-06 | - | power check passes |
+| Keep-out | square of 15% of core width, south-west | 231.26 um, no cells, macros or signal wires (own check) | signoff-06 | closed | 231.26 um, no cells, macros or signal wires (own check) |
+| Routing on Metal1 to Metal5, antennas | clean | no router marker, no antenna violation, no routed signal wire above Metal5 (own check; sign-off's `top_layer` counts the pad ports on the bond pads) | signoff-06 | closed (`top_layer` a fault of the command) | no router marker, antenna passes; `top_layer` the same 61 bond-pad ports |
+| GDS with seal ring and fill, DRC | clean | no marker of the kit's deck | signoff-06 | closed | not finished when this was written |
 
 ## 2. What Is Closed and What Is Open
 
@@ -69,7 +77,7 @@ The closure since release 1.0, each with its run:
 - The resets run puts an `rst_n` pulse in the middle of an m1 packet with the port clocks stopped, and checks that no
   pad is driven until the clocks return (Pennant-RBC Verification, section 1.2).
 
-Since release 1.1 (no new sign-off run yet). Release 1.1's flow was rebuilt from an empty build folder on the present
+Since release 1.1 (one full run of the present flow, signoff-07). Release 1.1's flow was rebuilt from an empty build folder on the present
 machine, and its figures came out as in signoff-06 (record `rebuild-01`):
 
 - The timing models relate each forwarded clock pin to `io_clk`. In releases 1.0 and 1.1 those arcs were related to
@@ -78,11 +86,16 @@ machine, and its figures came out as in signoff-06 (record `rebuild-01`):
   `alert` and to the forwarded clocks at the 10 pF board load and each clock's insertion, within 5 ps
   (`scripts/liberty_compare.py`, records `views-01` and `rebuild-01`). On the rebuild of the release database all 24
   items agreed at each corner, and the fast measurements failed against the slow model.
-- The flow's slow-corner slack lay up to 0.152 ns below sign-off's because the flow reads the kit's standard-cell
+- The flow's slow-corner slack lay up to 0.152 ns below sign-off's because the flow read the kit's standard-cell
   Liberty (revision 0.1.4), whose input pins carry capacitance ranges, while sign-off reads the flow platform's
-  (revision 0.1.3). With the platform's Liberty the flow's report equalled sign-off's worst setup (-0.403 ns) on the
-  same database (record `flow-signoff-01`). The flow still reads revision 0.1.4: the change redoes every stage and was
-  not run.
+  (revision 0.1.3) (record `flow-signoff-01`). From commit 97bdb89 every stage and the views read revision 0.1.3. In
+  run signoff-07 the flow's own report of the finished chip equals sign-off's worst setup and hold in all nine modes
+  and corners (record `signoff-07`).
+- The port and final ECO stages lock only cells whose master is unchanged, since a cell resized in place could not
+  leave its neighbour (DPL-0033 in the first pass of signoff-07).
+- The final ECO stage gives output pins short of 0.10 ns of slow hold a delay cell, within the fast setup that it
+  measures in a session of its own: the port ECO's new launch taps had left `host_data[6]` at -0.041 ns. Port output
+  hold in signoff-07 is +0.103 ns at the slow corner.
 - The mutant bar is listed as a miss again, since on the present machine sign-off's analysis of survivor 23 cannot
   finish within its CPU limit (record `mutants-01`).
 
@@ -90,6 +103,14 @@ The closure from signoff-02 to release 1.0 is set out in `runs/release-1.0.rst`:
 enables in the stage clock switches (section 3), flow timing on the sign-off extraction, the timing ECO stage with
 macro-pin buffers, port hold on the sign-off extraction, receive-clock roots within the fanout limit, the fill stage,
 and the core sized for 53% on the finished chip.
+
+Open in the present flow (run signoff-07, not in `signoff/pending`, since one attempt has been made):
+
+- Setup at the slow corner in func and mbist, -0.025 ns on two endpoints of the command table's scan compare
+  (`scan1_index[0]` to `scan2_same_pair`). The timing ECO's last func round reached +0.06 ns before routing its
+  changes, against a margin of 0.20 ns.
+- Output setup at the fast corner, -0.022 ns on `host_data[3]`'s pad enable (`u_port_host.launch_frame_oe`). The host
+  enable pins keep at least 0.22 ns of slow hold, so a faster enable tree fits the window; no stage builds one yet.
 
 Open (each with its figure and cause in `signoff/pending`):
 
@@ -163,8 +184,9 @@ shift simulation through every chain of the final netlist (`check-scan-shift`), 
 (`check-four-state`), the map-decision bound (`check-map-decision`), the planted SRAM faults (`check-mbist-faults`),
 the power feed points (`check-power-sources`) and the stage clock switch (`check-switch`). Each own check has
 bad-input cases (`check-cases`, `check-scan-shift-case`, `check-four-state-case`, `check-map-decision-case`,
-`check-mbist-faults-case`, `check-switch-case`). The flow takes about four and a half hours to the views on 15
-cores (record `rebuild-01`), and the sign-off run comes on top; it runs outside CI. `FLOW_DIR` names the
+`check-mbist-faults-case`, `check-switch-case`). The flow takes about four hours to the views on 15 cores
+with `THREADS=12 DRT_THREADS=12` (record `signoff-07`; four and a half with 8 and 10 threads, record `rebuild-01`),
+and the sign-off run comes on top; it runs outside CI. `FLOW_DIR` names the
 build folder (default `build/flow`), `THREADS` the thread count of every OpenROAD stage and `DRT_THREADS` that of
 detailed routing. A stage's hash includes its command line, so a build folder must always be driven with the same
 thread counts. `make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
@@ -173,8 +195,8 @@ Other targets: `make synth`, `floorplan`, `scan`, `pdn`, `place`, `timing`, `che
 `model-faults`, the back-end stages `cts`, `repair`, `grt`, `drt`, `eco` (forwarded-clock delay and port hold on the
 routed chip), `postroute` (slew, capacitance, setup and hold repair, one mode at a time, on the sign-off extraction),
 `port-eco` (launch taps, forwarded-clock delay and clock pin slew, measured on the sign-off extraction at three
-corners), `timing-eco` (two more repair rounds over every mode), `final-eco` (launch inverters and slew buffers on the
-extracted chip), `finish`, `gds` (seal ring and merge), `fill`, `views`,
+corners), `timing-eco` (two more repair rounds over every mode), `final-eco` (launch inverters, slew buffers and output
+hold cells on the extracted chip), `finish`, `gds` (seal ring and merge), `fill`, `views`,
 `reports` (timing reports of each mode and corner), `timing-excerpts`, and `slack` (the flow's slack by mode and
 corner). Each flow stage saves a database under `FLOW_DIR` and is redone only when the content of its inputs or its
 command changes. `python3 scripts/added_cells.py` tabulates the cells that each stage added.
