@@ -54,7 +54,10 @@ steps. A ``sg13g2_dlygate4sd1_1`` that takes over a pad pin's wire gave ``host_d
 Verdict
 -------
 
-The checks that had reported when this record was written (``make signoff`` prints each as it ends)::
+The verdict of ``make signoff`` (the run took about 64 minutes; drc reported last, 3,814 s after the start)::
+
+  SIGNOFF FAIL rbc_chip (not signed off): 25 passed; failed: slack; open: mutants, routing, electrical;
+  not applicable: frozen, rebuilt, levels, faults, record
 
   FAIL  slack        59 of 63 items passed, 211 s
     fail setup/func/slow_1p08V_125C: -0.025294 ns (at least 0), u_core.u_cmd_table.scan1_index[0]$_DFF_PN0_/Q to
@@ -66,9 +69,13 @@ The checks that had reported when this record was written (``make signoff`` prin
   OPEN  routing      5 of 6 items passed, 842 s
   OPEN  mutants      1 of 2 items passed, 885 s
   PASS  lvs          27 of 27 items passed, 2603 s
+  PASS  drc          3 of 3 items passed, 3814 s
 
-Every other check that had reported passed. drc, goals, levels, faults and record had not reported; the verdict is therefore SIGNOFF FAIL on slack
-whatever they give.
+``--record`` wrote the run's figures to ``runs/signoff.csv`` (signoff-06's are in the history of that file): power
+256.7 mW (252.4 mW in signoff-06), wire length 4,533,270 um, 78,462 timed endpoints. The bench's share figures came
+out as 18.5%, 21.6% and 30.7% of member bandwidth at the three programmed shares (signoff-06: 18.5, 21.6 and 37), with
+host latencies of 36.1, 37.4 and 41.6 us; the RTL and bench are those of signoff-06, and why the last share moved was
+not looked into.
 
 Timing
 ------

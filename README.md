@@ -22,7 +22,8 @@ views and the timing reports. Timing is flat, since the chip has one level.
 The present flow (commit 28d4297) reads the standard-cell Liberty that sign-off reads, in every stage, and its own
 timing report of the finished chip now equals sign-off's worst setup and hold in every mode and corner to the
 picosecond. Its one full run from an empty build folder, signoff-07 (record `runs/signoff-07.rst`), is not a
-release: sign-off fails it on setup by -0.025 ns at the slow corner (two core endpoints of the command table's scan
+release: `make signoff` ended SIGNOFF FAIL with 25 checks passed (DRC and LVS among them), open on mutants, routing
+and electrical as release 1.1, and failed on setup by -0.025 ns at the slow corner (two core endpoints of the command table's scan
 compare) and on one port output's setup by -0.022 ns at the fast corner (`host_data[3]`'s enable), and it gives the
 port outputs 0.103 ns of slow hold (+0.075 ns in signoff-06). Release 1.1 stays the database of record.
 
@@ -48,11 +49,11 @@ flow's one full run (commit 28d4297), where it was measured.
 | Core utilization | 53% | 53.6% on the finished chip | signoff-06 | closed | 53.8% on the finished chip (cells 1,019,067 um2, SRAMs 769,757 um2) |
 | Core aspect and die | height 1.4 x width; die at most 6,730,000 um2 | core 1,541.76 x 2,158.38 um (1.400), die 2,302 x 2,919 um (6,719,538 um2) | signoff-06 | closed | same outline |
 | Scan | 8 chains within 10% | 8 chains of 1,008 to 1,009 flops; every chain shifts on the final netlist (`make check-scan-shift`) | signoff-06 (own check) | closed | 8 chains of 1,008 to 1,009 flops; every chain shifts (own check) |
-| Static IR drop | 3% per rail | 0.59% (7.04 mV) | signoff-06 | closed | ir check passes |
-| Power | estimate | 252.4 mW on the workload, 164.1 mW of it in the pads and 45.5 mW in the clock trees | signoff-06 | - | power check passes |
+| Static IR drop | 3% per rail | 0.59% (7.04 mV) | signoff-06 | closed | ir check passes (2 of 2 items) |
+| Power | estimate | 252.4 mW on the workload, 164.1 mW of it in the pads and 45.5 mW in the clock trees | signoff-06 | - | 256.7 mW on the workload |
 | Keep-out | square of 15% of core width, south-west | 231.26 um, no cells, macros or signal wires (own check) | signoff-06 | closed | 231.26 um, no cells, macros or signal wires (own check) |
 | Routing on Metal1 to Metal5, antennas | clean | no router marker, no antenna violation, no routed signal wire above Metal5 (own check; sign-off's `top_layer` counts the pad ports on the bond pads) | signoff-06 | closed (`top_layer` a fault of the command) | no router marker, antenna passes; `top_layer` the same 61 bond-pad ports |
-| GDS with seal ring and fill, DRC | clean | no marker of the kit's deck | signoff-06 | closed | not finished when this was written |
+| GDS with seal ring and fill, DRC | clean | no marker of the kit's deck | signoff-06 | closed | no marker of the kit's deck (drc 3 of 3 items) |
 
 ## 2. What Is Closed and What Is Open
 
