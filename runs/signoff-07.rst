@@ -153,4 +153,5 @@ path was the worst of record ``flow-signoff-01``), and the port ECO's new taps c
 
 Next, in the final ECO stage on the sign-off extraction: a setup round on the core paths within 0.10 ns of zero at
 the slow corner, and a faster driver or split tree for the host port's pad enables, which keep 0.22 ns of slow hold
-to give. Neither miss is in ``signoff/pending``, since each has had one attempt.
+to give. Each miss now has a row in ``signoff/pending`` with its figure and cause, after one attempt; with them,
+``signoff run --only slack`` on this run's database reads OPEN on the four items (func and mbist).
