@@ -23,9 +23,10 @@ The present flow (commit 28d4297) reads the standard-cell Liberty that sign-off 
 timing report of the finished chip now equals sign-off's worst setup and hold in every mode and corner to the
 picosecond. Its one full run from an empty build folder, signoff-07 (record `runs/signoff-07.rst`), is not a
 release: `make signoff` ended SIGNOFF FAIL with 25 checks passed (DRC and LVS among them), open on mutants, routing
-and electrical as release 1.1, and failed on setup (both misses now stand in `signoff/pending`) by -0.025 ns at the slow corner (two core endpoints of the command table's scan
+and electrical as release 1.1, and failed on setup by -0.025 ns at the slow corner (two core endpoints of the command table's scan
 compare) and on one port output's setup by -0.022 ns at the fast corner (`host_data[3]`'s enable), and it gives the
-port outputs 0.103 ns of slow hold (+0.075 ns in signoff-06). Release 1.1 stays the database of record.
+port outputs 0.103 ns of slow hold (+0.075 ns in signoff-06). Both misses now stand in `signoff/pending`.
+Release 1.1 stays the database of record.
 
 ## 1. Targets and Results
 
