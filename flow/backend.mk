@@ -119,15 +119,17 @@ timing-eco: port-eco
 	    done; \
 	    cp $(FLOW_DIR)/$$input.odb $(FLOW_DIR)/timing_eco.odb'
 
-# Launch inverters, slew buffers and output hold cells on the routed chip,
-# one edit on the sign-off extraction of the timing ECO's database, with the
-# fast corner's output setup measured in a session of its own
+# Drive sizes, launch inverters, slew buffers and output hold cells on the
+# routed chip, one edit on the sign-off extraction of the timing ECO's
+# database: core sizes chosen in a slow session, kept where fast hold allows
+# in the fast session that also sizes port outputs and measures their setup
 .PHONY: final-eco
 
 final-eco: timing-eco
 	@$(STAGE) final_eco $(FLOW_DIR)/final_eco.odb flow/final_eco.tcl flow/settings.tcl $(KIT) $(SDC_FILES) \
 	  $(FLOW_DIR)/timing_eco.odb -- \
 	  sh -c 'ECO_STEP=extract ECO_IN=timing_eco $(OPENROAD) flow/final_eco.tcl && \
+	    ECO_STEP=size ECO_IN=timing_eco $(OPENROAD) flow/final_eco.tcl && \
 	    ECO_STEP=measure ECO_IN=timing_eco $(OPENROAD) flow/final_eco.tcl && \
 	    ECO_STEP=edit ECO_IN=timing_eco ECO_OUT=final_eco $(OPENROAD) flow/final_eco.tcl'
 

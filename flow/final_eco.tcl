@@ -15,6 +15,18 @@
 # alone. On the build of 97bdb89 that left host_data[6] at -0.041 ns of slow
 # hold. Output pins short of 0.10 ns of slow hold get one more delay cell
 # here, within the fast setup that a measuring step of this stage reads.
+#
+# Run signoff-07 missed by little on two sides. The command table's scan
+# compare was 0.025 ns short of slow setup: repair_timing on the extracted
+# chip sized nothing (it times a resized cell's nets on wire load models,
+# with no wire at all, and its pin swaps leave the extraction unannotated),
+# and the path's buf_2 drove 182 fF. The host port's enable pins were up to
+# 0.022 ns short of fast setup, through port hold buffers of drive 2 on a
+# 176 fF wire, with 0.30 to 0.53 ns of slow hold. Cells on such paths now
+# take a larger drive of their own function, each trial timed on the
+# extracted wires, which a resize keeps: core paths in a slow session of
+# their own, with fast hold checked in the measuring session; port outputs
+# in the measuring session, with slow hold checked in the edit session.
 
 source flow/kit.tcl
 source flow/checks.tcl
@@ -56,20 +68,342 @@ proc output_slack {pin check} {
 }
 
 set fast_file $flow_dir/${eco_in}_ports_fast.txt
+set core_size_file $flow_dir/${eco_in}_sizes_core.txt
+set port_size_file $flow_dir/${eco_in}_sizes_ports.txt
 
-if {$step eq "measure"} {
-  read_libs fast
-  read_db $flow_dir/$eco_in.odb
-  source $platform_dir/setRC.tcl
+# ----------------------------------------------------------------------------
+# Drive-strength sizing on the extracted wires
+# ----------------------------------------------------------------------------
+
+# A resize keeps its nets and their extracted parasitics, so each trial is
+# timed as sign-off would time it, short of the legalizing move and the
+# pin access of the new cell, which the setup target leaves room for.
+set core_setup_target 0.15
+set core_size_limit   150
+set core_trial_stages 6
+set core_slow_hold    0.20
+set core_fast_hold    0.06
+set port_setup_target 0.10
+set port_size_limit   40
+set port_hold_keep    0.15
+
+proc db_inst {name} {
+  set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
+  if {$inst eq "NULL"} {
+    error "final eco: no instance $name"
+  }
+  return $inst
+}
+
+# Larger drives of a cell's own function: sg13g2_<function>_<drive>
+proc larger_masters {master} {
+  if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $master match stem drive]} {
+    return {}
+  }
+  set sizes {}
+  foreach cell [get_lib_cells -quiet */${stem}_*] {
+    set name [get_name $cell]
+    if {[regexp "^${stem}_(\[0-9\]+)\$" $name match size] && $size > $drive &&
+        $name ni $::dont_use_cells} {
+      lappend sizes [list $size $name]
+    }
+  }
+  return [lmap size [lsort -integer -index 0 -unique $sizes] {lindex $size 1}]
+}
+
+# Standard logic cells only: no flop, pad, macro, delay cell or clock
+# driver; held cells only where the caller allows them.
+proc sizable {name allow_held} {
+  set cell [get_cells $name]
+  set master [get_property $cell ref_name]
+  if {![regexp {^sg13g2_} $master] || [string match sg13g2_IOPad* $master] ||
+      [regexp {^sg13g2_(dlygate|s?df|dl[hl]|s?lgcp)} $master]} {
+    return 0
+  }
+  if {[string match *u_tx_delay* $name] || [string match clock_* $name] || [string match port_forward_* $name]} {
+    return 0
+  }
+  set inst [db_inst $name]
+  if {[$inst isDoNotTouch] && !$allow_held} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc set_master {name master} {
+  set inst [db_inst $name]
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+  $inst setDoNotTouch $held
+}
+
+# Cells of a path by their delay, largest first
+proc path_stages {path} {
+  set stages {}
+  set previous ""
+  foreach point [get_property $path points] {
+    set pin     [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {$previous ne "" && [get_property $pin direction] eq "output"} {
+      lappend stages [list [expr {$arrival - $previous}] [get_full_name [get_cells -of_objects $pin]]]
+    }
+    set previous $arrival
+  }
+  return [lmap stage [lsort -real -decreasing -index 0 $stages] {lindex $stage 1}]
+}
+
+# Of the trials {slack area name master larger}, the smallest that reaches
+# the target, or else the one of most slack
+proc chosen_trial {trials target} {
+  set reaching {}
+  foreach trial $trials {
+    if {[lindex $trial 0] >= $target} {
+      lappend reaching $trial
+    }
+  }
+  if {[llength $reaching] > 0} {
+    return [lindex [lsort -real -index 1 $reaching] 0]
+  }
+  return [lindex [lsort -real -decreasing -index 0 $trials] 0]
+}
+
+proc cell_area {master} {
+  return [get_property [lindex [get_lib_cells */$master] 0] area]
+}
+
+proc endpoint_slack {pin} {
+  return [get_property [lindex [find_timing_paths -to [get_pins $pin] -path_delay max -sort_by_slack] 0] slack]
+}
+
+# Worst hold through a cell's output pins
+proc hold_through {name} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
+    set paths [find_timing_paths -through $pin -path_delay min -sort_by_slack]
+    if {[llength $paths] > 0} {
+      set worst [expr {min($worst, [get_property [lindex $paths 0] slack])}]
+    }
+  }
+  return $worst
+}
+
+proc write_sizes {file sizes} {
+  set out [open $file w]
+  foreach {name master} $sizes {
+    puts $out [list $name $master]
+  }
+  close $out
+}
+
+proc read_sizes {file} {
+  set sizes {}
+  set in [open $file r]
+  foreach line [split [string trim [read $in]] \n] {
+    if {$line eq ""} {
+      continue
+    }
+    if {[llength $line] != 2} {
+      error "final eco: unreadable line in $file: $line"
+    }
+    lappend sizes {*}$line
+  }
+  close $in
+  return $sizes
+}
+
+# Sessions that read the extraction
+proc read_extracted {corner} {
+  read_libs $corner
+  read_db $::flow_dir/$::eco_in.odb
+  rename_instance_named_nets
+  source $::platform_dir/setRC.tcl
+  set_dont_use $::dont_use_cells
   set ::clock_tree_built 1
   read_sdc [dict get $::env(MODE_SDCS) func]
   set_propagated_clock [all_clocks]
-  set scaled [read_corner_spef $spef fast]
-  report_worst_slack -max
+  return [read_corner_spef $::spef $corner]
+}
+
+# Core setup, slow corner: the worst endpoint short of the target takes,
+# among the larger drives of the slowest cells of its path, the smallest
+# trial that brings it to the target, or else the one that raises it most,
+# without lowering the chip's worst slack; an endpoint that no trial raises
+# is left.
+if {$step eq "size"} {
+  set scaled [read_extracted slow]
+  set_false_path -to [all_outputs]
+  report_worst_slack -max -digits 3
+  set sizes {}
+  set left  {}
+  set refused {}
+  while {[llength $sizes] / 2 < $core_size_limit} {
+    set endpoint ""
+    foreach path [find_timing_paths -path_delay max -sort_by_slack -group_path_count 200 \
+        -endpoint_path_count 1 -slack_max $core_setup_target] {
+      set pin [get_full_name [get_property $path endpoint]]
+      if {$pin ni $left} {
+        set endpoint $pin
+        set slack [get_property $path slack]
+        break
+      }
+    }
+    if {$endpoint eq ""} {
+      break
+    }
+    # A path object lasts only until the next timing query.
+    set stages [path_stages $path]
+    set worst [sta::worst_slack_cmd max]
+    set cells {}
+    foreach cell $stages {
+      if {[llength $cells] < $core_trial_stages && $cell ni $refused && [sizable $cell 0]} {
+        lappend cells $cell
+      }
+    }
+    set trials {}
+    foreach name $cells {
+      set master [get_property [get_cells $name] ref_name]
+      foreach larger [lrange [larger_masters $master] 0 1] {
+        set_master $name $larger
+        set trial [endpoint_slack $endpoint]
+        if {$trial > $slack + 0.001 && [sta::worst_slack_cmd max] >= min($worst, $core_setup_target) - 1e-12} {
+          lappend trials [list $trial [expr {[cell_area $larger] - [cell_area $master]}] $name $master $larger]
+        }
+        set_master $name $master
+      }
+    }
+    set best ""
+    if {[llength $trials] > 0} {
+      set best [chosen_trial $trials $core_setup_target]
+      set best_slack [lindex $best 0]
+      set best [lrange $best 2 end]
+    }
+    if {$best eq ""} {
+      lappend left $endpoint
+      puts [format "final eco: %s left at %.3f ns" $endpoint $slack]
+      continue
+    }
+    lassign $best name master larger
+    set_master $name $larger
+    set hold [hold_through $name]
+    if {$hold < $core_slow_hold} {
+      set_master $name $master
+      lappend refused $name
+      puts [format "final eco: %s stays %s, slow hold %.3f ns as %s" $name $master $hold $larger]
+      continue
+    }
+    lappend sizes $name $larger
+    puts [format "final eco: %s %s to %s, %s %.3f to %.3f ns" $name $master $larger $endpoint $slack $best_slack]
+  }
+  report_worst_slack -max -digits 3
+  write_sizes $core_size_file $sizes
+  file delete $scaled
+  exit
+}
+
+if {$step eq "measure"} {
+  set scaled [read_extracted fast]
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+
+  # Core sizes that keep fast hold
+  set sizes {}
+  foreach {name master} [read_sizes $core_size_file] {
+    set old [get_property [get_cells $name] ref_name]
+    set_master $name $master
+    set hold [hold_through $name]
+    if {$hold < $core_fast_hold} {
+      set_master $name $old
+      puts [format "final eco: %s stays %s, fast hold %.3f ns as %s" $name $old $hold $master]
+      continue
+    }
+    lappend sizes $name $master
+  }
+  write_sizes $core_size_file $sizes
+  puts "final eco: [expr {[llength $sizes] / 2}] core cells resized"
+  report_worst_slack -min -digits 3
+
+  # Port outputs short of the fast setup target: the worst pin takes the
+  # smallest trial that brings it to the target, or else the one that
+  # raises it most, without lowering its port's worst pin.
+  set before [dict create]
+  foreach port $port_names {
+    foreach pin [output_pins $port] {
+      dict set before $pin [output_slack $pin max]
+    }
+  }
+  set sizes {}
+  set left  {}
+  while {[llength $sizes] / 2 < $port_size_limit} {
+    set target ""
+    set slack  $port_setup_target
+    foreach port $port_names {
+      foreach pin [output_pins $port] {
+        set pin_slack [output_slack $pin max]
+        if {$pin ni $left && $pin_slack < $slack} {
+          lassign [list $pin $pin_slack $port] target slack target_port
+        }
+      }
+    }
+    if {$target eq ""} {
+      break
+    }
+    set port_worst 1e9
+    foreach pin [output_pins $target_port] {
+      set port_worst [expr {min($port_worst, [output_slack $pin max])}]
+    }
+    set path [lindex [find_timing_paths -through [get_pins $target] -to [all_outputs] -path_delay max] 0]
+    set stages [path_stages $path]
+    set trials {}
+    foreach name $stages {
+      if {![sizable $name 1]} {
+        continue
+      }
+      set master [get_property [get_cells $name] ref_name]
+      foreach larger [larger_masters $master] {
+        set_master $name $larger
+        set trial [output_slack $target max]
+        set trial_worst 1e9
+        foreach pin [output_pins $target_port] {
+          set trial_worst [expr {min($trial_worst, [output_slack $pin max])}]
+        }
+        if {$trial > $slack + 0.001 && $trial_worst >= min($port_worst, $port_setup_target) - 1e-12} {
+          lappend trials [list $trial [expr {[cell_area $larger] - [cell_area $master]}] $name $master $larger]
+        }
+        set_master $name $master
+      }
+    }
+    set best ""
+    if {[llength $trials] > 0} {
+      set best [chosen_trial $trials $port_setup_target]
+      set best_slack [lindex $best 0]
+      set best [lrange $best 2 end]
+    }
+    if {$best eq ""} {
+      lappend left $target
+      puts [format "final eco: %s left at %.3f ns of fast setup" $target $slack]
+      continue
+    }
+    lassign $best name master larger
+    set_master $name $larger
+    lappend sizes $name $larger
+    puts [format "final eco: %s %s to %s, %s fast setup %.3f to %.3f ns" $name $master $larger \
+      $target $slack $best_slack]
+  }
+  write_sizes $port_size_file $sizes
+  report_worst_slack -max -digits 3
+
+  # Fast setup of each pin after the port sizes, and before them
   set out [open $fast_file w]
   foreach port $port_names {
     foreach pin [output_pins $port] {
-      puts $out "$pin [output_slack $pin max]"
+      puts $out "$pin [output_slack $pin max] [dict get $before $pin]"
     }
   }
   close $out
@@ -143,6 +477,66 @@ dict for {layer adjustment} $grt_adjustments {
 global_route -start_incremental
 set touched_nets {}
 
+# Sizes of the earlier sessions: core cells as the measuring session kept
+# them, then port cells, each of which must leave every pin of its port
+# with its slow hold or at least 0.15 ns.
+# A held cell or net that a size touches is released until its nets are
+# routed again.
+set held {}
+proc release {name} {
+  set inst [db_inst $name]
+  foreach object [concat [list $inst] [lmap iterm [$inst getITerms] {$iterm getNet}]] {
+    if {$object ne "NULL" && [$object isDoNotTouch]} {
+      $object setDoNotTouch 0
+      lappend ::held $object
+    }
+  }
+}
+set core_sizes [read_sizes $core_size_file]
+foreach {name master} $core_sizes {
+  set_master $name $master
+  release $name
+}
+puts "final eco: [expr {[llength $core_sizes] / 2}] core cells resized"
+set reverted_ports {}
+proc all_output_holds {} {
+  set holds [dict create]
+  foreach port $::port_names {
+    foreach pin [output_pins $port] {
+      dict set holds $pin [output_slack $pin min]
+    }
+  }
+  return $holds
+}
+set port_sizes [read_sizes $port_size_file]
+if {[llength $port_sizes] > 0} {
+  set holds [all_output_holds]
+}
+foreach {name master} $port_sizes {
+  set old [get_property [get_cells $name] ref_name]
+  set_master $name $master
+  set trial [all_output_holds]
+  set short   ""
+  set changed {}
+  dict for {pin hold} $trial {
+    if {abs($hold - [dict get $holds $pin]) > 1e-6} {
+      lappend changed [lindex [split [string range $pin 6 end] _] 0]
+    }
+    if {$hold < min([dict get $holds $pin], $port_hold_keep)} {
+      set short [format "%s at %.3f ns" $pin $hold]
+    }
+  }
+  if {$short ne ""} {
+    set_master $name $old
+    lappend reverted_ports {*}$changed
+    puts "final eco: $name stays $old, slow hold of $short as $master"
+    continue
+  }
+  set holds $trial
+  release $name
+  puts "final eco: $name $old to $master"
+}
+
 # A buffer halfway along the driver's wire, which then drives the rest
 set index 0
 foreach net $slew_nets {
@@ -180,7 +574,6 @@ foreach net $slew_nets {
 set launch_ports {m2}
 set launch_room  0.20
 set moved_ports  {}
-set held {}
 report_worst_slack -min
 set hold_now [dict create]
 foreach port $port_names {
@@ -251,13 +644,22 @@ set port_hold_steps {
   sg13g2_dlygate4sd1_1  0.28
   sg13g2_dlygate4sd2_1  0.38
 }
+# A port whose sizes were not all kept is judged on its fast setup before
+# the sizes.
 set fast_setup [dict create]
 set file [open $fast_file r]
 foreach line [split [string trim [read $file]] \n] {
-  if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} {
+  if {[llength $line] != 3 || ![string is double -strict [lindex $line 1]] ||
+      ![string is double -strict [lindex $line 2]]} {
     error "final eco: unreadable line in $fast_file: $line"
   }
-  dict set fast_setup {*}$line
+  lassign $line pin sized unsized
+  dict set fast_setup $pin $sized
+  foreach port [lsort -unique $reverted_ports] {
+    if {$pin in [output_pins $port]} {
+      dict set fast_setup $pin $unsized
+    }
+  }
 }
 close $file
 set hold_index 0
