@@ -19,35 +19,36 @@ again, and the same results give SIGNOFF OPEN on mutants, electrical and routing
 routing, the eco, postroute, port ECO, timing ECO and final ECO stages, seal ring and fill to a GDS, the hand-off
 views and the timing reports. Timing is flat, since the chip has one level.
 
-The present flow (commit 28d4297) reads the standard-cell Liberty that sign-off reads, in every stage, and its own
-timing report of the finished chip now equals sign-off's worst setup and hold in every mode and corner to the
-picosecond. Its one full run from an empty build folder, signoff-07 (record `runs/signoff-07.rst`), is not a
-release: `make signoff` ended SIGNOFF FAIL with 25 checks passed (DRC and LVS among them), open on mutants, routing
-and electrical as release 1.1, and failed on setup by -0.025 ns at the slow corner (two core endpoints of the command table's scan
-compare) and on one port output's setup by -0.022 ns at the fast corner (`host_data[3]`'s enable), and it gives the
-port outputs 0.103 ns of slow hold (+0.075 ns in signoff-06). Both misses now stand in `signoff/pending`.
-Release 1.1 stays the database of record.
+The present flow reads the standard-cell Liberty that sign-off reads, in every stage, and its own timing report of
+the finished chip equals sign-off's worst setup and hold in every mode and corner to the picosecond. Its last full
+sign-off run, signoff-08 (flow of commit de5480b, record `runs/signoff-08.rst`), restarted the build of signoff-07 at
+the final ECO stage, which now sizes drive strength on the sign-off extraction. It meets setup and hold in every mode
+and corner (setup +0.147 ns at slow, +0.030 ns at fast on a port output; hold +0.052 ns), and DRC, LVS and the own
+checks pass. `make signoff` ended SIGNOFF FAIL with 25 checks passed only because the two slack rows that
+signoff-07 had left in `signoff/pending` were then stale; with them removed, sign-off's slack check on the same
+database passes (`--only slack`), and the run's other failures all fall under pending rows (mutants, routing and
+electrical), as in release 1.1. It is not a release, and release 1.1 stays the database of record.
 
 ## 1. Targets and Results
 
 The specification's targets and the measured figures are listed in the following table. Figures come from run
-signoff-06, the release database, unless another run is named. The last column gives run signoff-07, the present
-flow's one full run (commit 28d4297), where it was measured.
+signoff-06, the release database, unless another run is named. The last column gives run signoff-08, the present
+flow's last full sign-off run (commit de5480b), where it was measured.
 
-| Target | Specification | Measured | Run | State | Present flow, signoff-07 |
+| Target | Specification | Measured | Run | State | Present flow, signoff-08 |
 |---|---|---|---|---|---|
-| Core clock, setup, 5% OCV, all modes | 137 MHz (7.299 ns), slack >= 0 | func and mbist +0.256 ns (slow), +0.198 ns (typical), +0.091 ns (fast); shift +0.412, +2.152, +2.295 ns | signoff-06 | closed | func and mbist -0.025 ns (slow, 2 endpoints), +0.153 ns (typical), -0.022 ns (fast, a port output; core_clk +3.433); shift +0.367, +2.036, +2.197 ns |
+| Core clock, setup, 5% OCV, all modes | 137 MHz (7.299 ns), slack >= 0 | func and mbist +0.256 ns (slow), +0.198 ns (typical), +0.091 ns (fast); shift +0.412, +2.152, +2.295 ns | signoff-06 | closed | func and mbist +0.147 ns (slow), +0.248 ns (typical, a port output; core_clk +2.948), +0.030 ns (fast, a port output; core_clk +3.433); shift +0.367, +2.036, +2.197 ns |
 | Hold, slow and fast corners, all modes | slack >= 0 | +0.073 ns worst (fast), +0.075 ns (slow) | signoff-06 | closed | +0.052 ns worst (fast), +0.079 ns (slow) |
-| Port outputs | 4.5 / -1.0 ns into 10 pF | setup +0.091 ns (fast, `host_data[2]`), hold +0.075 ns (slow, `m0_data[6]`) | signoff-06 | closed | setup -0.022 ns (fast, `host_data[3]`), hold +0.103 ns (slow, `m2_data[1]`) |
+| Port outputs | 4.5 / -1.0 ns into 10 pF | setup +0.091 ns (fast, `host_data[2]`), hold +0.075 ns (slow, `m0_data[6]`) | signoff-06 | closed | setup +0.030 ns (fast, `host_data[4]`), hold +0.103 ns (slow, `m2_data[1]`) |
 | Port register skew | within 0.5 ns of the mean (with macros) | io_clk port registers 0.472 ns (mbist, slow), 0.436 ns (func, slow), 0.28 ns (typical), 0.22 ns (fast); shift core_clk 1.22 ns against 1.5 ns | signoff-06 | closed | clocks check passes (45 of 45 items) |
 | Clock pin slew | 150 ps at typical | 114 ps worst | signoff-06 | closed | clocks check passes |
-| Slew, capacitance, fanout | Liberty and SDC limits | slew and fanout met; capacitance over on 46 to 48 pad pins (10.29 pF against their 10 pF tables) and a few others | signoff-06 | open | slew and fanout met; capacitance over on 45 to 50 pad pins (10.28 to 10.29 pF) and up to five core pins (345 fF against 300 fF worst) |
+| Slew, capacitance, fanout | Liberty and SDC limits | slew and fanout met; capacitance over on 46 to 48 pad pins (10.29 pF against their 10 pF tables) and a few others | signoff-06 | open | slew and fanout met; capacitance over on 45 pad pins (10.28 to 10.29 pF), and on five core pins at the slow corner and one at typical (340 fF against 300 fF worst) |
 | Map decision | within 5 core cycles | 4 cycles on every step (`make check-map-decision`) | signoff-06 (own check) | closed | own check passes |
 | XOR of a rebuilt window | at most 512 cycles | 259 cycles (`FIGURE xor_window_cycles`) | signoff-06 (bench) | closed | bench passes (21 of 21) |
 | MBIST March pass over nine macros | at most 30,000 cycles | 5,130 cycles, result read over the host port; planted faults found in every macro and port | signoff-06 (bench), `runs/mbist-1.0.rst` | closed | bench passes (21 of 21); planted faults found (own check) |
 | Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 21 of 21 bench items; 98.3% lines, 98.0% branches; 26 of 30 and 17 of 20 mutants in signoff-06; 25 of 30 in signoff-04, signoff-05 and every run on the present machine | signoff-06, CI run of e91a627 | open (25 of 30 on the present machine) | 21 of 21 bench items; coverage passes; 25 of 30 mutants |
 | Equivalence, RTL match, gate simulation, crossings, structure, LVS | pass | all pass | signoff-06 | closed | all pass (LVS 27 of 27 items) |
-| Core utilization | 53% | 53.6% on the finished chip | signoff-06 | closed | 53.8% on the finished chip (cells 1,019,067 um2, SRAMs 769,757 um2) |
+| Core utilization | 53% | 53.6% on the finished chip | signoff-06 | closed | 53.8% on the finished chip (cells 1,019,138 um2, SRAMs 769,757 um2) |
 | Core aspect and die | height 1.4 x width; die at most 6,730,000 um2 | core 1,541.76 x 2,158.38 um (1.400), die 2,302 x 2,919 um (6,719,538 um2) | signoff-06 | closed | same outline |
 | Scan | 8 chains within 10% | 8 chains of 1,008 to 1,009 flops; every chain shifts on the final netlist (`make check-scan-shift`) | signoff-06 (own check) | closed | 8 chains of 1,008 to 1,009 flops; every chain shifts (own check) |
 | Static IR drop | 3% per rail | 0.59% (7.04 mV) | signoff-06 | closed | ir check passes (2 of 2 items) |
@@ -79,8 +80,9 @@ The closure since release 1.0, each with its run:
 - The resets run puts an `rst_n` pulse in the middle of an m1 packet with the port clocks stopped, and checks that no
   pad is driven until the clocks return (Pennant-RBC Verification, section 1.2).
 
-Since release 1.1 (one full run of the present flow, signoff-07). Release 1.1's flow was rebuilt from an empty build folder on the present
-machine, and its figures came out as in signoff-06 (record `rebuild-01`):
+Since release 1.1 (a full run of the present flow from an empty build folder, signoff-07, and its final ECO stage
+again, signoff-08). Release 1.1's flow was rebuilt from an empty build folder on the present machine, and its
+figures came out as in signoff-06 (record `rebuild-01`):
 
 - The timing models relate each forwarded clock pin to `io_clk`. In releases 1.0 and 1.1 those arcs were related to
   the pin itself, because the constraints define the forwarded clock there (record `views-01`).
@@ -98,6 +100,11 @@ machine, and its figures came out as in signoff-06 (record `rebuild-01`):
 - The final ECO stage gives output pins short of 0.10 ns of slow hold a delay cell, within the fast setup that it
   measures in a session of its own: the port ECO's new launch taps had left `host_data[6]` at -0.041 ns. Port output
   hold in signoff-07 is +0.103 ns at the slow corner.
+- The final ECO stage sizes drive strength on the sign-off extraction, each trial timed on the extracted wires,
+  which a resize keeps: core paths under 0.15 ns of slow setup in a slow session, kept where fast hold stays 0.06 ns,
+  and port outputs under 0.10 ns of fast setup, kept where slow hold stays. `repair_timing` on the routed chip had
+  sized nothing, since it times a resized cell's nets without wire. Signoff-07's two misses closed: slow setup from
+  -0.025 to +0.147 ns, fast output setup from -0.022 to +0.030 ns (record `signoff-08`).
 - The mutant bar is listed as a miss again, since on the present machine sign-off's analysis of survivor 23 cannot
   finish within its CPU limit (record `mutants-01`).
 
@@ -106,19 +113,11 @@ enables in the stage clock switches (section 3), flow timing on the sign-off ext
 macro-pin buffers, port hold on the sign-off extraction, receive-clock roots within the fanout limit, the fill stage,
 and the core sized for 53% on the finished chip.
 
-Open in the present flow (run signoff-07; each has a row in `signoff/pending` with its figure and cause, after one
-attempt, and with those rows the run's slack check reads OPEN, `signoff run --only slack` on its database):
-
-- Setup at the slow corner in func and mbist, -0.025 ns on two endpoints of the command table's scan compare
-  (`scan1_index[0]` to `scan2_same_pair`). The timing ECO's last func round reached +0.06 ns before routing its
-  changes, against a margin of 0.20 ns.
-- Output setup at the fast corner, -0.022 ns on `host_data[3]`'s pad enable (`u_port_host.launch_frame_oe`). The host
-  enable pins keep at least 0.22 ns of slow hold, so a faster enable tree fits the window; no stage builds one yet.
-
 Open (each with its figure and cause in `signoff/pending`):
 
 - Capacitance of the pad pins, 10.29 pF against 10 pF. The board's 10 pF stays as the specification gives it, and no
-  bidirectional pad of the kit is characterized above 10 pF.
+  bidirectional pad of the kit is characterized above 10 pF. Five core pins also stand over their 300 fF limit at the
+  slow corner (340 fF worst in signoff-08); from ee12f0d the final ECO stage buffers them, in no sign-off run yet.
 - Routing: `top_layer` counts the port of every signal pad, whose pin is its bond pad on TopMetal2, as a signal net
   above Metal5. This is a fault of the command (a `tool:` row), tried again with signoff 1.6d on the rebuild after
   release 1.1 (same 61 items). The own check
@@ -133,7 +132,9 @@ Open (each with its figure and cause in `signoff/pending`):
 Known weaknesses, none of them failing a check of its own:
 
 - The m0 port's output hold at the slow corner keeps +0.075 ns and the host port's setup at the fast corner +0.091
-  ns. Each is the narrow side of a window that the forwarded clock's delay cells cannot widen.
+  ns in release 1.1; in signoff-08 the host port's fast setup keeps +0.030 ns (`host_data[4]`'s enable) and port
+  output hold +0.103 ns. Each is the narrow side of a window that the forwarded clock's delay cells cannot widen; the
+  final ECO's port sizes lose two to three times their fast setup gain in slow hold, so six of nine were undone.
 - The mutant check's figure depends on the machine: where sign-off's analysis of survivor 23 finishes within its CPU
   limit, the check catches 26 of 30 and then fails on the pending row as stale. On the present machine it did not
   finish in the CI run of e91a627 or in three mutants-only runs.
@@ -198,8 +199,8 @@ Other targets: `make synth`, `floorplan`, `scan`, `pdn`, `place`, `timing`, `che
 `model-faults`, the back-end stages `cts`, `repair`, `grt`, `drt`, `eco` (forwarded-clock delay and port hold on the
 routed chip), `postroute` (slew, capacitance, setup and hold repair, one mode at a time, on the sign-off extraction),
 `port-eco` (launch taps, forwarded-clock delay and clock pin slew, measured on the sign-off extraction at three
-corners), `timing-eco` (two more repair rounds over every mode), `final-eco` (launch inverters, slew buffers and output
-hold cells on the extracted chip), `finish`, `gds` (seal ring and merge), `fill`, `views`,
+corners), `timing-eco` (two more repair rounds over every mode), `final-eco` (drive sizes, launch inverters, slew and
+capacitance buffers and output hold cells on the extracted chip), `finish`, `gds` (seal ring and merge), `fill`, `views`,
 `reports` (timing reports of each mode and corner), `timing-excerpts`, and `slack` (the flow's slack by mode and
 corner). Each flow stage saves a database under `FLOW_DIR` and is redone only when the content of its inputs or its
 command changes. `python3 scripts/added_cells.py` tabulates the cells that each stage added.
