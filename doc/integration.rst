@@ -66,8 +66,9 @@ The timing corners are 1.08 V and 3.0 V at 125 C (slow), 1.2 V and 3.3 V at 25 C
 
 Sign-off measures the power on the testbench's sustained workload with extracted parasitics, and the static drop of
 the core grid fed at the three VDD and three VSS pads, one feed point on the core ring in front of each pad. The limit
-is a static drop of 3% on each rail, 36 mV on VDD and on VSS. Release 1.1 (run signoff-06) drops 7.04 mV (0.59%)
-and draws 252.4 mW on the workload, 164.1 mW of it in the pads and 45.5 mW in the clock trees.
+is a static drop of 3% on each rail, 36 mV on VDD and on VSS. Release 1.2 (run signoff-09) drops 7.49 mV (0.62%,
+VSS) and draws 256.7 mW on the workload, 164.1 mW of it in the pads and 49.7 mW in the clock trees (release 1.1, run
+signoff-06: 7.04 mV, 252.4 mW).
 
 Most of the power is drawn from IOVDD, because every port output drives 10 pF at 3.3 V (about 115 mW on IOVDD
 against about 50 mW on VDD at full load, estimate of the Pennant-RBC Design Specification, section 9.1). The current
@@ -540,11 +541,11 @@ Timing reports            Section 8.2                                 ``make rep
 ========================  ==========================================  ================  ================================
 
 ``make views-check`` runs after ``make signoff`` and runs every comparison before a failing one fails the target.
-In release 1.1 (run signoff-06) the netlist view passed sign-off's equivalence, gate simulation and LVS checks, and
+In release 1.2 (run signoff-09) the netlist view passed sign-off's equivalence, gate simulation and LVS checks, and
 the GDS view its DRC and LVS checks. ``make views-check`` passed: the netlist equals the finish stage's, each SPEF view
-equals sign-off's extraction of its corner, and each written SDC times the slow corner as the committed one does. The
-Liberty comparison was added after release 1.1. On the rebuild of the release database (run rebuild-01) it agreed at
-all three corners, 24 items each within 0.01 ps; the rest of ``make views-check`` was not run on that build.
+equals sign-off's extraction of its corner, each timing model agrees with the chip's own timing of its corner (24
+items at each corner, none beyond 5 ps), and each written SDC times the slow corner as the committed one does
+(record ``release-1.2``).
 
 The timing model holds arcs only for the pure inputs and outputs (clocks, ``rst_n``, ``alert`` and the forwarded
 clocks). The timing model writer of the installed OpenROAD skips bidirectional pins, so the 45 ``P_data`` and
@@ -609,26 +610,26 @@ reports, holding the summary and the worst setup and hold path.
 9. Limitations
 ==============
 
-The design is not signed off. Release 1.1 is run signoff-06, and its misses stand in the sign-off pending list. Those
+The design is not signed off. Release 1.2 is run signoff-09, and its misses stand in the sign-off pending list. Those
 that bear on the chip's use are listed in the following table.
 
 ======================================================  ==================================================  ==========
 Limitation                                              Figure                                              Run
 ======================================================  ==================================================  ==========
-Capacitance of the pad pins                             10.29 pF against the 10 pF of the bidirectional     signoff-06
+Capacitance of the pad pins                             10.29 pF against the 10 pF of the bidirectional     signoff-09
                                                         pads' tables (board load 10 pF plus bond pad)
-Output setup of the host port at the fast corner        +0.091 ns on ``host_data[2]`` (met, narrow)         signoff-06
-Output hold of m0 at the slow corner                    +0.075 ns on ``m0_data[6]`` (met, narrow)           signoff-06
-Port register skew (io_clk), m2                         0.472 ns from the mean at the slow corner against    signoff-06
-                                                        0.5 ns (met, narrow)
-Mutants caught by the testbench                         25 of 30 against 26 (26 of 30 in signoff-06)         CI, e91a627
+Output setup of the host port at the fast corner        +0.030 ns on ``host_data[4]`` (met, narrow)         signoff-09
+Output hold at the slow corner                          +0.103 ns on ``m2_data[1]`` (met)                   signoff-09
+Port register skew (io_clk), m0                         0.393 ns from the mean at the slow corner against    signoff-09
+                                                        0.5 ns (met)
+Mutants caught by the testbench                         25 of 30 against 26 (26 of 30 in signoff-06)         signoff-09
 Simultaneous switching of a port's outputs into 10 pF   Not measured                                        none
 IR drop of the pad ring (IOVDD, IOVSS)                  Not measured                                        none
 Scan capture simulation                                 Not measured                                        none
 ======================================================  ==================================================  ==========
 
 Sign-off's ``top_layer`` item counts the port of every signal pad, whose pin is the bond pad on TopMetal2, as a
-signal net above Metal5. The project's own check of the final database of run signoff-06 found no routed signal wire
+signal net above Metal5. The project's own check of the final database of run signoff-09 found no routed signal wire
 above Metal5. The following hold by design or by the tools:
 
 * The timing model has no arcs on the 45 bidirectional pins (section 8.1).

@@ -1,4 +1,4 @@
-# Pennant-RBC, release 1.1 (built from commit 5edbb38)
+# Pennant-RBC, release 1.2 (built from commit ee12f0d)
 
 Pennant-RBC is the scrub and rebuild engine of a stand-alone SATA RAID-5 bridge, built as one flat IHP SG13G2 chip
 with its pad ring (73 bonded pads, 100-lead QFP). It sits between a host-side SATA link chip and four drive-side link
@@ -6,67 +6,63 @@ chips on 8-bit half-duplex 100 MHz ports, maps host sectors onto three RAID-5 me
 rebuilds a failed member onto the hot spare in the background, scrubs parity, and serves reads of unrebuilt regions
 by reconstruction. The core runs at 137 MHz (7.299 ns) with nine SRAM macros, memory BIST and eight scan chains.
 
-![Release 1.1 GDS with fill and the top metals hidden, run signoff-06](runs/release-1.1.png)
+![Release 1.2 GDS with fill and the top metals hidden, run signoff-09](runs/release-1.2.png)
 
-Release 1.1 is **not signed off**. Its database is run signoff-06, built by make from an empty build folder with the
-flow of commit 5edbb38 (record `runs/release-1.1.rst`). `make signoff` ended SIGNOFF FAIL with 26 checks passed, open
-on electrical (pad pin capacitance) and routing (`top_layer`, a fault of the command), and failed on mutants only
-because that run caught 26 of 30 mutants, the bar, while the pending list then still carried the bar as a miss. On the
-present machine the mutant check caught 25 of 30 in each of five runs (section 2), so the bar is listed as a miss
-again, and the same results give SIGNOFF OPEN on mutants, electrical and routing. The misses stand in
-`signoff/pending`, one row each. The chip was carried from the RTL of commit 590defa (frozen) with one later change
-(section 3) through synthesis, scan, floorplan, power grid, placement, clock trees, repair, global and detailed
-routing, the eco, postroute, port ECO, timing ECO and final ECO stages, seal ring and fill to a GDS, the hand-off
-views and the timing reports. Timing is flat, since the chip has one level.
+Release 1.2 is **not signed off**. Its database is run signoff-09, made by the flow of commit ee12f0d (record
+`runs/release-1.2.rst`): the build folder of run signoff-07, which commit 28d4297 built from an empty folder,
+restarted at the final ECO stage, the stages before it being unchanged in content. `make signoff` ended SIGNOFF OPEN
+with 26 checks passed: setup and hold are met in every mode and corner, DRC and LVS pass, and every own check passes.
+What is open stands in `signoff/pending`, one row each: electrical (45 pad pins at 10.29 pF against the 10 pF of the
+pads' delay tables, under the specification's board load), routing (`top_layer`, a fault of the command) and mutants
+(25 of 30 against 26 on the present machine). The chip was carried from the RTL of commit 590defa (frozen) with one
+later change (section 3) through synthesis, scan, floorplan, power grid, placement, clock trees, repair, global and
+detailed routing, the eco, postroute, port ECO, timing ECO and final ECO stages, seal ring and fill to a GDS, the
+hand-off views and the timing reports. Timing is flat, since the chip has one level.
 
-The present flow reads the standard-cell Liberty that sign-off reads, in every stage, and its own timing report of
-the finished chip equals sign-off's worst setup and hold in every mode and corner to the picosecond. Its last full
-sign-off run, signoff-08 (flow of commit de5480b, record `runs/signoff-08.rst`), restarted the build of signoff-07 at
-the final ECO stage, which now sizes drive strength on the sign-off extraction. It meets setup and hold in every mode
-and corner (setup +0.147 ns at slow, +0.030 ns at fast on a port output; hold +0.052 ns), and DRC, LVS and the own
-checks pass. `make signoff` ended SIGNOFF FAIL with 25 checks passed only because the two slack rows that
-signoff-07 had left in `signoff/pending` were then stale; with them removed, sign-off's slack check on the same
-database passes (`--only slack`), and the run's other failures all fall under pending rows (mutants, routing and
-electrical), as in release 1.1. It is not a release, and release 1.1 stays the database of record.
+Release 1.2's flow reads the standard-cell Liberty that sign-off reads, and its own timing report of the finished
+chip equals sign-off's worst setup and hold in every mode and corner to the picosecond. Release 1.1 (run signoff-06,
+commit 5edbb38, record `runs/release-1.1.rst`) had the same open classes, with more slack and a flow that read up to
+0.152 ns less slack than sign-off.
 
 ## 1. Targets and Results
 
 The specification's targets and the measured figures are listed in the following table. Figures come from run
-signoff-06, the release database, unless another run is named. The last column gives run signoff-08, the present
-flow's last full sign-off run (commit de5480b), where it was measured.
+signoff-09, the release database, unless another run is named. The last column gives release 1.1 (run signoff-06).
 
-| Target | Specification | Measured | Run | State | Present flow, signoff-08 |
+| Target | Specification | Measured | Run | State | Release 1.1, signoff-06 |
 |---|---|---|---|---|---|
-| Core clock, setup, 5% OCV, all modes | 137 MHz (7.299 ns), slack >= 0 | func and mbist +0.256 ns (slow), +0.198 ns (typical), +0.091 ns (fast); shift +0.412, +2.152, +2.295 ns | signoff-06 | closed | func and mbist +0.147 ns (slow), +0.248 ns (typical, a port output; core_clk +2.948), +0.030 ns (fast, a port output; core_clk +3.433); shift +0.367, +2.036, +2.197 ns |
-| Hold, slow and fast corners, all modes | slack >= 0 | +0.073 ns worst (fast), +0.075 ns (slow) | signoff-06 | closed | +0.052 ns worst (fast), +0.079 ns (slow) |
-| Port outputs | 4.5 / -1.0 ns into 10 pF | setup +0.091 ns (fast, `host_data[2]`), hold +0.075 ns (slow, `m0_data[6]`) | signoff-06 | closed | setup +0.030 ns (fast, `host_data[4]`), hold +0.103 ns (slow, `m2_data[1]`) |
-| Port register skew | within 0.5 ns of the mean (with macros) | io_clk port registers 0.472 ns (mbist, slow), 0.436 ns (func, slow), 0.28 ns (typical), 0.22 ns (fast); shift core_clk 1.22 ns against 1.5 ns | signoff-06 | closed | clocks check passes (45 of 45 items) |
-| Clock pin slew | 150 ps at typical | 114 ps worst | signoff-06 | closed | clocks check passes |
-| Slew, capacitance, fanout | Liberty and SDC limits | slew and fanout met; capacitance over on 46 to 48 pad pins (10.29 pF against their 10 pF tables) and a few others | signoff-06 | open | slew and fanout met; capacitance over on 45 pad pins (10.28 to 10.29 pF), and on five core pins at the slow corner and one at typical (340 fF against 300 fF worst) |
-| Map decision | within 5 core cycles | 4 cycles on every step (`make check-map-decision`) | signoff-06 (own check) | closed | own check passes |
-| XOR of a rebuilt window | at most 512 cycles | 259 cycles (`FIGURE xor_window_cycles`) | signoff-06 (bench) | closed | bench passes (21 of 21) |
-| MBIST March pass over nine macros | at most 30,000 cycles | 5,130 cycles, result read over the host port; planted faults found in every macro and port | signoff-06 (bench), `runs/mbist-1.0.rst` | closed | bench passes (21 of 21); planted faults found (own check) |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 21 of 21 bench items; 98.3% lines, 98.0% branches; 26 of 30 and 17 of 20 mutants in signoff-06; 25 of 30 in signoff-04, signoff-05 and every run on the present machine | signoff-06, CI run of e91a627 | open (25 of 30 on the present machine) | 21 of 21 bench items; coverage passes; 25 of 30 mutants |
-| Equivalence, RTL match, gate simulation, crossings, structure, LVS | pass | all pass | signoff-06 | closed | all pass (LVS 27 of 27 items) |
-| Core utilization | 53% | 53.6% on the finished chip | signoff-06 | closed | 53.8% on the finished chip (cells 1,019,138 um2, SRAMs 769,757 um2) |
-| Core aspect and die | height 1.4 x width; die at most 6,730,000 um2 | core 1,541.76 x 2,158.38 um (1.400), die 2,302 x 2,919 um (6,719,538 um2) | signoff-06 | closed | same outline |
-| Scan | 8 chains within 10% | 8 chains of 1,008 to 1,009 flops; every chain shifts on the final netlist (`make check-scan-shift`) | signoff-06 (own check) | closed | 8 chains of 1,008 to 1,009 flops; every chain shifts (own check) |
-| Static IR drop | 3% per rail | 0.59% (7.04 mV) | signoff-06 | closed | ir check passes (2 of 2 items) |
-| Power | estimate | 252.4 mW on the workload, 164.1 mW of it in the pads and 45.5 mW in the clock trees | signoff-06 | - | 256.7 mW on the workload |
-| Keep-out | square of 15% of core width, south-west | 231.26 um, no cells, macros or signal wires (own check) | signoff-06 | closed | 231.26 um, no cells, macros or signal wires (own check) |
-| Routing on Metal1 to Metal5, antennas | clean | no router marker, no antenna violation, no routed signal wire above Metal5 (own check; sign-off's `top_layer` counts the pad ports on the bond pads) | signoff-06 | closed (`top_layer` a fault of the command) | no router marker, antenna passes; `top_layer` the same 61 bond-pad ports |
-| GDS with seal ring and fill, DRC | clean | no marker of the kit's deck | signoff-06 | closed | no marker of the kit's deck (drc 3 of 3 items) |
+| Core clock, setup, 5% OCV, all modes | 137 MHz (7.299 ns), slack >= 0 | func and mbist +0.139 ns (slow), +0.248 ns (typical, a port output; core_clk +2.948), +0.030 ns (fast, a port output; core_clk +3.433); shift +0.386, +2.036, +2.197 ns | signoff-09 | closed | func and mbist +0.256 ns (slow), +0.198 ns (typical), +0.091 ns (fast); shift +0.412, +2.152, +2.295 ns |
+| Hold, slow and fast corners, all modes | slack >= 0 | +0.052 ns worst (fast), +0.079 ns (slow) | signoff-09 | closed | +0.073 ns worst (fast), +0.075 ns (slow) |
+| Port outputs | 4.5 / -1.0 ns into 10 pF | setup +0.030 ns (fast, `host_data[4]`), hold +0.103 ns (slow, `m2_data[1]`) | signoff-09 | closed | setup +0.091 ns (fast, `host_data[2]`), hold +0.075 ns (slow, `m0_data[6]`) |
+| Port register skew | within 0.5 ns of the mean (with macros) | io_clk port registers 0.393 ns (mbist, slow), 0.360 ns (func, slow), 0.256 ns (typical), 0.202 ns (fast); shift core_clk 1.274 ns against 1.5 ns | signoff-09 | closed | io_clk 0.472 ns (mbist, slow), 0.436 ns (func, slow), 0.28 ns (typical), 0.22 ns (fast); shift 1.22 ns |
+| Clock pin slew | 150 ps at typical | 97 ps worst | signoff-09 | closed | 114 ps |
+| Slew, capacitance, fanout | Liberty and SDC limits | slew and fanout met; capacitance over on 45 pad pins at every corner (10.28 to 10.29 pF against their 10 pF tables), on no core pin | signoff-09 | open | capacitance over on 46 to 48 pad pins and a few core pins |
+| Map decision | within 5 core cycles | 4 cycles on every step (`make check-map-decision`) | signoff-09 (own check) | closed | 4 cycles |
+| XOR of a rebuilt window | at most 512 cycles | 259 cycles (`FIGURE xor_window_cycles`) | signoff-09 (bench) | closed | 259 cycles |
+| MBIST March pass over nine macros | at most 30,000 cycles | 5,130 cycles, result read over the host port; planted faults found in every macro and port | signoff-09 (bench, own check), `runs/mbist-1.0.rst` | closed | 5,130 cycles |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 21 of 21 bench items; 98.3% lines, 98.0% branches; 25 of 30 and 17 of 20 mutants (25 of 30 in every run on the present machine) | signoff-09 | open (25 of 30 on the present machine) | 21 of 21; 98.3%, 98.0%; 26 of 30 and 17 of 20 |
+| Equivalence, RTL match, gate simulation, crossings, structure, LVS | pass | all pass (LVS 27 of 27 items) | signoff-09 | closed | all pass |
+| Core utilization | 53% | 53.8% on the finished chip (cells 1,019,178 um2, SRAMs 769,757 um2), 49.9% at placement | signoff-09 | closed | 53.6% |
+| Core aspect and die | height 1.4 x width; die at most 6,730,000 um2 | core 1,541.76 x 2,158.38 um (1.400), die 2,302 x 2,919 um (6,719,538 um2) | signoff-09 | closed | same outline |
+| Scan | 8 chains within 10% | 8 chains of 1,008 to 1,009 flops; every chain shifts on the final netlist (`make check-scan-shift`) | signoff-09 (own check) | closed | same |
+| Static IR drop | 3% per rail | 0.62% (7.49 mV, VSS) | signoff-09 | closed | 0.59% (7.04 mV) |
+| Power | estimate | 256.7 mW on the workload, 164.1 mW of it in the pads and 49.7 mW in the clock trees | signoff-09 | - | 252.4 mW, 164.1 mW pads, 45.5 mW clock trees |
+| Keep-out | square of 15% of core width, south-west | 231.26 um, no cells, macros or signal wires (own check) | signoff-09 | closed | same |
+| Routing on Metal1 to Metal5, antennas | clean | no router marker, no antenna violation, no routed signal wire above Metal5 (own check; sign-off's `top_layer` counts the pad ports on the bond pads) | signoff-09 | closed (`top_layer` a fault of the command) | same |
+| GDS with seal ring and fill, DRC | clean | no marker of the kit's deck (drc 3 of 3 items) | signoff-09 | closed | same |
 
 ## 2. What Is Closed and What Is Open
 
 Closed: the interface specification, the plan, two Murphi protocol models (`make model`), the full-size RTL, the
 self-checking bench with its reference model, the constraints for `func`, `shift` and `mbist`, the flow from RTL to
-a filled GDS with its seal ring and the hand-off views (`make views`) and reports (`make reports`). In run signoff-06 the checks lock, design, size, structure, placement, antenna, grid, bench, equiv, crossings, parasitics, corners, slack, coverage, macros, clocks, constrained, exceptions, sdc, gatesim, power, ir, rtl, lvs, drc and goals pass. The
+a filled GDS with its seal ring and the hand-off views (`make views`) and reports (`make reports`). In run signoff-09
+the checks lock, design, size, structure, placement, antenna, grid, bench, equiv, crossings, parasitics, corners,
+slack, coverage, macros, clocks, constrained, exceptions, sdc, gatesim, power, ir, rtl, lvs, drc and goals pass. The
 project's own checks pass on the release database: floorplan and utilization with their routed cases, scan shift,
 four-state reset, map decision, MBIST faults, power feed points and the stage clock switch alone (results in
-`runs/release-1.1.rst`).
+`runs/release-1.2.rst`).
 
-The closure since release 1.0, each with its run:
+The closure from release 1.0 to release 1.1, each with its run:
 
 - The port ECO stage sets the io_clk launch taps again on the routed tree, measured on the sign-off extraction at the
   three corners, and chooses the forwarded clock's delay from the pins' measured windows (record `port-eco-01`). The
@@ -80,9 +76,9 @@ The closure since release 1.0, each with its run:
 - The resets run puts an `rst_n` pulse in the middle of an m1 packet with the port clocks stopped, and checks that no
   pad is driven until the clocks return (Pennant-RBC Verification, section 1.2).
 
-Since release 1.1 (a full run of the present flow from an empty build folder, signoff-07, and its final ECO stage
-again, signoff-08). Release 1.1's flow was rebuilt from an empty build folder on the present machine, and its
-figures came out as in signoff-06 (record `rebuild-01`):
+Release 1.2, since release 1.1 (a full run of the present flow from an empty build folder, signoff-07, and its
+final ECO stage again, signoff-08 and signoff-09). Release 1.1's flow was rebuilt from an empty build folder on the
+present machine first, and its figures came out as in signoff-06 (record `rebuild-01`):
 
 - The timing models relate each forwarded clock pin to `io_clk`. In releases 1.0 and 1.1 those arcs were related to
   the pin itself, because the constraints define the forwarded clock there (record `views-01`).
@@ -105,6 +101,9 @@ figures came out as in signoff-06 (record `rebuild-01`):
   and port outputs under 0.10 ns of fast setup, kept where slow hold stays. `repair_timing` on the routed chip had
   sized nothing, since it times a resized cell's nets without wire. Signoff-07's two misses closed: slow setup from
   -0.025 to +0.147 ns, fast output setup from -0.022 to +0.030 ns (record `signoff-08`).
+- The final ECO stage buffers core pins over their capacitance limit, as it does slew violators: the five core pins
+  over 300 fF at the slow corner in signoff-08 (340 fF worst) are within their limits in signoff-09, where only pad
+  pins remain over (record `release-1.2`).
 - The mutant bar is listed as a miss again, since on the present machine sign-off's analysis of survivor 23 cannot
   finish within its CPU limit (record `mutants-01`).
 
@@ -116,8 +115,7 @@ and the core sized for 53% on the finished chip.
 Open (each with its figure and cause in `signoff/pending`):
 
 - Capacitance of the pad pins, 10.29 pF against 10 pF. The board's 10 pF stays as the specification gives it, and no
-  bidirectional pad of the kit is characterized above 10 pF. Five core pins also stand over their 300 fF limit at the
-  slow corner (340 fF worst in signoff-08); from ee12f0d the final ECO stage buffers them, in no sign-off run yet.
+  bidirectional pad of the kit is characterized above 10 pF. No core pin is over its limit in signoff-09.
 - Routing: `top_layer` counts the port of every signal pad, whose pin is its bond pad on TopMetal2, as a signal net
   above Metal5. This is a fault of the command (a `tool:` row), tried again with signoff 1.6d on the rebuild after
   release 1.1 (same 61 items). The own check
@@ -131,15 +129,19 @@ Open (each with its figure and cause in `signoff/pending`):
 
 Known weaknesses, none of them failing a check of its own:
 
-- The m0 port's output hold at the slow corner keeps +0.075 ns and the host port's setup at the fast corner +0.091
-  ns in release 1.1; in signoff-08 the host port's fast setup keeps +0.030 ns (`host_data[4]`'s enable) and port
-  output hold +0.103 ns. Each is the narrow side of a window that the forwarded clock's delay cells cannot widen; the
-  final ECO's port sizes lose two to three times their fast setup gain in slow hold, so six of nine were undone.
+- The host port's setup at the fast corner keeps +0.030 ns (`host_data[4]`'s pad enable) and port output hold +0.103
+  ns at the slow corner (release 1.1: +0.091 and +0.075 ns). Each is the narrow side of a window that the forwarded
+  clock's delay cells cannot widen; the final ECO's port sizes lose two to three times their fast setup gain in slow
+  hold, so six of the nine chosen at the fast corner were undone (record `signoff-08`).
+- The slow setup margin is +0.139 ns (release 1.1: +0.256 ns). The flow now repairs against sign-off's own figures,
+  where release 1.1's flow read up to 0.15 ns more delay at the slow corner and so repaired further. The launch
+  leaves of the command table arrive up to 0.58 ns after their capture leaves, since a tree buffer
+  (`clkbuf_7_91__f_core_clk_in_regs`) stands about 300 um from its leaf buffers.
 - The mutant check's figure depends on the machine: where sign-off's analysis of survivor 23 finishes within its CPU
   limit, the check catches 26 of 30 and then fails on the pending row as stale. On the present machine it did not
-  finish in the CI run of e91a627 or in three mutants-only runs.
-- The io_clk port registers of m2 lie 0.472 ns from the mean at the slow corner, 28 ps inside the limit. The earliest
-  tree net that reaches the south-west lies in the centre of the core.
+  finish in the CI run of e91a627, in three mutants-only runs, or in signoff-07 to signoff-09.
+- The io_clk port registers lie up to 0.393 ns from the mean at the slow corner (m0, mbist), 107 ps inside the limit
+  (release 1.1: m2 at 0.472 ns).
 - The clock tree stage sets its taps and chains on placement parasitics, and the port ECO stage corrects the launch
   taps afterwards. Several SRAM and switch groups miss their targets at the clock tree stage (`clock_taps.txt`), and
   hold cells make up the rest.
@@ -217,4 +219,4 @@ command changes. `python3 scripts/added_cells.py` tabulates the cells that each 
 | `signoff/` | Sign-off configuration, locked limits, pending list |
 | `scripts/`, `tests/` | Own checks (floorplan and scan targets, power feed points, scan shift, four-state reset, map decision, MBIST faults, stage clock switch), their benches and bad inputs in `tests/cases/` |
 | `doc/` | Plan, interface specification, integration notes, constraints, protocol models, verification, design review |
-| `runs/` | Run table, run records (release 1.1 in `release-1.1.rst`, release 1.0 in `release-1.0.rst`, `scan-1.0.rst`, `mbist-1.0.rst`), layout pictures, timing excerpts (`timing-release/`) and the sign-off figures (`signoff.csv`) |
+| `runs/` | Run table, run records (release 1.2 in `release-1.2.rst`, release 1.1 in `release-1.1.rst`, release 1.0 in `release-1.0.rst`, `scan-1.0.rst`, `mbist-1.0.rst`), layout pictures, timing excerpts (`timing-release/`) and the sign-off figures (`signoff.csv`) |

@@ -47,6 +47,7 @@ utilization over the core (cells and SRAMs).
 | flow-signoff-01 | 1541.76 x 2158.38 | sign-off's slack check and the flow's report on the port ECO database of the rebuild after release 1.1; flow report again with the platform's Liberty | -0.403 (sign-off), -0.553 (flow), -0.403 (flow, platform Liberty) | - | - | - | - | - | [flow-signoff-01](flow-signoff-01.rst) |
 | signoff-07 | 1541.76 x 2158.38 | full flow of 28d4297 (sign-off's Liberty) from an empty build folder, full sign-off (SIGNOFF FAIL on slack) | -0.025 (func, slow); port outputs -0.022 (fast); flow's report equal | -0.031 | +0.052 | 0 | 0 (kit deck and router) | 1,788,824 (design), 53.8% | [signoff-07](signoff-07.rst) |
 | signoff-08 | 1541.76 x 2158.38 | final ECO drive sizes (de5480b) on signoff-07's build, finish to views, full sign-off (SIGNOFF FAIL only on the two stale slack rows; slack alone PASS after their removal) | +0.147 (func, slow); port outputs +0.030 (fast); flow's report equal | 0.000 | +0.052 | 0 | 0 (kit deck and router) | 1,788,895 (design), 53.8% | [signoff-08](signoff-08.rst) |
+| signoff-09 | 1541.76 x 2158.38 | final ECO capacitance buffers (ee12f0d) on signoff-07's build, finish to views, full sign-off (SIGNOFF OPEN, release 1.2) | +0.139 (func, slow); port outputs +0.030 (fast); flow's report equal | 0.000 | +0.052 | 0 | 0 (kit deck and router) | 1,788,935 (design), 53.8% | [release-1.2](release-1.2.rst) |
 
 The RTL changed between runs: 42,818 cells at place-02, 43,564 at place-03,
 43,393 at place-04, 36,713 at place-05 and place-06, 37,043 at place-07 and
@@ -61,7 +62,7 @@ before the clock tree.
 Timing excerpts by mode and corner: the worst setup and hold path of each
 mode and corner of the full sign-off runs are in `timing-signoff-01/` and
 `timing-signoff-02/`, and the summaries and worst paths of the release
-database (run signoff-06, `make reports`) in `timing-release/` (cut from the run's reports by
+database (release 1.2, run signoff-09, `make reports`) in `timing-release/` (cut from the run's reports by
 `scripts/timing_excerpts.sh`). Summaries by clock from the flow's own
 reports are in `timing-cts-02/` (placement parasitics), `timing-route-01/`
 and `timing-eco-02/` (extracted, SPEF read back), from `make slack`.
