@@ -610,8 +610,9 @@ reports, holding the summary and the worst setup and hold path.
 9. Limitations
 ==============
 
-The design is not signed off. Release 1.2 is run signoff-09, and its misses stand in the sign-off pending list. Those
-that bear on the chip's use are listed in the following table.
+The design is not signed off. Release 1.2 is run signoff-09 (run signoff-10 built the same flow again from an empty
+build folder, with the same figures), and its misses stand in the sign-off pending list. Those that bear on the chip's
+use are listed in the following table.
 
 ======================================================  ==================================================  ==========
 Limitation                                              Figure                                              Run

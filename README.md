@@ -10,8 +10,10 @@ by reconstruction. The core runs at 137 MHz (7.299 ns) with nine SRAM macros, me
 
 Release 1.2 is **not signed off**. Its database is run signoff-09, made by the flow of commit ee12f0d (record
 `runs/release-1.2.rst`): the build folder of run signoff-07, which commit 28d4297 built from an empty folder,
-restarted at the final ECO stage, the stages before it being unchanged in content. `make signoff` ended SIGNOFF OPEN
-with 26 checks passed: setup and hold are met in every mode and corner, DRC and LVS pass, and every own check passes.
+restarted at the final ECO stage, the stages before it being unchanged in content. Run signoff-10 (record
+`runs/signoff-10.rst`) then built commit 51a78e7, whose flow files are those of ee12f0d, in one piece from an empty
+build folder on a newly provisioned machine, and gave the same verdict, the same figures to the picosecond, the same
+ECO edits and the same picture. `make signoff` ended SIGNOFF OPEN with 26 checks passed in both runs: setup and hold are met in every mode and corner, DRC and LVS pass, and every own check passes.
 What is open stands in `signoff/pending`, one row each: electrical (45 pad pins at 10.29 pF against the 10 pF of the
 pads' delay tables, under the specification's board load), routing (`top_layer`, a fault of the command) and mutants
 (25 of 30 against 26 on the present machine). The chip was carried from the RTL of commit 590defa (frozen) with one
@@ -27,7 +29,8 @@ commit 5edbb38, record `runs/release-1.1.rst`) had the same open classes, with m
 ## 1. Targets and Results
 
 The specification's targets and the measured figures are listed in the following table. Figures come from run
-signoff-09, the release database, unless another run is named. The last column gives release 1.1 (run signoff-06).
+signoff-09, the release database, unless another run is named; run signoff-10, the same flow from an empty build
+folder, gave every figure of the table again. The last column gives release 1.1 (run signoff-06).
 
 | Target | Specification | Measured | Run | State | Release 1.1, signoff-06 |
 |---|---|---|---|---|---|
@@ -106,6 +109,9 @@ present machine first, and its figures came out as in signoff-06 (record `rebuil
   pins remain over (record `release-1.2`).
 - The mutant bar is listed as a miss again, since on the present machine sign-off's analysis of survivor 23 cannot
   finish within its CPU limit (record `mutants-01`).
+- Run signoff-10 built the release flow in one piece from an empty build folder on a newly provisioned machine: every
+  stage, sign-off's verdict and figures, the flow's report and the layout picture came out as in signoff-09, in 4
+  hours 12 minutes to the views (record `signoff-10`).
 
 The closure from signoff-02 to release 1.0 is set out in `runs/release-1.0.rst`: own synchronizers and rising-edge
 enables in the stage clock switches (section 3), flow timing on the sign-off extraction, the timing ECO stage with
@@ -118,7 +124,7 @@ Open (each with its figure and cause in `signoff/pending`):
   bidirectional pad of the kit is characterized above 10 pF. No core pin is over its limit in signoff-09.
 - Routing: `top_layer` counts the port of every signal pad, whose pin is its bond pad on TopMetal2, as a signal net
   above Metal5. This is a fault of the command (a `tool:` row), tried again with signoff 1.6d on the rebuild after
-  release 1.1 (same 61 items). The own check
+  release 1.1 and in run signoff-10 (same 61 items each time). The own check
   `check-floorplan-final` (routing-layers) stands in and finds no routed signal wire above Metal5.
 - The mutant bar over all modules: 25 of 30 against 26 on the present machine. Survivor 23 (the second stage of the
   host command FIFO's read-pointer synchronizer without reset) changes no pin, and sign-off sets it aside by rule only
@@ -139,7 +145,8 @@ Known weaknesses, none of them failing a check of its own:
   (`clkbuf_7_91__f_core_clk_in_regs`) stands about 300 um from its leaf buffers.
 - The mutant check's figure depends on the machine: where sign-off's analysis of survivor 23 finishes within its CPU
   limit, the check catches 26 of 30 and then fails on the pending row as stale. On the present machine it did not
-  finish in the CI run of e91a627, in three mutants-only runs, or in signoff-07 to signoff-09.
+  finish in the CI run of e91a627, in three mutants-only runs, in signoff-07 to signoff-10, or in the CI run of 51a78e7
+  on the machine of signoff-10.
 - The io_clk port registers lie up to 0.393 ns from the mean at the slow corner (m0, mbist), 107 ps inside the limit
   (release 1.1: m2 at 0.472 ns).
 - The clock tree stage sets its taps and chains on placement parasitics, and the port ECO stage corrects the launch
@@ -191,7 +198,7 @@ shift simulation through every chain of the final netlist (`check-scan-shift`), 
 the power feed points (`check-power-sources`) and the stage clock switch (`check-switch`). Each own check has
 bad-input cases (`check-cases`, `check-scan-shift-case`, `check-four-state-case`, `check-map-decision-case`,
 `check-mbist-faults-case`, `check-switch-case`). The flow takes about four hours to the views on 15 cores
-with `THREADS=12 DRT_THREADS=12` (record `signoff-07`; four and a half with 8 and 10 threads, record `rebuild-01`),
+with `THREADS=12 DRT_THREADS=12` (records `signoff-07` and `signoff-10`; four and a half with 8 and 10 threads, record `rebuild-01`),
 and the sign-off run comes on top; it runs outside CI. `FLOW_DIR` names the
 build folder (default `build/flow`), `THREADS` the thread count of every OpenROAD stage and `DRT_THREADS` that of
 detailed routing. A stage's hash includes its command line, so a build folder must always be driven with the same
