@@ -13,8 +13,8 @@ the same kind (15 cores, 47 GB, Debian 13) and from an empty build folder::
 
   make signoff THREADS=12 DRT_THREADS=12 SIGNOFF_ARGS=--record
 
-The project's own checks were run by hand in the same clone and build folder while sign-off ran (the same make
-targets that ``make signoff`` runs after it). ``make slack STAGE_NAME=final THREADS=2`` gave the flow's own report.
+The project's own checks were run by hand in the same clone and build folder while sign-off ran, and again by
+``make signoff`` after it, with the same results (below). ``make slack STAGE_NAME=final THREADS=2`` gave the flow's own report.
 The CI run of 51a78e7 (``.ci/run`` in a fresh clone, empty HOME) on the new machine, beside the first stages of this
 build, passed 7 of 7 checks.
 
@@ -51,11 +51,25 @@ The finished design area is 1,788,935 um2, as in signoff-09. The layout picture 
 Verdict
 -------
 
-At the time of this record's first version, sign-off had passed lock, design, size, placement, structure, bench (21 of
-21), grid, antenna, parasitics, slack (63 of 63), corners, equiv, macros, crossings, coverage, exceptions, clocks (45
-of 45), constrained, sdc, gatesim, power, ir and rtl; electrical was open on capacitance (45 pad pins at 10.28 to
-10.29 pF at every corner, no core pin), routing on ``top_layer`` (the same 61 bond-pad ports) and mutants on 25 of
-30; lvs and drc were still running.
+The verdict of ``make signoff`` (sign-off took 68 minutes from 02:00, drc reporting last at 4,089 s)::
+
+  SIGNOFF OPEN rbc_chip (not signed off): 26 passed; open: mutants, routing, electrical; not applicable: frozen,
+  rebuilt, levels, faults, record
+
+  PASS  slack        63 of 63 items passed, 187 s
+  OPEN  electrical   19 of 28 items passed, 174 s
+  OPEN  routing      5 of 6 items passed, 731 s
+  OPEN  mutants      1 of 2 items passed, 825 s
+  PASS  lvs          27 of 27 items passed, 2183 s
+  PASS  drc          3 of 3 items passed, 4089 s
+
+The other checks (lock, design, size, placement, structure, bench 21 of 21, grid, antenna, parasitics, corners,
+equiv, macros, crossings, coverage, exceptions, clocks 45 of 45, constrained, sdc, gatesim, power, ir, rtl, goals)
+pass. The three open checks are the three rows of ``signoff/pending``: capacitance on 45 pad pins at 10.28 to 10.29 pF
+at every corner and on no core pin; ``top_layer`` on the same 61 bond-pad ports, tried again here with signoff 1.6d;
+mutants 25 of 30 against 26 (control 17 of 20), with the same survivors as before. ``--record`` rewrote
+``runs/signoff.csv`` with the same 22 figures as signoff-09, so the file is unchanged (power 256.657 mW, wire length
+4,530,230 um, 78,462 timed endpoints, setup 0.030231 ns, hold 0.052384 ns).
 
 Timing
 ------
