@@ -6,7 +6,7 @@ chips on 8-bit half-duplex 100 MHz ports, maps host sectors onto three RAID-5 me
 rebuilds a failed member onto the hot spare in the background, scrubs parity, and serves reads of unrebuilt regions
 by reconstruction. The core runs at 137 MHz (7.299 ns) with nine SRAM macros, memory BIST and eight scan chains.
 
-![Release 1.2 GDS with fill and the top metals hidden, run signoff-09](runs/release-1.2.png)
+![Release 1.2 GDS with fill and the top metals hidden, runs signoff-09 and signoff-10 (the same picture)](runs/release-1.2.png)
 
 Release 1.2 is **not signed off**. Its database is run signoff-09, made by the flow of commit ee12f0d (record
 `runs/release-1.2.rst`): the build folder of run signoff-07, which commit 28d4297 built from an empty folder,

@@ -58,7 +58,7 @@ nothing, no endpoint is unconstrained, the macros are legal and both
 supplies are connected. Setup and hold misses are reported, not failed,
 before the clock tree.
 
-![Release 1.2, run signoff-09](release-1.2.png)
+![Release 1.2, runs signoff-09 and signoff-10 (the same picture)](release-1.2.png)
 
 Timing excerpts by mode and corner: the worst setup and hold path of each
 mode and corner of the full sign-off runs are in `timing-signoff-01/` and
