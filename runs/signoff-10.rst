@@ -114,3 +114,14 @@ The release flow rebuilds release 1.2 from committed files alone, on a new machi
 picture, and sign-off reads the same verdict. Release 1.2 stays the database of record; its figures are now those of
 signoff-09 and of this run alike. ``top_layer`` was tried again on this database with signoff 1.6d and gave the same
 61 bond-pad ports, and the mutant check again caught 25 of 30.
+
+Routing retried (2026-12-24)
+----------------------------
+
+The ``tool:`` row was tried once more on this run's final database, with the routing group alone
+(``signoff run signoff/rbc_chip.toml --only routing -j 4`` with an ``--out`` folder of its own, signoff 1.6d,
+447 s): 5 of 6 items passed, and ``top_layer`` again gave the same 61 bond-pad ports, starting with::
+
+  fail top_layer: 61 nets above Metal5: alert on TopMetal2 at 1365.000 105.000 um, core_clk on TopMetal2 at
+       1099.000 2814.000 um, host_data[0] on TopMetal2 at 462.000 2814.000 um, ... and 56 more
+  figures: wire_length_um=4.5302e+06
