@@ -125,3 +125,7 @@ The ``tool:`` row was tried once more on this run's final database, with the rou
   fail top_layer: 61 nets above Metal5: alert on TopMetal2 at 1365.000 105.000 um, core_clk on TopMetal2 at
        1099.000 2814.000 um, host_data[0] on TopMetal2 at 462.000 2814.000 um, ... and 56 more
   figures: wire_length_um=4.5302e+06
+
+It was tried once more in the next session, on the same database with the same command and signoff 1.6d (an
+``--out`` folder of its own, 496 s): the same result, 5 of 6 items passed and ``top_layer`` 61 nets above Metal5,
+the bond-pad ports listed above.

@@ -124,7 +124,7 @@ Open (each with its figure and cause in `signoff/pending`):
   bidirectional pad of the kit is characterized above 10 pF. No core pin is over its limit in signoff-09.
 - Routing: `top_layer` counts the port of every signal pad, whose pin is its bond pad on TopMetal2, as a signal net
   above Metal5. This is a fault of the command (a `tool:` row), tried again with signoff 1.6d on the rebuild after
-  release 1.1, in run signoff-10 and once more on signoff-10's database (same 61 items each time; record
+  release 1.1, in run signoff-10 and twice more on signoff-10's database (same 61 items each time; record
   `signoff-10`). The own check
   `check-floorplan-final` (routing-layers) stands in and finds no routed signal wire above Metal5.
 - The mutant bar over all modules: 25 of 30 against 26 on the present machine. Survivor 23 (the second stage of the

@@ -49,7 +49,7 @@ utilization over the core (cells and SRAMs).
 | signoff-08 | 1541.76 x 2158.38 | final ECO drive sizes (de5480b) on signoff-07's build, finish to views, full sign-off (SIGNOFF FAIL only on the two stale slack rows; slack alone PASS after their removal) | +0.147 (func, slow); port outputs +0.030 (fast); flow's report equal | 0.000 | +0.052 | 0 | 0 (kit deck and router) | 1,788,895 (design), 53.8% | [signoff-08](signoff-08.rst) |
 | signoff-09 | 1541.76 x 2158.38 | final ECO capacitance buffers (ee12f0d) on signoff-07's build, finish to views, full sign-off (SIGNOFF OPEN, release 1.2) | +0.139 (func, slow); port outputs +0.030 (fast); flow's report equal | 0.000 | +0.052 | 0 | 0 (kit deck and router) | 1,788,935 (design), 53.8% | [release-1.2](release-1.2.rst) |
 | signoff-10 | 1541.76 x 2158.38 | release 1.2's flow (51a78e7) from an empty build folder on a newly provisioned machine, full sign-off (SIGNOFF OPEN, same figures as signoff-09) | +0.139 (func, slow); port outputs +0.030 (fast); flow's report equal | 0.000 | +0.052 | 0 | 0 (kit deck and router) | 1,788,935 (design), 53.8% | [signoff-10](signoff-10.rst) |
-| routing-retry | 1541.76 x 2158.38 | sign-off's routing group alone (signoff 1.6d) on signoff-10's final database, to retry the `top_layer` tool row: 5 of 6 items passed, `top_layer` the same 61 bond-pad ports | - | - | - | - | - | - | [signoff-10](signoff-10.rst), section "Routing retried" |
+| routing-retry | 1541.76 x 2158.38 | sign-off's routing group alone (signoff 1.6d) on signoff-10's final database, to retry the `top_layer` tool row, twice in two sessions: 5 of 6 items passed each time, `top_layer` the same 61 bond-pad ports | - | - | - | - | - | - | [signoff-10](signoff-10.rst), section "Routing retried" |
 
 The RTL changed between runs: 42,818 cells at place-02, 43,564 at place-03,
 43,393 at place-04, 36,713 at place-05 and place-06, 37,043 at place-07 and
