@@ -229,8 +229,9 @@ include the far end's setup and hold and the flight time of data against the for
 match the lengths of each port's data, ``P_frame`` and clock traces.
 
 Every output and inout pin is timed into 10 pF, which the trace and the far end's pin together must not exceed. The
-bond pad adds 0.29 pF inside the chip, so a full 10 pF board load lies just beyond the delay tables of the
-bidirectional pads (section 9). The inputs of the port buses are timed with an edge of 1.6 ns (fast corner) to 3.5 ns
+bidirectional pad's own pin adds 0.28 to 0.29 pF by corner inside the chip (its receiver and clamps; the bond pad and
+the wire add nothing in the timer, record ``pad-cap-01``), so a full 10 pF board load lies just beyond the delay tables
+of the bidirectional pads (section 9). The inputs of the port buses are timed with an edge of 1.6 ns (fast corner) to 3.5 ns
 (slow corner) at the pin, the edge of the kit's 16 mA pad into 10 pF, so a far end must not deliver a slower edge.
 The clock, reset and test inputs are timed as driven by a strong buffer (``sg13g2_buf_8``).
 
@@ -554,8 +555,9 @@ of section 2 is part of the hand-off.
 
 The model is read as follows:
 
-* Output arcs are indexed by the load outside the pin (1 to 15 pF), so the board's 10 pF is read at 10 pF; the bond
-  pad's own capacitance is inside the arc.
+* Output arcs are indexed by the load outside the pin (1 to 15 pF), so the board's 10 pF is read at 10 pF; the
+  output-only pads' pad pins carry no capacitance of their own in the kit's Liberty, and the bond pad has no model
+  (record ``pad-cap-01``).
 * A forwarded clock ``P_tx_clk`` has a ``rising_edge`` and a ``falling_edge`` arc from ``io_clk``: the delay from the
   ``io_clk`` pin to the ``P_tx_clk`` pin for the edge of the same direction. The constraints define each forwarded
   clock on its own pin, where the writer would relate the pin to itself, so the model session removes those generated
@@ -618,7 +620,8 @@ use are listed in the following table.
 Limitation                                              Figure                                              Run
 ======================================================  ==================================================  ==========
 Capacitance of the pad pins                             10.29 pF against the 10 pF of the bidirectional     signoff-09
-                                                        pads' tables (board load 10 pF plus bond pad)
+                                                        pads' tables (board load 10 pF plus the pad's own   pad-cap-01
+                                                        pin, 0.28 to 0.29 pF)
 Output setup of the host port at the fast corner        +0.030 ns on ``host_data[4]`` (met, narrow)         signoff-09
 Output hold at the slow corner                          +0.103 ns on ``m2_data[1]`` (met)                   signoff-09
 Port register skew (io_clk), m0                         0.393 ns from the mean at the slow corner against    signoff-09

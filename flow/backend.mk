@@ -197,6 +197,17 @@ check-floorplan-final-cases: finish
 # make slack STAGE_NAME=repair writes FLOW_DIR/slack_STAGE_MODE_CORNER.txt
 REPORT_CORNERS := slow typical fast
 
+# make pad-load STAGE_NAME=final writes FLOW_DIR/pad_load_STAGE_func_CORNER.txt:
+# each output and bidirectional pad pin's load split into the board load, the
+# cell pins (the pad's own pin among them) and the wire (record pad-cap-01).
+.PHONY: pad-load
+pad-load:
+	@for corner in $(REPORT_CORNERS); do \
+	  MODE=func CORNER=$$corner STAGE=$(STAGE_NAME) $(OPENROAD) flow/pad_load.tcl \
+	    > $(FLOW_DIR)/logs/pad_load_$(STAGE_NAME)_func_$$corner.log 2>&1 || exit 1; \
+	  cat $(FLOW_DIR)/pad_load_$(STAGE_NAME)_func_$$corner.txt; \
+	done
+
 slack:
 	@for mode in $(MODES); do \
 	  for corner in $(REPORT_CORNERS); do \

@@ -118,10 +118,14 @@ enables in the stage clock switches (section 3), flow timing on the sign-off ext
 macro-pin buffers, port hold on the sign-off extraction, receive-clock roots within the fanout limit, the fill stage,
 and the core sized for 53% on the finished chip.
 
-Open (each with its figure and cause in `signoff/pending`):
+Open (each with its figure and cause in `signoff/pending`; the attempts on each are gathered in record
+`runs/misses-01.rst`):
 
-- Capacitance of the pad pins, 10.29 pF against 10 pF. The board's 10 pF stays as the specification gives it, and no
-  bidirectional pad of the kit is characterized above 10 pF. No core pin is over its limit in signoff-09.
+- Capacitance of the pad pins, 10.29 pF against 10 pF. The 0.28 to 0.29 pF over the board's 10 pF is the
+  bidirectional pad cell's own pin capacitance, which the timer adds to the load on the pad's driver; the bond pad and
+  the wire add nothing (record `pad-cap-01`, which corrects the earlier records' "bond pad"). The board's 10 pF stays
+  as the specification gives it, and no bidirectional or tri-state pad of the kit is characterized above 10 pF. No
+  core pin is over its limit in signoff-09.
 - Routing: `top_layer` counts the port of every signal pad, whose pin is its bond pad on TopMetal2, as a signal net
   above Metal5. This is a fault of the command (a `tool:` row), tried again with signoff 1.6d on the rebuild after
   release 1.1, in run signoff-10 and twice more on signoff-10's database (same 61 items each time; record
