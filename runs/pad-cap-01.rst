@@ -66,3 +66,18 @@ The cause is neither the layout nor the choice of drive: with the specification'
 bidirectional pad of the kit can be inside its 10 pF tables, since its own pin adds to the load. The pending row, the
 README and the integration notes now name the pad's own pin capacitance instead of the bond pad; the earlier run
 records (signoff-03 and after) keep their words, and this record corrects them. The row stays open with this cause.
+
+Sign-off with the corrected row
+-------------------------------
+
+Sign-off's electrical group alone, on signoff-10's database with the pending row of this record's commit (``signoff
+run signoff/rbc_chip.toml --only electrical -j 4`` with an ``--out`` folder of its own, signoff 1.6d, 394 s)::
+
+  OPEN  electrical   19 of 28 items passed, 394 s
+          fail capacitance/func/slow_1p08V_125C: 45 pins over; worst u_pad_host_data0/pad 1.029e+04 fF (at most
+               1e+04), ... [open: the 45 bidirectional pad pins ...]
+          note: 51 listed pad pins face the board: their load is held to their delay tables' range, and their slew
+                is not judged
+
+The nine capacitance items (three modes, three corners) each have the same 45 pins and are open under the row; slew
+and fanout pass, as in signoff-09 and signoff-10.
