@@ -112,6 +112,10 @@ present machine first, and its figures came out as in signoff-06 (record `rebuil
 - Run signoff-10 built the release flow in one piece from an empty build folder on a newly provisioned machine: every
   stage, sign-off's verdict and figures, the flow's report and the layout picture came out as in signoff-09, in 4
   hours 12 minutes to the views (record `signoff-10`).
+- `make pad-load STAGE_NAME=final` splits the load on each output and bidirectional pad pin into the board load, the
+  cell pins and the wire at each corner. On signoff-10's database the 0.28 to 0.29 pF over the board's 10 pF is the
+  bidirectional pad's own pin capacitance, not the bond pad (record `pad-cap-01`). Record `misses-01` gathers the
+  attempts on each open item.
 
 The closure from signoff-02 to release 1.0 is set out in `runs/release-1.0.rst`: own synchronizers and rising-edge
 enables in the stage clock switches (section 3), flow timing on the sign-off extraction, the timing ECO stage with
