@@ -55,8 +55,7 @@ pin (section 2), so the SDC needs no update after clock tree synthesis beyond be
 ------------------------
 
 ``io_clk`` may have a duty cycle from 45 to 55% (Pennant-RBC Interface Specification, section 1), so its falling
-edge lies anywhere from 4.5 to 5.5 ns. That edge launches every port output and clocks the enable flops of the
-stage clock switches. The falling edge alone is given a source latency of -0.5 ns early and +0.5 ns late. A setup
+edge lies anywhere from 4.5 to 5.5 ns. That edge launches every port output. The falling edge alone is given a source latency of -0.5 ns early and +0.5 ns late. A setup
 check then launches from the late falling edge or captures on the early one, and a hold check does the reverse, so
 each check sees the worse end of the range at every corner. The rising edge, which every forwarded clock follows, has
 no latency. Minimum pulse width is checked against a high phase of 4.5 ns.

@@ -254,7 +254,9 @@ particular clock edge, and the board reads it as a level.
 A port whose link chip is not fitted (usually the spare slot m3) still needs its ``P_frame`` pull-down. While its
 ``P_rx_clk`` does not run, its receive domain stays in reset and the port drives nothing (Pennant-RBC Interface
 Specification, section 8). ``STATUS`` shows the port busy (bits 12 to 8), and the chip hands no operation to it until
-it leaves reset, so a rebuild must not be started onto a spare slot that is not fitted.
+it leaves reset, so a rebuild must not be started onto a spare slot that is not fitted. A step that needs member 0,
+1 or 2 while its port is in reset waits for the port, so a member whose link chip is not fitted must be marked failed
+in ``MEMBER_MAP``.
 
 4. Clocking Requirements
 ========================
@@ -294,6 +296,7 @@ The chip is reset as follows:
 #. Start ``core_clk`` and ``io_clk``, and let each link chip start its forwarded clock.
 #. Hold ``rst_n`` low for at least 100 ns with the clocks running, then release it. ``rst_n`` asserts
    asynchronously and may change at any time, since each domain releases its reset through its own synchronizer.
+   Reset every link chip with ``rst_n`` as well, because the operation ids restart at 0.
 #. Each domain leaves reset within three cycles of its own clock. The chip then clears the region map in 256 core
    cycles (about 1.9 us) and answers commands that arrive before that with BUSY.
 #. On each member port the chip takes the bus token after ``P_frame`` has been low for 600 cycles (6 us). On the host
@@ -429,10 +432,10 @@ configuration packets in one hold. The registers involved are listed in the foll
 Addr     Register          Access  Bits used
 =======  ================  ======  ==============================================================================
 0x01     ``CONTROL``       W       [2] MBIST start, [1] sweep stop
-0x07     ``STATUS``        RO      [0] sweep busy, [2] MBIST busy, [3] MBIST done, [16] MBIST refused
+0x07     ``STATUS``        RO      [0] sweep busy, [2] MBIST busy, [3] MBIST done, [4] fence, [16] MBIST refused
 0x08     ``ALERT_FLAGS``   RW1C    [2] MBIST done
 0x09     ``ALERT_MASK``    RW      [2] lets MBIST done drive ``alert`` (set after reset)
-0x10     ``MBIST_CYCLES``  RO      Core cycles from MBIST start to done
+0x10     ``MBIST_CYCLES``  RO      Core cycles of the March test, after the drain
 0x11     ``MBIST_RESULT``  RO      [8:0] failing macros: [0] host write, [1] host read, [5:2] m0 to m3 staging,
                                    [6] window 0, [7] window 1, [8] map
 =======  ================  ======  ==============================================================================
@@ -443,8 +446,8 @@ The test is run as follows:
 #. Start MBIST by writing 4 to ``CONTROL``. The request is refused while the sweep is busy (``STATUS`` bit 0), and
    ``STATUS`` bit 16 then shows the refusal until the next accepted request. A refused request can be repeated once
    a sweep stop (``CONTROL`` bit 1) has ended the sweep.
-#. Wait for ``alert`` or poll ``STATUS`` until bit 3 (MBIST done) is set. New commands get BUSY meanwhile, and
-   configuration packets are served.
+#. Wait for ``alert``, then poll ``STATUS`` until bit 3 (MBIST done) is set and bit 4 (fence) is clear. New commands
+   get BUSY meanwhile, and configuration packets are served.
 #. Read ``MBIST_RESULT``, which is 0 on a passing part, and ``MBIST_CYCLES``.
 #. Clear the done flag by writing 4 to ``ALERT_FLAGS``.
 

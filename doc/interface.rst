@@ -32,7 +32,7 @@ The other signal pins are listed in the following table.
 ============  =====  =================================================================
 Pin           Dir    Function
 ============  =====  =================================================================
-core_clk      in     Core clock, 137 MHz (7.299 ns)
+core_clk      in     Core clock, 137 MHz (7.299 ns). No other frequency is specified.
 io_clk        in     Port clock, 100 MHz, duty cycle 45 to 55%, asynchronous to core_clk
 rst_n         in     Chip reset, active low, asynchronous assertion
 test_mode     in     0 in operation, 1 selects scan
@@ -163,6 +163,8 @@ Code    Name         Meaning
 0x04    INVALID      Unknown opcode, refused before any transfer
 ======  ===========  ======================================================================
 
+INVALID takes precedence over RANGE. A command's table entry is free again by the time its ``STATUS`` is sent.
+
 A write's data moves only on request. For each step of a write (section 5.2), the chip sends ``XFER_RDY`` with the tag
 and a sector count of 1 or 2, and the host must send that many ``WDATA`` packets with that tag, in LBA order, in its
 next token hold. A read's data is sent as ``RDATA`` packets in LBA order within each command. Sectors of different
@@ -209,7 +211,10 @@ Write, O = F                      D, P                       D, P (P' = P ^ D ^ 
 
 A member read that fails is reconstructed from the other two members when no member has failed. A read error in the
 read phase of a write makes the step read the other data chunk instead, and write D (new) and P (O ^ new). If O has
-failed, that write completes with MEDIUM and writes nothing.
+failed, that write completes with MEDIUM and writes nothing. Every step of a write asks for its ``WDATA``, also one
+that then ends with MEDIUM. With a member failed, the only read error that is recovered is that of S in a read of F's
+data, which is then rebuilt from O and P. Every other read error ends the step with MEDIUM. A read error that is
+recovered, and a write error that marks a member failed, set no alert flag.
 
 The targets of a step are chosen when it is granted its members. A member that the chip marks failed during the step's
 own read phase makes the step plan again with the spare. A failure that the host declares through ``MEMBER_MAP`` takes
@@ -249,7 +254,9 @@ the window in ``MISMATCH_LAST``, and sets ``ALERT_FLAGS`` bit 1. A scrub correct
 
 A rebuild needs a failed member F (``MEMBER_MAP`` bit 8). It reads both survivors, writes their XOR to S, and advances.
 A survivor read that fails is retried twice. After that the window is counted in ``BAD_COUNT``, recorded in
-``BAD_LAST``, ``ALERT_FLAGS`` bit 4 is set, and the sweep goes on. A region's map bit is set after the member writes of
+``BAD_LAST``, ``ALERT_FLAGS`` bit 4 is set, and the sweep goes on. Only the failing read is retried, and S is not written for an
+unreadable window. A scrub read that fails is retried in the same way and then counts in ``BAD_COUNT`` and ``BAD_LAST``
+and sets ``ALERT_FLAGS`` bit 4, and no mismatch is counted. A region's map bit is set after the member writes of
 its last window complete, and only if every window of that region since the sweep entered it (or since the start of a
 resumed rebuild) was rebuilt. Every write whose data or parity member is F also writes S, whatever the map bit says, so
 a stripe behind the sweep never goes stale.
@@ -264,7 +271,9 @@ The sweep takes each member's bus time only up to ``SHARE.share``/256 of every a
 that has waited a whole accounting window is granted next. Foreground operations win every tie. A share of zero pauses
 the sweep once its current window completes. When ``SWEEP_POS`` reaches ``SWEEP_END`` the sweep stops and
 ``ALERT_FLAGS`` bit 0 is set, and a rebuild also sets ``STATUS`` bit 5 until the next sweep start. A sweep stop
-(``CONTROL`` bit 1) ends the sweep at the next window boundary without setting either.
+(``CONTROL`` bit 1) ends the sweep at the next window boundary without setting either. A stop that arrives before the
+last window completes wins, so neither is set, although ``SWEEP_POS`` then equals ``SWEEP_END``. A sweep whose start
+position is at or above ``SWEEP_END`` opens no window and ends at once, as on reaching ``SWEEP_END``.
 
 A member's bus time is counted in the core cycles in which a sweep operation is outstanding on its port. A window ends
 when its count of 16-cycle units reaches ``SHARE[23:8]``. The count starts at the release of the core reset and restarts
@@ -312,9 +321,10 @@ TURN        0xF0    1       none
 
 The chip keeps at most one operation outstanding on each member port. A write's ``MCMD`` is followed by its ``MWDATA``
 packets in the same token hold. The link chip answers a read with its ``MRDATA`` packets and then ``MSTATUS``, and a
-write with ``MSTATUS``, in any later hold. The operation id is 0 for the first operation after ``rst_n`` and increases
-by one for every ``MCMD`` sent on the port. It is cleared only by ``rst_n``. A packet whose id is not that of the
-outstanding operation is discarded, so a late reply is never taken for another operation. A read whose ``MSTATUS``
+write with ``MSTATUS``, in one or more later holds. The operation id is 0 for the first operation after ``rst_n`` and increases
+by one for every ``MCMD`` sent on the port. The id advances with the first byte of an ``MCMD``, so an ``MCMD`` that a
+port reset cuts short uses its id, and its operation is aborted with ``MABORT``. The id is cleared only by ``rst_n``. A packet whose id is not that of the
+outstanding operation is discarded, without a protocol error, so a late reply is never taken for another operation. A read whose ``MSTATUS``
 reports OK after fewer ``MRDATA`` packets than requested counts as failed. The link chip must send the packets of its
 operations in request order and answer an ``MABORT`` with an ``MSTATUS`` sent after every packet of the aborted
 operation, so nothing with an aborted id arrives after its abort status. An unknown packet type flags a protocol error.
@@ -323,7 +333,7 @@ An operation that has not completed within ``TIMEOUT`` x 256 ``io_clk`` cycles o
 ``TIMEOUT`` of zero acts as one). The chip sends ``MABORT`` in its next hold and keeps the stripe locked until the link
 chip's ``MSTATUS`` for that id arrives. The operation then completes as failed, whatever the status code.
 Data of a read that ends with an error status is discarded. If no such status arrives within a second ``TIMEOUT``
-period, the member is lost. It is treated as a failed write (section 5.2), and ``ALERT_FLAGS`` bit 3 is set.
+period, counted from the end of the first, the member is lost. It is treated as a failed write (section 5.2), and ``ALERT_FLAGS`` bit 3 is set.
 
 7. Registers
 ============
@@ -331,39 +341,43 @@ period, the member is lost. It is treated as a failed write (section 5.2), and `
 Registers are 32 bits wide at 8-bit addresses, and reserved bits read zero. The registers are listed in the following
 table.
 
-=======  ==================  ======  ============  =====================================================
-Addr     Name                Access  Reset         Fields
-=======  ==================  ======  ============  =====================================================
-0x00     ID                  RO      0x52424301    Chip identifier
-0x01     CONTROL             W       0             [0] sweep start, [1] sweep stop, [2] MBIST start,
-                                                   [8] host port reset, [12:9] m0 to m3 port reset
-0x02     SWEEP_MODE          RW      0             [0] rebuild (1) or scrub (0), [1] resume
-0x03     MEMBER_MAP          RW      0x000000E4    [1:0] port of member 0, [3:2] member 1, [5:4] member 2,
-                                                   [7:6] spare, [8] failed valid, [10:9] failed member
-0x04     SHARE               RW      0x00010040    [7:0] share in 1/256, [23:8] accounting window in units
-                                                   of 16 core cycles
-0x05     SWEEP_POS           RW      0             Next window index (member LBA >> 1)
-0x06     SWEEP_END           RW      0x80000000    Window index at which the sweep stops
-0x07     STATUS              RO      0             [0] sweep busy, [1] map clearing, [2] MBIST busy,
-                                                   [3] MBIST done, [4] fence, [5] rebuild complete,
-                                                   [6] spare failed,
-                                                   [12:8] port reset busy (host, m0 to m3),
-                                                   [16] MBIST refused (until the next
-                                                   accepted MBIST request)
-0x08     ALERT_FLAGS         RW1C    0             [0] sweep done, [1] scrub mismatch, [2] MBIST done,
-                                                   [3] member lost, [4] window unreadable,
-                                                   [5] stripe without redundancy, [6] protocol error
-0x09     ALERT_MASK          RW      0x0000007F    Unmasked flags drive ``alert``
-0x0A     TIMEOUT             RW      0x00001000    [15:0] member timeout in units of 256 io_clk cycles
-0x0B     MISMATCH_COUNT      RO      0             Scrub mismatches since sweep start
-0x0C     MISMATCH_LAST       RO      0             Window index of the last mismatch
-0x0D     BAD_COUNT           RO      0             Unreadable windows since sweep start
-0x0E     BAD_LAST            RO      0             Window index of the last unreadable window
-0x0F     XOR_CYCLES          RO      0             Core cycles of the last rebuilt window's XOR
-0x10     MBIST_CYCLES        RO      0             Core cycles from MBIST start to done
-0x11     MBIST_RESULT        RO      0             [8:0] failing macros: host write, host read, m0 to m3
-                                                   staging, window 0, window 1, map
-=======  ==================  ======  ============  =====================================================
+=======  ==================  ==========  ============  =====================================================
+Addr     Name                Access      Reset         Fields
+=======  ==================  ==========  ============  =====================================================
+0x00     ID                  RO          0x52424301    Chip identifier
+0x01     CONTROL             W, reads 0  0             [0] sweep start, [1] sweep stop, [2] MBIST start,
+                                                       [8] host port reset, [12:9] m0 to m3 port reset
+0x02     SWEEP_MODE          RW          0             [0] rebuild (1) or scrub (0), [1] resume
+0x03     MEMBER_MAP          RW          0x000000E4    [1:0] port of member 0, [3:2] member 1, [5:4] member 2,
+                                                       [7:6] spare, [8] failed valid, [10:9] failed member
+0x04     SHARE               RW          0x00010040    [7:0] share in 1/256, [23:8] accounting window in units
+                                                       of 16 core cycles
+0x05     SWEEP_POS           RW          0             Next window index (member LBA >> 1)
+0x06     SWEEP_END           RW          0x80000000    Window index at which the sweep stops
+0x07     STATUS              RO          0             [0] sweep busy, [1] map clearing, [2] MBIST busy,
+                                                       [3] MBIST done (until the next accepted MBIST
+                                                       request), [4] fence, [5] rebuild complete,
+                                                       [6] spare failed, [12:8] port reset busy (host,
+                                                       m0 to m3), [16] MBIST refused (until the next
+                                                       accepted MBIST request)
+0x08     ALERT_FLAGS         RW1C        0             [0] sweep done, [1] scrub mismatch, [2] MBIST done,
+                                                       [3] member lost, [4] window unreadable,
+                                                       [5] stripe without redundancy, [6] protocol error
+0x09     ALERT_MASK          RW          0x0000007F    Unmasked flags drive ``alert``
+0x0A     TIMEOUT             RW          0x00001000    [15:0] member timeout in units of 256 io_clk cycles
+0x0B     MISMATCH_COUNT      RO          0             Scrub mismatches since sweep start
+0x0C     MISMATCH_LAST       RO          0             Window index of the last mismatch
+0x0D     BAD_COUNT           RO          0             Unreadable windows since sweep start
+0x0E     BAD_LAST            RO          0             Window index of the last unreadable window
+0x0F     XOR_CYCLES          RO          0             Core cycles of the last rebuilt window's XOR
+0x10     MBIST_CYCLES        RO          0             Core cycles of the March test, after the drain
+0x11     MBIST_RESULT        RO          0             [8:0] failing macros: host write, host read, m0 to m3
+                                                       staging, window 0, window 1, map
+=======  ==================  ==========  ============  =====================================================
+
+The four port fields of ``MEMBER_MAP`` must name four different ports, and ``SWEEP_END`` must not exceed 0x80000000.
+A ``CONTROL`` write must not set bits 0 and 2 together. A sweep start is ignored while the MBIST fence (``STATUS`` bit
+4) is on. Clearing ``MEMBER_MAP`` bit 8 returns the failed member to service, and its port takes operations again.
 
 A write to ``MEMBER_MAP`` port fields is ignored while a command is outstanding or the sweep is busy. Bits [10:8] may
 be written at any time, and take effect for steps that start after the write. ``SWEEP_MODE``, ``SWEEP_POS`` and
@@ -379,7 +393,8 @@ clock is stopped stays in reset. No port accepts a transfer while any logic behi
 drives nothing and ignores ``P_frame``. After release the map is cleared (256 core cycles), and commands arriving before
 that get BUSY.
 
-A port reset (``CONTROL`` bits 8 to 12) takes effect after the ``CFG_RESP`` of that write has been sent. It resets the
+A port reset (``CONTROL`` bits 8 to 12) takes effect within 8 ``io_clk`` cycles after the last byte of that write's
+``CFG_RESP``. It resets the
 port's receive, transmit and link logic in the ``io_clk`` and ``P_rx_clk`` domains together with the core-side
 handshake of that port, and ``STATUS`` shows the port busy until both sides are released.
 
@@ -387,10 +402,12 @@ On a member port reset, the core stops granting the port. An operation in flight
 completes as failed once the link chip confirms the abort or the member is lost. The record of that operation, its id
 counter and its timer are therefore kept through a member port reset and cleared only by ``rst_n``. An operation whose
 ``MCMD`` had not reached the bus when the reset came fails at once, without ``MABORT``. A sweep window affected by it is
+retried. An aborted write counts as a failed write (section 5.2), except the spare write of a rebuild window, which is
 retried.
 
 On a host port reset, every outstanding command ends without data or status. Steps already in flight complete on the
-members, and a write step writes the members only if all its ``WDATA`` had arrived. The host must reissue the commands.
+members, and a write step writes the members only if all its ``WDATA`` had arrived. A write step whose ``WDATA`` had
+all arrived may or may not write the members. The host must reissue the commands.
 
 A port reset and ``rst_n`` release the port's pad drivers at once, without waiting for ``io_clk``, so the output window
 of section 2 does not apply to that release.
@@ -417,8 +434,9 @@ Two STATUS packets                      Order free
 ``CONTROL`` bit 2 requests MBIST. It is refused (``STATUS`` bit 16) while the sweep is busy. Otherwise the chip fences.
 New commands get BUSY and outstanding commands drain. March C- then runs on all nine SRAMs through their A ports in
 parallel, and after that on the six two-port SRAMs through their B ports. During MBIST the host port serves only
-configuration packets. When done, ``MBIST_RESULT`` and ``MBIST_CYCLES`` are valid, ``STATUS`` bit 3 is set,
-``ALERT_FLAGS`` bit 2 is set, the staging contents are lost and the map is clear. The test takes at most 30,000 core
+configuration packets. When the March test ends, ``MBIST_RESULT`` and ``MBIST_CYCLES`` are valid, ``STATUS`` bit 3 and ``ALERT_FLAGS`` bit 2
+are set and the staging contents are lost. The map is then cleared in 256 core cycles, and new commands get BUSY until
+the fence (``STATUS`` bit 4) drops. The test takes at most 30,000 core
 cycles.
 
 With ``test_mode`` high, every clock domain runs on ``core_clk``, ``scan_in[7:0]`` enter on ``m0_data[7:0]`` and

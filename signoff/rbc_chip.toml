@@ -178,7 +178,7 @@ max = 6719537
 
 # The core supply enters at the three VDD and three VSS pads. Each feed point
 # lies on the core ring's TopMetal2 side right in front of its pad, for the
-# die of 2,302 x 2,919 um. scripts/power_sources.tcl finds the points on the
+# die of 2,291 x 2,904 um. scripts/power_sources.tcl finds the points on the
 # database and fails when these lines differ.
 [power]
 sources.VDD = [["TopMetal2", 496.00, 353.00], ["TopMetal2", 1008.00, 2546.26], ["TopMetal2", 1792.00, 353.00]]
