@@ -323,9 +323,14 @@ proc repeat_tap {name} {
   lassign [$driver getAvgXY] found x0 y0
   lassign [$input getAvgXY] found x1 y1
   set count [expr {int((abs($x1 - $x0) + abs($y1 - $y0)) / [dbu $::tap_repeat_distance])}]
+  set first 1
+  while {[$block findInst ${name}_repeat$first] ne "NULL"} {
+    incr first
+  }
   for {set i 1} {$i <= $count} {incr i} {
-    set inst [odb::dbInst_create $block $master ${name}_repeat$i]
-    set out  [odb::dbNet_create $block ${name}_repeat${i}_out]
+    set index [expr {$first + $i - 1}]
+    set inst [odb::dbInst_create $block $master ${name}_repeat$index]
+    set out  [odb::dbNet_create $block ${name}_repeat${index}_out]
     $out setSigType CLOCK
     $input disconnect
     [$inst findITerm A] connect $net
@@ -339,11 +344,38 @@ proc repeat_tap {name} {
   }
 }
 
+# A tap with repeaters moves by its first repeater, and the repeaters are
+# spread again along the new way. Creating and destroying cells in the
+# forwarded clocks' source paths between timing updates crashes the timer
+# (Genclks::copyGenClkSrcPaths), so repeaters are only ever added.
 proc move_tap {name net} {
-  set block [ord::get_db_block]
-  set input [[$block findInst $name] findITerm A]
+  set block  [ord::get_db_block]
+  set repeaters {}
+  for {set i 1} {[set inst [$block findInst ${name}_repeat$i]] ne "NULL"} {incr i} {
+    lappend repeaters $inst
+  }
+  set input [[expr {[llength $repeaters] > 0 ? [lindex $repeaters 0] : [$block findInst $name]}] findITerm A]
+  set source [$block findNet $net]
   $input disconnect
-  $input connect [$block findNet $net]
+  $input connect $source
+  if {[llength $repeaters] == 0} {
+    repeat_tap $name
+    return
+  }
+  foreach iterm [$source getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [$iterm getAvgXY] found x0 y0
+    }
+  }
+  lassign [[[$block findInst $name] findITerm A] getAvgXY] found x1 y1
+  set count [llength $repeaters]
+  set i 1
+  foreach inst $repeaters {
+    $inst setLocation [expr {$x0 + ($x1 - $x0) * $i / ($count + 1)}] [expr {$y0 + ($y1 - $y0) * $i / ($count + 1)}]
+    $inst setPlacementStatus PLACED
+    incr i
+  }
+  repeat_tap $name
 }
 
 # One buffer for each group, at the centre of its pins, on the tap of its
@@ -372,6 +404,7 @@ proc hang_groups {groups buffer} {
     lassign $centre x y
     $inst setLocation [dbu $x] [dbu $y]
     $inst setPlacementStatus PLACED
+    repeat_tap $name
     dict set taps $name [dict create path $path index $index tried [list $index]]
   }
   return $taps

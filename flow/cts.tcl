@@ -180,7 +180,7 @@ foreach port {host m0 m1 m2 m3} {
 # from the mean with the inverter's input on the mean). The tap is set so
 # that those registers land on the mean of the io tree, and is sought
 # farther up the tree than other taps.
-set launch_reach 1500.0
+set launch_reach 2500.0
 foreach port {host m0 m1 m2 m3} {
   set prefix u_core.u_port_$port
   set inverter [$block findInst $prefix.u_launch_clock_invert.u_cell]
@@ -332,6 +332,19 @@ detach_groups $tap_groups
 foreach {net name} {core_clk_in clock_root_core u_core.io_clk_muxed clock_root_io} {
   insert_buffer -net $net -buffer_cell sg13g2_buf_16 -location [driver_location $net] \
     -buffer_name $name -net_name ${name}_net
+}
+
+# The same holds for each stage clock switch, whose merge gate is a wrapper
+# cell of the smallest size (run cts-05: up to 0.96 ns of edge at its
+# output and 1.1 ns from the gate to B_CLK).
+foreach inst [block_macros] {
+  if {[$inst findITerm B_CLK] eq "NULL"} {
+    continue
+  }
+  set merge [$block findInst [string range [$inst getName] 0 end-[string length .u_sram]].u_clock_switch.u_merge]
+  set net   [[[$merge findITerm X] getNet] getName]
+  insert_buffer -net $net -buffer_cell sg13g2_buf_16 -location [driver_location $net] \
+    -buffer_name clock_root_switch -net_name clock_root_switch_net
 }
 
 set_propagated_clock [all_clocks]
