@@ -260,6 +260,11 @@ With ``resume`` it keeps the map and starts at ``SWEEP_POS``, and the windows of
 same failure reached. The map is also cleared after ``rst_n`` before the first command is
 accepted, because the SRAM powers up random, and it is clear after MBIST.
 
+A change of the port assignment or of the failed member in ``MEMBER_MAP`` (bits 10:9 count only while bit 8 is set),
+by a host write or by the chip marking a member failed, clears the map too, and a rebuild under way then ends at the
+window boundary without setting another bit or flag. During this clear, as during the one after a spare failure,
+commands are accepted and their steps start once the 256 core cycles of the clear have passed (``STATUS`` bit 1).
+
 The sweep takes each member's bus time only up to ``SHARE.share``/256 of every accounting window, and a sweep operation
 that has waited a whole accounting window is granted next. Foreground operations win every tie. A share of zero pauses
 the sweep once its current window completes. When ``SWEEP_POS`` reaches ``SWEEP_END`` the sweep stops and

@@ -23,6 +23,7 @@ module cfg_regs (
 
   // Array settings
   output reg  [10:0] member_map,
+  output reg         failure_changed,
   output reg  [23:0] share,
   output reg  [15:0] timeout,
 
@@ -147,27 +148,46 @@ always @(*) begin
     mark_pick_valid = 1'b0;
 end
 
+reg  [10:0] map_next;
+wire        map_moved;
+
+always @(*) begin
+  map_next = member_map;
+  if (write_access & (cfg_addr == ADDR_MEMBER_MAP)) begin
+    map_next[10:8] = cfg_wdata[10:8];
+    if (table_empty & ~sweep_busy)
+      map_next[7:0] = cfg_wdata[7:0];
+  end
+  // The first failing member of a healthy array becomes the failed member
+  if (mark_pick_valid & ~member_map[8]) begin
+    map_next[8]    = 1'b1;
+    map_next[10:9] = mark_pick;
+  end
+end
+
+// A new failure or port assignment makes the region map stale. The failed
+// member field counts only while bit 8 is set.
+assign map_moved = (map_next[8:0] != member_map[8:0]) |
+                   (map_next[8] & (map_next[10:9] != member_map[10:9]));
+
 always @(posedge clk or negedge rst_n) begin
   if (!rst_n) begin
-    member_map <= 11'h0E4;
-    share      <= 24'h01_0040;
-    timeout    <= 16'h1000;
-    mark_ack   <= 3'd0;
-    mark_won   <= 1'b0;
+    member_map      <= 11'h0E4;
+    failure_changed <= 1'b0;
+    share           <= 24'h01_0040;
+    timeout         <= 16'h1000;
+    mark_ack        <= 3'd0;
+    mark_won        <= 1'b0;
   end else begin
-    mark_ack <= 3'd0;
+    mark_ack        <= 3'd0;
+    member_map      <= map_next;
+    failure_changed <= map_moved;
 
-    if (write_access & (cfg_addr == ADDR_MEMBER_MAP)) begin
-      member_map[10:8] <= cfg_wdata[10:8];
-      if (table_empty & ~sweep_busy)
-        member_map[7:0] <= cfg_wdata[7:0];
-    end
     if (write_access & (cfg_addr == ADDR_SHARE))
       share <= cfg_wdata[23:0];
     if (write_access & (cfg_addr == ADDR_TIMEOUT))
       timeout <= cfg_wdata[15:0];
 
-    // The first failing member of a healthy array becomes the failed member
     if (mark_pick_valid) begin
       mark_won <= ~member_map[8];
       if (mark_open[0])
@@ -176,10 +196,6 @@ always @(posedge clk or negedge rst_n) begin
         mark_ack[1] <= 1'b1;
       else
         mark_ack[2] <= 1'b1;
-      if (!member_map[8]) begin
-        member_map[8]    <= 1'b1;
-        member_map[10:9] <= mark_pick;
-      end
     end
   end
 end

@@ -227,6 +227,7 @@ wire [7:0]  op_status;
 
 // Settings
 wire [10:0] member_map;
+wire        failure_changed;
 wire [23:0] share;
 wire [15:0] timeout;
 
@@ -676,8 +677,15 @@ wire [2:0]  alert_redundancy;
 wire [2:0]  spare_failed;
 wire        spare_failed_any;
 wire        sweep_started;
+wire        rebuild_abandon;
 
 assign spare_failed_any = |spare_failed;
+
+// The map and a rebuild under way belong to one failure and one spare. When
+// either changes, the map is cleared while commands wait, and the rebuild
+// ends at the window boundary without setting another bit.
+assign rebuild_abandon = spare_failed_any | failure_changed;
+
 wire        sweep_start;
 wire        sweep_stop;
 wire        sweep_mode_write;
@@ -712,6 +720,7 @@ cfg_regs u_cfg_regs (
   .port_reset_busy      (port_reset_busy),
   .protocol_error       (protocol_error),
   .member_map           (member_map),
+  .failure_changed      (failure_changed),
   .share                (share),
   .timeout              (timeout),
   .mark_request         (mark_request),
@@ -884,7 +893,7 @@ region_map u_region_map (
   .set_ready     (map_set_ready),
   .set_row       (map_set_row),
   .set_bit       (map_set_bit),
-  .clear_start   (sweep_clear_request | map_clear_after_bist | spare_failed_any),
+  .clear_start   (sweep_clear_request | map_clear_after_bist | rebuild_abandon),
   .clear_refuse  (sweep_clear_request | map_clear_after_bist),
   .clearing      (map_clearing),
   .refusing      (map_refusing),
@@ -917,7 +926,7 @@ sweep_seq u_sweep_seq (
   .write_data        (sweep_write_data),
   .failed_valid      (member_map[8]),
   .start_blocked     (fence),
-  .spare_failed      (spare_failed_any),
+  .spare_failed      (rebuild_abandon),
   .share             (share[7:0]),
   .busy              (sweep_busy),
   .started           (sweep_started),
