@@ -223,7 +223,9 @@ ends every operation outstanding on it, and a write to it that is lost that way 
 A spare whose write fails, or which is lost after a timeout, stops the rebuild and clears the map, because the bits
 set so far may no longer be true of it. ``STATUS`` bit 6 shows the spare failed until the next sweep start, and
 ``ALERT_FLAGS`` bit 3 is set. A host write that met it completes with OK, since the three members still hold
-the data.
+the data. A host command's step that finds the spare's port in reset (section 8, or a spare slot without its link
+chip) when it is granted its members leaves S out, a write with the outcome of a failed spare write and a read of a
+rebuilt region by reading O and P instead.
 
 5.3 Order
 ---------

@@ -146,6 +146,7 @@ reg        data_failed;
 reg        parity_failed;
 reg [3:0]  plan;
 reg        replanned;
+reg        spare_skipped;
 reg        step_medium;
 reg [13:0] step_region;
 reg        update_seen;
@@ -212,6 +213,17 @@ assign spare_port     = port_bit(map_q[7:6]);
 assign survivor_ports = port_bit(port_of(map_q[5:0], survivor_a)) | port_bit(port_of(map_q[5:0], survivor_b));
 assign member_ports   = port_bit(map_q[1:0]) | port_bit(map_q[3:2]) | port_bit(map_q[5:4]);
 
+// No host command waits for a spare in reset. A read of a rebuilt region is
+// served from the survivors instead, and a write leaves the spare out and
+// fails it, since the members hold the data. A rebuild waits.
+wire       spare_resetting;
+wire [3:0] spare_usable;
+wire [3:0] plan_now;
+
+assign spare_resetting = ((spare_port & port_resetting) != 4'd0);
+assign spare_usable    = spare_resetting ? 4'd0 : spare_port;
+assign plan_now        = ((plan == PLAN_READ_SPARE) & spare_resetting) ? PLAN_READ_REBUILD : plan;
+
 // Failed member as it stands now, against the step's roles
 wire       data_failed_now;
 wire       parity_failed_now;
@@ -235,7 +247,7 @@ always @(*) begin
   plan_source      = 6'd0;
   plan_window_dest = 6'd0;
   plan_host_dest   = 6'd0;
-  case (plan)
+  case (plan_now)
     PLAN_READ_DATA: begin
       plan_read        = data_port;
       plan_window_dest = 6'd1 << BUF_HOST_READ;
@@ -256,14 +268,14 @@ always @(*) begin
     end
     PLAN_WRITE_DATA_F: begin
       plan_read        = other_port;
-      plan_write       = parity_port | spare_port;
+      plan_write       = parity_port | spare_usable;
       plan_window_dest = buffers_of(parity_port);
-      plan_host_dest   = buffers_of(spare_port);
+      plan_host_dest   = buffers_of(spare_usable);
     end
     PLAN_WRITE_PARITY_F: begin
       plan_read        = other_port;
-      plan_write       = data_port | spare_port;
-      plan_window_dest = buffers_of(spare_port);
+      plan_write       = data_port | spare_usable;
+      plan_window_dest = buffers_of(spare_usable);
       plan_host_dest   = buffers_of(data_port);
     end
     PLAN_WRITE_RECOMP: begin
@@ -283,6 +295,11 @@ always @(*) begin
   endcase
   plan_source = buffers_of(plan_read) | ((KIND == KIND_WRITE) ? 6'd1 << BUF_HOST_WRITE : 6'd0);
 end
+
+// While the step waits, only a spare entering or leaving reset moves its ports
+wire mask_moved;
+
+assign mask_moved = ((plan_read | plan_write) != grant_mask);
 
 reg [3:0] read_ports;
 reg [3:0] write_ports;
@@ -357,7 +374,7 @@ wire dropped_stop;
 
 assign dropped_stop = (KIND != KIND_SWEEP) & dropped & ~have_data;
 
-assign grant_request = (state == S_GRANT) & ~dropped_stop;
+assign grant_request = (state == S_GRANT) & ~dropped_stop & ~mask_moved;
 assign job_request   = (state == S_FILL) & job_pending;
 assign job_two       = step_two;
 assign job_check     = (plan == PLAN_SCRUB);
@@ -425,8 +442,8 @@ wire      plan_stale;
 
 always @(*) begin
   if (KIND == KIND_READ)
-    fresh_plan = ~data_failed_now ? PLAN_READ_DATA :
-                 decision_next    ? PLAN_READ_SPARE : PLAN_READ_REBUILD;
+    fresh_plan = ~data_failed_now                  ? PLAN_READ_DATA :
+                 (decision_next & ~spare_resetting) ? PLAN_READ_SPARE : PLAN_READ_REBUILD;
   else
     fresh_plan = data_failed_now   ? PLAN_WRITE_DATA_F :
                  parity_failed_now ? PLAN_WRITE_PARITY_F : PLAN_WRITE_NORMAL;
@@ -452,6 +469,7 @@ always @(posedge clk or negedge rst_n) begin
     parity_failed     <= 1'b0;
     plan              <= 4'd0;
     replanned         <= 1'b0;
+    spare_skipped     <= 1'b0;
     step_medium       <= 1'b0;
     step_region       <= 14'd0;
     update_seen       <= 1'b0;
@@ -602,6 +620,8 @@ always @(posedge clk or negedge rst_n) begin
 
       S_PLAN: begin
         state           <= S_GRANT;
+        plan            <= plan_now;
+        spare_skipped   <= ((plan == PLAN_WRITE_DATA_F) | (plan == PLAN_WRITE_PARITY_F)) & spare_resetting;
         read_ports      <= plan_read;
         write_ports     <= plan_write;
         grant_mask      <= plan_read | plan_write;
@@ -623,6 +643,8 @@ always @(posedge clk or negedge rst_n) begin
           map_q[10:8]   <= member_map[10:8];
           release_valid <= 1'b1;
           release_mask  <= grant_mask;
+        end else if (~grant & mask_moved) begin
+          state <= S_PLAN;
         end else if (grant) begin
           state      <= S_READ;
           op_request <= read_ports;
@@ -786,6 +808,10 @@ always @(posedge clk or negedge rst_n) begin
         mark_requested <= 1'b0;
       end
     endcase
+
+    // A write that leaves out a spare in reset fails it as it starts
+    if ((state == S_DRAIN) & ~drain_pending & spare_skipped)
+      spare_failed <= 1'b1;
 
     // A decision already taken follows every later update of its region
     if ((state != S_IDLE) & (state != S_MAP))
