@@ -224,8 +224,8 @@ A spare whose write fails, or which is lost after a timeout, stops the rebuild a
 set so far may no longer be true of it. ``STATUS`` bit 6 shows the spare failed until the next sweep start, and
 ``ALERT_FLAGS`` bit 3 is set. A host write that met it completes with OK, since the three members still hold
 the data. A host command's step that finds the spare's port in reset (section 8, or a spare slot without its link
-chip) when it is granted its members leaves S out, a write with the outcome of a failed spare write and a read of a
-rebuilt region by reading O and P instead.
+chip) when it is granted its members does without S, so a write ends as after a failed spare write and a read of a
+rebuilt region reads O and P instead.
 
 5.3 Order
 ---------
@@ -253,8 +253,8 @@ A rebuild needs a failed member F (``MEMBER_MAP`` bit 8). It reads both survivor
 A survivor read that fails is retried twice. After that the window is counted in ``BAD_COUNT``, recorded in
 ``BAD_LAST``, ``ALERT_FLAGS`` bit 4 is set, and the sweep goes on. A region's map bit is set after the member writes of
 its last window complete, and only if every window of that region since the sweep entered it (or since the start of a
-resumed rebuild) was rebuilt. Every write whose data or parity member is F also writes S, whatever the map bit says, so
-a stripe behind the sweep never goes stale.
+resumed rebuild) was rebuilt. Every write whose data or parity member is F also writes S while the spare's port is out
+of reset (section 5.2), whatever the map bit says, so a stripe behind the sweep never goes stale.
 
 A rebuild started without ``resume`` first holds host commands (BUSY), clears the whole map, then starts at window 0.
 With ``resume`` it keeps the map and starts at ``SWEEP_POS``, and the windows of the starting region below
