@@ -228,7 +228,9 @@ ends every operation outstanding on it, and a write to it that is lost that way 
 A spare whose write fails, or which is lost after a timeout, stops the rebuild and clears the map, because the bits
 set so far may no longer be true of it. ``STATUS`` bit 6 shows the spare failed until the next sweep start, and
 ``ALERT_FLAGS`` bit 3 is set. A host write that met it completes with OK, since the three members still hold
-the data.
+the data. A host command's step that finds the spare's port in reset (section 8, or a spare slot without its link
+chip) when it is granted its members does without S, so a write ends as after a failed spare write and a read of a
+rebuilt region reads O and P instead.
 
 5.3 Order
 ---------
@@ -258,14 +260,19 @@ A survivor read that fails is retried twice. After that the window is counted in
 unreadable window. A scrub read that fails is retried in the same way and then counts in ``BAD_COUNT`` and ``BAD_LAST``
 and sets ``ALERT_FLAGS`` bit 4, and no mismatch is counted. A region's map bit is set after the member writes of
 its last window complete, and only if every window of that region since the sweep entered it (or since the start of a
-resumed rebuild) was rebuilt. Every write whose data or parity member is F also writes S, whatever the map bit says, so
-a stripe behind the sweep never goes stale.
+resumed rebuild) was rebuilt. Every write whose data or parity member is F also writes S while the spare's port is out
+of reset (section 5.2), whatever the map bit says, so a stripe behind the sweep never goes stale.
 
 A rebuild started without ``resume`` first holds host commands (BUSY), clears the whole map, then starts at window 0.
 With ``resume`` it keeps the map and starts at ``SWEEP_POS``, and the windows of the starting region below
 ``SWEEP_POS`` are taken as rebuilt. The host must therefore resume only from a position that an earlier rebuild of the
 same failure reached. The map is also cleared after ``rst_n`` before the first command is
 accepted, because the SRAM powers up random, and it is clear after MBIST.
+
+A change of the port assignment or of the failed member in ``MEMBER_MAP`` (bits 10:9 count only while bit 8 is set),
+by a host write or by the chip marking a member failed, clears the map too, and a rebuild under way then ends at the
+window boundary without setting another bit or flag. During this clear, as during the one after a spare failure,
+commands are accepted and their steps start once the 256 core cycles of the clear have passed (``STATUS`` bit 1).
 
 The sweep takes each member's bus time only up to ``SHARE.share``/256 of every accounting window, and a sweep operation
 that has waited a whole accounting window is granted next. Foreground operations win every tie. A share of zero pauses
