@@ -256,10 +256,10 @@ the window in ``MISMATCH_LAST``, and sets ``ALERT_FLAGS`` bit 1. A scrub correct
 
 A rebuild needs a failed member F (``MEMBER_MAP`` bit 8). It reads both survivors, writes their XOR to S, and advances.
 A survivor read that fails is retried twice. After that the window is counted in ``BAD_COUNT``, recorded in
-``BAD_LAST``, ``ALERT_FLAGS`` bit 4 is set, and the sweep goes on. Only the failing read is retried, and S is not written for an
-unreadable window. A scrub read that fails is retried in the same way and then counts in ``BAD_COUNT`` and ``BAD_LAST``
-and sets ``ALERT_FLAGS`` bit 4, and no mismatch is counted. A region's map bit is set after the member writes of
-its last window complete, and only if every window of that region since the sweep entered it (or since the start of a
+``BAD_LAST``, ``ALERT_FLAGS`` bit 4 is set, and the sweep goes on. Only the failing read is retried, and S is not
+written for an unreadable window. A scrub read that fails is retried in the same way and then counts in ``BAD_COUNT``
+and ``BAD_LAST`` and sets ``ALERT_FLAGS`` bit 4, and no mismatch is counted. A region's map bit is set after the member
+writes of its last window complete, and only if every window of that region since the sweep entered it (or since the start of a
 resumed rebuild) was rebuilt. Every write whose data or parity member is F also writes S while the spare's port is out
 of reset (section 5.2), whatever the map bit says, so a stripe behind the sweep never goes stale.
 
@@ -267,7 +267,7 @@ A rebuild started without ``resume`` first holds host commands (BUSY), clears th
 With ``resume`` it keeps the map and starts at ``SWEEP_POS``, and the windows of the starting region below
 ``SWEEP_POS`` are taken as rebuilt. The host must therefore resume only from a position that an earlier rebuild of the
 same failure reached. The map is also cleared after ``rst_n`` before the first command is
-accepted, because the SRAM powers up random, and it is clear after MBIST.
+accepted, because the SRAM powers up random, and after MBIST (section 10).
 
 A change of the port assignment or of the failed member in ``MEMBER_MAP`` (bits 10:9 count only while bit 8 is set),
 by a host write or by the chip marking a member failed, clears the map too, and a rebuild under way then ends at the
