@@ -214,6 +214,8 @@ package rbc_model;
     int        first_drive_min;
     int        first_drive_max;
     int        take_checks;
+    int        held_turns;
+    bit        held_drive;
     real       quiet_min;
     real       quiet_max;
 
@@ -236,6 +238,8 @@ package rbc_model;
       first_drive_min = 99;
       first_drive_max = -1;
       take_checks = 0;
+      held_turns = 0;
+      held_drive = 1'b0;
       quiet_min = 1.0e9;
       quiet_max = 0.0;
     endfunction
@@ -268,6 +272,10 @@ package rbc_model;
   bit       port_clocks_stopped = 1'b0;
   event     port_clocks_restart;
   realtime  quiet_origin        = 0.0;
+  bit       core_clock_stopped  = 1'b0;
+  event     core_clock_restart;
+  bit       m3_clock_stopped    = 1'b0;
+  event     m3_clock_restart;
   event     host_event;
   bit       reset_level = 1'b1;
   real      io_duty     = 0.5;

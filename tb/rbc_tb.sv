@@ -428,6 +428,32 @@ class rbc_bench;
     void'(compare_traffic(plan, what));
   endtask
 
+  // A command issued again while the chip answers BUSY (a map clear)
+  static task retry_cmd(bit write, lba_t lba, int count, string what);
+    host_command c;
+    int tries;
+    tries = 0;
+    do begin
+      if (tries > 0)
+        #(1000.0);
+      c = issue(write ? OP_WRITE : OP_READ, lba, count, (1 << ST_OK) | (1 << ST_BUSY));
+      wait_command(c);
+      tries++;
+    end while (c.status == ST_BUSY && tries < 20);
+    if (c.status == ST_BUSY)
+      fail($sformatf("%s: BUSY %0d times", what, tries));
+  endtask
+
+  static task traffic_retry(bit write, lba_t lba, int count, string what);
+    string plan[$];
+    settle();
+    traffic.delete();
+    plan_command(write, lba, count, plan);
+    retry_cmd(write, lba, count, what);
+    settle();
+    void'(compare_traffic(plan, what));
+  endtask
+
   static task sweep_wait(realtime limit, string what);
     bit [31:0] value;
     realtime deadline;
@@ -675,6 +701,53 @@ class rbc_bench;
     expect_flags(7'h00, 7'h40, {what, ", flag cleared"});
   endtask
 
+  // Sixteen configuration packets queued at once, which the host sends as two
+  // holds of eight. Writes in the first hold are read back in the second.
+  static task config_holds();
+    bit [7:0]   addr[16]  = '{REG_ID, REG_SWEEP_POS, REG_SHARE, REG_MEMBER_MAP, REG_SWEEP_END,
+                              REG_ALERT_MASK, REG_TIMEOUT, REG_SWEEP_MODE,
+                              REG_SWEEP_POS, REG_SWEEP_END, REG_ID, REG_SWEEP_POS, REG_SWEEP_END,
+                              REG_MEMBER_MAP, REG_SHARE, REG_ALERT_FLAGS};
+    bit         write[16] = '{0, 1, 0, 0, 1, 0, 0, 0, 0, 0, 0, 1, 1, 0, 0, 0};
+    bit [31:0]  value[16] = '{ID_VALUE, 32'h0000_2b4d, 32'h0001_0040, 32'h0000_00e4, 32'h0000_3c5e,
+                              32'h0000_007f, 32'h0000_0008, 32'h0, 32'h0000_2b4d, 32'h0000_3c5e,
+                              ID_VALUE, 32'h0, 32'h8000_0000, 32'h0000_00e4, 32'h0001_0040,
+                              32'h0};
+    cfg_request request[16];
+    realtime    deadline;
+    int         answered;
+    settle();
+    clear_flags();
+    for (int i = 0; i < 16; i++)
+      request[i] = cfg_send(write[i], addr[i], value[i]);
+
+    deadline = $realtime + 40000.0;
+    answered = 0;
+    while (answered < 16 && $realtime < deadline) begin
+      #(200.0);
+      answered = 0;
+      foreach (request[i])
+        answered += request[i].done;
+    end
+    if (answered < 16)
+      fail($sformatf("two holds of eight configuration packets: %0d of 16 answered within 40 us",
+                     answered));
+    foreach (request[i])
+      if (request[i].done && request[i].value != value[i])
+        fail($sformatf("configuration packet %0d of two full holds: register 0x%02h answers 0x%08h, expected 0x%08h",
+                       i, addr[i], request[i].value, value[i]));
+
+    // Unanswered requests are dropped, so that later answers pair up
+    for (int i = cfg_pending.size() - 1; i >= 0; i--)
+      foreach (request[k])
+        if (cfg_pending[i] == request[k] && !request[k].done) begin
+          cfg_pending.delete(i);
+          break;
+        end
+    expect_flags(7'h00, 7'h40, "two holds of eight configuration packets");
+    clear_flags();
+  endtask
+
   static task test_rw_normal();
     bit [31:0] value;
     bit [7:0] unrequested[$];
@@ -787,6 +860,9 @@ class rbc_bench;
     check_alert("unmasked protocol error");
     clear_flags();
     check_alert("flags cleared");
+
+    phase("configuration packets in two consecutive holds of eight");
+    config_holds();
   endtask
 
   // ==========================================================================
@@ -803,6 +879,43 @@ class rbc_bench;
     return 0;
   endfunction
 
+  // Stripe 2047 has parity on member 1 and data on members 2 (chunk 0) and 0
+  // (chunk 1). Only its last two windows are rebuilt, and only there does a
+  // port swapped in hold its member's contents, so every read stays there.
+  static task map_after_failure_change();
+    bit [31:0] value;
+    lba_t lba;
+
+    phase("region 0 rebuilt for member 2, spare swapped in, member 0 then marked failed");
+    rebuild_region0(2, 2);
+    settle();
+    map_write(32'h0000_00b4);
+    region_done.delete();
+    status_wait(STS_MAP_CLEARING, 1'b0, 20000.0, "map after the spare became member 2");
+    set_failed(1'b1, 0);
+    status_wait(STS_MAP_CLEARING, 1'b0, 20000.0, "map after member 0 was marked failed");
+    traffic_retry(1'b0, host_lba(2047, 1, 124), 2,
+                  "read of member 0's data in region 0, rebuilt for member 2");
+
+    phase("region 0 rebuilt for member 0, spare swapped in, member 2 then lost on a write error");
+    rebuild_region0(0, 2);
+    settle();
+    map_write(32'h0000_0036);
+    region_done.delete();
+    status_wait(STS_MAP_CLEARING, 1'b0, 20000.0, "map after the spare became member 0");
+    lba = host_lba(2047, 0, 126);
+    write_error[3][member_lba(lba)] = 1;
+    retry_cmd(1'b1, lba, 1, "write with a write error on member 2");
+    settle();
+    cfg_read(REG_MEMBER_MAP, value);
+    if (value[10:8] != 3'b101)
+      fail($sformatf("member 2 not marked failed after a write error, MEMBER_MAP 0x%08h", value));
+    map_load(value);
+    status_wait(STS_MAP_CLEARING, 1'b0, 20000.0, "map after member 2 was marked failed");
+    traffic_retry(1'b0, host_lba(2047, 0, 124), 3,
+                  "read of member 2's data in region 0, rebuilt for member 0");
+  endtask
+
   static task test_degraded();
     bit [31:0] value;
     realtime deadline;
@@ -814,7 +927,7 @@ class rbc_bench;
     host_command waiter;
     string plan[$];
     bit [31:0] low;
-    watchdog_ns = 1.0e6;
+    watchdog_ns = 1.4e6;
     bring_up();
 
     phase("port fields hold while a command is open");
@@ -1001,6 +1114,8 @@ class rbc_bench;
     expect_flags(7'h08, 7'h09, "spare failed in a window");
     status_wait(STS_MAP_CLEARING, 1'b0, 20000.0, "map clear after the spare failed in a window");
     traffic_cmd(1'b0, region0_lba(2, 120), 1, "read after the spare failed in a window");
+
+    map_after_failure_change();
   endtask
 
   // ==========================================================================
@@ -1142,6 +1257,90 @@ class rbc_bench;
   // member_errors: error status, timeouts, lost members, unreadable windows
   // ==========================================================================
 
+  // No link chip on the spare slot: m3_rx_clk stops before the first rst_n.
+  // Writes with their data or parity member failed must complete on the
+  // members. Starting the clock afterwards lets a write that waits for m3 go
+  // on.
+  static task absent_spare();
+    host_command data_write;
+    host_command parity_write;
+    lba_t      data_lba;
+    lba_t      parity_lba;
+    realtime   deadline;
+    m3_clock_stopped = 1'b1;
+    bring_up();
+    cfg_expect(REG_STATUS, 32'h0000_1000, '1, "STATUS with no link chip on m3");
+    traffic_cmd(1'b0, host_lba(3000, 0, 4), 1, "read with no link chip on m3");
+    traffic_cmd(1'b1, host_lba(3000, 1, 6), 2, "write with no link chip on m3");
+
+    set_failed(1'b1, 1);
+    data_lba = lba_on(1, 3006, 10);
+    parity_lba = lba_parity_on(1, 3012, 0, 20);
+    data_write = issue(OP_WRITE, data_lba, 1);
+    parity_write = issue(OP_WRITE, parity_lba, 1);
+    deadline = $realtime + 30000.0;
+    while ((data_write.status < 0 || parity_write.status < 0) && $realtime < deadline)
+      #(500.0);
+    if (data_write.status < 0)
+      fail("write with its data member failed and no link chip on m3: no STATUS within 30 us");
+    if (parity_write.status < 0)
+      fail("write with its parity member failed and no link chip on m3: no STATUS within 30 us");
+
+    m3_clock_stopped = 1'b0;
+    ->m3_clock_restart;
+    wait_all();
+    read_cmd(data_lba, 1);
+    read_cmd(parity_lba, 1);
+    set_failed(1'b0, 0);
+  endtask
+
+  // Member 2 failed. A resumed rebuild from six windows before the end of
+  // region 0 meets an unreadable window, is stopped past it and resumed from
+  // where it stopped. Window w0 + 1 lies on stripe 2047, whose chunk 0 is on
+  // member 2, and only its first sector is unreadable on m0.
+  static task resume_after_bad_window();
+    bit [31:0] first;
+    bit [31:0] bad;
+    bit [31:0] value;
+    bit [31:0] sector;
+    realtime   deadline;
+    int        reads;
+    first = 32'(WINDOWS_PER_REGION - 6);
+    bad = first + 1;
+    sector = {bad[30:0], 1'b0};
+    cfg_set(REG_SHARE, 32'h0000_10ff);
+    settle();
+    read_error[0][sector] = 100;
+    reads = reads_seen[0].exists(sector) ? reads_seen[0][sector] : 0;
+    clear_flags();
+    sweep_run(1'b1, 1'b1, first, 32'(WINDOWS_PER_REGION));
+    deadline = $realtime + 200000.0;
+    value = first;
+    while (value <= bad && $realtime < deadline) begin
+      #(2000.0);
+      cfg_read(REG_SWEEP_POS, value);
+    end
+    if (value <= bad)
+      fail($sformatf("setup: the rebuild did not pass window 0x%0h", bad));
+    cfg_set(REG_CONTROL, 32'h1 << CTL_SWEEP_STOP);
+    sweep_wait(100000.0, "stop past an unreadable window");
+    cfg_expect(REG_BAD_COUNT, 32'd1, '1, "setup: unreadable window before the stop");
+    cfg_expect(REG_BAD_LAST, bad, '1, "setup: unreadable window before the stop");
+    if (reads_seen[0][sector] != reads + 3)
+      fail($sformatf("setup: unreadable survivor read %0d times, expected 3",
+                     reads_seen[0][sector] - reads));
+    cfg_read(REG_SWEEP_POS, value);
+    if (value >= 32'(WINDOWS_PER_REGION))
+      fail("setup: the rebuild reached the end of region 0 before its stop");
+
+    cfg_set(REG_CONTROL, 32'h1 << CTL_SWEEP_START);
+    sweep_wait(200000.0, "resumed rebuild to the end of region 0");
+    cfg_expect(REG_SWEEP_POS, 32'(WINDOWS_PER_REGION), '1, "resumed rebuild to the end of region 0");
+    traffic_cmd(1'b0, host_lba(2047, 0, int'(sector[6:0]) + 1), 1,
+                "read of member 2's data in the unreadable window, after a resumed rebuild");
+    read_error[0].delete();
+  endtask
+
   static task test_member_errors();
     string plan[$];
     int takes;
@@ -1151,7 +1350,11 @@ class rbc_bench;
     int aborts;
     bit [31:0] window;
     real limit_ns;
-    watchdog_ns = 8.0e5;
+    watchdog_ns = 1.3e6;
+
+    phase("no link chip on the spare slot: degraded writes complete on the members");
+    absent_spare();
+
     bring_up();
     cfg_set(REG_TIMEOUT, 32'd6);
     limit_ns = 6.0 * 256.0 * 10.0;
@@ -1381,6 +1584,9 @@ class rbc_bench;
     read_cmd(region0_lba(2, 124), 1, 1 << ST_MEDIUM);
     read_error[0].delete();
     traffic_cmd(1'b0, region0_lba(2, 3), 1, "read in a region with an unreadable window");
+
+    phase("a rebuild resumed past an unreadable window leaves it unrebuilt");
+    resume_after_bad_window();
   endtask
 
   // ==========================================================================
@@ -1453,6 +1659,42 @@ class rbc_bench;
     void'(compare_traffic(plan, what));
     note($sformatf("map regions read after the clear:%s", regions));
     set_failed(1'b0, 0);
+  endtask
+
+  // core_clk stopped across rst_n, io_clk and the port clocks running. The
+  // host's first reclaim carries a configuration read, which no port may
+  // take, so it must never be answered.
+  static task core_stopped_reset();
+    realtime deadline;
+    int      turns;
+    int      takes[4];
+    settle();
+    for (int p = 0; p < 4; p++)
+      takes[p] = links[p].take_checks;
+    turns = links[HOST_LINK].held_turns;
+    core_clock_stopped = 1'b1;
+    #(50.0);
+    chip_reset(250.0);
+    send_raw('{PKT_CFG_RD, REG_MISMATCH_COUNT});
+    deadline = $realtime + 20000.0;
+    while (links[HOST_LINK].held_turns < turns + 2 && $realtime < deadline)
+      #(200.0);
+    if (links[HOST_LINK].held_turns < turns + 2)
+      fail("setup: the host did not reclaim its port twice with core_clk stopped");
+    #(1000.0);
+
+    core_clock_stopped = 1'b0;
+    ->core_clock_restart;
+    #(12000.0);
+    status_wait(STS_MAP_CLEARING, 1'b0, 20000.0, "map clear after core_clk started");
+    #(200.0);
+    all_ends_window(1'b1);
+    cfg_set(REG_TIMEOUT, 32'd8);
+    traffic_cmd(1'b0, host_lba(80, 1, 5), 2, "read after core_clk started");
+    for (int p = 0; p < 4; p++)
+      if (!links[p].held_drive && links[p].take_checks != takes[p] + 1)
+        fail($sformatf("m%0d taken %0d times after core_clk started, once expected", p,
+                       links[p].take_checks - takes[p]));
   endtask
 
   static task test_resets();
@@ -1573,6 +1815,9 @@ class rbc_bench;
     if (links[1].take_checks != takes + 1)
       fail($sformatf("m1 taken %0d times after rst_n with io_clk stopped, once expected",
                      links[1].take_checks - takes));
+
+    phase("rst_n with core_clk stopped: no port runs until the core leaves reset");
+    core_stopped_reset();
   endtask
 
   // ==========================================================================
@@ -1880,6 +2125,50 @@ class rbc_bench;
     return total_pct;
   endfunction
 
+  // A rebuild alone, with a share that never holds it back: the mean time
+  // between the spare writes of successive windows
+  static task rebuild_pace();
+    bit [31:0] first;
+    realtime   start;
+    realtime   previous;
+    realtime   at;
+    real       mean;
+    int        windows;
+    int        spans;
+    windows = 7;
+    first = 32'h3000;
+    set_failed(1'b1, 1);
+    cfg_set(REG_SHARE, 32'h00ff_ffff);
+    settle();
+    clear_flags();
+    traffic.delete();
+    start = $realtime;
+    sweep_run(1'b1, 1'b1, first, first + windows);
+    sweep_wait(400000.0, "rebuild of seven windows");
+    settle();
+    previous = -1.0;
+    mean = 0.0;
+    spans = 0;
+    for (int w = 0; w < windows; w++) begin
+      at = first_mcmd(spare_port, 1'b1, 2 * (first + w), start);
+      if (at < 0.0)
+        fail($sformatf("no spare write of window 0x%0h", first + w));
+      else if (previous >= 0.0) begin
+        mean += at - previous;
+        spans++;
+      end
+      previous = at;
+    end
+    if (spans > 0)
+      mean /= spans;
+    $display("FIGURE rebuild_window_ns %0.0f", mean);
+    if (spans != windows - 1 || mean > 20000.0)
+      fail($sformatf("rebuild windows follow each other every %0.0f ns on average, at most 20000 ns expected",
+                     mean));
+    expect_flags(7'h01, 7'h01, "rebuild of seven windows");
+    set_failed(1'b0, 0);
+  endtask
+
   static task test_sweep_share();
     bit [7:0] shares[3];
     realtime boundary;
@@ -1955,6 +2244,9 @@ class rbc_bench;
     sweep_wait(100000.0, "sweep stop after the share measurement");
     cfg_expect(REG_MISMATCH_COUNT, 32'd0, '1, "scrub after rst_n");
     sweep_split = 32'hFFFF_FFFF;
+
+    phase("rebuild windows in ping-pong: survivor reads beside the spare write");
+    rebuild_pace();
   endtask
 
   // ==========================================================================
@@ -2485,7 +2777,8 @@ module rbc_port_end #(
     RX_RESET,       // rst_n low
     RX_SEEK_QUIET,  // member port reset, waiting for the chip to go quiet
     RX_WAIT_TAKE,   // member port, waiting for the chip to take the token
-    RX_RECLAIM      // host port, counting quiet cycles before reclaiming
+    RX_RECLAIM,     // host port, counting quiet cycles before reclaiming
+    RX_CORE_HELD    // core_clk stopped after rst_n, the chip must stay off the port
   } rx_mode_t;
 
   rx_mode_t  rx_mode       = RX_HOLD;
@@ -2512,6 +2805,10 @@ module rbc_port_end #(
   endfunction
 
   function automatic void begin_after_turn();
+    if (rx_mode == RX_CORE_HELD) begin
+      link.held_turns++;
+      return;
+    end
     rx_mode = RX_AFTER_TURN;
     after_count = 0;
     chip_drove = 1'b0;
@@ -2770,6 +3067,29 @@ module rbc_port_end #(
           set_float(8'($urandom), 1'b0);
       end
 
+      // The host reclaims after every HOST_QUIET quiet cycles, as it gets no
+      // answer, and no port may drive.
+      RX_CORE_HELD: begin
+        if (!drive_on && drive_changed_at < now && (level !== 1'b0 || value !== float_data)) begin
+          if (!link.held_drive)
+            fail($sformatf("%s: chip drives the port (frame %b, data %02h) with core_clk stopped after rst_n",
+                           name, level, value));
+          link.held_drive = 1'b1;
+          quiet_run = 0;
+        end else if (drive_on)
+          quiet_run = 0;
+        else
+          quiet_run++;
+        if (HOST && quiet_run >= HOST_QUIET && tx_state == TX_OFF) begin
+          quiet_run = 0;
+          token_ref = now;
+          drive_at = 1;
+          packet_at = 1;
+          tx_state = TX_WAIT;
+        end
+        set_float(8'($urandom), 1'b0);
+      end
+
       RX_RECLAIM: begin
         if (in_packet || level === 1'b1)
           void'(frame_sample(value, level, now));
@@ -2836,7 +3156,11 @@ module rbc_port_end #(
 
   function automatic void chip_reset_end(realtime at);
     set_float(8'($urandom), 1'b0);
-    if (HOST) begin
+    if (core_clock_stopped) begin
+      rx_mode = RX_CORE_HELD;
+      quiet_run = 0;
+      link.held_drive = 1'b0;
+    end else if (HOST) begin
       rx_mode = RX_HOLD;
       tolerant = 1'b0;
       token_ref = at;
@@ -2871,6 +3195,27 @@ module rbc_port_end #(
       drive_changed_at = $realtime;
     end
   endfunction
+
+  // core_clk starts again: a member port is taken after 600 quiet cycles from
+  // then, and the host reclaims its port as after a reset.
+  always @(core_clock_restart) begin : core_restart_seen
+    if (rx_mode == RX_CORE_HELD) begin
+      if (HOST) begin
+        rx_mode = RX_RECLAIM;
+        quiet_run = 0;
+      end else begin
+        enter_wait_take($realtime, real'(MEMBER_QUIET + TAKE_LATENCY + 32));
+        check_quiet = !link.held_drive;
+        take_after_reset = !link.held_drive;
+      end
+    end
+  end
+
+  // The spare slot's clock starts late: its quiet count starts with it
+  always @(m3_clock_restart) begin : m3_restart_seen
+    if (!HOST && PORT == 3 && rx_mode == RX_WAIT_TAKE)
+      quiet_from = $realtime;
+  end
 
   always @(reset_changed) begin : chip_reset_seen
     if (!reset_level)
@@ -3298,10 +3643,17 @@ module rbc_tb;
   initial
     host_fast = $test$plusargs("test=turnaround");
 
+  // The spare slot's clock can be held off to stand for an absent link chip.
+  // Its gate changes only while clock_a is low.
+  logic m3_clock_on = 1'b1;
+
+  always @(negedge clock_a)
+    m3_clock_on = !m3_clock_stopped;
+
   assign host_clock  = host_fast ? clock_a : clock_b;
   assign host_rx_clk = host_clock;
   assign m1_rx_clk   = clock_a;
-  assign m3_rx_clk   = clock_a;
+  assign m3_rx_clk   = clock_a & m3_clock_on;
   assign m0_rx_clk   = clock_b;
   assign m2_rx_clk   = clock_b;
 
@@ -3364,6 +3716,8 @@ module rbc_tb;
     rbc_model::core_period_ns = (high_ps + low_ps) / 1000.0;
     #(0.9);
     forever begin
+      if (core_clock_stopped)
+        @(core_clock_restart);
       core_clk = 1'b1;
       #(high_ps / 1000.0);
       core_clk = 1'b0;
