@@ -486,6 +486,13 @@ class rbc_bench;
     if (result[10:0] != value[10:0])
       fail($sformatf("MEMBER_MAP reads 0x%08h after writing 0x%08h", result, value));
     map_load(value);
+    status_wait(STS_MAP_CLEARING, 1'b0, 20000.0, "map after a MEMBER_MAP write");
+  endtask
+
+  // MEMBER_MAP as the chip left it after marking a member failed
+  static task map_marked(bit [31:0] value);
+    map_load(value);
+    status_wait(STS_MAP_CLEARING, 1'b0, 20000.0, "map after a member was marked failed");
   endtask
 
   static task set_failed(bit valid, int member);
@@ -891,9 +898,7 @@ class rbc_bench;
     settle();
     map_write(32'h0000_00b4);
     region_done.delete();
-    status_wait(STS_MAP_CLEARING, 1'b0, 20000.0, "map after the spare became member 2");
     set_failed(1'b1, 0);
-    status_wait(STS_MAP_CLEARING, 1'b0, 20000.0, "map after member 0 was marked failed");
     traffic_retry(1'b0, host_lba(2047, 1, 124), 2,
                   "read of member 0's data in region 0, rebuilt for member 2");
 
@@ -902,7 +907,6 @@ class rbc_bench;
     settle();
     map_write(32'h0000_0036);
     region_done.delete();
-    status_wait(STS_MAP_CLEARING, 1'b0, 20000.0, "map after the spare became member 0");
     lba = host_lba(2047, 0, 126);
     write_error[3][member_lba(lba)] = 1;
     retry_cmd(1'b1, lba, 1, "write with a write error on member 2");
@@ -910,8 +914,7 @@ class rbc_bench;
     cfg_read(REG_MEMBER_MAP, value);
     if (value[10:8] != 3'b101)
       fail($sformatf("member 2 not marked failed after a write error, MEMBER_MAP 0x%08h", value));
-    map_load(value);
-    status_wait(STS_MAP_CLEARING, 1'b0, 20000.0, "map after member 2 was marked failed");
+    map_marked(value);
     traffic_retry(1'b0, host_lba(2047, 0, 124), 3,
                   "read of member 2's data in region 0, rebuilt for member 0");
   endtask
@@ -1483,7 +1486,7 @@ class rbc_bench;
     cfg_read(REG_MEMBER_MAP, value);
     if (value[10:8] != 3'b001)
       fail($sformatf("lost member 0 not marked failed, MEMBER_MAP 0x%08h", value));
-    map_load(value);
+    map_marked(value);
     expect_flags(7'h08, 7'h08, "member lost");
     check_alert("member lost");
     links[0].stale_id = links[0].last_id;
@@ -1516,7 +1519,7 @@ class rbc_bench;
     cfg_read(REG_MEMBER_MAP, value);
     if (value[10:8] != 3'b001)
       fail($sformatf("lost member 0 not marked failed, MEMBER_MAP 0x%08h", value));
-    map_load(value);
+    map_marked(value);
     expect_flags(7'h08, 7'h28, "member lost under a write");
     read_cmd(lba, 1);
     mute_abort[0] = 1'b0;
@@ -1535,7 +1538,7 @@ class rbc_bench;
     cfg_read(REG_MEMBER_MAP, value);
     if (value[10:8] != 3'b001)
       fail($sformatf("lost member 0 not marked failed, MEMBER_MAP 0x%08h", value));
-    map_load(value);
+    map_marked(value);
     mute_abort[0] = 1'b0;
     set_failed(1'b0, 0);
     cfg_set(REG_TIMEOUT, 32'd6);
@@ -1549,7 +1552,7 @@ class rbc_bench;
     cfg_read(REG_MEMBER_MAP, value);
     if (value[10:8] != 3'b101)
       fail($sformatf("member 2 not marked failed after a write error, MEMBER_MAP 0x%08h", value));
-    map_load(value);
+    map_marked(value);
     read_cmd(lba, 1);
 
     phase("double failures: MEDIUM");
