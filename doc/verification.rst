@@ -62,6 +62,12 @@ its release, so that the port domains must enter reset without a clock edge and 
 return. A second pulse of 100 ns is applied in the same way in the middle of an ``MWDATA`` packet to m1, with the
 clocks returning 400 ns after the release.
 
+Two more clocks can be held. At the end of the resets run ``core_clk`` is stopped across a ``rst_n`` pulse of 250 ns
+and started again about 15 us after the release, with ``io_clk`` and the far-end clocks running. The member_errors
+run starts with ``m3_rx_clk`` held low from before the first ``rst_n``, which stands for a spare slot without its link
+chip, and starts it once its degraded writes are done. The gate of ``m3_rx_clk`` changes only while far-end clock A
+is low.
+
 1.3 Bus model
 -------------
 
@@ -75,6 +81,9 @@ The weak values serve as probes, since a two-state simulator has no Z. While the
 sets random weak data and compares every sample with it. Before the chip's first drive after a ``TURN`` of the far end,
 ``P_frame`` floats high, so the sample at which it reads low is the chip's first drive. Outside the turnaround gaps the
 weak ``P_frame`` is low, as the pull-down keeps it.
+
+While ``core_clk`` is held after ``rst_n``, every far end probes its port in this way, and the host sends a packet
+after each 700 quiet cycles, as it does to reclaim its port when the chip does not answer.
 
 1.4 Reference model
 -------------------
@@ -249,6 +258,24 @@ Stopped clocks         With the port clocks stopped, no pad is driven from the r
                        restart, and every pad still reads the weak probe at the restart. After they restart every
                        member port is taken after 600 quiet cycles (m1 once after the pulse in its packet), and
                        operation ids start at 0 again
+Core clock stopped     With ``core_clk`` stopped after ``rst_n``, no port drives while the host sends two
+                       reclaims, the first with a ``CFG_RD``. That packet is never answered. Once ``core_clk``
+                       runs, every member port is taken after 600 to 648 quiet cycles from its start, and a read
+                       is served
+Absent spare           With ``m3_rx_clk`` held, ``STATUS`` reads 0x00001000, healthy reads and writes complete,
+                       and writes with member 1 failed and member 1 as data or as parity member end OK within
+                       30 us. The data reads back from the three members
+Configuration holds    Sixteen configuration packets queued at once go out as two consecutive holds of eight.
+                       All sixteen are answered within 40 us in arrival order, reads in the second hold return
+                       the writes of the first, and ``ALERT_FLAGS`` bit 6 stays clear
+Map after a failure    After region 0 is rebuilt for one member and the spare is swapped in as that member, a
+change                 read of another member's data in region 0 is served by the other data member and parity,
+                       with that member failed by ``MEMBER_MAP`` or marked failed after a write error
+Resumed rebuild        A resumed rebuild meets an unreadable window (three reads, ``BAD_COUNT`` 1, ``BAD_LAST``),
+                       is stopped past it and resumed from where it stopped. A read of the failed member's data
+                       in that window, at the sector that both survivors can read, is served by the survivors
+Rebuild pace           A rebuild of seven windows with no host command and a share that never holds it back
+                       writes the spare of successive windows every 20 us or less on average
 =====================  ========================================================================================
 
 During development the framing, data, traffic and output window checks failed on real faults of the bench, and the
@@ -297,74 +324,85 @@ following table with their simulated time and the wall time of one run under sig
 =================  ==========================================================  ===========  ======  =====
 Run                Covers                                                      Cases        Sim     Wall
 =================  ==========================================================  ===========  ======  =====
-``workload``       Resumed rebuild of the last four windows of region 0 and    R4           404 us  1.8 s
+``workload``       Resumed rebuild of the last four windows of region 0 and    R4           388 us  2.4 s
                    the first two of region 1 beside host reads and writes,
                    ``FIGURE xor_window_cycles``. Afterwards reads of the
                    failed member in region 0 come from the spare (one read),
                    in region 1 from the survivors (two)
-``mbist``          MBIST refused while a scrub runs, the refusal kept until    R8, S3       260 us  1.5 s
+``mbist``          MBIST refused while a scrub runs, the refusal kept until    R8, S3       260 us  1.7 s
                    a request is accepted. MBIST under load: older commands
                    complete, younger ones get BUSY, commands during MBIST
                    get BUSY, configuration is served. ``MBIST_RESULT`` 0,
                    ``FIGURE mbist_cycles`` within 30,000. The map is clear
                    afterwards
-``rw_normal``      Reset values and access rules of every register. Reads on   none         321 us  2.7 s
+``rw_normal``      Reset values and access rules of every register. Reads on   none         362 us  2.4 s
                    all parity rotations. Writes of one sector and of aligned
                    and unaligned pairs with their traffic. Six tags at once.
                    Discarded packets (unknown type, tag 40, too long, cut
                    short, unrequested ``WDATA``, two bad packets back to
-                   back). Alert mask
-``degraded``       ``MEMBER_MAP`` port fields held while a command is open.    R3, S3, C7,  794 us  3.9 s
+                   back). Alert mask. Sixteen configuration packets in two
+                   consecutive holds of eight, answered in order with the
+                   written values and no protocol error
+``degraded``       ``MEMBER_MAP`` port fields held while a command is open.    R3, S3, C7,  997 us  4.5 s
                    Members swapped between ports. A read waiting for m1 when   C9, C10
-                   member 1 is marked failed. Every read and write case
-                   of section 5.2 with member 1 failed, and D = F with
-                   members 0 and 2. A write behind a running rebuild also
-                   writes the spare, which serves it once the region is
-                   complete. Reads waiting behind an older read across a
-                   rebuild start and across their region's last window. A
-                   spare write error from a host write and from a rebuild
-                   window stops the rebuild and clears the map while the
-                   host write completes
-``scrub``          Scrub with one corrupted member sector: traffic (three      none         299 us  2.2 s
+                   member 1 is marked failed. Every read and write case of
+                   section 5.2 with member 1 failed, and D = F with members 0
+                   and 2. A write behind a running rebuild also writes the
+                   spare, which serves it once the region is complete. Reads
+                   waiting behind an older read across a rebuild start and
+                   across their region's last window. A spare write error
+                   from a host write and from a rebuild window stops the
+                   rebuild and clears the map while the host write completes.
+                   Region 0 rebuilt for one member and the spare swapped in,
+                   then another member failed, once by ``MEMBER_MAP`` and
+                   once by a write error: its data in region 0 comes from the
+                   other data member and parity
+``scrub``          Scrub with one corrupted member sector: traffic (three      none         299 us  1.4 s
                    reads a window, no writes), ``MISMATCH_COUNT``, ``_LAST``,
                    flags, alert, mask, no rebuild-complete bit. A scrub
                    beside writes on its stripe finds nothing. Sweep
                    registers held while busy. Share of zero pauses. Stop
                    sets no flag
-``boundaries``     Commands across a chunk, a stripe and a region. The last    R3           273 us  2.2 s
+``boundaries``     Commands across a chunk, a stripe and a region. The last    R3           273 us  1.0 s
                    LBA. RANGE at 2^33 and beyond, with counts of 300 and
                    65,536. INVALID opcodes. A 10-sector command split at a
                    chunk
-``member_errors``  Error status rebuilt from two members, also after wrong     S1, S4, S5,  590 us  3.8 s
-                   data. A read error in a write's read phase while an older   C4, C5, C6
-                   read holds the member it replans to. Timeout with
-                   ``MABORT`` timed against ``TIMEOUT``. An aborted operation
-                   answered with its own late data and an OK status still
-                   fails. A short read. An unknown packet on every member
-                   port, a cut-short ``MSTATUS``, two bad packets back to
-                   back. A link chip that keeps the token silent loses it
-                   after 600 cycles. Second timeout in a write's read phase,
-                   on its data member and on its parity member, and in a
-                   read: member lost, marked failed, write OK. A late reply
-                   while a write waits on the member. Write error: member
-                   marked failed, write OK. Double failures: MEDIUM and bit
-                   5. Unreadable survivor during a rebuild read three times,
-                   ``BAD_COUNT``, ``BAD_LAST``, MEDIUM there, region bit not
-                   set
-``resets``         ``rst_n`` then a command (BUSY, map clearing) in the first  R6, R7, S3,  608 us  2.8 s
-                   legal cycle. Reads of the failed member where the map       C3
-                   SRAM started set, one region in each of eight rows.
-                   Port resets of m0 (reads in flight), m1 (link
-                   chip sending data), m2 (in a rebuild window), m3 (then a
-                   write that needs it) and the host (no data or status of
-                   the ended commands, no member write without ``WDATA``,
-                   reclaim after 700 quiet cycles). ``rst_n`` during a data
-                   packet with the port clocks stopped: pads released at
-                   once, the region map of a rebuilt region cleared. A
-                   second such ``rst_n`` in an ``MWDATA`` packet to m1: m1
-                   floats until ``io_clk`` returns, is taken once with
-                   ``P_frame`` low, then serves a read
-``ordering``       Overlapping commands in arrival order, a read of the other  R1, R2, S2,  793 us  4.0 s
+``member_errors``  With ``m3_rx_clk`` held, m3 busy and writes with their      S1, S4, S5,  888 us  3.5 s
+                   data or parity member failed complete on the members        C4, C5, C6
+                   within 30 us. Error status rebuilt from two members, also
+                   after wrong data. A read error in a write's read phase
+                   while an older read holds the member it replans to.
+                   Timeout with ``MABORT`` timed against ``TIMEOUT``. An
+                   aborted operation answered with its own late data and an
+                   OK status still fails. A short read. An unknown packet on
+                   every member port, a cut-short ``MSTATUS``, two bad
+                   packets back to back. A link chip that keeps the token
+                   silent loses it after 600 cycles. Second timeout in a
+                   write's read phase, on its data member and on its parity
+                   member, and in a read: member lost, marked failed, write
+                   OK. A late reply while a write waits on the member. Write
+                   error: member marked failed, write OK. Double failures:
+                   MEDIUM and bit 5. Unreadable survivor during a rebuild
+                   read three times, ``BAD_COUNT``, ``BAD_LAST``, MEDIUM
+                   there, region bit not set. A rebuild resumed past an
+                   unreadable window leaves that window to the survivors
+``resets``         ``rst_n`` then a command (BUSY, map clearing) in the first  R6, R7, S3,  658 us  3.3 s
+                   legal cycle. Reads of the failed member where the map SRAM  C3
+                   started set, one region in each of eight rows. Port resets
+                   of m0 (reads in flight), m1 (link chip sending data), m2
+                   (in a rebuild window), m3 (then a write that needs it) and
+                   the host (no data or status of the ended commands, no
+                   member write without ``WDATA``, reclaim after 700 quiet
+                   cycles). ``rst_n`` during a data packet with the port
+                   clocks stopped: pads released at once, the region map of a
+                   rebuilt region cleared. A second such ``rst_n`` in an
+                   ``MWDATA`` packet to m1: m1 floats until ``io_clk``
+                   returns, is taken once with ``P_frame`` low, then serves a
+                   read. ``rst_n`` with ``core_clk`` stopped: no port driven
+                   and the configuration read of the host's reclaims never
+                   answered, then every member port taken 600 cycles after
+                   ``core_clk`` starts and a read
+``ordering``       Overlapping commands in arrival order, a read of the other  R1, R2, S2,  804 us  4.1 s
                    chunk held until an older write's member writes complete.   S3, C1, C2,
                    A command over two stripes with its first stripe held,      C3, C8,
                    against a younger write and a scrub window on its second    C12, C13
@@ -375,11 +413,11 @@ Run                Covers                                                      C
                    in a reused table slot held until the window's spare
                    writes complete. A rebuild without resume clears the map
                    and the rebuild-complete bit, and its stop sets no flag
-``turnaround``     Random bus values in every turnaround gap, random launch    R5, S6       264 us  2.7 s
+``turnaround``     Random bus values in every turnaround gap, random launch    R5, S6       264 us  2.0 s
                    delays, random first drive (T+3 to T+12) and first packet
                    (T+14 to T+20) of the far ends, at ``io_clk`` duty 45% and
                    55%, with the host far end fast
-``mbist_faults``   Two MBIST passes with planted faults. The first has         none         194 us  0.8 s
+``mbist_faults``   Two MBIST passes with planted faults. The first has         none         194 us  1.5 s
                    stuck-at bits on port A of the host write, m0 and m2
                    staging, window 0 and map SRAMs and coupling faults on
                    port B of the host read, m1 and m3 staging SRAMs. The
@@ -389,14 +427,16 @@ Run                Covers                                                      C
                    below the victim. Each pass must report exactly its
                    faulty macros in ``MBIST_RESULT``, read over the host
                    port, and a clean pass none. A write and a read follow
-``sweep_share``    Scrub in accounting windows of 1,024 units (119.6 us):      none         1.3 ms  5.1 s
+``sweep_share``    Scrub in accounting windows of 1,024 units (119.6 us):      none         1.5 ms  5.4 s
                    alone in the first window at share 0x80 (lower bound),
-                   then beside two open host commands on stripes 0 to 63
-                   for three windows at each of the shares 0x20, 0x40 and
-                   0x80 (upper bound, host latency, figures). ``rst_n``
-                   after the sweep has used twice the budget of share 0x20
-                   in one window, after which a scrub at 0x20 must start
-                   an operation within 20 us
+                   then beside two open host commands on stripes 0 to 63 for
+                   three windows at each of the shares 0x20, 0x40 and 0x80
+                   (upper bound, host latency, figures). ``rst_n`` after the
+                   sweep has used twice the budget of share 0x20 in one
+                   window, after which a scrub at 0x20 must start an
+                   operation within 20 us. A rebuild of seven windows alone,
+                   whose spare writes follow each other every 20 us or less
+                   on average (``FIGURE rebuild_window_ns``)
 =================  ==========================================================  ===========  ======  =====
 
 The runs take 27 s to 43 s together as sign-off counts them, depending on the load of the machine. The cases are the
@@ -445,6 +485,8 @@ Figure                       Run              Source                            
 ``sweep_pct_shareN``         ``sweep_share``  Sweep time of the three members as a share of their        none
                                               time, mean of three windows at share N (32, 64, 128)
 ``host_latency_ns_shareN``   ``sweep_share``  Mean time from command to ``STATUS`` at share N           none
+``rebuild_window_ns``        ``sweep_share``  Mean time between the first spare writes of successive    20,000
+                                              windows of a rebuild of seven windows
 ===========================  ===============  ========================================================  ======
 
 5. Mutants and Coverage
@@ -599,8 +641,9 @@ Moment at which a port reset takes effect            Not timed. The output windo
                                                      far end accepts cut packets until the chip takes the port
 A write step with only part of its ``WDATA`` at a    Not forced. The bench checks that sectors whose ``WDATA``
 host port reset                                      never left the host reach no member
-Rebuild throughput and the alternation of the two    Not specified. Only ``XOR_CYCLES`` is checked against 512
-window SRAMs
+Alternation of the two window SRAMs                  Seen only through the spacing of rebuild windows, with link
+                                                     chips that answer within 0.7 us. ``XOR_CYCLES`` is checked
+                                                     against 512
 ===================================================  ==============================================================
 
 7. Own Checks
