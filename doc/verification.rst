@@ -264,7 +264,7 @@ Core clock stopped     With ``core_clk`` stopped after ``rst_n``, no port drives
                        is served
 Absent spare           With ``m3_rx_clk`` held, ``STATUS`` reads 0x00001000, healthy reads and writes complete,
                        and writes with member 1 failed and member 1 as data or as parity member end OK within
-                       30 us. The data reads back from the three members
+                       60 us, two ``TIMEOUT`` periods and a margin. The data reads back from the three members
 Configuration holds    Sixteen configuration packets queued at once go out as two consecutive holds of eight.
                        All sixteen are answered within 40 us in arrival order, reads in the second hold return
                        the writes of the first, and ``ALERT_FLAGS`` bit 6 stays clear
@@ -369,7 +369,7 @@ Run                Covers                                                      C
                    chunk
 ``member_errors``  With ``m3_rx_clk`` held, m3 busy and writes with their      S1, S4, S5,  888 us  3.5 s
                    data or parity member failed complete on the members        C4, C5, C6
-                   within 30 us. Error status rebuilt from two members, also
+                   within 60 us. Error status rebuilt from two members, also
                    after wrong data. A read error in a write's read phase
                    while an older read holds the member it replans to.
                    Timeout with ``MABORT`` timed against ``TIMEOUT``. An

@@ -1281,13 +1281,14 @@ class rbc_bench;
     parity_lba = lba_parity_on(1, 3012, 0, 20);
     data_write = issue(OP_WRITE, data_lba, 1);
     parity_write = issue(OP_WRITE, parity_lba, 1);
-    deadline = $realtime + 30000.0;
+    // Two TIMEOUT periods (41 us) and a margin
+    deadline = $realtime + 60000.0;
     while ((data_write.status < 0 || parity_write.status < 0) && $realtime < deadline)
       #(500.0);
     if (data_write.status < 0)
-      fail("write with its data member failed and no link chip on m3: no STATUS within 30 us");
+      fail("write with its data member failed and no link chip on m3: no STATUS within 60 us");
     if (parity_write.status < 0)
-      fail("write with its parity member failed and no link chip on m3: no STATUS within 30 us");
+      fail("write with its parity member failed and no link chip on m3: no STATUS within 60 us");
 
     m3_clock_stopped = 1'b0;
     ->m3_clock_restart;
