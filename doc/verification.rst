@@ -324,7 +324,7 @@ following table with their simulated time and the wall time of one run under sig
 =================  ==========================================================  ===========  ======  =====
 Run                Covers                                                      Cases        Sim     Wall
 =================  ==========================================================  ===========  ======  =====
-``workload``       Resumed rebuild of the last four windows of region 0 and    R4           388 us  2.4 s
+``workload``       Resumed rebuild of the last four windows of region 0 and    R4           388 us  2.1 s
                    the first two of region 1 beside host reads and writes,
                    ``FIGURE xor_window_cycles``. Afterwards reads of the
                    failed member in region 0 come from the spare (one read),
@@ -335,7 +335,7 @@ Run                Covers                                                      C
                    get BUSY, configuration is served. ``MBIST_RESULT`` 0,
                    ``FIGURE mbist_cycles`` within 30,000. The map is clear
                    afterwards
-``rw_normal``      Reset values and access rules of every register. Reads on   none         362 us  2.4 s
+``rw_normal``      Reset values and access rules of every register. Reads on   none         362 us  2.0 s
                    all parity rotations. Writes of one sector and of aligned
                    and unaligned pairs with their traffic. Six tags at once.
                    Discarded packets (unknown type, tag 40, too long, cut
@@ -343,7 +343,7 @@ Run                Covers                                                      C
                    back). Alert mask. Sixteen configuration packets in two
                    consecutive holds of eight, answered in order with the
                    written values and no protocol error
-``degraded``       ``MEMBER_MAP`` port fields held while a command is open.    R3, S3, C7,  997 us  4.5 s
+``degraded``       ``MEMBER_MAP`` port fields held while a command is open.    R3, S3, C7,  997 us  3.6 s
                    Members swapped between ports. A read waiting for m1 when   C9, C10
                    member 1 is marked failed. Every read and write case of
                    section 5.2 with member 1 failed, and D = F with members 0
@@ -357,7 +357,7 @@ Run                Covers                                                      C
                    then another member failed, once by ``MEMBER_MAP`` and
                    once by a write error: its data in region 0 comes from the
                    other data member and parity
-``scrub``          Scrub with one corrupted member sector: traffic (three      none         299 us  1.4 s
+``scrub``          Scrub with one corrupted member sector: traffic (three      none         299 us  1.9 s
                    reads a window, no writes), ``MISMATCH_COUNT``, ``_LAST``,
                    flags, alert, mask, no rebuild-complete bit. A scrub
                    beside writes on its stripe finds nothing. Sweep
@@ -367,7 +367,7 @@ Run                Covers                                                      C
                    LBA. RANGE at 2^33 and beyond, with counts of 300 and
                    65,536. INVALID opcodes. A 10-sector command split at a
                    chunk
-``member_errors``  With ``m3_rx_clk`` held, m3 busy and writes with their      S1, S4, S5,  888 us  3.5 s
+``member_errors``  With ``m3_rx_clk`` held, m3 busy and writes with their      S1, S4, S5,  917 us  3.5 s
                    data or parity member failed complete on the members        C4, C5, C6
                    within 60 us. Error status rebuilt from two members, also
                    after wrong data. A read error in a write's read phase
@@ -386,7 +386,7 @@ Run                Covers                                                      C
                    read three times, ``BAD_COUNT``, ``BAD_LAST``, MEDIUM
                    there, region bit not set. A rebuild resumed past an
                    unreadable window leaves that window to the survivors
-``resets``         ``rst_n`` then a command (BUSY, map clearing) in the first  R6, R7, S3,  658 us  3.3 s
+``resets``         ``rst_n`` then a command (BUSY, map clearing) in the first  R6, R7, S3,  658 us  3.1 s
                    legal cycle. Reads of the failed member where the map SRAM  C3
                    started set, one region in each of eight rows. Port resets
                    of m0 (reads in flight), m1 (link chip sending data), m2
@@ -402,7 +402,7 @@ Run                Covers                                                      C
                    and the configuration read of the host's reclaims never
                    answered, then every member port taken 600 cycles after
                    ``core_clk`` starts and a read
-``ordering``       Overlapping commands in arrival order, a read of the other  R1, R2, S2,  804 us  4.1 s
+``ordering``       Overlapping commands in arrival order, a read of the other  R1, R2, S2,  804 us  3.4 s
                    chunk held until an older write's member writes complete.   S3, C1, C2,
                    A command over two stripes with its first stripe held,      C3, C8,
                    against a younger write and a scrub window on its second    C12, C13
@@ -413,11 +413,11 @@ Run                Covers                                                      C
                    in a reused table slot held until the window's spare
                    writes complete. A rebuild without resume clears the map
                    and the rebuild-complete bit, and its stop sets no flag
-``turnaround``     Random bus values in every turnaround gap, random launch    R5, S6       264 us  2.0 s
+``turnaround``     Random bus values in every turnaround gap, random launch    R5, S6       264 us  1.8 s
                    delays, random first drive (T+3 to T+12) and first packet
                    (T+14 to T+20) of the far ends, at ``io_clk`` duty 45% and
                    55%, with the host far end fast
-``mbist_faults``   Two MBIST passes with planted faults. The first has         none         194 us  1.5 s
+``mbist_faults``   Two MBIST passes with planted faults. The first has         none         194 us  1.0 s
                    stuck-at bits on port A of the host write, m0 and m2
                    staging, window 0 and map SRAMs and coupling faults on
                    port B of the host read, m1 and m3 staging SRAMs. The
@@ -427,7 +427,7 @@ Run                Covers                                                      C
                    below the victim. Each pass must report exactly its
                    faulty macros in ``MBIST_RESULT``, read over the host
                    port, and a clean pass none. A write and a read follow
-``sweep_share``    Scrub in accounting windows of 1,024 units (119.6 us):      none         1.5 ms  5.4 s
+``sweep_share``    Scrub in accounting windows of 1,024 units (119.6 us):      none         1.5 ms  5.1 s
                    alone in the first window at share 0x80 (lower bound),
                    then beside two open host commands on stripes 0 to 63 for
                    three windows at each of the shares 0x20, 0x40 and 0x80
