@@ -197,7 +197,8 @@ Member protocol        One operation outstanding per port. Ids 0, 1, 2 and so on
                        ``MABORT`` only for the last id
 Host protocol          ``XFER_RDY`` of one sector or an aligned pair, never beyond the command. ``RDATA`` in LBA
                        order. ``STATUS`` after the last data packet. No data for refused commands. ``CFG_RESP``
-                       for the right address, in arrival order. No packet for a command that a host port reset
+                       for the right address, in arrival order. An answer for a later request fails, and the
+                       requests before it are dropped as lost. No packet for a command that a host port reset
                        has ended
 Data                   Every ``RDATA`` sector equals the model's, unless MEDIUM was allowed or the sector is
                        undefined
@@ -265,9 +266,9 @@ Core clock stopped     With ``core_clk`` stopped after ``rst_n``, no port drives
 Absent spare           With ``m3_rx_clk`` held, ``STATUS`` reads 0x00001000, healthy reads and writes complete,
                        and writes with member 1 failed and member 1 as data or as parity member end OK within
                        60 us, two ``TIMEOUT`` periods and a margin. The data reads back from the three members
-Configuration holds    Sixteen configuration packets queued at once go out as two consecutive holds of eight.
-                       All sixteen are answered within 40 us in arrival order, reads in the second hold return
-                       the writes of the first, and ``ALERT_FLAGS`` bit 6 stays clear
+Configuration holds    Twenty-four configuration packets at distinct addresses, queued at once, go out as three
+                       consecutive holds of eight. All are answered within 40 us in arrival order with the
+                       registers' values, and ``ALERT_FLAGS`` bit 6 stays clear
 Map after a failure    After region 0 is rebuilt for one member and the spare is swapped in as that member, a
 change                 read of another member's data in region 0 is served by the other data member and parity,
                        with that member failed by ``MEMBER_MAP`` or marked failed after a write error
@@ -335,14 +336,14 @@ Run                Covers                                                      C
                    get BUSY, configuration is served. ``MBIST_RESULT`` 0,
                    ``FIGURE mbist_cycles`` within 30,000. The map is clear
                    afterwards
-``rw_normal``      Reset values and access rules of every register. Reads on   none         362 us  2.0 s
+``rw_normal``      Reset values and access rules of every register. Reads on   none         363 us  2.0 s
                    all parity rotations. Writes of one sector and of aligned
                    and unaligned pairs with their traffic. Six tags at once.
                    Discarded packets (unknown type, tag 40, too long, cut
                    short, unrequested ``WDATA``, two bad packets back to
-                   back). Alert mask. Sixteen configuration packets in two
-                   consecutive holds of eight, answered in order with the
-                   written values and no protocol error
+                   back). Alert mask. Twenty-four configuration packets in
+                   three consecutive holds of eight, answered in order with
+                   the registers' values and no protocol error
 ``degraded``       ``MEMBER_MAP`` port fields held while a command is open.    R3, S3, C7,  997 us  3.6 s
                    Members swapped between ports. A read waiting for m1 when   C9, C10
                    member 1 is marked failed. Every read and write case of

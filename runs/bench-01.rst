@@ -15,8 +15,8 @@ machine load of about 19. The new tests are listed in the following table with t
 ==============  =============================  ======================================================================
 Run             Task                           First failing line on the present RTL
 ==============  =============================  ======================================================================
-rw_normal       ``config_holds``               two holds of eight configuration packets: 11 of 16 answered within
-                                               40 us
+rw_normal       ``config_holds``               CFG_RESP for address 0x14 after 5 requests without an answer, the
+                                               first for address 0x09
 degraded        ``map_after_failure_change``   RDATA tag 0 LBA 0x7fffc differs from the model (the read is served by
                                                m2, the spare slot, instead of m3 and m1)
 member_errors   ``absent_spare``               write with its data member failed and no link chip on m3: no STATUS
@@ -30,7 +30,8 @@ sweep_share     ``rebuild_pace``               rebuild windows follow each other
 ==============  =============================  ======================================================================
 
 Each run reports only the new tests' failures, so every earlier check of the five runs still passes. In
-``config_holds`` the protocol error follows (``ALERT_FLAGS 0x40``). ``map_after_failure_change`` fails for the failure
+``config_holds`` the chip answers the first hold and three packets of the second, then one packet of the third, so 12
+of the 24 packets are answered and ``ALERT_FLAGS`` shows the protocol error (0x40). ``map_after_failure_change`` fails for the failure
 set by ``MEMBER_MAP`` and again for the one marked after a write error. In ``core_stopped_reset`` every port is driven
 and the ``CFG_RD`` that the host sent with ``core_clk`` stopped is answered once the core runs::
 

@@ -281,6 +281,7 @@ class rbc_bench;
   // Every packet the chip sends on the host port, as it completes
   static function void host_packet(rbc_packet p);
     int tag;
+    int skipped;
     host_command c;
     cfg_request r;
     ->host_event;
@@ -290,6 +291,19 @@ class rbc_bench;
         fail($sformatf("CFG_RESP for address 0x%02h without a request", p.b[1]));
         return;
       end
+      // An answer for a later request means that the ones before it were
+      // lost; they are dropped so that the answers pair up again.
+      skipped = 0;
+      for (int i = 1; i < cfg_pending.size() && cfg_pending[0].addr != p.b[1]; i++)
+        if (cfg_pending[i].addr == p.b[1]) begin
+          skipped = i;
+          break;
+        end
+      if (skipped > 0)
+        fail($sformatf("CFG_RESP for address 0x%02h after %0d requests without an answer, the first for address 0x%02h",
+                       p.b[1], skipped, cfg_pending[0].addr));
+      repeat (skipped)
+        void'(cfg_pending.pop_front());
       r = cfg_pending.pop_front();
       if (r.addr != p.b[1])
         fail($sformatf("CFG_RESP for address 0x%02h, expected 0x%02h", p.b[1], r.addr));
@@ -708,40 +722,44 @@ class rbc_bench;
     expect_flags(7'h00, 7'h40, {what, ", flag cleared"});
   endtask
 
-  // Sixteen configuration packets queued at once, which the host sends as two
-  // holds of eight. Writes in the first hold are read back in the second.
+  // Twenty-four configuration packets at distinct addresses, queued at once,
+  // which the host sends as three holds of eight
   static task config_holds();
-    bit [7:0]   addr[16]  = '{REG_ID, REG_SWEEP_POS, REG_SHARE, REG_MEMBER_MAP, REG_SWEEP_END,
-                              REG_ALERT_MASK, REG_TIMEOUT, REG_SWEEP_MODE,
-                              REG_SWEEP_POS, REG_SWEEP_END, REG_ID, REG_SWEEP_POS, REG_SWEEP_END,
-                              REG_MEMBER_MAP, REG_SHARE, REG_ALERT_FLAGS};
-    bit         write[16] = '{0, 1, 0, 0, 1, 0, 0, 0, 0, 0, 0, 1, 1, 0, 0, 0};
-    bit [31:0]  value[16] = '{ID_VALUE, 32'h0000_2b4d, 32'h0001_0040, 32'h0000_00e4, 32'h0000_3c5e,
-                              32'h0000_007f, 32'h0000_0008, 32'h0, 32'h0000_2b4d, 32'h0000_3c5e,
-                              ID_VALUE, 32'h0, 32'h8000_0000, 32'h0000_00e4, 32'h0001_0040,
-                              32'h0};
-    cfg_request request[16];
+    bit [7:0]   addr[24]  = '{REG_ID, REG_SWEEP_POS, REG_SHARE, REG_MEMBER_MAP, REG_SWEEP_END,
+                              REG_MISMATCH_COUNT, REG_MISMATCH_LAST, REG_STATUS,
+                              REG_BAD_COUNT, REG_BAD_LAST, REG_XOR_CYCLES, REG_ALERT_MASK,
+                              REG_MBIST_CYCLES, REG_MBIST_RESULT, 8'h12, 8'h13,
+                              8'h14, 8'h15, 8'h16, REG_TIMEOUT, REG_SWEEP_MODE, 8'h17, 8'h18,
+                              REG_ALERT_FLAGS};
+    bit         write[24] = '{0, 1, 0, 0, 1, 0, 0, 0,
+                              0, 0, 0, 1, 0, 0, 1, 0,
+                              0, 0, 0, 1, 1, 0, 0, 0};
+    bit [31:0]  value[24] = '{ID_VALUE, 32'h0000_2b4d, 32'h0001_0040, 32'h0000_00e4, 32'h0000_3c5e,
+                              32'h0, 32'h0, 32'h0,
+                              32'h0, 32'h0, 32'h0, 32'h0000_007f, 32'h0, 32'h0, 32'h0, 32'h0,
+                              32'h0, 32'h0, 32'h0, 32'h0000_0008, 32'h0, 32'h0, 32'h0, 32'h0};
+    cfg_request request[24];
     realtime    deadline;
     int         answered;
     settle();
     clear_flags();
-    for (int i = 0; i < 16; i++)
-      request[i] = cfg_send(write[i], addr[i], value[i]);
+    foreach (request[i])
+      request[i] = cfg_send(write[i], addr[i], (addr[i] == 8'h12) ? 32'h5a5a_5a5a : value[i]);
 
     deadline = $realtime + 40000.0;
     answered = 0;
-    while (answered < 16 && $realtime < deadline) begin
+    while (answered < 24 && $realtime < deadline) begin
       #(200.0);
       answered = 0;
       foreach (request[i])
         answered += request[i].done;
     end
-    if (answered < 16)
-      fail($sformatf("two holds of eight configuration packets: %0d of 16 answered within 40 us",
+    if (answered < 24)
+      fail($sformatf("three holds of eight configuration packets: %0d of 24 answered within 40 us",
                      answered));
     foreach (request[i])
       if (request[i].done && request[i].value != value[i])
-        fail($sformatf("configuration packet %0d of two full holds: register 0x%02h answers 0x%08h, expected 0x%08h",
+        fail($sformatf("configuration packet %0d of three full holds: register 0x%02h answers 0x%08h, expected 0x%08h",
                        i, addr[i], request[i].value, value[i]));
 
     // Unanswered requests are dropped, so that later answers pair up
@@ -751,8 +769,10 @@ class rbc_bench;
           cfg_pending.delete(i);
           break;
         end
-    expect_flags(7'h00, 7'h40, "two holds of eight configuration packets");
+    expect_flags(7'h00, 7'h40, "three holds of eight configuration packets");
     clear_flags();
+    cfg_set(REG_SWEEP_POS, 32'h0);
+    cfg_set(REG_SWEEP_END, 32'h8000_0000);
   endtask
 
   static task test_rw_normal();
@@ -868,7 +888,7 @@ class rbc_bench;
     clear_flags();
     check_alert("flags cleared");
 
-    phase("configuration packets in two consecutive holds of eight");
+    phase("configuration packets in three consecutive holds of eight");
     config_holds();
   endtask
 
