@@ -64,9 +64,8 @@ clocks returning 400 ns after the release.
 
 Two more clocks can be held. At the end of the resets run ``core_clk`` is stopped across a ``rst_n`` pulse of 250 ns
 and started again about 15 us after the release, with ``io_clk`` and the far-end clocks running. The member_errors
-run starts with ``m3_rx_clk`` held low from before the first ``rst_n``, which stands for a spare slot without its link
-chip, and starts it once its degraded writes are done. The gate of ``m3_rx_clk`` changes only while far-end clock A
-is low.
+run stops ``m3_rx_clk`` during its first ``rst_n``, which stands for a spare slot without its link chip, and starts it
+once its degraded writes are done. The gate of ``m3_rx_clk`` changes only while far-end clock A is low.
 
 1.3 Bus model
 -------------
@@ -265,7 +264,8 @@ Core clock stopped     With ``core_clk`` stopped after ``rst_n``, no port drives
                        is served
 Absent spare           With ``m3_rx_clk`` held, ``STATUS`` reads 0x00001000, healthy reads and writes complete,
                        and writes with member 1 failed and member 1 as data or as parity member end OK within
-                       60 us, two ``TIMEOUT`` periods and a margin. The data reads back from the three members
+                       60 us, two ``TIMEOUT`` periods and a margin. The data reads back from the three members.
+                       m3 is not driven until its clock starts, and is taken 600 to 616 quiet cycles after that
 Configuration holds    Twenty-four configuration packets at distinct addresses, queued at once, go out as three
                        consecutive holds of eight. All are answered within 40 us in arrival order with the
                        registers' values, and ``ALERT_FLAGS`` bit 6 stays clear

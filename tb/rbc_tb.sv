@@ -1280,7 +1280,7 @@ class rbc_bench;
   // member_errors: error status, timeouts, lost members, unreadable windows
   // ==========================================================================
 
-  // No link chip on the spare slot: m3_rx_clk stops before the first rst_n.
+  // No link chip on the spare slot: m3_rx_clk stops during the first rst_n.
   // Writes with their data or parity member failed must complete on the
   // members. Starting the clock afterwards lets a write that waits for m3 go
   // on.
