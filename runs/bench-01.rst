@@ -8,9 +8,9 @@ Run bench-01: six pin-level tests on the present RTL
 
 Six tests were added to existing runs of the bench, each for a behaviour at the pins that the present RTL (that of
 c5c2b07) gets wrong. Every test checks what the Pennant-RBC Interface Specification and the Design Specification
-require, and each fails on the present RTL. Sign-off's bench check was run on the bench before the tests
-(``--out build/bench-before``) and after them (``--out build/bench-after``), back to back on the same RTL, under a
-machine load of about 19. The new tests are listed in the following table with the first failing line of each.
+require, and each fails on the present RTL. Sign-off's bench check was run three times on the bench before the tests
+and three times after them, in pairs back to back on the same RTL, under a machine load of 10 to 19. The new tests are
+listed in the following table with the first failing line of each.
 
 ==============  =============================  ======================================================================
 Run             Task                           First failing line on the present RTL
@@ -44,13 +44,16 @@ and both held writes then complete, so the rest of member_errors runs as before.
 The effect on the bench is listed in the following table.
 
 ======================================  ================  ================
-Quantity                                bench-before      bench-after
+Quantity                                Before            After
 ======================================  ================  ================
 Runs passing                            12 of 12          7 of 12
 Simulated time, all runs                6.07 ms           6.86 ms
-Simulation CPU time (rtl_simulation_s)  19.6 s            20.1 s
-Bench check, wall time                  34.8 s            29.9 s
+Simulation CPU time (rtl_simulation_s)  19.6 to 20.8 s    22.3 to 25.7 s
+Bench check, wall time                  34.8 to 40.8 s    35.5 to 38.3 s
 ======================================  ================  ================
+
+The CPU time of the simulations grows by about 15%, as the simulated time does. The wall time of the check includes
+the build of the bench and varies with the load more than with the bench.
 
 The map writes of the bench (and the chip's own marking of a failed member) now wait until ``STATUS`` bit 1 is low,
 which costs one ``CFG_RD`` each. A copy of the RTL outside the tree, with crude mends of five of the defects
