@@ -15,9 +15,7 @@ source [file join [file dirname [info script]] operation.tcl]
 set_case_analysis 0 [get_pins {u_core.u_cfg_regs.mbist_active*/Q}]
 set_case_analysis 0 [get_pins {u_core.u_stage_*.u_mode_sync.stage2*/Q}]
 
-# The stage clock switch passes io_clk. Constants would stop at its own
-# enable flops, so their outputs are held where they enter the clock gates,
-# and exactly one clock reaches port B. The gate pins are used because the io
-# enable resets to 1 and synthesis may build it from an inverted output.
-set_case_analysis 1 [get_pins {u_core.u_stage_*.u_clock_switch.u_io_gate.u_cell/GATE}]
-set_case_analysis 0 [get_pins {u_core.u_stage_*.u_clock_switch.u_core_gate.u_cell/GATE}]
+# The stage clock switch passes io_clk. Its core gate is closed, so that
+# gate's output is held low where it enters the output OR, and exactly one
+# clock reaches port B. Both gate enables stay free and keep their checks.
+set_case_analysis 0 [get_pins {u_core.u_stage_*.u_clock_switch.u_merge/B}]

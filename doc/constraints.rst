@@ -155,8 +155,9 @@ path to those flops.
 
 Each mode holds the test pins and the mode state by case analysis. A constant on ``mbist_active`` alone would stop
 at the io-domain synchronizer ``u_mode_sync`` and at the stage clock switch's own enable flops, and both clocks would
-then reach port B of every staging macro. Each mode therefore holds all of them, so that exactly one clock passes each
-switch. The values are listed in the following table.
+then reach port B of every staging macro. Each mode therefore holds the synchronized copies too, and holds low the
+input of the switch's output OR (``u_merge``) that comes from the gate the mode keeps closed, so that exactly one clock
+passes each switch. The values are listed in the following table.
 
 =========================================================  ======  ======  =======
 Pin held                                                   func    mbist   shift
@@ -165,19 +166,20 @@ Port ``test_mode``                                         0       0       1
 Port ``scan_en``                                           0       0       free
 ``u_core.u_cfg_regs.mbist_active`` register, Q             0       1       free
 ``u_core.u_stage_*.u_mode_sync`` second stage, Q           0       1       free
-``u_core.u_stage_*.u_clock_switch.u_io_gate``, GATE        1       0       free
-``u_core.u_stage_*.u_clock_switch.u_core_gate``, GATE      0       1       free
+``u_core.u_stage_*.u_clock_switch.u_merge``, A             free    0       free
+``u_core.u_stage_*.u_clock_switch.u_merge``, B             0       free    free
 =========================================================  ======  ======  =======
 
-The two enable flops of each switch are held where they enter their clock gates. The io enable resets to 1, and
-synthesis builds it from a flop with a reset to 0 and takes the inverted output, so a constant on the flop's Q pin
-would hold the opposite value. ``mbist_active`` and the mode copies reset to 0 and are held at Q. Synthesis may
-merge the six copies of ``u_mode_sync`` into one, so the pattern covers every staging buffer.
+A closed gate's output is low, so that constant is the value the pin holds in the mode. Both enables of each switch
+stay free, and the enable checks of both clock gates are timed in func and mbist, each against its own clock at full
+rate. ``mbist_active`` and the mode copies reset to 0 and are held at Q. Synthesis may merge the six copies of
+``u_mode_sync`` into one, so the pattern covers every staging buffer.
 
 In shift mode ``test_mode`` opens the io gate and closes the core gate of every switch, and both switch inputs carry
-``core_clk``, so no switch needs a constant of its own. ``scan_en`` is free in shift, so that both shift and capture
-paths are timed against the scan clock. In func and mbist it is held at 0, and the scan paths are timed as ordinary
-paths of their clock.
+``core_clk``, so no switch needs a constant of its own. The core gate's enable is then constant, and only the io
+gate's enable is timed, against the scan clock. ``scan_en`` is free in shift, so that both shift and capture paths are
+timed against the scan clock. In func and mbist it is held at 0, and the scan paths are timed as ordinary paths of
+their clock.
 
 With ``mbist_active`` at 1 the synchronized mode cuts the functional pins of port B at every staging macro, and the
 port-B read register runs on the switched clock, so no path crosses between ``io_clk`` and ``core_clk`` at a macro.
@@ -200,7 +202,8 @@ Launch to capture                   Content
                                     status FIFO, core enable of each stage clock switch, port-reset
                                     assertion
 ``io_clk`` to ``core_clk``          Acknowledge and event toggles, Gray pointers and words of the
-                                    command and configuration FIFOs, io-alive flags, held results
+                                    command and configuration FIFOs, io-alive flags, held results, io
+                                    enable of each stage clock switch
 ``P_rx_clk`` to ``io_clk`` (5)      Gray write pointer and words of the receive FIFO, capture-alive
                                     flag
 ``io_clk`` to ``P_rx_clk`` (5)      Gray read pointer and backlog flag of the receive FIFO
@@ -230,8 +233,8 @@ Scheme                  Sources                                            Modes
                         link's command, configuration and status FIFOs
 ``synchroniser``        Request and acknowledge toggles of ``host_link``   all
                         and ``member_link``
-``synchroniser``        Alive flags, receive FIFO backlog flag, core       all
-                        enable of the stage clock switch
+``synchroniser``        Alive flags, receive FIFO backlog flag, both       all
+                        enables of the stage clock switch
 ``qualified``           FIFO words, read behind the synchronized write     all
                         pointer
 ``qualified``           Payloads held from a request toggle until its      all
@@ -242,8 +245,7 @@ Scheme                  Sources                                            Modes
 
 A port hears its own drive through its inout pads. Its link takes the receive stream only while listening, which
 starts 15 cycles after the pads are released, so that path carries no data. In mbist the port-B read data is cut by
-the synchronized mode before it reaches the links, so it does not cross either. The io enable of each switch is held
-by the mode in func and mbist (section 3), so the crossing check sees no crossing from it.
+the synchronized mode before it reaches the links, so it does not cross either.
 
 5. Exceptions
 =============
@@ -256,7 +258,7 @@ Exception                                                   Modes       Reason
 ==========================================================  ==========  ==============================================
 ``set_case_analysis`` on ``test_mode`` and ``scan_en``      all         The mode of the test pins (section 3)
 ``set_case_analysis`` on ``mbist_active``, ``u_mode_sync``  func,       Exactly one clock on port B (section 3)
-and the switch gate enables                                 mbist
+and one input of each switch's ``u_merge``                  mbist
 ``set_multicycle_path -hold 1 -fall_through`` the pad       func,       Pad release (section 5.1)
 ``c2p_en`` pins                                             mbist
 ``set_max_delay 7.0`` and ``set_false_path -hold`` on       func,       Asynchronous pins (section 2.3)

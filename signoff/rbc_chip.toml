@@ -130,8 +130,8 @@ reason = "level that lets the capture side drop repeated idle samples while the 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_stage_*.u_clock_switch.core_enable"]
-reason = "core-side enable of the glitch-free stage clock switch, seen by its io side (the io enable is held by the mode in func and mbist)"
+from = ["u_core.u_stage_*.u_clock_switch.core_enable", "u_core.u_stage_*.u_clock_switch.io_enable"]
+reason = "enables of the glitch-free stage clock switch, each taken by the other side through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
