@@ -19,7 +19,7 @@ cts: place
 # Setup at the slow corner in each mode, then hold at both corners in each
 # mode, one session each. Shift and mbist have setup paths of their own:
 # rst_n through the test-mode reset bypass into the stage switches'
-# falling-edge flops in shift (run cts-02, -0.066 ns), and the BIST compare
+# enable flops in shift (run cts-02, -0.066 ns), and the BIST compare
 # of a staging macro's wrapper in mbist (run fp-col-01, -0.288 ns).
 REPAIRS := func:setup shift:setup mbist:setup func:hold shift:hold mbist:hold
 
