@@ -97,7 +97,7 @@ reg [32:0]          entry_last    [0:CMD_DEPTH-1];
 reg                 entry_medium  [0:CMD_DEPTH-1];
 reg                 entry_dropped [0:CMD_DEPTH-1];
 reg [CMD_DEPTH-1:0] entry_older   [0:CMD_DEPTH-1];
-reg [CMD_DEPTH-1:0] window_older;
+reg [CMD_DEPTH-1:0] window_older  [0:1];
 
 wire [CMD_DEPTH-1:0] entry_free;
 wire [CMD_DEPTH-1:0] entry_in_range;
@@ -292,30 +292,44 @@ always @(posedge clk or negedge rst_n) begin
 end
 
 // ----------------------------------------------------------------------------
-// Sweep window state
+// Sweep window records
 // ----------------------------------------------------------------------------
 
-reg [1:0] window_state;
-wire      window_fire;
+// Two sweep windows can be under way, the older one writing the spare while
+// the younger one reads. Requests take the records in turn, and closes free
+// them in the same order.
+reg [1:0]  window_state [0:1];
+reg [24:0] window_lock  [0:1];
+reg        window_tail;
+reg        window_head;
+wire       window_enter;
+wire       window_fire;
+
+assign window_enter = (window_state[window_tail] == WINDOW_IDLE) & window_request;
+
+integer k;
 
 always @(posedge clk or negedge rst_n) begin
   if (!rst_n) begin
-    window_state <= WINDOW_IDLE;
+    for (k = 0; k < 2; k = k + 1) begin
+      window_state[k] <= WINDOW_IDLE;
+      window_lock[k]  <= 25'd0;
+    end
+    window_tail <= 1'b0;
+    window_head <= 1'b0;
   end else begin
-    case (window_state)
-      WINDOW_IDLE: begin
-        if (window_request)
-          window_state <= WINDOW_WAITING;
-      end
-      WINDOW_WAITING: begin
-        if (window_fire)
-          window_state <= WINDOW_OPEN;
-      end
-      default: begin
-        if (window_close)
-          window_state <= WINDOW_IDLE;
-      end
-    endcase
+    if (window_enter) begin
+      window_state[window_tail] <= WINDOW_WAITING;
+      window_lock[window_tail]  <= window_stripe;
+    end
+    if (window_fire) begin
+      window_state[window_tail] <= WINDOW_OPEN;
+      window_tail               <= ~window_tail;
+    end
+    if (window_close) begin
+      window_state[window_head] <= WINDOW_IDLE;
+      window_head               <= ~window_head;
+    end
   end
 end
 
@@ -331,7 +345,7 @@ wire                scan_kill;
 wire                candidate_ready;
 
 assign scan_kill       = drop;
-assign candidate_ready = (scan_index == WINDOW_SLOT) ? (window_state == WINDOW_WAITING) :
+assign candidate_ready = (scan_index == WINDOW_SLOT) ? (window_state[window_tail] == WINDOW_WAITING) :
                          (entry_state[scan_index[ENTRY_BITS-1:0]] == STATE_WAIT);
 
 always @(posedge clk or negedge rst_n) begin
@@ -368,7 +382,7 @@ reg                  scan2_low_full;
 reg                  scan2_same_pair;
 reg [32:0]           scan2_last;
 reg [CMD_DEPTH-1:0]  scan2_older;
-reg                  scan2_window_older;
+reg [1:0]            scan2_window_older;
 
 always @(posedge clk or negedge rst_n) begin
   if (!rst_n) begin
@@ -381,7 +395,7 @@ always @(posedge clk or negedge rst_n) begin
     scan2_same_pair    <= 1'b0;
     scan2_last         <= 33'd0;
     scan2_older        <= {CMD_DEPTH{1'b0}};
-    scan2_window_older <= 1'b0;
+    scan2_window_older <= 2'b00;
   end else begin
     scan2_valid  <= scan1_valid & ~scan_kill;
     scan2_index  <= scan1_entry;
@@ -390,13 +404,13 @@ always @(posedge clk or negedge rst_n) begin
     // still carry an older bit of its last command, and may be taken by a
     // new command before the compare.
     if (scan1_window) begin
-      scan2_stripe       <= window_stripe;
-      scan2_older        <= window_older & entry_in_range;
-      scan2_window_older <= 1'b1;
+      scan2_stripe       <= window_lock[window_tail];
+      scan2_older        <= window_older[window_tail] & entry_in_range;
+      scan2_window_older <= 2'b11;
     end else begin
       scan2_stripe       <= entry_current[scan1_entry][32:8];
       scan2_older        <= entry_older[scan1_entry] & entry_in_range;
-      scan2_window_older <= window_older[scan1_entry];
+      scan2_window_older <= {window_older[1][scan1_entry], window_older[0][scan1_entry]};
     end
     scan2_current   <= entry_current[scan1_entry];
     scan2_low_full  <= &entry_current[scan1_entry][16:1];
@@ -444,9 +458,12 @@ wire same_pair;
 wire step_two;
 wire step_last;
 
+assign window_blocks = ((window_state[0] != WINDOW_IDLE) & ~scan2_window_older[0] &
+                        (window_lock[0] == scan2_stripe)) |
+                       ((window_state[1] != WINDOW_IDLE) & ~scan2_window_older[1] &
+                        (window_lock[1] == scan2_stripe));
+
 // Steps cover one aligned pair of sectors at most
-assign window_blocks = (window_state != WINDOW_IDLE) & ~scan2_window_older &
-                       (window_stripe == scan2_stripe);
 assign same_pair     = scan2_same_pair;
 assign step_two      = ~scan2_current[0] & ~(same_pair & ~scan2_last[0]);
 assign step_last     = same_pair & (step_two | (scan2_current[0] == scan2_last[0]));
@@ -656,11 +673,12 @@ always @(posedge clk or negedge rst_n) begin
       entry_dropped[e] <= 1'b0;
       entry_older[e]   <= {CMD_DEPTH{1'b0}};
     end
-    window_older <= {CMD_DEPTH{1'b0}};
+    window_older[0] <= {CMD_DEPTH{1'b0}};
+    window_older[1] <= {CMD_DEPTH{1'b0}};
   end else begin
     // Window enters the order behind every command that still holds a range
-    if ((window_state == WINDOW_IDLE) & window_request)
-      window_older <= entry_in_range;
+    if (window_enter)
+      window_older[window_tail] <= entry_in_range;
 
     for (e = 0; e < CMD_DEPTH; e = e + 1) begin
       if (allocate & (free_index == e[ENTRY_BITS-1:0])) begin
@@ -672,7 +690,8 @@ always @(posedge clk or negedge rst_n) begin
         entry_medium[e]  <= 1'b0;
           entry_dropped[e] <= 1'b0;
         entry_older[e]   <= occupied;
-        window_older[e]  <= 1'b0;
+        window_older[0][e] <= 1'b0;
+        window_older[1][e] <= 1'b0;
       end else begin
         if (allocate)
           entry_older[e][free_index] <= 1'b0;

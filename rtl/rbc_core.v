@@ -905,6 +905,8 @@ wire        sweep_slot_done;
 wire        sweep_slot_mismatch;
 wire        sweep_slot_bad;
 wire        sweep_slot_write_failed;
+wire        sweep_slot_ready;
+wire        sweep_drain_enable;
 
 sweep_seq u_sweep_seq (
   .clk               (core_clk),
@@ -944,6 +946,7 @@ sweep_seq u_sweep_seq (
   .window_close      (window_close),
   .window_index      (sweep_window),
   .rebuild           (sweep_rebuild),
+  .slot_ready        (sweep_slot_ready),
   .slot_done         (sweep_slot_done),
   .slot_mismatch     (sweep_slot_mismatch),
   .slot_bad          (sweep_slot_bad),
@@ -1067,6 +1070,7 @@ step_engine #(
   .job_two           (read_job_two),
   .job_check         (),
   .job_measure       (),
+  .drain_enable      (),
   .job_grant         (read_job_grant),
   .fill_done         (fill_done[0]),
   .fill_nonzero      (fill_nonzero),
@@ -1138,6 +1142,7 @@ step_engine #(
   .job_two           (write_job_two),
   .job_check         (),
   .job_measure       (),
+  .drain_enable      (),
   .job_grant         (write_job_grant),
   .fill_done         (fill_done[1]),
   .fill_nonzero      (fill_nonzero),
@@ -1167,7 +1172,7 @@ step_engine #(
   .start_window      (sweep_window),
   .start_rebuild     (sweep_rebuild),
   .start_region      (14'd0),
-  .idle              (),
+  .idle              (sweep_slot_ready),
   .dropped           (1'b0),
   .stripe_valid      (1'b0),
   .stripe_slot       (1'b0),
@@ -1209,6 +1214,7 @@ step_engine #(
   .job_two           (),
   .job_check         (sweep_job_check),
   .job_measure       (sweep_job_measure),
+  .drain_enable      (sweep_drain_enable),
   .job_grant         (sweep_job_grant),
   .fill_done         (fill_done[2]),
   .fill_nonzero      (fill_nonzero),
@@ -1332,6 +1338,7 @@ xor_unit u_xor_unit (
   .job_check         (job_check),
   .job_measure       (job_measure),
   .host_read_free    (host_read_free),
+  .drain_enable      (sweep_drain_enable),
   .fill_done         (fill_done),
   .fill_nonzero      (fill_nonzero),
   .drain_done        (drain_done),

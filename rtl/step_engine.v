@@ -55,9 +55,9 @@ module step_engine #(
   output reg  [3:0]  release_mask,
 
   // Member operations
-  output reg  [3:0]  op_request,
-  output reg         op_write,
-  output reg  [31:0] op_lba,
+  output wire [3:0]  op_request,
+  output wire        op_write,
+  output wire [31:0] op_lba,
   output reg  [1:0]  op_sectors,
   input  wire [3:0]  op_accept,
   input  wire [3:0]  op_done,
@@ -72,6 +72,7 @@ module step_engine #(
   output wire        job_two,
   output wire        job_check,
   output wire        job_measure,
+  output wire        drain_enable,
   input  wire        job_grant,
   input  wire        fill_done,
   input  wire        fill_nonzero,
@@ -129,6 +130,14 @@ localparam S_WRITE  = 4'd9;
 localparam S_WCHECK = 4'd10;
 localparam S_HOST   = 4'd11;
 localparam S_FINISH = 4'd12;
+localparam S_PASS   = 4'd13;
+
+// Spare writer states
+localparam W_IDLE  = 3'd0;
+localparam W_GRANT = 3'd1;
+localparam W_DRAIN = 3'd2;
+localparam W_WRITE = 3'd3;
+localparam W_CHECK = 3'd4;
 
 // ----------------------------------------------------------------------------
 // Step registers
@@ -165,7 +174,6 @@ assign failed_now    = member_map[8];
 assign failed_index  = member_map[10:9];
 assign survivor_a    = (failed_member == 2'd0) ? 2'd1 : 2'd0;
 assign survivor_b    = (failed_member == 2'd2) ? 2'd1 : 2'd2;
-assign idle          = (state == S_IDLE);
 
 function [1:0] port_of;
   input [5:0] ports;
@@ -274,7 +282,6 @@ always @(*) begin
     end
     PLAN_REBUILD: begin
       plan_read        = survivor_ports;
-      plan_write       = spare_port;
       plan_window_dest = buffers_of(spare_port);
     end
     default: begin
@@ -307,6 +314,10 @@ reg       nonzero;
 reg [3:0] mark_remaining;
 reg       mark_in_write;
 reg       mark_requested;
+reg       window_bad;
+reg [3:0] step_op_request;
+reg       step_op_write;
+reg [31:0] step_op_lba;
 
 wire [3:0] op_error;
 wire [3:0] op_lost_now;
@@ -322,8 +333,48 @@ generate
   end
 endgenerate
 
-assign ops_idle  = (op_request == 4'd0) & (op_pending == 4'd0);
+assign ops_idle  = (step_op_request == 4'd0) & (op_pending == 4'd0);
 assign bad_ports = op_failed | op_lost;
+
+// ----------------------------------------------------------------------------
+// Spare writer
+// ----------------------------------------------------------------------------
+
+// In the sweep slot a rebuilt window is passed on, still in its window SRAM,
+// to the spare writer, which drains it into the spare's buffer and writes the
+// spare. The next window reads its survivors meanwhile. Windows complete in
+// order, each through the writer.
+reg [2:0]  writer_state;
+reg [3:0]  writer_port;
+reg [31:0] writer_lba;
+reg        writer_bad;
+reg        writer_mismatch;
+reg        writer_request;
+reg        writer_pending;
+reg        writer_failed;
+reg        writer_reset_hit;
+reg        writer_yield;
+
+wire writer_turn;
+wire writer_holding;
+wire step_releasing;
+
+// The two share the operation request lines, taking turns while both wait
+assign writer_turn = writer_request & ((step_op_request == 4'd0) | ~writer_yield);
+assign op_request  = writer_turn ? writer_port : step_op_request;
+assign op_write    = writer_turn | step_op_write;
+assign op_lba      = writer_turn ? writer_lba : step_op_lba;
+
+// One held window at a time, so the data mover always keeps a window SRAM
+// for foreground steps. The slot takes the next window once the writer holds
+// the spare, so the two never ask for a grant at once.
+assign writer_holding = (writer_state == W_GRANT) | (writer_state == W_DRAIN);
+assign drain_enable   = (writer_state == W_DRAIN);
+assign idle           = (state == S_IDLE) & (writer_state != W_GRANT);
+
+// The arbiter takes one release mask a cycle, so the spare's release waits
+// out a cycle in which the step may release its own ports.
+assign step_releasing = (state == S_CHECK) | ((state == S_FILL) & ~job_pending & ~fill_pending);
 
 // Member index behind a port; the spare has none
 reg [1:0] mark_port;
@@ -357,8 +408,8 @@ wire dropped_stop;
 
 assign dropped_stop = (KIND != KIND_SWEEP) & dropped & ~have_data;
 
-assign grant_request = (state == S_GRANT) & ~dropped_stop;
-assign job_request   = (state == S_FILL) & job_pending;
+assign grant_request = ((state == S_GRANT) & ~dropped_stop) | (writer_state == W_GRANT);
+assign job_request   = (state == S_FILL) & job_pending & ~writer_holding;
 assign job_two       = step_two;
 assign job_check     = (plan == PLAN_SCRUB);
 assign job_measure   = (plan == PLAN_REBUILD);
@@ -462,9 +513,9 @@ always @(posedge clk or negedge rst_n) begin
     grant_mask        <= 4'd0;
     release_valid     <= 1'b0;
     release_mask      <= 4'd0;
-    op_request        <= 4'd0;
-    op_write          <= 1'b0;
-    op_lba            <= 32'd0;
+    step_op_request   <= 4'd0;
+    step_op_write     <= 1'b0;
+    step_op_lba       <= 32'd0;
     op_sectors        <= 2'd0;
     op_pending        <= 4'd0;
     op_failed         <= 4'd0;
@@ -487,6 +538,7 @@ always @(posedge clk or negedge rst_n) begin
     mark_remaining    <= 4'd0;
     mark_in_write     <= 1'b0;
     mark_requested    <= 1'b0;
+    window_bad        <= 1'b0;
     alert_lost        <= 1'b0;
     alert_redundancy  <= 1'b0;
     spare_failed      <= 1'b0;
@@ -495,6 +547,16 @@ always @(posedge clk or negedge rst_n) begin
     done_mismatch     <= 1'b0;
     done_bad          <= 1'b0;
     done_write_failed <= 1'b0;
+    writer_state      <= W_IDLE;
+    writer_port       <= 4'd0;
+    writer_lba        <= 32'd0;
+    writer_bad        <= 1'b0;
+    writer_mismatch   <= 1'b0;
+    writer_request    <= 1'b0;
+    writer_pending    <= 1'b0;
+    writer_failed     <= 1'b0;
+    writer_reset_hit  <= 1'b0;
+    writer_yield      <= 1'b0;
   end else begin
     release_valid    <= 1'b0;
     alert_lost       <= 1'b0;
@@ -502,11 +564,11 @@ always @(posedge clk or negedge rst_n) begin
     spare_failed     <= 1'b0;
     done             <= 1'b0;
 
-    // Member operation handshakes
-    op_request <= op_request & ~op_accept;
-    op_pending <= (op_pending | (op_request & op_accept)) & ~op_done;
-    op_failed  <= op_failed | (op_error & ~op_lost_now);
-    op_lost    <= op_lost | op_lost_now;
+    // Member operation handshakes, apart from the writer's port
+    step_op_request <= step_op_request & ~op_accept;
+    op_pending      <= (op_pending | (step_op_request & op_accept)) & ~op_done;
+    op_failed       <= op_failed | (op_error & ~op_lost_now & ~writer_port);
+    op_lost         <= op_lost | (op_lost_now & ~writer_port);
     if ((port_resetting & grant_mask) != 4'd0)
       reset_hit <= 1'b1;
     if (op_lost_now != 4'd0)
@@ -555,16 +617,17 @@ always @(posedge clk or negedge rst_n) begin
           op_failed     <= 4'd0;
           op_lost       <= 4'd0;
           reset_hit     <= 1'b0;
+          window_bad    <= 1'b0;
           map_count     <= 2'd0;
           step_region   <= start_region;
           update_seen   <= update_at_start;
           update_value  <= ~update_clear;
           if (KIND == KIND_SWEEP) begin
-            state      <= S_PLAN;
-            step_two   <= 1'b1;
-            plan       <= start_rebuild ? PLAN_REBUILD : PLAN_SCRUB;
-            op_lba     <= {start_window, 1'b0};
-            op_sectors <= 2'd2;
+            state       <= S_PLAN;
+            step_two    <= 1'b1;
+            plan        <= start_rebuild ? PLAN_REBUILD : PLAN_SCRUB;
+            step_op_lba <= {start_window, 1'b0};
+            op_sectors  <= 2'd2;
           end else begin
             state      <= S_MAP;
             op_sectors <= start_two ? 2'd2 : 2'd1;
@@ -584,7 +647,7 @@ always @(posedge clk or negedge rst_n) begin
           role_data     <= data_member;
           role_parity   <= parity_member;
           role_other    <= other_member;
-          op_lba        <= member_lba;
+          step_op_lba   <= member_lba;
           data_failed   <= failed_valid & (data_member == failed_member);
           parity_failed <= failed_valid & (parity_member == failed_member);
         end
@@ -624,11 +687,11 @@ always @(posedge clk or negedge rst_n) begin
           release_valid <= 1'b1;
           release_mask  <= grant_mask;
         end else if (grant) begin
-          state      <= S_READ;
-          op_request <= read_ports;
-          op_write   <= 1'b0;
-          op_failed  <= 4'd0;
-          op_lost    <= 4'd0;
+          state           <= S_READ;
+          step_op_request <= read_ports;
+          step_op_write   <= 1'b0;
+          op_failed       <= 4'd0;
+          op_lost         <= 4'd0;
           if ((KIND == KIND_WRITE) & ~have_data)
             wreq_pending <= 1'b1;
         end
@@ -655,16 +718,16 @@ always @(posedge clk or negedge rst_n) begin
           // Retry the failed reads; a port reset during the attempt costs
           // no retry.
           if (reset_hit | (attempts != 2'd2)) begin
-            state      <= S_READ;
-            op_request <= bad_ports;
-            op_failed  <= 4'd0;
-            op_lost    <= 4'd0;
-            reset_hit  <= 1'b0;
+            state           <= S_READ;
+            step_op_request <= bad_ports;
+            op_failed       <= 4'd0;
+            op_lost         <= 4'd0;
+            reset_hit       <= 1'b0;
             if (!reset_hit)
               attempts <= attempts + 2'd1;
           end else begin
-            state         <= S_FINISH;
-            done_bad      <= 1'b1;
+            state         <= S_PASS;
+            window_bad    <= 1'b1;
             release_valid <= 1'b1;
             release_mask  <= grant_mask;
           end
@@ -709,15 +772,15 @@ always @(posedge clk or negedge rst_n) begin
         end
       end
 
+      // A sweep window goes on to the spare writer with its data still held
       S_FILL: begin
         if (~job_pending & ~fill_pending) begin
-          if (drain_pending) begin
+          if (drain_pending & (KIND != KIND_SWEEP)) begin
             state <= S_DRAIN;
           end else begin
-            state         <= S_FINISH;
+            state         <= (KIND == KIND_SWEEP) ? S_PASS : S_FINISH;
             release_valid <= 1'b1;
             release_mask  <= grant_mask;
-            done_mismatch <= nonzero;
           end
           // Buffers that are only read go back as soon as the window holds
           // their data.
@@ -731,12 +794,12 @@ always @(posedge clk or negedge rst_n) begin
       S_DRAIN: begin
         if (!drain_pending) begin
           if (write_ports != 4'd0) begin
-            state      <= S_WRITE;
-            op_request <= write_ports;
-            op_write   <= 1'b1;
-            op_failed  <= 4'd0;
-            op_lost    <= 4'd0;
-            reset_hit  <= 1'b0;
+            state           <= S_WRITE;
+            step_op_request <= write_ports;
+            step_op_write   <= 1'b1;
+            op_failed       <= 4'd0;
+            op_lost         <= 4'd0;
+            reset_hit       <= 1'b0;
           end else begin
             state <= S_FINISH;
           end
@@ -748,26 +811,15 @@ always @(posedge clk or negedge rst_n) begin
           state <= S_WCHECK;
       end
 
-      // A rebuild window writes only the spare. Its write is tried again
-      // after a port reset, and otherwise a failure fails the spare.
       S_WCHECK: begin
-        if ((bad_ports != 4'd0) & ~mark_requested & (KIND != KIND_SWEEP)) begin
+        if ((bad_ports != 4'd0) & ~mark_requested) begin
           state          <= S_MARK;
           mark_remaining <= bad_ports;
           mark_in_write  <= 1'b1;
-        end else if ((bad_ports != 4'd0) & reset_hit & (KIND == KIND_SWEEP)) begin
-          state      <= S_WRITE;
-          op_request <= bad_ports;
-          op_failed  <= 4'd0;
-          op_lost    <= 4'd0;
-          reset_hit  <= 1'b0;
         end else begin
-          state             <= S_FINISH;
-          release_valid     <= 1'b1;
-          release_mask      <= write_ports;
-          done_write_failed <= (bad_ports != 4'd0);
-          if ((KIND == KIND_SWEEP) & (bad_ports != 4'd0))
-            spare_failed <= 1'b1;
+          state         <= S_FINISH;
+          release_valid <= 1'b1;
+          release_mask  <= write_ports;
         end
         mark_requested <= 1'b0;
       end
@@ -776,6 +828,11 @@ always @(posedge clk or negedge rst_n) begin
       S_HOST: begin
         if (host_read_free | dropped)
           state <= S_FINISH;
+      end
+
+      S_PASS: begin
+        if (writer_state == W_IDLE)
+          state <= S_IDLE;
       end
 
       default: begin
@@ -798,11 +855,77 @@ always @(posedge clk or negedge rst_n) begin
     if ((KIND != KIND_SWEEP) & (state == S_MAP) & (map_count == 2'd3))
       assert (map_valid & (map_slot == SLOT));
 
-    if (state == S_IDLE) begin
-      done_bad          <= 1'b0;
-      done_mismatch     <= 1'b0;
-      done_write_failed <= 1'b0;
+    // Spare writer handshakes
+    if ((port_resetting & writer_port) != 4'd0)
+      writer_reset_hit <= 1'b1;
+    if (writer_turn & ((op_accept & writer_port) != 4'd0)) begin
+      writer_request <= 1'b0;
+      writer_pending <= 1'b1;
     end
+    writer_yield <= writer_turn & (step_op_request != 4'd0);
+
+    case (writer_state)
+      W_IDLE: begin
+        if (state == S_PASS) begin
+          writer_lba      <= step_op_lba;
+          writer_bad      <= window_bad;
+          writer_mismatch <= nonzero;
+          writer_failed   <= 1'b0;
+          if ((plan == PLAN_REBUILD) & ~window_bad) begin
+            writer_state <= W_GRANT;
+            writer_port  <= spare_port;
+            grant_mask   <= spare_port;
+          end else begin
+            writer_state <= W_CHECK;
+          end
+        end
+      end
+
+      W_GRANT: begin
+        if (grant)
+          writer_state <= W_DRAIN;
+      end
+
+      W_DRAIN: begin
+        if (drain_done) begin
+          writer_state     <= W_WRITE;
+          writer_request   <= 1'b1;
+          writer_reset_hit <= 1'b0;
+        end
+      end
+
+      W_WRITE: begin
+        if (writer_pending & ((op_done & writer_port) != 4'd0)) begin
+          writer_state   <= W_CHECK;
+          writer_pending <= 1'b0;
+          writer_failed  <= ((op_error & writer_port) != 4'd0);
+        end
+      end
+
+      // The spare's write is tried again after a port reset, and otherwise a
+      // failure fails the spare.
+      default: begin
+        if (writer_failed & writer_reset_hit) begin
+          writer_state     <= W_WRITE;
+          writer_request   <= 1'b1;
+          writer_failed    <= 1'b0;
+          writer_reset_hit <= 1'b0;
+        end else if (!step_releasing) begin
+          writer_state      <= W_IDLE;
+          writer_port       <= 4'd0;
+          done              <= 1'b1;
+          done_bad          <= writer_bad;
+          done_mismatch     <= writer_mismatch;
+          done_write_failed <= writer_failed;
+          if (writer_port != 4'd0) begin
+            release_valid <= 1'b1;
+            release_mask  <= writer_port;
+          end
+          if (writer_failed)
+            spare_failed <= 1'b1;
+        end
+      end
+    endcase
   end
 end
 

@@ -18,6 +18,7 @@ module xor_unit (
   input  wire         job_check,
   input  wire         job_measure,
   input  wire         host_read_free,
+  input  wire         drain_enable,
 
   output reg  [2:0]   fill_done,
   output reg          fill_nonzero,
@@ -49,6 +50,7 @@ localparam WINDOW_DRAINING = 2'd3;
 // ----------------------------------------------------------------------------
 
 reg [1:0] window_state [0:1];
+reg       window_held  [0:1];
 reg [1:0] window_slot  [0:1];
 reg [5:0] window_wdest [0:1];
 reg [5:0] window_hdest [0:1];
@@ -114,9 +116,10 @@ assign fill_next_issue = fill_active & ~fill_issue_done;
 
 // Destinations that are not also sources are written straight from the fill
 // pipe, so the job needs no drain. Host read staging takes data only while
-// the previous read step has left it.
+// the previous read step has left it. A rebuilt window always stays in its
+// window SRAM, because the spare's buffer may still hold the window before.
 assign job_dest_buffers = job_window_dest | job_host_dest;
-assign job_direct       = ((job_dest_buffers & job_source) == 6'd0) &
+assign job_direct       = ~job_measure & ((job_dest_buffers & job_source) == 6'd0) &
                           ((job_dest_buffers & drain_buffers) == 6'd0) &
                           (~job_window_dest[BUF_HOST_READ] | host_read_free);
 assign fill_buffers     = fill_active ? (fill_source | (fill_direct ? (fill_wdest | fill_hdest) : 6'd0)) : 6'd0;
@@ -263,14 +266,16 @@ wire       drain_start;
 wire       drain_next_issue;
 
 // A full window drains once its destinations are free; host read staging is
-// free only after the previous read step's data has gone.
+// free only after the previous read step's data has gone, and a rebuilt
+// window only once the sweep slot holds the spare for it.
 wire [1:0] drain_ready;
 
 generate
   for (g = 0; g < 2; g = g + 1) begin : g_drain_ready
     assign drain_ready[g] = (window_state[g] == WINDOW_FULL) &
                             ((window_buffers[g] & fill_buffers) == 6'd0) &
-                            (~window_wdest[g][BUF_HOST_READ] | host_read_free);
+                            (~window_wdest[g][BUF_HOST_READ] | host_read_free) &
+                            (~window_held[g] | drain_enable);
   end
 endgenerate
 
@@ -351,6 +356,7 @@ always @(posedge clk or negedge rst_n) begin
   if (!rst_n) begin
     for (w = 0; w < 2; w = w + 1) begin
       window_state[w] <= WINDOW_FREE;
+      window_held[w]  <= 1'b0;
       window_slot[w]  <= 2'd0;
       window_wdest[w] <= 6'd0;
       window_hdest[w] <= 6'd0;
@@ -360,6 +366,7 @@ always @(posedge clk or negedge rst_n) begin
     for (w = 0; w < 2; w = w + 1) begin
       if (fill_start & (free_window_pick == w[0])) begin
         window_state[w] <= WINDOW_FILLING;
+        window_held[w]  <= job_measure;
         window_slot[w]  <= job_slot;
         window_wdest[w] <= job_window_dest;
         window_hdest[w] <= job_host_dest;
@@ -368,8 +375,10 @@ always @(posedge clk or negedge rst_n) begin
       // A job without destinations (scrub) frees its window at once
       if (fill_finish & (fill_window == w[0]))
         window_state[w] <= (fill_direct | ((window_wdest[w] | window_hdest[w]) == 6'd0)) ? WINDOW_FREE : WINDOW_FULL;
-      if (drain_start & (full_window_pick == w[0]))
+      if (drain_start & (full_window_pick == w[0])) begin
         window_state[w] <= WINDOW_DRAINING;
+        window_held[w]  <= 1'b0;
+      end
       if (drain_finish & (drain_window == w[0]))
         window_state[w] <= WINDOW_FREE;
     end
