@@ -207,7 +207,7 @@ always @(posedge clk or negedge rst_n) begin
     clear_request    <= 1'b0;
     window_close     <= 1'b0;
     stop_pending     <= 1'b0;
-    region_clean     <= 1'b0;
+    region_clean     <= 1'b1;
     started          <= 1'b0;
   end else begin
     started          <= 1'b0;
@@ -247,6 +247,8 @@ always @(posedge clk or negedge rst_n) begin
     // ------------------------------------------------------------------------
 
     case (state)
+      // A resumed rebuild keeps the record of the region it starts in, unless
+      // it starts at the region's first window.
       S_IDLE: begin
         stop_pending <= 1'b0;
         if (starting) begin
@@ -255,7 +257,8 @@ always @(posedge clk or negedge rst_n) begin
           bad_count        <= 32'd0;
           rebuild_complete <= 1'b0;
           next_window      <= position;
-          region_clean     <= 1'b1;
+          if (mode[0] & (~mode[1] | (position[16:0] == 17'd0)))
+            region_clean <= 1'b1;
           if (mode == 2'b01) begin
             state         <= S_CLEAR;
             position      <= 32'd0;
@@ -328,7 +331,7 @@ always @(posedge clk or negedge rst_n) begin
             retire <= R_SET;
           else
             retire <= R_CLOSE;
-          if (result_bad | result_write_failed)
+          if (mode[0] & (result_bad | result_write_failed))
             region_clean <= 1'b0;
         end
       end
@@ -343,7 +346,7 @@ always @(posedge clk or negedge rst_n) begin
         retire       <= R_SETTLE;
         window_close <= 1'b1;
         position     <= position_next;
-        if (region_last)
+        if (mode[0] & region_last)
           region_clean <= 1'b1;
       end
 
