@@ -242,29 +242,32 @@ The sweep walks member windows (1 KiB, window index w = member LBA >> 1) from ``
 window is on stripe w >> 6. When the sweep opens a window it enters the stripe order as the youngest entry. It waits for
 every older command with range on that stripe, and it holds every step of a later command there until the window's
 member writes have completed. The set of older commands is taken when the window enters, and a command registered in the
-same cycle counts as younger.
+same cycle counts as younger. Up to two windows are under way, each entering the order on its own. They complete in
+window order, and ``SWEEP_POS`` holds the next window to complete.
 
 A scrub reads all three members of the window and XORs them. A non-zero result increments ``MISMATCH_COUNT``, records
 the window in ``MISMATCH_LAST``, and sets ``ALERT_FLAGS`` bit 1. A scrub corrects nothing.
 
 A rebuild needs a failed member F (``MEMBER_MAP`` bit 8). It reads both survivors, writes their XOR to S, and advances.
-A survivor read that fails is retried twice. After that the window is counted in ``BAD_COUNT``, recorded in
-``BAD_LAST``, ``ALERT_FLAGS`` bit 4 is set, and the sweep goes on. A region's map bit is set after the member writes of
-its last window complete, and only if every window of that region since the sweep entered it (or since the start of a
-resumed rebuild) was rebuilt. Every write whose data or parity member is F also writes S, whatever the map bit says, so
-a stripe behind the sweep never goes stale.
+The next window opens once the spare write of the window before it has been granted, so its survivor reads run while
+that write does. A survivor read that fails is retried twice. After that the window is counted in ``BAD_COUNT``,
+recorded in ``BAD_LAST``, ``ALERT_FLAGS`` bit 4 is set, and the sweep goes on. A region's map bit is set after the
+member writes of its last window complete, and only if no rebuild window was unreadable and the spare did not fail
+since ``rst_n`` or since a rebuild last started without ``resume`` or entered a region at its first window. Every write
+whose data or parity member is F also writes S, whatever the map bit says, so a stripe behind the sweep never goes
+stale.
 
 A rebuild started without ``resume`` first holds host commands (BUSY), clears the whole map, then starts at window 0.
-With ``resume`` it keeps the map and starts at ``SWEEP_POS``, and the windows of the starting region below
-``SWEEP_POS`` are taken as rebuilt. The host must therefore resume only from a position that an earlier rebuild of the
-same failure reached. The map is also cleared after ``rst_n`` before the first command is
-accepted, because the SRAM powers up random, and it is clear after MBIST.
+With ``resume`` it keeps the map and starts at ``SWEEP_POS``, and the windows of the starting region below ``SWEEP_POS``
+are taken as rebuilt, unless the rule above withholds the bit for what an earlier rebuild met. The host must therefore
+resume only from a position that an earlier rebuild of the same failure reached. The map is also cleared after ``rst_n``
+before the first command is accepted, because the SRAM powers up random, and it is clear after MBIST.
 
 The sweep takes each member's bus time only up to ``SHARE.share``/256 of every accounting window, and a sweep operation
 that has waited a whole accounting window is granted next. Foreground operations win every tie. A share of zero pauses
-the sweep once its current window completes. When ``SWEEP_POS`` reaches ``SWEEP_END`` the sweep stops and
+the sweep once the windows under way complete. When ``SWEEP_POS`` reaches ``SWEEP_END`` the sweep stops and
 ``ALERT_FLAGS`` bit 0 is set, and a rebuild also sets ``STATUS`` bit 5 until the next sweep start. A sweep stop
-(``CONTROL`` bit 1) ends the sweep at the next window boundary without setting either.
+(``CONTROL`` bit 1) ends the sweep once the windows under way have completed, without setting either.
 
 A member's bus time is counted in the core cycles in which a sweep operation is outstanding on its port. A window ends
 when its count of 16-cycle units reaches ``SHARE[23:8]``. The count starts at the release of the core reset and restarts
@@ -342,7 +345,7 @@ Addr     Name                Access  Reset         Fields
                                                    [7:6] spare, [8] failed valid, [10:9] failed member
 0x04     SHARE               RW      0x00010040    [7:0] share in 1/256, [23:8] accounting window in units
                                                    of 16 core cycles
-0x05     SWEEP_POS           RW      0             Next window index (member LBA >> 1)
+0x05     SWEEP_POS           RW      0             Next window to complete (member LBA >> 1)
 0x06     SWEEP_END           RW      0x80000000    Window index at which the sweep stops
 0x07     STATUS              RO      0             [0] sweep busy, [1] map clearing, [2] MBIST busy,
                                                    [3] MBIST done, [4] fence, [5] rebuild complete,

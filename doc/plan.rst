@@ -25,7 +25,7 @@ an 8-entry Gray-coded FIFO into ``io_clk``. On the host port, ``host_link`` pars
 configuration packets reach ``cfg_regs`` through a register handshake that never uses a staging SRAM.
 
 ``cmd_table`` splits each command at chunk boundaries into pieces and each piece into steps of at most one 1 KiB
-window. Each step is compared with the older entries and with the sweep window on its stripe. ``stripe_map`` turns
+window. Each step is compared with the older entries and with the sweep windows on its stripe. ``stripe_map`` turns
 the host LBA into stripe, data member, parity member and member LBA, and ``region_map`` gives the map decision
 (section 3). The ``arbiter`` grants each step its member ports and staging buffers and starts the member operations
 through the four ``member_link`` units, which move sector data through each member's staging SRAM.
@@ -129,8 +129,9 @@ deliver that order are these:
 
 * ``cmd_table`` reserves every stripe of a command's remaining range against younger commands. A step starts only when
   no older entry has unfinished range on its stripe and no sweep window is open or waiting there.
-* The sweep window enters the stripe compare as the youngest entry. It waits for every older piece on its stripe and
-  holds every younger step there until the window's member writes have completed.
+* Each sweep window enters the stripe compare as the youngest entry. It waits for every older piece on its stripe and
+  holds every younger step there until the window's member writes have completed. ``cmd_table`` keeps a record for
+  each of the two windows that can be under way.
 * An operation is granted every buffer that it needs (host staging space and each member's staging buffer) at once or
   not at all, in age order. Write data is requested from the host only into space reserved for a piece that already
   holds its member buffers. This keeps crossed read-modify-writes (data on m0 with parity on m2, and the reverse) from
@@ -139,11 +140,12 @@ deliver that order are these:
   time. A sweep operation that has waited a whole accounting window is granted next, so a rebuild completes under a
   saturated host load.
 
-During a rebuild the data mover reads both survivors' staging buffers on port A in the same cycle and writes their
-XOR into one window SRAM. A 1 KiB window is 256 words, so the XOR takes 256 cycles plus the read latency of two cycles
-and the XOR register, about 260 cycles against the limit of 512. The full window then drains into the spare's
-staging buffer while the next window fills the other window SRAM. At 548 MB/s (4 bytes a core cycle) the XOR is more
-than five times faster than any port.
+During a rebuild the data mover reads both survivors' staging buffers on port A in the same cycle and writes their XOR
+into one window SRAM. A 1 KiB window is 256 words, so the XOR takes 256 cycles plus the read latency of two cycles and
+the XOR register, about 260 cycles against the limit of 512. The full window waits there until the spare's staging
+buffer is free, then drains into it, and the next window reads its survivors during the spare write. At most one rebuilt
+window waits in a window SRAM, so the other always serves foreground steps. At 548 MB/s (4 bytes a core cycle) the XOR
+is more than five times faster than any port.
 
 The ordering between foreground writes, the sweep window and the map bits is the block's main hazard. It is
 model-checked in Murphi (``make model``) with one model of the messages and one of the lookup and conflict pipeline,
