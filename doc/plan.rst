@@ -149,7 +149,8 @@ is more than five times faster than any port.
 
 The ordering between foreground writes, the sweep window and the map bits is the block's main hazard. It is
 model-checked in Murphi (``make model``) with one model of the messages and one of the lookup and conflict pipeline,
-before the RTL of ``cmd_table``, ``arbiter`` and ``sweep_seq``.
+before the RTL of ``cmd_table``, ``arbiter`` and ``sweep_seq``. Both models hold one sweep window at a time, so the
+second window under way is covered by the testbench alone.
 
 5. Clocks and Resets
 ====================
