@@ -855,77 +855,86 @@ always @(posedge clk or negedge rst_n) begin
     if ((KIND != KIND_SWEEP) & (state == S_MAP) & (map_count == 2'd3))
       assert (map_valid & (map_slot == SLOT));
 
-    // Spare writer handshakes
-    if ((port_resetting & writer_port) != 4'd0)
-      writer_reset_hit <= 1'b1;
-    if (writer_turn & ((op_accept & writer_port) != 4'd0)) begin
+    // Spare writer, in the sweep slot alone. The other slots load its
+    // registers with their idle values, because synthesis takes a register
+    // that is never loaded as undefined.
+    if (KIND == KIND_SWEEP) begin
+      if ((port_resetting & writer_port) != 4'd0)
+        writer_reset_hit <= 1'b1;
+      if (writer_turn & ((op_accept & writer_port) != 4'd0)) begin
+        writer_request <= 1'b0;
+        writer_pending <= 1'b1;
+      end
+      writer_yield <= writer_turn & (step_op_request != 4'd0);
+
+      case (writer_state)
+        W_IDLE: begin
+          if (state == S_PASS) begin
+            writer_lba      <= step_op_lba;
+            writer_bad      <= window_bad;
+            writer_mismatch <= nonzero;
+            writer_failed   <= 1'b0;
+            if ((plan == PLAN_REBUILD) & ~window_bad) begin
+              writer_state <= W_GRANT;
+              writer_port  <= spare_port;
+              grant_mask   <= spare_port;
+            end else begin
+              writer_state <= W_CHECK;
+            end
+          end
+        end
+
+        W_GRANT: begin
+          if (grant)
+            writer_state <= W_DRAIN;
+        end
+
+        W_DRAIN: begin
+          if (drain_done) begin
+            writer_state     <= W_WRITE;
+            writer_request   <= 1'b1;
+            writer_reset_hit <= 1'b0;
+          end
+        end
+
+        W_WRITE: begin
+          if (writer_pending & ((op_done & writer_port) != 4'd0)) begin
+            writer_state   <= W_CHECK;
+            writer_pending <= 1'b0;
+            writer_failed  <= ((op_error & writer_port) != 4'd0);
+          end
+        end
+
+        // The spare's write is tried again after a port reset, and otherwise a
+        // failure fails the spare.
+        default: begin
+          if (writer_failed & writer_reset_hit) begin
+            writer_state     <= W_WRITE;
+            writer_request   <= 1'b1;
+            writer_failed    <= 1'b0;
+            writer_reset_hit <= 1'b0;
+          end else if (!step_releasing) begin
+            writer_state      <= W_IDLE;
+            writer_port       <= 4'd0;
+            done              <= 1'b1;
+            done_bad          <= writer_bad;
+            done_mismatch     <= writer_mismatch;
+            done_write_failed <= writer_failed;
+            if (writer_port != 4'd0) begin
+              release_valid <= 1'b1;
+              release_mask  <= writer_port;
+            end
+            if (writer_failed)
+              spare_failed <= 1'b1;
+          end
+        end
+      endcase
+    end else begin
+      writer_state   <= W_IDLE;
+      writer_port    <= 4'd0;
       writer_request <= 1'b0;
-      writer_pending <= 1'b1;
+      writer_yield   <= 1'b0;
     end
-    writer_yield <= writer_turn & (step_op_request != 4'd0);
-
-    case (writer_state)
-      W_IDLE: begin
-        if (state == S_PASS) begin
-          writer_lba      <= step_op_lba;
-          writer_bad      <= window_bad;
-          writer_mismatch <= nonzero;
-          writer_failed   <= 1'b0;
-          if ((plan == PLAN_REBUILD) & ~window_bad) begin
-            writer_state <= W_GRANT;
-            writer_port  <= spare_port;
-            grant_mask   <= spare_port;
-          end else begin
-            writer_state <= W_CHECK;
-          end
-        end
-      end
-
-      W_GRANT: begin
-        if (grant)
-          writer_state <= W_DRAIN;
-      end
-
-      W_DRAIN: begin
-        if (drain_done) begin
-          writer_state     <= W_WRITE;
-          writer_request   <= 1'b1;
-          writer_reset_hit <= 1'b0;
-        end
-      end
-
-      W_WRITE: begin
-        if (writer_pending & ((op_done & writer_port) != 4'd0)) begin
-          writer_state   <= W_CHECK;
-          writer_pending <= 1'b0;
-          writer_failed  <= ((op_error & writer_port) != 4'd0);
-        end
-      end
-
-      // The spare's write is tried again after a port reset, and otherwise a
-      // failure fails the spare.
-      default: begin
-        if (writer_failed & writer_reset_hit) begin
-          writer_state     <= W_WRITE;
-          writer_request   <= 1'b1;
-          writer_failed    <= 1'b0;
-          writer_reset_hit <= 1'b0;
-        end else if (!step_releasing) begin
-          writer_state      <= W_IDLE;
-          writer_port       <= 4'd0;
-          done              <= 1'b1;
-          done_bad          <= writer_bad;
-          done_mismatch     <= writer_mismatch;
-          done_write_failed <= writer_failed;
-          if (writer_port != 4'd0) begin
-            release_valid <= 1'b1;
-            release_mask  <= writer_port;
-          end
-          if (writer_failed)
-            spare_failed <= 1'b1;
-        end
-      end
-    endcase
   end
 end
 
