@@ -60,8 +60,8 @@ utilization over the core (cells and SRAMs).
 
 The RTL changed between runs: 42,818 cells at place-02, 43,564 at place-03,
 43,393 at place-04, 36,713 at place-05 and place-06, 37,043 at place-07 and
-37,343 at place-08 and 37,168 at place-09 (synthesized counts with pads and SRAMs, ABC buffers
-removed). From place-06 on, make place passes: no constraint matches
+37,343 at place-08, 37,168 at place-09 and 38,180 at sweep-01 (synthesized counts with pads and SRAMs, ABC
+buffers removed). From place-06 on, make place passes: no constraint matches
 nothing, no endpoint is unconstrained, the macros are legal and both
 supplies are connected. Setup and hold misses are reported, not failed,
 before the clock tree.
