@@ -58,11 +58,12 @@ utilization over the core (cells and SRAMs).
 | signoff-11 | 1530.72 x 2143.26 | first full run of the release 1.3 flow from an empty build folder (92f7718), restarted at the eco stage (bc8b35b, EST-0104) and the final ECO stage (1de4dc6, FLW-0091); sign-off ended with the session before drc and lvs reported: clocks FAIL (m0 launch registers 0.887 ns from the io mean at slow, clock pin slew 173 ps at typical), electrical and routing as release 1.2, 20 other groups pass | +0.183 (func core_clk, slow, flow's report); sign-off's slack group 63 of 63 | 0.000 | slack group passes | 0 | router 0; kit deck not reported | 972,145, 53.1%; power 231.1 mW | [signoff-11](signoff-11.rst), [picture](signoff-11.png) |
 | bench-01 | - | sign-off's bench check before and after six new pin-level tests, on the RTL of c5c2b07: 7 of 12 runs pass after, each failing run on its new tests alone; coverage not run (needs every run to pass) | - | - | - | - | - | rtl_simulation_s 19.6 to 20.8 s before, 22.3 to 25.7 s after | [bench-01](bench-01.rst) |
 | switch-enable-01 | 1530.72 x 2143.26 | place, then clock tree and repair; the stage clock switch enables timed in func and mbist (case analysis on the unused input of each switch's output OR in place of the gate enables): worst +6.320 setup (core gate, slow) and +0.078 hold (io gate, fast) at placement, none timed before | +0.238 (func core_clk, ideal clocks), unchanged | 0.000 | -0.538 (io_clk, before the tree), unchanged | - | - | - | [switch-enable-01](switch-enable-01.rst) |
+| sweep-01 | 1530.72 x 2143.26 | place, RTL of b015a5e (two rebuild windows under way, region record kept across a resumed rebuild) | +0.661 (func core_clk, ideal clocks) | 0.000 | -0.430 | - | - | 914,050, 51% | [sweep-01](sweep-01.rst) |
 
 The RTL changed between runs: 42,818 cells at place-02, 43,564 at place-03,
 43,393 at place-04, 36,713 at place-05 and place-06, 37,043 at place-07 and
-37,343 at place-08 and 37,168 at place-09 (synthesized counts with pads and SRAMs, ABC buffers
-removed). From place-06 on, make place passes: no constraint matches
+37,343 at place-08, 37,168 at place-09 and 38,180 at sweep-01 (synthesized counts with pads and SRAMs, ABC
+buffers removed). From place-06 on, make place passes: no constraint matches
 nothing, no endpoint is unconstrained, the macros are legal and both
 supplies are connected. Setup and hold misses are reported, not failed,
 before the clock tree.
