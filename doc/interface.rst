@@ -173,8 +173,10 @@ sent for every sector, and the contents of the failed sectors are undefined.
 -----------------
 
 ``CFG_WR`` writes a register and ``CFG_RD`` reads one. Each is answered by exactly one ``CFG_RESP`` carrying the
-register's value after the access, in arrival order. An undefined address reads as zero and ignores writes.
-Configuration packets are served at all times, during MBIST too.
+register's value after the access, in arrival order. The chip keeps the token, with ``P_frame`` low between its
+packets, until it has answered every configuration packet received, so the packets of one host hold are answered in
+the chip's next hold. An undefined address reads as zero and ignores writes. Configuration packets are served at all
+times, during MBIST too.
 
 5. Array Operation
 ==================

@@ -224,8 +224,9 @@ wire        resp_ack_seen;
 reg         resp_ack_prev;
 reg         cfg_resp_sent_q;
 
-// Eight entries, because every configuration packet of one host hold waits
-// here until the chip holds the token to answer the one before it.
+// Eight entries, one host hold's limit. The port keeps the token until every
+// packet taken here has been answered, so the FIFO is empty when the host
+// holds the token again.
 cdc_fifo #(.WIDTH(41), .ADDR_BITS(3)) u_cfg_fifo (
   .wr_clk   (io_clk),
   .wr_rst_n (io_port_rst_n),
@@ -659,6 +660,7 @@ wire       pkt_pending;
 wire [7:0] pkt_byte;
 wire       pkt_last;
 wire       pkt_next;
+reg  [3:0] cfg_unanswered;
 
 port_token #(.MEMBER_PORT(0)) u_token (
   .clk           (io_clk),
@@ -668,6 +670,7 @@ port_token #(.MEMBER_PORT(0)) u_token (
   .rx_frame      (rx_frame),
   .turn_received (turn_done),
   .listening     (listening),
+  .keep_token    (cfg_unanswered != 4'd0),
   .pkt_pending   (pkt_pending),
   .pkt_byte      (pkt_byte),
   .pkt_last      (pkt_last),
@@ -790,6 +793,7 @@ always @(posedge io_clk or negedge io_port_rst_n) begin
     rreq_ack_toggle  <= 1'b0;
     status_count     <= 3'd0;
     rdata_this_hold  <= 1'b0;
+    cfg_unanswered   <= 4'd0;
   end else begin
     if (resp_arrived) begin
       cfg_resp_pending <= 1'b1;
@@ -844,6 +848,12 @@ always @(posedge io_clk or negedge io_port_rst_n) begin
       if (!send_data)
         header <= {header[31:0], 8'd0};
     end
+
+    // Configuration packets taken and not yet answered
+    if (cfg_fifo_push)
+      cfg_unanswered <= cfg_unanswered + 4'd1;
+    else if (send_end && send_sel == SEND_CFG_RESP)
+      cfg_unanswered <= cfg_unanswered - 4'd1;
 
     // Packet end: the last byte is on its way to the pins
     if (send_end) begin

@@ -597,6 +597,7 @@ port_token #(.MEMBER_PORT(1)) u_token (
   .rx_frame      (rx_frame),
   .turn_received (turn_done),
   .listening     (listening),
+  .keep_token    (1'b0),
   .pkt_pending   (pkt_pending),
   .pkt_byte      (pkt_byte),
   .pkt_last      (pkt_last),

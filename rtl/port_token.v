@@ -15,6 +15,7 @@ module port_token #(
   input  wire       rx_frame,
   input  wire       turn_received,
   output wire       listening,
+  input  wire       keep_token,
 
   // Packet source
   input  wire       pkt_pending,
@@ -130,15 +131,17 @@ always @(posedge clk or negedge rst_n) begin
             state <= STATE_HOLD;
         end
 
+        // With nothing to send yet, a kept token holds P_frame low
         STATE_HOLD: begin
-          frame_q <= 1'b1;
           if (pkt_pending) begin
-            state  <= STATE_SEND;
-            byte_q <= pkt_byte;
-            last_q <= pkt_last;
-          end else begin
-            state  <= STATE_TURN;
-            byte_q <= TYPE_TURN;
+            state   <= STATE_SEND;
+            frame_q <= 1'b1;
+            byte_q  <= pkt_byte;
+            last_q  <= pkt_last;
+          end else if (!keep_token) begin
+            state   <= STATE_TURN;
+            frame_q <= 1'b1;
+            byte_q  <= TYPE_TURN;
           end
         end
 
