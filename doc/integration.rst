@@ -317,9 +317,9 @@ domain does while it alone stays in reset is listed in the following table.
 Domain in reset        Effect
 =====================  ==============================================================================================
 ``core_clk``           The core logic stays in reset, with the port A side of every staging macro and the map and
-                       window macros. Every port has the core behind it, so no port drives or accepts a packet. The
-                       core side of each stage clock switch keeps its gate closed, so port B of the staging macros
-                       stays on ``io_clk``.
+                       window macros. Every port has the core behind it and stays in reset with it, so no port
+                       drives or accepts a packet. The core side of each stage clock switch keeps its gate closed, so
+                       port B of the staging macros stays on ``io_clk``.
 ``io_clk``             The links and the launch flops of every port stay in reset, so no port drives or accepts a
                        packet, and the forwarded clocks do not run. The core leaves reset and clears the region map.
                        The io side of each stage clock switch keeps its gate open and its copy of the MBIST mode

@@ -376,9 +376,10 @@ start without a failed member is ignored.
 =========
 
 ``rst_n`` resets the whole chip. It asserts asynchronously in every domain and is released by a synchronizer in each, so
-the core, ``io_clk`` and each ``P_rx_clk`` domain leave reset within three cycles of their own clock. A domain whose
-clock is stopped stays in reset. No port accepts a transfer while any logic behind it is in reset, and such a port
-drives nothing and ignores ``P_frame``. After release the map is cleared (256 core cycles), and commands arriving before
+the core, ``io_clk`` and each ``P_rx_clk`` domain leave reset within three cycles of their own clock. The logic of each
+port leaves reset only after the core has, through the port reset handshake. A domain whose clock is stopped stays in
+reset. No port accepts a transfer while any logic behind it is in reset, and such a port drives nothing and ignores
+``P_frame``. After release the map is cleared (256 core cycles), and commands arriving before
 that get BUSY.
 
 A port reset (``CONTROL`` bits 8 to 12) takes effect after the ``CFG_RESP`` of that write has been sent. It resets the

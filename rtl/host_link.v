@@ -110,8 +110,11 @@ reset_sync u_core_reset (
 );
 
 // A port reset clears the io_clk, P_rx_clk and core-side handshake logic of
-// the port together. Scan keeps the pin in control.
-assign port_rst_n = rst_n & ~(reset_hold & ~test_mode);
+// the port together, and the hold is set while the core is in reset. The
+// core's reset holds the port by its level as well, so that the port stays
+// quiet even from a start without a reset edge. Scan keeps the pin in
+// control.
+assign port_rst_n = rst_n & core_rst_n & ~(reset_hold & ~test_mode);
 
 reset_sync u_core_port_reset (
   .clk       (core_clk),
@@ -162,7 +165,7 @@ sync_bit #(.RESET_VALUE(1'b0)) u_alive_sync (
 // busy until the io side reports its capture domain running again.
 always @(posedge core_clk or negedge core_rst_n) begin
   if (!core_rst_n) begin
-    reset_hold <= 1'b0;
+    reset_hold <= 1'b1;
     busy_q     <= 1'b1;
   end else begin
     if (port_reset)

@@ -88,7 +88,9 @@ reset_sync u_io_reset (
 // A port reset clears the io_clk, P_rx_clk and core-side handshake logic of
 // the port together. The operation record, its id and its timer stay on the
 // chip reset, because an operation in flight completes only after the abort.
-assign port_rst_n = rst_n & ~(reset_hold & ~test_mode);
+// The hold is set while the core is in reset, and the core's reset holds the
+// port by its level as well, as in host_link.
+assign port_rst_n = rst_n & core_rst_n & ~(reset_hold & ~test_mode);
 
 reset_sync u_core_port_reset (
   .clk       (core_clk),
@@ -136,7 +138,7 @@ sync_bit #(.RESET_VALUE(1'b0)) u_alive_sync (
 
 always @(posedge core_clk or negedge core_rst_n) begin
   if (!core_rst_n) begin
-    reset_hold <= 1'b0;
+    reset_hold <= 1'b1;
     busy_q     <= 1'b1;
   end else begin
     if (port_reset)

@@ -105,8 +105,8 @@ reason = "in test mode each reset_sync passes rst_n straight to its flops, so th
 
 [[crossing]]
 scheme = "reset"
-from = ["u_core.u_host_link.reset_hold", "u_core.u_member_link*.reset_hold"]
-reason = "a port reset asserts the io and capture domain resets of its port from a core register, and the reset_sync of each domain releases them"
+from = ["u_core.u_host_link.reset_hold", "u_core.u_member_link*.reset_hold", "u_core.u_host_link.u_core_reset.stage2", "u_core.u_member_link*.u_core_reset.stage2"]
+reason = "a port reset, and the core reset while it lasts, assert the io and capture domain resets of the port from core registers, and the reset_sync of each domain releases them"
 
 [[crossing]]
 scheme = "synchroniser"
