@@ -200,7 +200,8 @@ Launch to capture                   Content
                                     status FIFO, core enable of each stage clock switch, port-reset
                                     assertion
 ``io_clk`` to ``core_clk``          Acknowledge and event toggles, Gray pointers and words of the
-                                    command and configuration FIFOs, io-alive flags, held results
+                                    command and configuration FIFOs, io-alive and port-reset hold
+                                    flags, held results
 ``P_rx_clk`` to ``io_clk`` (5)      Gray write pointer and words of the receive FIFO, capture-alive
                                     flag
 ``io_clk`` to ``P_rx_clk`` (5)      Gray read pointer and backlog flag of the receive FIFO
@@ -224,14 +225,16 @@ Scheme                  Sources                                            Modes
 ``reset``               ``rst_n``                                          func, mbist
 ``other``               ``rst_n``, passed to every flop by the test        shift
                         bypass of each ``reset_sync``
-``reset``               ``reset_hold`` of ``host_link`` and each           all
-                        ``member_link`` (port reset)
+``synchroniser``        ``reset_hold`` of ``host_link`` and each           all
+                        ``member_link`` into the link's own io logic
+``reset``               ``reset_hold`` and core reset of ``host_link``     all
+                        and each ``member_link``, into ``port_phy``
 ``synchroniser``        Gray pointers of the receive FIFOs and the host    all
                         link's command, configuration and status FIFOs
 ``synchroniser``        Request and acknowledge toggles of ``host_link``   all
                         and ``member_link``
-``synchroniser``        Alive flags, receive FIFO backlog flag, core       all
-                        enable of the stage clock switch
+``synchroniser``        Alive and hold flags, receive FIFO backlog flag,   all
+                        core enable of the stage clock switch
 ``qualified``           FIFO words, read behind the synchronized write     all
                         pointer
 ``qualified``           Payloads held from a request toggle until its      all

@@ -98,8 +98,11 @@ localparam [2:0] STATUS_PER_HOLD = 3'd4;
 // ============================================================================
 
 wire core_rst_n;
+wire io_rst_n;
 wire core_port_rst_n;
 wire io_port_rst_n;
+wire io_hold_rst_n;
+wire hold_io;
 reg  reset_hold;
 
 reset_sync u_core_reset (
@@ -109,11 +112,18 @@ reset_sync u_core_reset (
   .rst_n_out (core_rst_n)
 );
 
+reset_sync u_io_reset (
+  .clk       (io_clk),
+  .rst_n_in  (rst_n),
+  .test_mode (test_mode),
+  .rst_n_out (io_rst_n)
+);
+
 // A port reset clears the io_clk, P_rx_clk and core-side handshake logic of
 // the port together, and the hold is set while the core is in reset. The
-// core's reset holds the port by its level as well, so that the port stays
-// quiet even from a start without a reset edge. Scan keeps the pin in
-// control.
+// pads and the capture side take the hold at once, and the core's reset by
+// its level as well, so that the port stays quiet even from a start without
+// a reset edge. Scan keeps the pin in control.
 assign port_rst_n = rst_n & core_rst_n & ~(reset_hold & ~test_mode);
 
 reset_sync u_core_port_reset (
@@ -123,9 +133,21 @@ reset_sync u_core_port_reset (
   .rst_n_out (core_port_rst_n)
 );
 
+// The link's io logic takes the hold through a synchronizer, so that its
+// reset asserts just after an io_clk edge. Port B of the staging SRAMs, which
+// samples that logic, then never sees it change in mid-cycle.
+sync_bit #(.RESET_VALUE(1'b1)) u_hold_sync (
+  .clk   (io_clk),
+  .rst_n (io_rst_n),
+  .d     (reset_hold),
+  .q     (hold_io)
+);
+
+assign io_hold_rst_n = rst_n & ~(hold_io & ~test_mode);
+
 reset_sync u_io_port_reset (
   .clk       (io_clk),
-  .rst_n_in  (port_rst_n),
+  .rst_n_in  (io_hold_rst_n),
   .test_mode (test_mode),
   .rst_n_out (io_port_rst_n)
 );
@@ -152,6 +174,7 @@ reg  error_toggle;
 // ----------------------------------------------------------------------------
 
 wire alive_seen;
+wire held_seen;
 reg  busy_q;
 
 sync_bit #(.RESET_VALUE(1'b0)) u_alive_sync (
@@ -161,8 +184,16 @@ sync_bit #(.RESET_VALUE(1'b0)) u_alive_sync (
   .q     (alive_seen)
 );
 
-// The hold is released once the io side is seen in reset, and the port stays
-// busy until the io side reports its capture domain running again.
+sync_bit #(.RESET_VALUE(1'b1)) u_held_sync (
+  .clk   (core_clk),
+  .rst_n (core_rst_n),
+  .d     (hold_io),
+  .q     (held_seen)
+);
+
+// The hold is released once the io side is seen holding it, and the port
+// stays busy until the io side has let it go and reports its capture domain
+// running again.
 always @(posedge core_clk or negedge core_rst_n) begin
   if (!core_rst_n) begin
     reset_hold <= 1'b1;
@@ -170,9 +201,9 @@ always @(posedge core_clk or negedge core_rst_n) begin
   end else begin
     if (port_reset)
       reset_hold <= 1'b1;
-    else if (!alive_seen)
+    else if (held_seen)
       reset_hold <= 1'b0;
-    busy_q <= port_reset | reset_hold | ~alive_seen;
+    busy_q <= port_reset | reset_hold | held_seen | ~alive_seen;
   end
 end
 

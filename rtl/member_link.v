@@ -69,6 +69,8 @@ wire core_rst_n;
 wire io_rst_n;
 wire core_port_rst_n;
 wire io_port_rst_n;
+wire io_hold_rst_n;
+wire hold_io;
 reg  reset_hold;
 
 reset_sync u_core_reset (
@@ -88,8 +90,9 @@ reset_sync u_io_reset (
 // A port reset clears the io_clk, P_rx_clk and core-side handshake logic of
 // the port together. The operation record, its id and its timer stay on the
 // chip reset, because an operation in flight completes only after the abort.
-// The hold is set while the core is in reset, and the core's reset holds the
-// port by its level as well, as in host_link.
+// The hold is set while the core is in reset. The pads and the capture side
+// take the hold at once, and the core's reset by its level as well, as in
+// host_link. Scan keeps the pin in control.
 assign port_rst_n = rst_n & core_rst_n & ~(reset_hold & ~test_mode);
 
 reset_sync u_core_port_reset (
@@ -99,9 +102,22 @@ reset_sync u_core_port_reset (
   .rst_n_out (core_port_rst_n)
 );
 
+// The link's io logic takes the hold through a synchronizer, so that its
+// reset asserts just after an io_clk edge. The operation record samples
+// that logic, and an assertion at any other moment could leave it half
+// updated.
+sync_bit #(.RESET_VALUE(1'b1)) u_hold_sync (
+  .clk   (io_clk),
+  .rst_n (io_rst_n),
+  .d     (reset_hold),
+  .q     (hold_io)
+);
+
+assign io_hold_rst_n = rst_n & ~(hold_io & ~test_mode);
+
 reset_sync u_io_port_reset (
   .clk       (io_clk),
-  .rst_n_in  (port_rst_n),
+  .rst_n_in  (io_hold_rst_n),
   .test_mode (test_mode),
   .rst_n_out (io_port_rst_n)
 );
@@ -127,6 +143,7 @@ reg error_toggle;
 // ----------------------------------------------------------------------------
 
 wire alive_seen;
+wire held_seen;
 reg  busy_q;
 
 sync_bit #(.RESET_VALUE(1'b0)) u_alive_sync (
@@ -136,6 +153,15 @@ sync_bit #(.RESET_VALUE(1'b0)) u_alive_sync (
   .q     (alive_seen)
 );
 
+sync_bit #(.RESET_VALUE(1'b1)) u_held_sync (
+  .clk   (core_clk),
+  .rst_n (core_rst_n),
+  .d     (hold_io),
+  .q     (held_seen)
+);
+
+// Released once the io side holds it, and busy until the io side has let it
+// go and the capture domain runs again
 always @(posedge core_clk or negedge core_rst_n) begin
   if (!core_rst_n) begin
     reset_hold <= 1'b1;
@@ -143,9 +169,9 @@ always @(posedge core_clk or negedge core_rst_n) begin
   end else begin
     if (port_reset)
       reset_hold <= 1'b1;
-    else if (!alive_seen)
+    else if (held_seen)
       reset_hold <= 1'b0;
-    busy_q <= port_reset | reset_hold | ~alive_seen;
+    busy_q <= port_reset | reset_hold | held_seen | ~alive_seen;
   end
 end
 

@@ -104,9 +104,15 @@ modes = ["shift"]
 reason = "in test mode each reset_sync passes rst_n straight to its flops, so that the tester controls every reset, and the shift constraints time rst_n against the scan clock"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_host_link.reset_hold", "u_core.u_member_link*.reset_hold"]
+to = ["u_core.u_host_link.u_hold_sync.stage1", "u_core.u_member_link*.u_hold_sync.stage1"]
+reason = "a port reset reaches the io logic of its link through a synchronizer, so that the link's io reset asserts just after an io_clk edge and the operation record, on rst_n alone, samples settled values"
+
+[[crossing]]
 scheme = "reset"
 from = ["u_core.u_host_link.reset_hold", "u_core.u_member_link*.reset_hold", "u_core.u_host_link.u_core_reset.stage2", "u_core.u_member_link*.u_core_reset.stage2"]
-reason = "a port reset, and the core reset while it lasts, assert the io and capture domain resets of the port from core registers, and the reset_sync of each domain releases them"
+reason = "a port reset, and the core reset while it lasts, assert the launch, io and capture domain resets of the port's port_phy from core registers at once, so that the pad drivers are released without waiting for io_clk, and the reset_sync of each domain releases them"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -120,8 +126,8 @@ reason = "request and acknowledge toggles of the handshakes between core_clk and
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_port_*.rx_alive", "u_core.u_host_link.io_alive", "u_core.u_member_link*.io_alive"]
-reason = "levels that report a domain out of reset after a port reset"
+from = ["u_core.u_port_*.rx_alive", "u_core.u_host_link.io_alive", "u_core.u_member_link*.io_alive", "u_core.u_host_link.u_hold_sync.stage2", "u_core.u_member_link*.u_hold_sync.stage2"]
+reason = "levels that report a domain holding a port reset, or out of reset after it"
 
 [[crossing]]
 scheme = "synchroniser"
