@@ -71,6 +71,7 @@ wire core_port_rst_n;
 wire io_port_rst_n;
 wire io_hold_rst_n;
 wire hold_io;
+wire io_held;
 reg  reset_hold;
 
 reset_sync u_core_reset (
@@ -113,7 +114,8 @@ sync_bit #(.RESET_VALUE(1'b1)) u_hold_sync (
   .q     (hold_io)
 );
 
-assign io_hold_rst_n = rst_n & ~(hold_io & ~test_mode);
+assign io_held       = hold_io & ~test_mode;
+assign io_hold_rst_n = rst_n & ~io_held;
 
 reset_sync u_io_port_reset (
   .clk       (io_clk),
@@ -377,6 +379,8 @@ reg         timer_due;
 wire        timer_expired;
 wire        mcmd_begin;
 wire        status_for_op;
+wire        mcmd_taken;
+wire        status_taken;
 wire [1:0]  status_result;
 wire        abort_now;
 
@@ -384,6 +388,12 @@ wire        abort_now;
 // each block of 256 cycles.
 assign timer_expired = timer_run & (timer_low == 8'hFF) & timer_due;
 assign abort_now     = abort_arrived & (op_active | op_arrived);
+
+// The record takes no event from the port logic once the io side holds a port
+// reset. That logic then clears through its reset pins, on paths that static
+// timing does not follow, so the synchronized hold masks it instead.
+assign mcmd_taken   = mcmd_begin & ~io_held;
+assign status_taken = status_for_op & ~io_held;
 
 always @(posedge io_clk or negedge io_rst_n) begin
   if (!io_rst_n) begin
@@ -420,7 +430,7 @@ always @(posedge io_clk or negedge io_rst_n) begin
     end
 
     // The id advances with every operation put on the bus
-    if (mcmd_begin) begin
+    if (mcmd_taken) begin
       mcmd_started <= 1'b1;
       op_id        <= next_id;
       next_id      <= next_id + 8'd1;
@@ -429,13 +439,13 @@ always @(posedge io_clk or negedge io_rst_n) begin
       timer_high   <= 16'd0;
     end
 
-    if (abort_now && !(mcmd_started || mcmd_begin)) begin
+    if (abort_now && !(mcmd_started || mcmd_taken)) begin
       // Nothing reached the member yet
       op_active   <= 1'b0;
       timer_run   <= 1'b0;
       result_hold <= RESULT_FAILED;
       done_toggle <= ~done_toggle;
-    end else if (status_for_op) begin
+    end else if (status_taken) begin
       op_active   <= 1'b0;
       timer_run   <= 1'b0;
       aborting    <= 1'b0;
