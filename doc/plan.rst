@@ -300,9 +300,11 @@ Stage clock switch (6)  One ``reset_sync`` for each input clock       Within 3 c
 
 While ``test_mode`` is high, each ``reset_sync`` passes ``rst_n`` straight through, so every flop's reset is
 controlled from the pin during scan. A port reset from ``CONTROL`` resets that port's io and receive logic together
-with its core-side handshake, through a handshake between the domains. The port drives nothing and ignores
-``P_frame`` until both sides are released. ``rst_n`` and ``alert`` are bounded by a maximum delay of 7.0 ns in the
-constraints, as is every crossing.
+with its core-side handshake, through a handshake between the domains. The pads and the receive side take the hold
+at once, and the link's io logic takes it through a synchronizer, so that its reset asserts just after an ``io_clk``
+edge. The hold is also set while the core is in reset. The port drives nothing and ignores ``P_frame`` until both
+sides are released. ``rst_n`` and ``alert`` are bounded by a maximum delay of 7.0 ns in the constraints, as is every
+crossing.
 
 5.6 io_clk distribution
 -----------------------

@@ -104,9 +104,8 @@ reset_sync u_core_port_reset (
 );
 
 // The link's io logic takes the hold through a synchronizer, so that its
-// reset asserts just after an io_clk edge. The operation record samples
-// that logic, and an assertion at any other moment could leave it half
-// updated.
+// reset asserts just after an io_clk edge. The operation record, which
+// samples that logic, masks it with the same hold.
 sync_bit #(.RESET_VALUE(1'b1)) u_hold_sync (
   .clk   (io_clk),
   .rst_n (io_rst_n),

@@ -107,7 +107,7 @@ reason = "in test mode each reset_sync passes rst_n straight to its flops, so th
 scheme = "synchroniser"
 from = ["u_core.u_host_link.reset_hold", "u_core.u_member_link*.reset_hold"]
 to = ["u_core.u_host_link.u_hold_sync.stage1", "u_core.u_member_link*.u_hold_sync.stage1"]
-reason = "a port reset reaches the io logic of its link through a synchronizer, so that the link's io reset asserts just after an io_clk edge and the operation record, on rst_n alone, samples settled values"
+reason = "a port reset reaches the io logic of its link through a synchronizer, whose output asserts the link's io reset just after an io_clk edge and masks that logic's events to the operation record, which stays on rst_n"
 
 [[crossing]]
 scheme = "reset"
