@@ -221,12 +221,22 @@ Known weaknesses, none of them failing a check of its own:
 ## 3. RTL Freeze
 
 The RTL was frozen at commit 590defa. A later RTL change needs a reason from a report, a review or a failing test.
-One change has been made since, at commit 14a1dd3, with run signoff-02 as its reason: the worst setup (-0.447 ns)
+The first change since, at commit 14a1dd3, had run signoff-02 as its reason: the worst setup (-0.447 ns)
 and recovery (-0.310 ns) paths started at the stage clock switches' synchronizers, which synthesis had merged from six
 into one, and ended at the switches' falling-edge enable flops half a cycle later across the die. `sync_bit` and
 `reset_sync` now carry `(* keep *)`, so each switch keeps its own synchronizers, and the enable flops take the rising
 edge, because the switch's clock gate latch already holds the enable while the clock is high. Runs signoff-03 and
 signoff-04 are the first routed runs of it, and both pass recovery and the switch paths.
+
+Three later changes mend the port links, each with a failing case at the pins as its reason. A host that sent eight
+`CFG_RD` in each hold got one `CFG_RESP` in each chip hold, so the configuration FIFO overflowed in its second hold
+and packets went unanswered. The host port now keeps the token until every configuration packet that it took is
+answered (commit 0fd61a7). With
+`core_clk` stopped after `rst_n`, every port took its token and the host port took packets, so each port now stays
+in reset while the core behind it is (commit c314dc3). A member port reset cleared the `io_clk` logic that the kept
+operation record samples at a moment set by `core_clk`, so each link now takes the port reset into its `io_clk`
+logic through a synchronizer, and the record masks that logic with it (commits 724a088 and 88296b3, record
+`runs/crossing-port-reset-01.rst`). No layout run holds these changes yet.
 
 ## 4. Use
 

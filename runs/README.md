@@ -56,6 +56,7 @@ utilization over the core (cells and SRAMs).
 | cts-04 | 1541.76 x 2158.38 | clock tree trials on signoff-10's placed database (buffer sizes, leaf buffer, dummy loads, buffer distance); trial c through repair and global route; trial e (clock wire estimate, data limit) stopped in the shift hold repair (RSZ-3009); trial h, the committed flow (trial c trees and the 1.5 ns data limit from placement on), through global route | grt: -1.65 (c), -2.70 (h), from -2.80 (global-route parasitics, func, slow and fast, before the port ECO) | -64.83 (c), -72.16 (h), from -198.58 | -0.18 (c), -0.45 (h), from -0.23 | 0 (c), 0 (h) | - | design 1,723,899 (c), 1,726,019 (h), from 1,776,510; tree 34,087 um2 (c), from 85,836 | [cts-04](cts-04.rst), picture `cts-04.png` |
 | slew-01 | 1541.76 x 2158.38 | a 1.5 ns data transition limit in the mode constraints, as a design limit and as a core_clk data-path limit, with sign-off's electrical group alone on signoff-10's final database | - | - | - | - | - | design limit: 362 pins over at slow (296 core pins, the rest ports and bond pads); core_clk data-path limit: not applied | [slew-01](slew-01.rst) |
 | signoff-11 | 1530.72 x 2143.26 | first full run of the release 1.3 flow from an empty build folder (92f7718), restarted at the eco stage (bc8b35b, EST-0104) and the final ECO stage (1de4dc6, FLW-0091); sign-off ended with the session before drc and lvs reported: clocks FAIL (m0 launch registers 0.887 ns from the io mean at slow, clock pin slew 173 ps at typical), electrical and routing as release 1.2, 20 other groups pass | +0.183 (func core_clk, slow, flow's report); sign-off's slack group 63 of 63 | 0.000 | slack group passes | 0 | router 0; kit deck not reported | 972,145, 53.1%; power 231.1 mW | [signoff-11](signoff-11.rst), [picture](signoff-11.png) |
+| crossing-port-reset-01 | 1530.72 x 2143.26 | place-db before (c5c2b07) and after (88296b3) the port reset synchronizer, each placed database standing in for the final one; sign-off's crossing check alone on each, and OpenSTA with clear arcs on the port reset into the operation record | - | - | - | - | - | crossings 17 of 17 before, 18 of 18 after; port reset into the links' own io reset from core_clk: 10 crossings per mode before, none after | [crossing-port-reset-01](crossing-port-reset-01.rst) |
 
 The RTL changed between runs: 42,818 cells at place-02, 43,564 at place-03,
 43,393 at place-04, 36,713 at place-05 and place-06, 37,043 at place-07 and
