@@ -389,7 +389,8 @@ handshake of that port, and ``STATUS`` shows the port busy until both sides are 
 On a member port reset, the core stops granting the port. An operation in flight there is aborted as in section 6, and
 completes as failed once the link chip confirms the abort or the member is lost. The record of that operation, its id
 counter and its timer are therefore kept through a member port reset and cleared only by ``rst_n``. An operation whose
-``MCMD`` had not reached the bus when the reset came fails at once, without ``MABORT``. A sweep window affected by it is
+``MCMD`` the chip had not started to send when the reset came fails at once, without ``MABORT``. An ``MCMD`` cut off by
+the reset counts as started, even if none of its bytes reached the pins. A sweep window affected by the reset is
 retried.
 
 On a host port reset, every outstanding command ends without data or status. Steps already in flight complete on the
