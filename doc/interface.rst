@@ -175,8 +175,10 @@ sent for every sector, and the contents of the failed sectors are undefined.
 -----------------
 
 ``CFG_WR`` writes a register and ``CFG_RD`` reads one. Each is answered by exactly one ``CFG_RESP`` carrying the
-register's value after the access, in arrival order. An undefined address reads as zero and ignores writes.
-Configuration packets are served at all times, during MBIST too.
+register's value after the access, in arrival order. The chip keeps the token, with ``P_frame`` low between its
+packets, until it has answered every configuration packet received, so the packets of one host hold are answered in
+the chip's next hold. An undefined address reads as zero and ignores writes. Configuration packets are served at all
+times, during MBIST too.
 
 5. Array Operation
 ==================
@@ -333,8 +335,8 @@ TURN        0xF0    1       none
 The chip keeps at most one operation outstanding on each member port. A write's ``MCMD`` is followed by its ``MWDATA``
 packets in the same token hold. The link chip answers a read with its ``MRDATA`` packets and then ``MSTATUS``, and a
 write with ``MSTATUS``, in one or more later holds. The operation id is 0 for the first operation after ``rst_n`` and increases
-by one for every ``MCMD`` sent on the port. The id advances with the first byte of an ``MCMD``, so an ``MCMD`` that a
-port reset cuts short uses its id, and its operation is aborted with ``MABORT``. The id is cleared only by ``rst_n``. A packet whose id is not that of the
+by one for every ``MCMD`` sent on the port. The id advances as the chip starts to send an ``MCMD``, so an ``MCMD`` that
+a port reset cuts short uses its id, and its operation is aborted with ``MABORT``. The id is cleared only by ``rst_n``. A packet whose id is not that of the
 outstanding operation is discarded, without a protocol error, so a late reply is never taken for another operation. A read whose ``MSTATUS``
 reports OK after fewer ``MRDATA`` packets than requested counts as failed. The link chip must send the packets of its
 operations in request order and answer an ``MABORT`` with an ``MSTATUS`` sent after every packet of the aborted
@@ -399,20 +401,20 @@ start without a failed member is ignored.
 =========
 
 ``rst_n`` resets the whole chip. It asserts asynchronously in every domain and is released by a synchronizer in each, so
-the core, ``io_clk`` and each ``P_rx_clk`` domain leave reset within three cycles of their own clock. A domain whose
-clock is stopped stays in reset. No port accepts a transfer while any logic behind it is in reset, and such a port
-drives nothing and ignores ``P_frame``. After release the map is cleared (256 core cycles), and commands arriving before
-that get BUSY.
+the core, ``io_clk`` and each ``P_rx_clk`` domain leave reset within three cycles of their own clock. The logic of each
+port leaves reset only after the core has, through the port reset handshake. A domain whose clock is stopped stays in
+reset. No port accepts a transfer while any logic behind it is in reset, and such a port drives nothing and ignores
+``P_frame``. After release the map is cleared (256 core cycles), and commands arriving before that get BUSY.
 
 A port reset (``CONTROL`` bits 8 to 12) takes effect within 8 ``io_clk`` cycles after the last byte of that write's
-``CFG_RESP``. It resets the
-port's receive, transmit and link logic in the ``io_clk`` and ``P_rx_clk`` domains together with the core-side
-handshake of that port, and ``STATUS`` shows the port busy until both sides are released.
+``CFG_RESP``. It resets the port's receive, transmit and link logic in the ``io_clk`` and ``P_rx_clk`` domains together
+with the core-side handshake of that port, and ``STATUS`` shows the port busy until both sides are released.
 
 On a member port reset, the core stops granting the port. An operation in flight there is aborted as in section 6, and
 completes as failed once the link chip confirms the abort or the member is lost. The record of that operation, its id
 counter and its timer are therefore kept through a member port reset and cleared only by ``rst_n``. An operation whose
-``MCMD`` had not reached the bus when the reset came fails at once, without ``MABORT``. A sweep window affected by it is
+``MCMD`` the chip had not started to send when the reset came fails at once, without ``MABORT``. An ``MCMD`` cut off by
+the reset counts as started, even if none of its bytes reached the pins. A sweep window affected by the reset is
 retried. An aborted write counts as a failed write (section 5.2), except the spare write of a rebuild window, which is
 retried.
 

@@ -98,8 +98,11 @@ localparam [2:0] STATUS_PER_HOLD = 3'd4;
 // ============================================================================
 
 wire core_rst_n;
+wire io_rst_n;
 wire core_port_rst_n;
 wire io_port_rst_n;
+wire io_hold_rst_n;
+wire hold_io;
 reg  reset_hold;
 
 reset_sync u_core_reset (
@@ -109,9 +112,19 @@ reset_sync u_core_reset (
   .rst_n_out (core_rst_n)
 );
 
+reset_sync u_io_reset (
+  .clk       (io_clk),
+  .rst_n_in  (rst_n),
+  .test_mode (test_mode),
+  .rst_n_out (io_rst_n)
+);
+
 // A port reset clears the io_clk, P_rx_clk and core-side handshake logic of
-// the port together. Scan keeps the pin in control.
-assign port_rst_n = rst_n & ~(reset_hold & ~test_mode);
+// the port together, and the hold is set while the core is in reset. The
+// pads and the capture side take the hold at once, and the core's reset by
+// its level as well, so that the port stays quiet even from a start without
+// a reset edge. Scan keeps the pin in control.
+assign port_rst_n = rst_n & core_rst_n & ~(reset_hold & ~test_mode);
 
 reset_sync u_core_port_reset (
   .clk       (core_clk),
@@ -120,9 +133,21 @@ reset_sync u_core_port_reset (
   .rst_n_out (core_port_rst_n)
 );
 
+// The link's io logic takes the hold through a synchronizer, so that its
+// reset asserts just after an io_clk edge. Port B of the staging SRAMs, which
+// samples that logic, then never sees it change in mid-cycle.
+sync_bit #(.RESET_VALUE(1'b1)) u_hold_sync (
+  .clk   (io_clk),
+  .rst_n (io_rst_n),
+  .d     (reset_hold),
+  .q     (hold_io)
+);
+
+assign io_hold_rst_n = rst_n & ~(hold_io & ~test_mode);
+
 reset_sync u_io_port_reset (
   .clk       (io_clk),
-  .rst_n_in  (port_rst_n),
+  .rst_n_in  (io_hold_rst_n),
   .test_mode (test_mode),
   .rst_n_out (io_port_rst_n)
 );
@@ -149,6 +174,7 @@ reg  error_toggle;
 // ----------------------------------------------------------------------------
 
 wire alive_seen;
+wire held_seen;
 reg  busy_q;
 
 sync_bit #(.RESET_VALUE(1'b0)) u_alive_sync (
@@ -158,18 +184,26 @@ sync_bit #(.RESET_VALUE(1'b0)) u_alive_sync (
   .q     (alive_seen)
 );
 
-// The hold is released once the io side is seen in reset, and the port stays
-// busy until the io side reports its capture domain running again.
+sync_bit #(.RESET_VALUE(1'b1)) u_held_sync (
+  .clk   (core_clk),
+  .rst_n (core_rst_n),
+  .d     (hold_io),
+  .q     (held_seen)
+);
+
+// The hold is released once the io side is seen holding it, and the port
+// stays busy until the io side has let it go and reports its capture domain
+// running again.
 always @(posedge core_clk or negedge core_rst_n) begin
   if (!core_rst_n) begin
-    reset_hold <= 1'b0;
+    reset_hold <= 1'b1;
     busy_q     <= 1'b1;
   end else begin
     if (port_reset)
       reset_hold <= 1'b1;
-    else if (!alive_seen)
+    else if (held_seen)
       reset_hold <= 1'b0;
-    busy_q <= port_reset | reset_hold | ~alive_seen;
+    busy_q <= port_reset | reset_hold | held_seen | ~alive_seen;
   end
 end
 
@@ -224,8 +258,9 @@ wire        resp_ack_seen;
 reg         resp_ack_prev;
 reg         cfg_resp_sent_q;
 
-// Eight entries, because every configuration packet of one host hold waits
-// here until the chip holds the token to answer the one before it.
+// Eight entries, one host hold's limit. The port keeps the token until every
+// packet taken here has been answered, so the FIFO is empty when the host
+// holds the token again.
 cdc_fifo #(.WIDTH(41), .ADDR_BITS(3)) u_cfg_fifo (
   .wr_clk   (io_clk),
   .wr_rst_n (io_port_rst_n),
@@ -659,6 +694,7 @@ wire       pkt_pending;
 wire [7:0] pkt_byte;
 wire       pkt_last;
 wire       pkt_next;
+reg  [3:0] cfg_unanswered;
 
 port_token #(.MEMBER_PORT(0)) u_token (
   .clk           (io_clk),
@@ -668,6 +704,7 @@ port_token #(.MEMBER_PORT(0)) u_token (
   .rx_frame      (rx_frame),
   .turn_received (turn_done),
   .listening     (listening),
+  .keep_token    (cfg_unanswered != 4'd0),
   .pkt_pending   (pkt_pending),
   .pkt_byte      (pkt_byte),
   .pkt_last      (pkt_last),
@@ -790,6 +827,7 @@ always @(posedge io_clk or negedge io_port_rst_n) begin
     rreq_ack_toggle  <= 1'b0;
     status_count     <= 3'd0;
     rdata_this_hold  <= 1'b0;
+    cfg_unanswered   <= 4'd0;
   end else begin
     if (resp_arrived) begin
       cfg_resp_pending <= 1'b1;
@@ -844,6 +882,12 @@ always @(posedge io_clk or negedge io_port_rst_n) begin
       if (!send_data)
         header <= {header[31:0], 8'd0};
     end
+
+    // Configuration packets taken and not yet answered
+    if (cfg_fifo_push)
+      cfg_unanswered <= cfg_unanswered + 4'd1;
+    else if (send_end && send_sel == SEND_CFG_RESP)
+      cfg_unanswered <= cfg_unanswered - 4'd1;
 
     // Packet end: the last byte is on its way to the pins
     if (send_end) begin

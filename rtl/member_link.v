@@ -69,6 +69,9 @@ wire core_rst_n;
 wire io_rst_n;
 wire core_port_rst_n;
 wire io_port_rst_n;
+wire io_hold_rst_n;
+wire hold_io;
+wire io_held;
 reg  reset_hold;
 
 reset_sync u_core_reset (
@@ -88,7 +91,10 @@ reset_sync u_io_reset (
 // A port reset clears the io_clk, P_rx_clk and core-side handshake logic of
 // the port together. The operation record, its id and its timer stay on the
 // chip reset, because an operation in flight completes only after the abort.
-assign port_rst_n = rst_n & ~(reset_hold & ~test_mode);
+// The hold is set while the core is in reset. The pads and the capture side
+// take the hold at once, and the core's reset by its level as well, as in
+// host_link. Scan keeps the pin in control.
+assign port_rst_n = rst_n & core_rst_n & ~(reset_hold & ~test_mode);
 
 reset_sync u_core_port_reset (
   .clk       (core_clk),
@@ -97,9 +103,22 @@ reset_sync u_core_port_reset (
   .rst_n_out (core_port_rst_n)
 );
 
+// The link's io logic takes the hold through a synchronizer, so that its
+// reset asserts just after an io_clk edge. The operation record, which
+// samples that logic, masks it with the same hold.
+sync_bit #(.RESET_VALUE(1'b1)) u_hold_sync (
+  .clk   (io_clk),
+  .rst_n (io_rst_n),
+  .d     (reset_hold),
+  .q     (hold_io)
+);
+
+assign io_held       = hold_io & ~test_mode;
+assign io_hold_rst_n = rst_n & ~io_held;
+
 reset_sync u_io_port_reset (
   .clk       (io_clk),
-  .rst_n_in  (port_rst_n),
+  .rst_n_in  (io_hold_rst_n),
   .test_mode (test_mode),
   .rst_n_out (io_port_rst_n)
 );
@@ -125,6 +144,7 @@ reg error_toggle;
 // ----------------------------------------------------------------------------
 
 wire alive_seen;
+wire held_seen;
 reg  busy_q;
 
 sync_bit #(.RESET_VALUE(1'b0)) u_alive_sync (
@@ -134,16 +154,25 @@ sync_bit #(.RESET_VALUE(1'b0)) u_alive_sync (
   .q     (alive_seen)
 );
 
+sync_bit #(.RESET_VALUE(1'b1)) u_held_sync (
+  .clk   (core_clk),
+  .rst_n (core_rst_n),
+  .d     (hold_io),
+  .q     (held_seen)
+);
+
+// Released once the io side holds it, and busy until the io side has let it
+// go and the capture domain runs again
 always @(posedge core_clk or negedge core_rst_n) begin
   if (!core_rst_n) begin
-    reset_hold <= 1'b0;
+    reset_hold <= 1'b1;
     busy_q     <= 1'b1;
   end else begin
     if (port_reset)
       reset_hold <= 1'b1;
-    else if (!alive_seen)
+    else if (held_seen)
       reset_hold <= 1'b0;
-    busy_q <= port_reset | reset_hold | ~alive_seen;
+    busy_q <= port_reset | reset_hold | held_seen | ~alive_seen;
   end
 end
 
@@ -349,6 +378,8 @@ reg         timer_due;
 wire        timer_expired;
 wire        mcmd_begin;
 wire        status_for_op;
+wire        mcmd_taken;
+wire        status_taken;
 wire [1:0]  status_result;
 wire        abort_now;
 
@@ -356,6 +387,12 @@ wire        abort_now;
 // each block of 256 cycles.
 assign timer_expired = timer_run & (timer_low == 8'hFF) & timer_due;
 assign abort_now     = abort_arrived & (op_active | op_arrived);
+
+// The record takes no event from the port logic once the io side holds a port
+// reset. That logic then clears through its reset pins, on paths that static
+// timing does not follow, so the synchronized hold masks it instead.
+assign mcmd_taken   = mcmd_begin & ~io_held;
+assign status_taken = status_for_op & ~io_held;
 
 always @(posedge io_clk or negedge io_rst_n) begin
   if (!io_rst_n) begin
@@ -392,7 +429,7 @@ always @(posedge io_clk or negedge io_rst_n) begin
     end
 
     // The id advances with every operation put on the bus
-    if (mcmd_begin) begin
+    if (mcmd_taken) begin
       mcmd_started <= 1'b1;
       op_id        <= next_id;
       next_id      <= next_id + 8'd1;
@@ -401,13 +438,13 @@ always @(posedge io_clk or negedge io_rst_n) begin
       timer_high   <= 16'd0;
     end
 
-    if (abort_now && !(mcmd_started || mcmd_begin)) begin
+    if (abort_now && !(mcmd_started || mcmd_taken)) begin
       // Nothing reached the member yet
       op_active   <= 1'b0;
       timer_run   <= 1'b0;
       result_hold <= RESULT_FAILED;
       done_toggle <= ~done_toggle;
-    end else if (status_for_op) begin
+    end else if (status_taken) begin
       op_active   <= 1'b0;
       timer_run   <= 1'b0;
       aborting    <= 1'b0;
@@ -597,6 +634,7 @@ port_token #(.MEMBER_PORT(1)) u_token (
   .rx_frame      (rx_frame),
   .turn_received (turn_done),
   .listening     (listening),
+  .keep_token    (1'b0),
   .pkt_pending   (pkt_pending),
   .pkt_byte      (pkt_byte),
   .pkt_last      (pkt_last),

@@ -104,9 +104,15 @@ modes = ["shift"]
 reason = "in test mode each reset_sync passes rst_n straight to its flops, so that the tester controls every reset, and the shift constraints time rst_n against the scan clock"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["u_core.u_host_link.reset_hold", "u_core.u_member_link*.reset_hold"]
-reason = "a port reset asserts the io and capture domain resets of its port from a core register, and the reset_sync of each domain releases them"
+to = ["u_core.u_host_link.u_hold_sync.stage1", "u_core.u_member_link*.u_hold_sync.stage1"]
+reason = "a port reset reaches the io logic of its link through a synchronizer, whose output asserts the link's io reset just after an io_clk edge and masks that logic's events to the operation record, which stays on rst_n"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_host_link.reset_hold", "u_core.u_member_link*.reset_hold", "u_core.u_host_link.u_core_reset.stage2", "u_core.u_member_link*.u_core_reset.stage2"]
+reason = "a port reset, and the core reset while it lasts, assert the launch, io and capture domain resets of the port's port_phy from core registers at once, so that the pad drivers are released without waiting for io_clk, and the reset_sync of each domain releases them"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -120,8 +126,8 @@ reason = "request and acknowledge toggles of the handshakes between core_clk and
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_port_*.rx_alive", "u_core.u_host_link.io_alive", "u_core.u_member_link*.io_alive"]
-reason = "levels that report a domain out of reset after a port reset"
+from = ["u_core.u_port_*.rx_alive", "u_core.u_host_link.io_alive", "u_core.u_member_link*.io_alive", "u_core.u_host_link.u_hold_sync.stage2", "u_core.u_member_link*.u_hold_sync.stage2"]
+reason = "levels that report a domain holding a port reset, or out of reset after it"
 
 [[crossing]]
 scheme = "synchroniser"
