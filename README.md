@@ -228,15 +228,22 @@ into one, and ended at the switches' falling-edge enable flops half a cycle late
 edge, because the switch's clock gate latch already holds the enable while the clock is high. Runs signoff-03 and
 signoff-04 are the first routed runs of it, and both pass recovery and the switch paths.
 
-Three later changes mend the port links, each with a failing case at the pins as its reason. A host that sent eight
-`CFG_RD` in each hold got one `CFG_RESP` in each chip hold, so the configuration FIFO overflowed in its second hold
-and packets went unanswered. The host port now keeps the token until every configuration packet that it took is
-answered (commit 0fd61a7). With
-`core_clk` stopped after `rst_n`, every port took its token and the host port took packets, so each port now stays
-in reset while the core behind it is (commit c314dc3). A member port reset cleared the `io_clk` logic that the kept
-operation record samples at a moment set by `core_clk`, so each link now takes the port reset into its `io_clk`
-logic through a synchronizer, and the record masks that logic with it (commits 724a088 and 88296b3, record
-`runs/crossing-port-reset-01.rst`). No layout run holds these changes yet.
+Eight later changes, one for each defect found at the pins or in the constraints, are listed in the following table.
+Each RTL change has a failing case as its written reason, and each of those cases is a test of the bench that fails on
+the RTL before the change and passes after it. The last two rows cannot fail in a zero-delay simulation, so their
+crossing and timing reports stand in for a test. The changes were laid out by a new run of the flow from an empty build
+folder, not by an ECO on the release database, so no ECO script or patch belongs to them.
+
+| Defect and reason | Change | Test or report | Commits |
+|---|---|---|---|
+| Configuration packets of consecutive host holds of eight were lost: the chip answered one `CFG_RESP` per hold, the configuration FIFO overflowed and `ALERT_FLAGS` bit 6 was set | The host port keeps the token until every configuration packet it took is answered | `rw_normal`, `config_holds` | 0fd61a7 |
+| Map bits of an earlier failure served a later, different failure: a read of the new failed member's data in a region rebuilt for another member came from the spare with `STATUS` OK | A change of the port assignment or of the failed member, by a `MEMBER_MAP` write or by the chip's own marking, clears the map and ends a rebuild under way | `degraded`, `map_after_failure_change` | ca14ae2 |
+| A degraded write hung when the spare slot had no link chip, because its plan always included S and the arbiter waits for every port of a plan to leave reset | A host step leaves out a spare whose port is in reset; a write then fails the spare as after a failed spare write | `member_errors`, `absent_spare` | 4bebeb4 |
+| With `core_clk` stopped after `rst_n` the ports passed the token and took packets | Each port stays in reset while the core behind it is in reset | `resets`, `core_stopped_reset` | c314dc3 |
+| Rebuild windows ran one after another, about 25 us a window with link chips that answer in their next hold | The next window's survivor reads run while the previous window's spare write runs, about 13.4 us a window (`FIGURE rebuild_window_ns`) | `sweep_share`, `rebuild_pace` | 59766a7, b015a5e |
+| A resumed rebuild took a window that an earlier pass found unreadable as rebuilt, so the spare served the read | A resumed rebuild keeps the region's record of unreadable windows | `member_errors`, `resume_after_bad_window` | 2c90247 |
+| A member port reset cleared the `io_clk` logic that the kept operation record samples at a moment set by `core_clk` | The port reset reaches each link's `io_clk` logic through a synchronizer, and the record masks that logic while it is held | crossings report before and after, record `runs/crossing-port-reset-01.rst` | 724a088, 88296b3 |
+| The enables of the stage clock switches were timed in no mode at speed, because func and mbist held both gate enables constant | Each mode holds the unused input of the switch's output OR low instead, so both enables are timed in func and mbist at every corner (constraints only) | timing report before and after, record `runs/switch-enable-01.rst` | cc6d034 |
 
 ## 4. Use
 
