@@ -387,6 +387,23 @@ set chains [chain_groups $chain_groups $tap_buffer 5]
 report_tap_groups [concat $tap_groups $chain_groups] [dict merge $taps $chains] $flow_dir/clock_taps.txt
 
 # ----------------------------------------------------------------------------
+# Stage clock switch enables
+# ----------------------------------------------------------------------------
+
+# The gate enables are timed in func and mbist, and the hold repair cannot
+# buffer a net whose only load is a fixed gate (RSZ-3009 on io_enable/Q_N).
+# Each gate enable gets a buffer of its own beside the gate, which the
+# repairs may then delay or size.
+foreach cell [get_cells -quiet {*u_clock_switch.u_io_gate.u_cell *u_clock_switch.u_core_gate.u_cell}] {
+  set gate [get_pins [get_full_name $cell]/GATE]
+  set net  [get_name [get_nets -of_objects $gate]]
+  lassign [[sta::sta_to_db_pin $gate] getAvgXY] found x y
+  insert_buffer -net $net -load_pins $gate -buffer_cell sg13g2_buf_1 \
+    -location [list [microns_of $x] [microns_of $y]] -buffer_name switch_enable -net_name switch_enable_net
+}
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # Fixed clock cells
 # ----------------------------------------------------------------------------
 
