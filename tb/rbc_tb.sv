@@ -2876,14 +2876,23 @@ module rbc_port_end #(
         in_packet = 1'b1;
         if (expect_length == 0 && !tolerant)
           fail($sformatf("%s: chip sent unknown packet type 0x%02h", name, value));
+
+        // The bus floats high until T+2 so that a late release shows. A port
+        // reset may release the pads at T+1 instead, so with one expected the
+        // pull-down holds P_frame low and the TURN ends there.
         if (value == PKT_TURN) begin
           turn_seen_at = now;
           probe = 8'($urandom);
-          set_float(probe, 1'b1);
+          set_float(probe, !tolerant);
         end
       end
     end else if (level === 1'b1) begin
       rx_buffer.b.push_back(value);
+
+      // Past T+1 the pull-down holds a floating P_frame low
+      if (rx_buffer.b[0] == PKT_TURN && rx_buffer.b.size() == 2)
+        set_float(8'($urandom), 1'b0);
+
       if (expect_length != 0 && rx_buffer.b.size() > expect_length && !long_reported) begin
         long_reported = 1'b1;
         if (!tolerant)
