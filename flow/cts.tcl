@@ -347,6 +347,23 @@ foreach inst [block_macros] {
     -buffer_name clock_root_switch -net_name clock_root_switch_net
 }
 
+# The launch registers sit at the pads, up to 1,200 um from the io root,
+# and on the routed chip of run route-02 m0's stayed 0.70 ns after the io
+# mean at the slow corner with its tap on the root net itself, because the
+# routed tree gains on its placement estimate and the long tap wire does
+# not. A delay cell below the root net holds the io registers back, so that
+# the launch taps on that net have room to land on the mean. The shift
+# mode's core delay line grows with it: a dlygate4sd3 (0.59 ns) took the
+# shift spread at placement from 0.86 to 1.32 ns of the 1.5 ns limit, and
+# a dlygate4sd2 (0.29 ns) to 1.20 ns.
+set io_tree_root u_core.io_clk_muxed_regs
+set io_tree_delay sg13g2_dlygate4sd2_1
+foreach pin [get_pins -of_objects [get_nets $io_tree_root] -filter "direction==input"] {
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  insert_buffer -net $io_tree_root -load_pins $pin -buffer_cell $io_tree_delay \
+    -location [list [microns_of $x] [microns_of $y]] -buffer_name clock_delay_io -net_name clock_delay_io_net
+}
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -423,6 +440,7 @@ set fixed_cells [get_cells -quiet {
   *u_clock_switch.u_core_gate.u_cell
   *u_clock_switch.u_merge
   clock_delay_core*
+  clock_delay_io*
   clock_tap_*
 }]
 set_dont_touch $fixed_cells

@@ -129,15 +129,17 @@ set hold_margin  0.05
 set slew_margin  20
 set cap_margin   20
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+# Buffer removal crashed the mbist step of the layout run after cts-05
+# (UnbufferMove, signal 11), so the routed chip keeps its buffers.
 # Rebuffering can stop on a net whose global route no longer reaches all
 # its pins (RSZ-0074, run route-02, mbist step). The repair then
 # goes on without new buffers, by sizing alone.
-if {[catch {repair_timing -setup -setup_margin $setup_margin} message]} {
+if {[catch {repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal} message]} {
   if {![string match *RSZ-0074* $message]} {
     error $message
   }
   puts "timing eco: setup repair stopped ($message), repeated without rebuffering"
-  repair_timing -setup -setup_margin $setup_margin -skip_buffering
+  repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_buffering
 }
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 report_worst_slack -max
