@@ -50,5 +50,24 @@ shift, spread of the latest register               1.43 ns               0.86 ns
 io_clk register mean, func                         2.633 ns              2.662 ns
 =================================================  ====================  ====================
 
-The routed result of the changed stage is judged by the full run that follows it. Not done here: the port ECO and its
-slew repair of the launch group, which moved four m0 launch registers in run signoff-11.
+Run route-02 took this stage through routing and the port ECO: m0's launch registers stayed 0.702 ns after the io mean
+with their tap on the io root net, because the routed tree gains on its estimate and the tap wire does not. The stage
+now puts a delay cell below the io root net, and the shift mode's core delay line grows with it. On the placed database
+of the layout run (RTL of the eight changes after release 1.2) the two candidate cells gave the following figures.
+
+=====================================  ===========  ===========  ===========
+Figure (slow corner, placement)        No delay     dlygate4sd3  dlygate4sd2
+=====================================  ===========  ===========  ===========
+io register mean                       -            3.292 ns     2.974 ns
+core delay line cells (shift)          -            2            1
+core_clk register mean in func         -            3.652 ns     3.059 ns
+shift spread of the latest register    0.86 ns (1)  1.32 ns      1.20 ns
+latest register in shift               -            m3 capture   m3 capture
+=====================================  ===========  ===========  ===========
+
+(1) On the placed database of commit c5c2b07 (the earlier RTL); the other figures of that column were not taken.
+
+The ``dlygate4sd2`` was taken, since the ``dlygate4sd3`` left too little of the 1.5 ns shift limit for the routed
+chip (signoff-11 gained 0.14 ns from the clock tree stage to sign-off). With the stage switch gate enables timed in
+func and mbist, the hold repair stopped on ``RSZ-3009`` at ``io_enable/Q_N``, whose only load is the fixed gate; each
+gate enable now gets a ``sg13g2_buf_1`` of its own beside the gate, and the six repair steps pass.
