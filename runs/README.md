@@ -60,6 +60,8 @@ utilization over the core (cells and SRAMs).
 | switch-enable-01 | 1530.72 x 2143.26 | place, then clock tree and repair; the stage clock switch enables timed in func and mbist (case analysis on the unused input of each switch's output OR in place of the gate enables): worst +6.320 setup (core gate, slow) and +0.078 hold (io gate, fast) at placement, none timed before | +0.238 (func core_clk, ideal clocks), unchanged | 0.000 | -0.538 (io_clk, before the tree), unchanged | - | - | - | [switch-enable-01](switch-enable-01.rst) |
 | sweep-01 | 1530.72 x 2143.26 | place, RTL of b015a5e (two rebuild windows under way, region record kept across a resumed rebuild) | +0.661 (func core_clk, ideal clocks) | 0.000 | -0.430 | - | - | 914,050, 51% | [sweep-01](sweep-01.rst) |
 | crossing-port-reset-01 | 1530.72 x 2143.26 | place-db before (c5c2b07) and after (88296b3) the port reset synchronizer, each placed database standing in for the final one; sign-off's crossing check alone on each, and OpenSTA with clear arcs on the port reset into the operation record | - | - | - | - | - | crossings 17 of 17 before, 18 of 18 after; port reset into the links' own io reset from core_clk: 10 crossings per mode before, none after | [crossing-port-reset-01](crossing-port-reset-01.rst) |
+| cts-05 | 1530.72 x 2143.26 | clock tree stage trials on the placed databases of c5c2b07 and of the layout run: launch taps settled with their repeaters, a root buffer at each stage switch's merge gate, a buffer at each switch gate enable, a delay cell below the io root | - | - | - | - | - | launch taps -0.04 to +0.26 ns from target (were +0.19 to +0.75); shift spread 0.86 ns (c5c2b07), 1.20 ns with the io delay cell | [cts-05](cts-05.rst) |
+| route-02 | 1530.72 x 2143.26 | cts-05's clock tree stage through routing, postroute (RSZ-0074 in mbist, then passed by the fallback) and the port ECO, RTL of c5c2b07, eight threads | -0.00 (func, postroute, extracted) | - | -0.09 (postroute, before the port ECO) | 0 | router 0 | m0 launch registers 0.702 ns after the io mean after the port ECO | [route-02](route-02.rst) |
 
 The RTL changed between runs: 42,818 cells at place-02, 43,564 at place-03,
 43,393 at place-04, 36,713 at place-05 and place-06, 37,043 at place-07 and
