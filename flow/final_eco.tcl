@@ -552,9 +552,44 @@ foreach {name master} $port_sizes {
   puts "final eco: $name $old to $master"
 }
 
+# A lockup latch ends its scan chain and drives the scan output multiplexer
+# itself. A slow edge on that wire moves the latch beside the multiplexer
+# instead, and the long wire goes to the last flop's side, where a buffer
+# may stand (run signoff-11: a buffer stood between them on chains 4, 6 and 7).
+set buffered {}
+foreach net $slew_nets {
+  set latch ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set latch [$iterm getInst]
+    }
+  }
+  if {$latch eq "" || [[$latch getMaster] getName] ne $lockup_cell} {
+    lappend buffered $net
+    continue
+  }
+  set mux ""
+  foreach iterm [$net getITerms] {
+    if {[string match u_scan_out_mux* [[$iterm getInst] getName]]} {
+      set mux [$iterm getInst]
+    }
+  }
+  if {$mux eq ""} {
+    utl::error FLW 92 "final eco: lockup latch [$latch getName] drives no scan output multiplexer"
+  }
+  lassign [$mux getLocation] x y
+  $latch setLocation $x $y
+  dict unset old_cells [$latch getName]
+  set input [[$latch findITerm D] getNet]
+  lappend buffered $input
+  lappend touched_nets $net $input
+  puts "final eco: [$latch getName] moves beside [$mux getName], [$input getName] takes the buffer"
+}
+set buffered [lsort -unique $buffered]
+
 # A buffer halfway along the driver's wire, which then drives the rest
 set index 0
-foreach net $slew_nets {
+foreach net $buffered {
   set driver ""
   set far    ""
   set span   0

@@ -38,6 +38,10 @@ rename_instance_named_nets
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 
+# Each scan chain's lockup latch drives its scan output multiplexer itself
+# (own floorplan check), so no repair buffers that wire.
+set_dont_touch [get_nets -quiet scan_out_chain*]
+
 set ::clock_tree_built 1
 read_sdc [dict get $::env(MODE_SDCS) func]
 source constraints/data_slew.tcl

@@ -48,6 +48,10 @@ set forward_cells [concat [get_cells *u_tx_delay.u_delay3] [get_cells -quiet clo
   [get_cells -quiet port_forward_*] [get_cells -quiet port_hold_*]]
 set_dont_touch $forward_cells
 
+# Each scan chain's lockup latch drives its scan output multiplexer itself
+# (own floorplan check), so no repair buffers that wire.
+set_dont_touch [get_nets -quiet scan_out_chain*]
+
 # Maximum RC at the slow corner and minimum at the fast one, as sign-off
 # scales its extraction.
 read_corner_spef $spef slow slow
