@@ -318,23 +318,25 @@ a strong buffer and a leaf buffer, which together take about 0.5 to 0.6 ns at th
 port is hung on the tree's trunk or an upper branch, chosen so that the launch registers reach the mean arrival of the
 io registers, and repeaters every 300 um carry the branch to the port. The forwarded clock's delay line hangs on the
 same tap buffer, so data and forwarded clock leave the tree at one point and the port window of section 5.3 is kept.
+A delay cell between the root buffer and the trunk holds the io registers back by about 0.3 ns at the slow corner, so
+that the taps of m0 and m2, which lie farthest from the root, can reach the mean from the root net.
 
 ::
 
-    io_clk pad -- u_io_clock_mux -- root buffer -- trunk (balanced tree over all io registers)
-                                                     |
-                     +-------------------+-----------+-----------+-------------------+
-                     |                   |                       |                   |
-                  tap (host)          tap (m0, m1)            tap (m2, m3)        leaf branches
-                     |                   |                       |                (link, FIFO and
-               repeaters, 300 um   repeaters, 300 um       repeaters, 300 um       switch registers)
-                     |                   |                       |
-          +----------+----------+        ...                    ...
-          |                     |
-     launch inverter       u_tx_delay
-     buffer, leaves             |
-          |                P_tx_clk pad
-     launch registers
+    io_clk pad -- u_io_clock_mux -- root buffer -- delay cell -- trunk (balanced tree over all io registers)
+                                                                   |
+                                   +-------------------+-----------+-----------+-------------------+
+                                   |                   |                       |                   |
+                                tap (host)          tap (m0, m1)            tap (m2, m3)        leaf branches
+                                   |                   |                       |                (link, FIFO and
+                             repeaters, 300 um   repeaters, 300 um       repeaters, 300 um       switch registers)
+                                   |                   |                       |
+                        +----------+----------+        ...                    ...
+                        |                     |
+                   launch inverter       u_tx_delay
+                   buffer, leaves             |
+                        |                P_tx_clk pad
+                   launch registers
 
 At the clock tree stage of run signoff-03 (placement parasitics), the launch registers of the five ports land 0.09 to
 0.66 ns after the io mean (1.40 ns in run signoff-02). On the routed chip sign-off puts the io mean at 2.14 ns, not the
@@ -371,8 +373,8 @@ mbist      0            1                 As func, with port B of all six stagin
                                           through the stage clock switch.
 =========  ===========  ================  ======================================================================
 
-In func and mbist the switch's own enable flops and the synchronized mode copies are held by case analysis, so that
-exactly one clock passes each switch. Port B's functional pins are cut at the macro by the synchronized mode in
+In func and mbist the input of each switch's output OR that comes from the gate the mode keeps closed is held low by
+case analysis, so that exactly one clock passes each switch while both gate enables are timed. Port B's functional pins are cut at the macro by the synchronized mode in
 mbist, and the BIST capture is cut in func, so no path crosses between the two clocks at a macro in any mode.
 
 7. Test
