@@ -74,12 +74,14 @@ postroute: eco
 	    done; \
 	    cp $(FLOW_DIR)/$$input.odb $(FLOW_DIR)/postroute.odb'
 
-# Launch taps, forwarded clocks and clock pin slew on the routed chip, two
+# Launch taps, forwarded clocks and clock pin slew on the routed chip, three
 # rounds, each measured on the sign-off extraction at the three corners, one
-# corner to a session. The last measurement stays as the stage's record. The
+# corner to a session. In the layout run after route-02 the first round left
+# the host 0.56 ns early and m0 and m2 0.65 ns late, since its distance fit
+# rests on taps that all hung on one net. The last measurement stays as the stage's record. The
 # timing ECO follows, because a moved tap shifts the io paths' hold (a trial
 # on the signoff-04 database left +0.008 ns at a staging SRAM input).
-PORT_ROUNDS := 1 2
+PORT_ROUNDS := 1 2 3
 
 .PHONY: port-eco
 

@@ -354,12 +354,16 @@ foreach {port best} $moves {
   set old_nets [list [dict get $state source]]
   foreach inst [tap_repeaters $port] {
     lappend old_nets [[$inst findITerm X] getNet]
+  }
+  # A tap that the round before moved holds its repeaters' nets, which
+  # must be free before the repeaters go (ODB-0372).
+  foreach net [concat $old_nets [list $source [$input getNet]]] {
+    $net setDoNotTouch 0
+  }
+  foreach inst [tap_repeaters $port] {
     dict unset old_cells [$inst getName]
     $inst setDoNotTouch 0
     odb::dbInst_destroy $inst
-  }
-  foreach net [concat $old_nets [list $source [$input getNet]]] {
-    $net setDoNotTouch 0
   }
   $tap setDoNotTouch 0
   $input disconnect
