@@ -188,6 +188,19 @@ Open (each with its figure and cause in `signoff/pending`; the attempts on each 
 
 Known weaknesses, none of them failing a check of its own:
 
+- The eight changes after release 1.2 leave these weaknesses, found while making them and listed, not mended:
+  a degraded host write that meets the spare's port in a port reset (`CONTROL` bit 12) now fails the spare and ends
+  a rebuild under way, where it used to wait for the port; a step granted in the very cycle in which the spare enters
+  reset keeps S and waits for the port; a rebuild started onto a spare slot without its link chip holds its first
+  window's stripe and cannot be stopped (the Integration Notes, section 3.3, forbid starting one); the rebuild
+  ping-pong runs between a window SRAM and the spare's staging buffer, so a window's XOR does not overlap the drain of
+  the window before it, which leaves the port-limited rate unchanged; the Murphi models hold one sweep window, so the
+  two-window order is checked by the testbench alone, which does not reach the spare writer's retry after a spare
+  port reset; the core side of a port reset still clears through reset pins that no timing check covers (up to
+  10.1 ns into `cfg_regs` at placement), whose values the receiving logic ignores by reading, not by proof; a second
+  reset of the same port within about 50 ns of its release may not reach the port's io side.
+- The random host traffic of the workload and sweep-share runs changes between builds of the same sources, so their
+  figures (`bench_host_latency_ns_*`, `bench_sweep_pct_*`) move by up to a third between runs without a design change.
 - The host port's setup at the fast corner keeps +0.030 ns (`host_data[4]`'s pad enable) and port output hold +0.103
   ns at the slow corner (release 1.1: +0.091 and +0.075 ns). Each is the narrow side of a window that the forwarded
   clock's delay cells cannot widen; the final ECO's port sizes lose two to three times their fast setup gain in slow
