@@ -1,4 +1,4 @@
-# Pennant-RBC, release 1.2 (built from commit ee12f0d)
+# Pennant-RBC, run signoff-12 (built from commit e636dc8)
 
 Pennant-RBC is the scrub and rebuild engine of a stand-alone SATA RAID-5 bridge, built as one flat IHP SG13G2 chip
 with its pad ring (73 bonded pads, 100-lead QFP). It sits between a host-side SATA link chip and four drive-side link
@@ -6,69 +6,76 @@ chips on 8-bit half-duplex 100 MHz ports, maps host sectors onto three RAID-5 me
 rebuilds a failed member onto the hot spare in the background, scrubs parity, and serves reads of unrebuilt regions
 by reconstruction. The core runs at 137 MHz (7.299 ns) with nine SRAM macros, memory BIST and eight scan chains.
 
-![Release 1.2 GDS with fill and the top metals hidden, runs signoff-09 and signoff-10 (the same picture)](runs/release-1.2.png)
+![Final database of run signoff-12 (pads, SRAMs, keep-out and standard-cell area)](runs/signoff-12.png)
 
-Release 1.2 is **not signed off**. Its database is run signoff-09, made by the flow of commit ee12f0d (record
-`runs/release-1.2.rst`): the build folder of run signoff-07, which commit 28d4297 built from an empty folder,
-restarted at the final ECO stage, the stages before it being unchanged in content. Run signoff-10 (record
-`runs/signoff-10.rst`) then built commit 51a78e7, whose flow files are those of ee12f0d, in one piece from an empty
-build folder on a newly provisioned machine, and gave the same verdict, the same figures to the picosecond, the same
-ECO edits and the same picture. `make signoff` ended SIGNOFF OPEN with 26 checks passed in both runs: setup and hold are met in every mode and corner, DRC and LVS pass, and every own check passes.
-What is open stands in `signoff/pending`, one row each: electrical (45 pad pins at 10.29 pF against the 10 pF of the
-pads' delay tables, under the specification's board load), routing (`top_layer`, a fault of the command) and mutants
-(25 of 30 against 26 on the present machine). The chip was carried from the RTL of commit 590defa (frozen) with one
-later change (section 3) through synthesis, scan, floorplan, power grid, placement, clock trees, repair, global and
-detailed routing, the eco, postroute, port ECO, timing ECO and final ECO stages, seal ring and fill to a GDS, the
-hand-off views and the timing reports. Timing is flat, since the chip has one level.
+Run signoff-12 is the layout of the RTL after the eight changes of section 3, made by the release 1.3 flow of commit
+e636dc8 from an empty build folder (record `runs/signoff-12.rst`). It is **not signed off**: `make signoff` ended
+SIGNOFF FAIL, because the slack group misses three items that were not on the pending list when it ran. The port
+output `host_data[6]` misses slow hold by 0.038 ns in func and mbist, and `scan_en` reaches the scan-enable pins of
+m3's launch registers 0.125 ns late for shift setup at the slow corner. Both now stand in `signoff/pending` with their
+causes, beside release 1.2's open rows: the pad pin capacitance (10.29 pF against the pads' 10 pF tables), sign-off's
+`top_layer` (a fault of the command) and the mutant bar (24 of 30 against 26).Every other group passes, among them clocks (45 of 45, which signoff-11 failed), drc
+(no marker of the kit's decks), lvs (27 of 27), equiv, crossings, gatesim, ir and goals (power 232.1 mW on the
+workload against at most 240, clock trees 24.2 mW against 35, cell area 989,383 um2 and die 6,653,064 um2, both
+below release 1.2's).The project's own checks pass on the finished
+database (floorplan and utilization with their routed cases, scan shift, four-state reset, map decision, MBIST faults,
+power feed points and the stage clock switch).
 
-The flow at the head of this repository is no longer release 1.2's. It carries the first steps of release 1.3, a
-power and area recovery (section 2, "Toward release 1.3"). Its first full run (signoff-11, record
-`runs/signoff-11.rst`) met the power, area and slack goals but failed sign-off's clocks group on the m0 launch
-registers, and it was not signed off. Release 1.2 builds from commit 51a78e7 with `make signoff`.
-
-Release 1.2's flow reads the standard-cell Liberty that sign-off reads, and its own timing report of the finished
-chip equals sign-off's worst setup and hold in every mode and corner to the picosecond. Release 1.1 (run signoff-06,
-commit 5edbb38, record `runs/release-1.1.rst`) had the same open classes, with more slack and a flow that read up to
-0.152 ns less slack than sign-off.
+Release 1.2 (run signoff-09, commit ee12f0d, record `runs/release-1.2.rst`) is the last release. It ended SIGNOFF OPEN,
+with only its three pending rows open, but it holds the RTL before the eight changes. Timing is flat, since the chip
+has one level.
 
 ## 1. Targets and Results
 
 The specification's targets and the measured figures are listed in the following table. Figures come from run
-signoff-09, the release database, unless another run is named; run signoff-10, the same flow from an empty build
-folder, gave every figure of the table again. The last column gives release 1.1 (run signoff-06).
+signoff-12 unless another run is named. The last column gives release 1.2 (run signoff-09).
 
-| Target | Specification | Measured | Run | State | Release 1.1, signoff-06 |
-|---|---|---|---|---|---|
-| Core clock, setup, 5% OCV, all modes | 137 MHz (7.299 ns), slack >= 0 | func and mbist +0.139 ns (slow), +0.248 ns (typical, a port output; core_clk +2.948), +0.030 ns (fast, a port output; core_clk +3.433); shift +0.386, +2.036, +2.197 ns | signoff-09 | closed | func and mbist +0.256 ns (slow), +0.198 ns (typical), +0.091 ns (fast); shift +0.412, +2.152, +2.295 ns |
-| Hold, slow and fast corners, all modes | slack >= 0 | +0.052 ns worst (fast), +0.079 ns (slow) | signoff-09 | closed | +0.073 ns worst (fast), +0.075 ns (slow) |
-| Port outputs | 4.5 / -1.0 ns into 10 pF | setup +0.030 ns (fast, `host_data[4]`), hold +0.103 ns (slow, `m2_data[1]`) | signoff-09 | closed | setup +0.091 ns (fast, `host_data[2]`), hold +0.075 ns (slow, `m0_data[6]`) |
-| Port register skew | within 0.5 ns of the mean (with macros) | io_clk port registers 0.393 ns (mbist, slow), 0.360 ns (func, slow), 0.256 ns (typical), 0.202 ns (fast); shift core_clk 1.274 ns against 1.5 ns | signoff-09 | closed | io_clk 0.472 ns (mbist, slow), 0.436 ns (func, slow), 0.28 ns (typical), 0.22 ns (fast); shift 1.22 ns |
-| Clock pin slew | 150 ps at typical | 97 ps worst | signoff-09 | closed | 114 ps |
-| Slew, capacitance, fanout | Liberty and SDC limits | slew and fanout met; capacitance over on 45 pad pins at every corner (10.28 to 10.29 pF against their 10 pF tables), on no core pin | signoff-09 | open | capacitance over on 46 to 48 pad pins and a few core pins |
-| Map decision | within 5 core cycles | 4 cycles on every step (`make check-map-decision`) | signoff-09 (own check) | closed | 4 cycles |
-| XOR of a rebuilt window | at most 512 cycles | 259 cycles (`FIGURE xor_window_cycles`) | signoff-09 (bench) | closed | 259 cycles |
-| MBIST March pass over nine macros | at most 30,000 cycles | 5,130 cycles, result read over the host port; planted faults found in every macro and port | signoff-09 (bench, own check), `runs/mbist-1.0.rst` | closed | 5,130 cycles |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 21 of 21 bench items; 98.3% lines, 98.0% branches; 25 of 30 and 17 of 20 mutants (25 of 30 in every run on the present machine) | signoff-09 | open (25 of 30 on the present machine) | 21 of 21; 98.3%, 98.0%; 26 of 30 and 17 of 20 |
-| Equivalence, RTL match, gate simulation, crossings, structure, LVS | pass | all pass (LVS 27 of 27 items) | signoff-09 | closed | all pass |
-| Core utilization | 53% | 53.8% on the finished chip (cells 1,019,178 um2, SRAMs 769,757 um2), 49.9% at placement | signoff-09 | closed | 53.6% |
-| Core aspect and die | height 1.4 x width; die at most 6,730,000 um2 | core 1,541.76 x 2,158.38 um (1.400), die 2,302 x 2,919 um (6,719,538 um2) | signoff-09 | closed | same outline |
-| Scan | 8 chains within 10% | 8 chains of 1,008 to 1,009 flops; every chain shifts on the final netlist (`make check-scan-shift`) | signoff-09 (own check) | closed | same |
-| Static IR drop | 3% per rail | 0.62% (7.49 mV, VSS) | signoff-09 | closed | 0.59% (7.04 mV) |
-| Power | estimate | 256.7 mW on the workload, 164.1 mW of it in the pads and 49.7 mW in the clock trees | signoff-09 | - | 252.4 mW, 164.1 mW pads, 45.5 mW clock trees |
-| Keep-out | square of 15% of core width, south-west | 231.26 um, no cells, macros or signal wires (own check) | signoff-09 | closed | same |
-| Routing on Metal1 to Metal5, antennas | clean | no router marker, no antenna violation, no routed signal wire above Metal5 (own check; sign-off's `top_layer` counts the pad ports on the bond pads) | signoff-09 | closed (`top_layer` a fault of the command) | same |
-| GDS with seal ring and fill, DRC | clean | no marker of the kit's deck (drc 3 of 3 items) | signoff-09 | closed | same |
+| Target | Specification | Measured, signoff-12 | State | Release 1.2, signoff-09 |
+|---|---|---|---|---|
+| Core clock, setup, 5% OCV, all modes | 137 MHz (7.299 ns), slack >= 0 | func and mbist +0.169 ns (slow), +0.227 ns (typical), +0.076 ns (fast, `alert`); shift -0.125 ns (slow, `scan_en` to m3's launch registers, 4 endpoints), +2.048, +2.217 ns | open (shift, slow) | func and mbist +0.139, +0.248, +0.030 ns; shift +0.386, +2.036, +2.197 ns |
+| Hold, slow and fast corners, all modes | slack >= 0 | -0.038 ns at `host_data[6]` (slow output hold, func and mbist); every other endpoint +0.106 ns or more (slow) and +0.048 ns (fast) | open (one port output) | +0.052 ns worst (fast), +0.079 ns (slow) |
+| Port register skew | within 0.5 ns of the mean (with macros) | clocks group 45 of 45: io_clk launch registers within 0.352 ns of the mean (m0, slow, the port ECO's last measurement); shift core_clk 1.387 ns against 1.5 ns | closed | 0.393 ns (m0, mbist, slow); shift 1.274 ns |
+| Clock pin slew | 150 ps at typical | 116 ps worst | closed | 97 ps worst |
+| Slew, capacitance, fanout | Liberty and SDC limits | slew and fanout met; capacitance over on the 45 bidirectional pad pins (10.28 to 10.29 pF against their 10 pF tables) | open | the same |
+| Map decision | within 5 core cycles | 4 cycles on every step (`make check-map-decision`) | closed | 4 cycles |
+| XOR of a rebuilt window | at most 512 cycles | 259 cycles (`FIGURE xor_window_cycles`) | closed | 259 cycles |
+| Rebuild windows in ping-pong | the next window's survivor reads run while the previous window drains to the spare | 13.4 us a window with link chips that answer in their next hold (`FIGURE rebuild_window_ns`), limited by the ports | closed | about 25 us a window (one window at a time) |
+| MBIST March pass over nine macros | at most 30,000 cycles | 5,130 cycles (bench); planted faults found in every macro and port (`make check-mbist-faults`) | closed | 5,130 cycles |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 21 of 21 bench items; 98.3% lines, 97.7% branches; 24 of 30 and 16 of 20 mutants | open (24 of 30) | 21 of 21; 98.3%, 98.0%; 25 of 30 and 17 of 20 |
+| Equivalence, gate simulation, crossings, structure, clocks | pass | all pass (crossings 18 of 18, gatesim 24 of 24) | closed | all pass |
+| RTL match, LVS, DRC | pass, no marker of the kit's decks | rtl 6 of 6, LVS 27 of 27, DRC 3 of 3 with no marker | closed | all pass |
+| Core utilization | 53% | 53.6% on the finished chip (cells 989,383 um2, SRAMs 769,757 um2) | closed | 53.8% |
+| Core aspect and die | height 1.4 x width; die at most 6,730,000 um2 | core 1,530.72 x 2,143.26 um (1.400), die 2,291 x 2,904 um (6,653,064 um2) | closed | core 1,541.76 x 2,158.38 um, die 6,719,538 um2 |
+| Scan | 8 chains within 10% | 8 chains of 1,035 to 1,036 flops (0.1% apart); every chain shifts on the final netlist (`make check-scan-shift`) | closed | 8 chains of 1,008 to 1,009 flops |
+| Static IR drop | 3% per rail | 0.42% (5.04 mV) | closed | 0.62% (7.49 mV, VSS) |
+| Power | estimate | 232.1 mW on the workload, 164.2 mW of it in the pads and 24.2 mW in the clock trees | - | 256.7 mW, 164.1 mW pads, 49.7 mW clock trees |
+| Keep-out | square of 15% of core width, south-west | 229.61 um, no cells, macros or signal wires (own check) | closed | 231.26 um, clean |
+| Routing on Metal1 to Metal5, antennas | clean | no router marker, antenna group passes; sign-off's `top_layer` counts the 61 pad ports on the bond pads again | closed (`top_layer` a fault of the command) | same |
 
 ## 2. What Is Closed and What Is Open
 
 Closed: the interface specification, the plan, two Murphi protocol models (`make model`), the full-size RTL, the
 self-checking bench with its reference model, the constraints for `func`, `shift` and `mbist`, the flow from RTL to
-a filled GDS with its seal ring and the hand-off views (`make views`) and reports (`make reports`). In run signoff-09
-the checks lock, design, size, structure, placement, antenna, grid, bench, equiv, crossings, parasitics, corners,
-slack, coverage, macros, clocks, constrained, exceptions, sdc, gatesim, power, ir, rtl, lvs, drc and goals pass. The
-project's own checks pass on the release database: floorplan and utilization with their routed cases, scan shift,
-four-state reset, map decision, MBIST faults, power feed points and the stage clock switch alone (results in
-`runs/release-1.2.rst`).
+a filled GDS with its seal ring and the hand-off views (`make views`) and reports (`make reports`). In run signoff-12
+the checks lock, design, size, structure, placement, antenna, bench, grid, parasitics, corners, equiv, crossings,
+macros, coverage, exceptions, clocks, constrained, sdc, gatesim, power, ir, rtl, lvs, drc and goals pass.The project's own checks pass on its finished database: floorplan and utilization with
+their routed cases, scan shift, four-state reset, map decision, MBIST faults, power feed points and the stage clock
+switch alone (record `runs/signoff-12.rst`).
+
+Run signoff-12, since run signoff-11 (records `cts-05`, `route-02`, `signoff-12`):
+
+- The eight changes of section 3, with a bench test or report for each.
+- The clock tree stage settles the launch taps with their repeaters in place and seeks them up to 2,500 um, gives
+  each stage clock switch's merge gate a strong root buffer and each switch gate enable a buffer of its own, and puts
+  a delay cell (0.29 ns at the slow corner) below the io root net, so that the launch taps of the far ports can reach
+  the io mean from the root net. Sign-off's clocks group passes all 45 items, which signoff-11 failed on m0's launch
+  registers (0.887 ns) and on the shift mode's spread (1.572 ns).
+- The port ECO stage runs three rounds and frees a moved tap's repeater nets before removing them (ODB-0372).
+- The routed setup repairs skip buffer removal, which crashed (signal 11), and repeat a repair that stops on
+  RSZ-0074 without rebuffering.
+- The routed repairs leave each scan chain's lockup-to-multiplexer wire alone, and the final ECO stage would move a
+  slow lockup latch beside its multiplexer; the own floorplan check's scan-chain item passes
+  again (8 chains of 1,035 to 1,036 flops, each ending on its lockup latch).
 
 The closure from release 1.0 to release 1.1, each with its run:
 
@@ -166,8 +173,13 @@ that release 1.2 passes):
   the free ones for core_clk and io_clk (run gating-02, on that branch, placement parasitics); repair, routing and the
   gating checks of every mode and corner are still to run.
 
-Open (each with its figure and cause in `signoff/pending`; the attempts on each are gathered in record
+Open (each with its figure and cause in `signoff/pending`; the attempts on release 1.2's items are gathered in record
 `runs/misses-01.rst`):
+
+- Slack in run signoff-12, first attempt: `host_data[6]` misses slow output hold by 0.038 ns in func and mbist (the
+  final ECO stage measures port hold before its own edits, and this pin was above its 0.10 ns target then), and
+  `scan_en` misses shift setup at the slow corner by 0.125 ns at four of m3's launch registers, whose tap the port ECO
+  hung on the net above the io root (record `signoff-12`).
 
 - Capacitance of the pad pins, 10.29 pF against 10 pF. The 0.28 to 0.29 pF over the board's 10 pF is the
   bidirectional pad cell's own pin capacitance, which the timer adds to the load on the pad's driver; the bond pad and
@@ -179,12 +191,11 @@ Open (each with its figure and cause in `signoff/pending`; the attempts on each 
   release 1.1, in run signoff-10, three times more on signoff-10's database and in signoff-11 (same 61 items each time; record
   `signoff-10`). The own check
   `check-floorplan-final` (routing-layers) stands in and finds no routed signal wire above Metal5.
-- The mutant bar over all modules: 25 of 30 against 26 on the present machine. Survivor 23 (the second stage of the
-  host command FIFO's read-pointer synchronizer without reset) changes no pin, and sign-off sets it aside by rule only
-  when its analysis finishes within a 23 s CPU limit. Run alone from its command file, that analysis took 58 s of CPU
-  time on the present machine; it finished within the limit in signoff-03, signoff-06 and two CI runs on an earlier
-  machine (26 of 30). The four other survivors are explained in the verification plan (section 5.1), and no test has
-  caught them.
+- The mutant bar over all modules: 24 of 30 against 26 on the RTL of the eight changes (25 of 30 in release 1.2).
+  Survivors 23 (the second stage of the host command FIFO's read-pointer synchronizer without reset) and 29
+  (`survivor_ports[3]` of the write step stuck at 1, in a plan that only the sweep slot takes) change no pin, and
+  sign-off sets a survivor aside by rule only when its analysis finishes within its CPU limit; on this RTL neither
+  did. The four other survivors are explained in the verification plan (section 5.1), and no test has caught them.
 
 Known weaknesses, none of them failing a check of its own:
 
@@ -284,9 +295,11 @@ shift simulation through every chain of the final netlist (`check-scan-shift`), 
 (`check-four-state`), the map-decision bound (`check-map-decision`), the planted SRAM faults (`check-mbist-faults`),
 the power feed points (`check-power-sources`) and the stage clock switch (`check-switch`). Each own check has
 bad-input cases (`check-cases`, `check-scan-shift-case`, `check-four-state-case`, `check-map-decision-case`,
-`check-mbist-faults-case`, `check-switch-case`). The flow takes about four hours to the views on 15 cores
-with `THREADS=12 DRT_THREADS=12` (records `signoff-07` and `signoff-10`; four and a half with 8 and 10 threads, record `rebuild-01`),
-and the sign-off run comes on top; it runs outside CI. `FLOW_DIR` names the
+`check-mbist-faults-case`, `check-switch-case`). The flow takes about two and a half hours to the views on the
+present machine (15 cores) with `THREADS=10 DRT_THREADS=10` (record `signoff-12`; about four hours with 12 threads on
+the earlier machine, records `signoff-07` and `signoff-10`), and the sign-off run of about 35 minutes comes on top; it
+runs outside CI. The own checks that follow it depend on the finished database through make, so they must be run with
+the thread counts of the build, or make builds the flow again. `FLOW_DIR` names the
 build folder (default `build/flow`), `THREADS` the thread count of every OpenROAD stage and `DRT_THREADS` that of
 detailed routing. A stage's hash includes its command line, so a build folder must always be driven with the same
 thread counts. `make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
