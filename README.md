@@ -14,12 +14,12 @@ SIGNOFF FAIL, because the slack group misses three items that were not on the pe
 output `host_data[6]` misses slow hold by 0.038 ns in func and mbist, and `scan_en` reaches the scan-enable pins of
 m3's launch registers 0.125 ns late for shift setup at the slow corner. Both now stand in `signoff/pending` with their
 causes, beside release 1.2's open rows: the pad pin capacitance (10.29 pF against the pads' 10 pF tables), sign-off's
-`top_layer` (a fault of the command) and the mutant bar (24 of 30 against 26).Every other group passes, among them clocks (45 of 45, which signoff-11 failed), drc
-(no marker of the kit's decks), lvs (27 of 27), equiv, crossings, gatesim, ir and goals (power 232.1 mW on the
-workload against at most 240, clock trees 24.2 mW against 35, cell area 989,383 um2 and die 6,653,064 um2, both
-below release 1.2's).The project's own checks pass on the finished
-database (floorplan and utilization with their routed cases, scan shift, four-state reset, map decision, MBIST faults,
-power feed points and the stage clock switch).
+`top_layer` (a fault of the command) and the mutant bar (24 of 30 against 26). Every other group passes, among them
+clocks (45 of 45, which signoff-11 failed), drc (no marker of the kit's decks), lvs (27 of 27), equiv, crossings,
+gatesim, ir and goals (power 232.1 mW on the workload against at most 240, clock trees 24.2 mW against 35, cell area
+989,383 um2 and die 6,653,064 um2, both below release 1.2's). The project's own checks pass on the finished database
+(floorplan and utilization with their routed cases, scan shift, four-state reset, map decision, MBIST faults, power
+feed points and the stage clock switch).
 
 Release 1.2 (run signoff-09, commit ee12f0d, record `runs/release-1.2.rst`) is the last release. It ended SIGNOFF OPEN,
 with only its three pending rows open, but it holds the RTL before the eight changes. Timing is flat, since the chip
