@@ -34,6 +34,7 @@ signoff-12 unless another run is named. The last column gives release 1.2 (run s
 |---|---|---|---|---|
 | Core clock, setup, 5% OCV, all modes | 137 MHz (7.299 ns), slack >= 0 | func and mbist +0.169 ns (slow), +0.227 ns (typical), +0.076 ns (fast, `alert`); shift -0.125 ns (slow, `scan_en` to m3's launch registers, 4 endpoints), +2.048, +2.217 ns | open (shift, slow) | func and mbist +0.139, +0.248, +0.030 ns; shift +0.386, +2.036, +2.197 ns |
 | Hold, slow and fast corners, all modes | slack >= 0 | -0.038 ns at `host_data[6]` (slow output hold, func and mbist); every other endpoint +0.106 ns or more (slow) and +0.048 ns (fast) | open (one port output) | +0.052 ns worst (fast), +0.079 ns (slow) |
+| Port outputs | 4.5 / -1.0 ns into 10 pF | setup +0.076 ns at worst (fast, `alert`); hold -0.038 ns at `host_data[6]` (slow), every other output met | open (`host_data[6]` hold) | setup +0.030 ns (fast, `host_data[4]`), hold +0.103 ns (slow, `m2_data[1]`) |
 | Port register skew | within 0.5 ns of the mean (with macros) | clocks group 45 of 45: io_clk launch registers within 0.352 ns of the mean (m0, slow, the port ECO's last measurement); shift core_clk 1.387 ns against 1.5 ns | closed | 0.393 ns (m0, mbist, slow); shift 1.274 ns |
 | Clock pin slew | 150 ps at typical | 116 ps worst | closed | 97 ps worst |
 | Slew, capacitance, fanout | Liberty and SDC limits | slew and fanout met; capacitance over on the 45 bidirectional pad pins (10.28 to 10.29 pF against their 10 pF tables) | open | the same |
