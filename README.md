@@ -327,4 +327,4 @@ command changes. `python3 scripts/added_cells.py` tabulates the cells that each 
 | `signoff/` | Sign-off configuration, locked limits, pending list |
 | `scripts/`, `tests/` | Own checks (floorplan and scan targets, power feed points, scan shift, four-state reset, map decision, MBIST faults, stage clock switch), their benches and bad inputs in `tests/cases/` |
 | `doc/` | Plan, interface specification, integration notes, constraints, protocol models, verification, design review |
-| `runs/` | Run table, run records (release 1.2 in `release-1.2.rst`, release 1.1 in `release-1.1.rst`, release 1.0 in `release-1.0.rst`, `scan-1.0.rst`, `mbist-1.0.rst`), layout pictures, timing excerpts (`timing-release/`) and the sign-off figures (`signoff.csv`) |
+| `runs/` | Run table, run records (the layout of the eight changes after release 1.2 in `signoff-12.rst`, release 1.2 in `release-1.2.rst`, release 1.1 in `release-1.1.rst`, release 1.0 in `release-1.0.rst`, `scan-1.0.rst`, `mbist-1.0.rst`), layout pictures, timing excerpts (`timing-release/`) and the sign-off figures of run signoff-12 (`signoff.csv`) |
