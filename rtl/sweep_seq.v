@@ -16,6 +16,7 @@ module sweep_seq (
   input  wire [31:0] write_data,
   input  wire        failed_valid,
   input  wire        start_blocked,
+  input  wire        abandon,
   input  wire        spare_failed,
   input  wire [7:0]  share,
 
@@ -230,9 +231,9 @@ always @(posedge clk or negedge rst_n) begin
     if (stop_request & busy)
       stop_pending <= 1'b1;
 
-    // A failed spare ends the rebuild once the windows under way have
-    // completed, and no region bit is set from then on.
-    if (spare_failed & busy & mode[0]) begin
+    // A failed spare or a new failure ends the rebuild once the windows under
+    // way have completed, and no region bit is set from then on.
+    if (abandon & busy & mode[0]) begin
       stop_pending <= 1'b1;
       region_clean <= 1'b0;
     end
@@ -327,7 +328,7 @@ always @(posedge clk or negedge rst_n) begin
             bad_last         <= position;
             alert_unreadable <= 1'b1;
           end
-          if (mode[0] & region_last & region_clean & ~result_bad & ~result_write_failed & ~spare_failed)
+          if (mode[0] & region_last & region_clean & ~result_bad & ~result_write_failed & ~abandon)
             retire <= R_SET;
           else
             retire <= R_CLOSE;
@@ -338,7 +339,7 @@ always @(posedge clk or negedge rst_n) begin
 
       // The bit is handed to the map before the window lets younger steps in
       R_SET: begin
-        if (set_ready | spare_failed)
+        if (set_ready | abandon)
           retire <= R_CLOSE;
       end
 
@@ -354,6 +355,11 @@ always @(posedge clk or negedge rst_n) begin
         retire <= R_WAIT;
       end
     endcase
+
+    // A spare that fails, with the sweep busy or idle, withholds the bit of
+    // the region under way and of the region that a resumed rebuild starts in.
+    if (spare_failed)
+      region_clean <= 1'b0;
   end
 end
 
