@@ -101,6 +101,12 @@ localparam KIND_SWEEP = 2;
 
 localparam SLOT = (KIND == KIND_WRITE) ? 1'b1 : 1'b0;
 
+// Each slot decodes only the plans that it takes: host reads in the read
+// slot, host writes in the write slot, scrub and rebuild in the sweep slot.
+localparam READS  = (KIND == KIND_READ);
+localparam WRITES = (KIND == KIND_WRITE);
+localparam SWEEPS = (KIND == KIND_SWEEP);
+
 // Buffer bits of data mover masks
 localparam BUF_HOST_WRITE = 0;
 localparam BUF_HOST_READ  = 1;
@@ -230,7 +236,7 @@ wire [3:0] plan_now;
 
 assign spare_resetting = ((spare_port & port_resetting) != 4'd0);
 assign spare_usable    = spare_resetting ? 4'd0 : spare_port;
-assign plan_now        = ((plan == PLAN_READ_SPARE) & spare_resetting) ? PLAN_READ_REBUILD : plan;
+assign plan_now        = (READS & (plan == PLAN_READ_SPARE) & spare_resetting) ? PLAN_READ_REBUILD : plan;
 
 // Failed member as it stands now, against the step's roles
 wire       data_failed_now;
@@ -256,47 +262,47 @@ always @(*) begin
   plan_window_dest = 6'd0;
   plan_host_dest   = 6'd0;
   case (plan_now)
-    PLAN_READ_DATA: begin
+    PLAN_READ_DATA: if (READS) begin
       plan_read        = data_port;
       plan_window_dest = 6'd1 << BUF_HOST_READ;
     end
-    PLAN_READ_SPARE: begin
+    PLAN_READ_SPARE: if (READS) begin
       plan_read        = spare_port;
       plan_window_dest = 6'd1 << BUF_HOST_READ;
     end
-    PLAN_READ_REBUILD: begin
+    PLAN_READ_REBUILD: if (READS) begin
       plan_read        = other_port | parity_port;
       plan_window_dest = 6'd1 << BUF_HOST_READ;
     end
-    PLAN_WRITE_NORMAL: begin
+    PLAN_WRITE_NORMAL: if (WRITES) begin
       plan_read        = data_port | parity_port;
       plan_write       = data_port | parity_port;
       plan_window_dest = buffers_of(parity_port);
       plan_host_dest   = buffers_of(data_port);
     end
-    PLAN_WRITE_DATA_F: begin
+    PLAN_WRITE_DATA_F: if (WRITES) begin
       plan_read        = other_port;
       plan_write       = parity_port | spare_usable;
       plan_window_dest = buffers_of(parity_port);
       plan_host_dest   = buffers_of(spare_usable);
     end
-    PLAN_WRITE_PARITY_F: begin
+    PLAN_WRITE_PARITY_F: if (WRITES) begin
       plan_read        = other_port;
       plan_write       = data_port | spare_usable;
       plan_window_dest = buffers_of(spare_usable);
       plan_host_dest   = buffers_of(data_port);
     end
-    PLAN_WRITE_RECOMP: begin
+    PLAN_WRITE_RECOMP: if (WRITES) begin
       plan_read        = other_port;
       plan_write       = data_port | parity_port;
       plan_window_dest = buffers_of(parity_port);
       plan_host_dest   = buffers_of(data_port);
     end
-    PLAN_REBUILD: begin
+    PLAN_REBUILD: if (SWEEPS) begin
       plan_read        = survivor_ports;
       plan_window_dest = buffers_of(spare_port);
     end
-    default: begin
+    default: if (SWEEPS) begin
       plan_read        = member_ports;
     end
   endcase
@@ -428,8 +434,8 @@ assign dropped_stop = (KIND != KIND_SWEEP) & dropped & ~have_data;
 assign grant_request = ((state == S_GRANT) & ~dropped_stop & ~mask_moved) | (writer_state == W_GRANT);
 assign job_request   = (state == S_FILL) & job_pending & ~writer_holding;
 assign job_two       = step_two;
-assign job_check     = (plan == PLAN_SCRUB);
-assign job_measure   = (plan == PLAN_REBUILD);
+assign job_check     = SWEEPS & (plan == PLAN_SCRUB);
+assign job_measure   = SWEEPS & (plan == PLAN_REBUILD);
 
 assign wreq_valid    = (KIND == KIND_WRITE) & wreq_pending & ~dropped;
 assign wreq_tag      = step_tag;
@@ -453,15 +459,15 @@ always @(*) begin
   recover_ok   = 1'b0;
   if (!replanned) begin
     case (plan)
-      PLAN_READ_DATA: begin
+      PLAN_READ_DATA: if (READS) begin
         recover_plan = PLAN_READ_REBUILD;
         recover_ok   = ~lost_elsewhere & (~failed_now | data_failed_now);
       end
-      PLAN_READ_SPARE: begin
+      PLAN_READ_SPARE: if (READS) begin
         recover_plan = PLAN_READ_REBUILD;
         recover_ok   = 1'b1;
       end
-      PLAN_WRITE_NORMAL: begin
+      PLAN_WRITE_NORMAL: if (WRITES) begin
         recover_plan = data_failed_now   ? PLAN_WRITE_DATA_F :
                        parity_failed_now ? PLAN_WRITE_PARITY_F : PLAN_WRITE_RECOMP;
         recover_ok   = ~lost_elsewhere & ~other_failed_now;
@@ -684,7 +690,7 @@ always @(posedge clk or negedge rst_n) begin
       S_PLAN: begin
         state           <= S_GRANT;
         plan            <= plan_now;
-        spare_skipped   <= ((plan == PLAN_WRITE_DATA_F) | (plan == PLAN_WRITE_PARITY_F)) & spare_resetting;
+        spare_skipped   <= WRITES & ((plan == PLAN_WRITE_DATA_F) | (plan == PLAN_WRITE_PARITY_F)) & spare_resetting;
         read_ports      <= plan_read;
         write_ports     <= plan_write;
         grant_mask      <= plan_read | plan_write;
