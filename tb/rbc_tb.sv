@@ -939,6 +939,54 @@ class rbc_bench;
                   "read of member 2's data in region 0, rebuilt for member 0");
   endtask
 
+  // The last four windows of region 0 are rebuilt for member 2 in two resumed
+  // parts. Between them a write below those windows fails on the spare with
+  // the sweep idle, so the second part must leave the region's bit clear and
+  // the read of that write is rebuilt from members 0 and 1.
+  static task spare_failure_between_rebuilds();
+    bit [31:0] first;
+    lba_t lba;
+    string plan[$];
+
+    // Reset first, because the spare failure of the phase before already
+    // withholds region 0's bit and would hide a bit set in error.
+    phase("spare write error between two parts of a resumed rebuild");
+    bring_up();
+    set_failed(1'b1, 2);
+    cfg_set(REG_SHARE, 32'h0000_10ff);
+
+    // First part
+    first = 32'(WINDOWS_PER_REGION - 4);
+    clear_flags();
+    sweep_run(1'b1, 1'b1, first, first + 2);
+    sweep_wait(100000.0, "first part of the rebuild");
+    cfg_expect(REG_SWEEP_POS, first + 2, '1, "first part of the rebuild");
+    expect_flags(7'h01, 7'h01, "first part of the rebuild");
+
+    // Spare write error, sweep idle
+    clear_flags();
+    lba = region0_lba(2, 100);
+    write_error[spare_port][member_lba(lba)] = 1;
+    exclude_sector(spare_port, member_lba(lba));
+    write_cmd(lba, 1);
+    cfg_expect(REG_STATUS, 32'h1 << STS_SPARE_FAILED, 32'h41, "spare failed with the sweep idle");
+    expect_flags(7'h08, 7'h08, "spare failed with the sweep idle");
+    status_wait(STS_MAP_CLEARING, 1'b0, 20000.0, "map clear after the spare failed");
+
+    // Second part, to the end of region 0
+    settle();
+    traffic.delete();
+    plan_window(1'b1, first + 2, plan);
+    plan_window(1'b1, first + 3, plan);
+    sweep_run(1'b1, 1'b1, first + 2, 32'(WINDOWS_PER_REGION));
+    sweep_wait(100000.0, "second part of the rebuild");
+    settle();
+    void'(compare_traffic(plan, "second part of the rebuild"));
+    cfg_expect(REG_STATUS, 32'h1 << STS_REBUILT, SWEEP_STATUS, "second part of the rebuild");
+
+    traffic_cmd(1'b0, lba, 1, "read of the sector whose spare write failed");
+  endtask
+
   static task test_degraded();
     bit [31:0] value;
     realtime deadline;
@@ -1138,6 +1186,7 @@ class rbc_bench;
     status_wait(STS_MAP_CLEARING, 1'b0, 20000.0, "map clear after the spare failed in a window");
     traffic_cmd(1'b0, region0_lba(2, 120), 1, "read after the spare failed in a window");
 
+    spare_failure_between_rebuilds();
     map_after_failure_change();
   endtask
 
