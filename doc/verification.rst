@@ -275,6 +275,10 @@ change                 read of another member's data in region 0 is served by th
 Resumed rebuild        A resumed rebuild meets an unreadable window (three reads, ``BAD_COUNT`` 1, ``BAD_LAST``),
                        is stopped past it and resumed from where it stopped. A read of the failed member's data
                        in that window, at the sector that both survivors can read, is served by the survivors
+Spare failure between  Two windows of region 0 are rebuilt with resume, and a host write below them then fails
+rebuilds               on the spare with the sweep idle. A rebuild resumed from where the first stopped to the
+                       end of region 0 leaves the region's bit clear, so a read of the written sector is served
+                       by the other data member and parity and returns the written data
 Rebuild pace           A rebuild of seven windows with no host command and a share that never holds it back
                        writes the spare of successive windows every 20 us or less on average
 =====================  ========================================================================================
@@ -314,6 +318,9 @@ Second stage of m1's launch reset synchronizer     resets         m1's pads driv
 not reset                                                         ``rst_n`` falls, 200 ns after it rises and when the
                                                                   clocks restart. The bench passed it before the
                                                                   ``rst_n`` in an m1 packet was added
+Region record kept through a spare failure with    degraded       ``RDATA`` of the read after the resumed rebuild
+the sweep idle (RTL before the mend)                              differs from the model, and m3 is read instead of
+                                                                  m0 and m1
 =================================================  =============  ==================================================
 
 3. Runs
