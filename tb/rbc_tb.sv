@@ -1426,6 +1426,12 @@ class rbc_bench;
     read_cmd(lba, 1);
     cfg_expect(REG_MEMBER_MAP, 32'h0e4, 32'h7ff, "read error in a write leaves the map");
 
+    // The sector is read again with its data member marked failed, so it is
+    // rebuilt from O and P and a wrong parity from the replanned write shows.
+    set_failed(1'b1, data_member(lba));
+    traffic_cmd(1'b0, lba, 1, "read rebuilt from the stripe of a replanned write");
+    set_failed(1'b0, 0);
+
     phase("timeout: MABORT with the operation's id, then rebuilt");
     lba = host_lba(0, 1, 20);
     aborts = aborts_seen[1];
