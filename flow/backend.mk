@@ -122,18 +122,30 @@ timing-eco: port-eco
 	    cp $(FLOW_DIR)/$$input.odb $(FLOW_DIR)/timing_eco.odb'
 
 # Drive sizes, launch inverters, slew buffers and output hold cells on the
-# routed chip, one edit on the sign-off extraction of the timing ECO's
-# database: core sizes chosen in a slow session, kept where fast hold allows
-# in the fast session that also sizes port outputs and measures their setup
+# routed chip, on the sign-off extraction of the timing ECO's database: core
+# sizes chosen in a slow session for each of FINAL_SIZE_MODES, kept where
+# fast hold allows in the fast session that also sizes port outputs and
+# measures their setup. A second pass on the extraction of that result
+# sizes again and adds output hold cells, with no slew buffer or move.
+FINAL_SIZE_MODES := func shift
+
 .PHONY: final-eco
 
 final-eco: timing-eco
 	@$(STAGE) final_eco $(FLOW_DIR)/final_eco.odb flow/final_eco.tcl flow/settings.tcl $(KIT) $(SDC_FILES) \
 	  $(FLOW_DIR)/timing_eco.odb -- \
-	  sh -c 'ECO_STEP=extract ECO_IN=timing_eco $(OPENROAD) flow/final_eco.tcl && \
-	    ECO_STEP=size ECO_IN=timing_eco $(OPENROAD) flow/final_eco.tcl && \
-	    ECO_STEP=measure ECO_IN=timing_eco $(OPENROAD) flow/final_eco.tcl && \
-	    ECO_STEP=edit ECO_IN=timing_eco ECO_OUT=final_eco $(OPENROAD) flow/final_eco.tcl'
+	  sh -c 'input=timing_eco; \
+	    for pass in first second; do \
+	      output=final_eco_$$pass; \
+	      test $$pass = second && output=final_eco; \
+	      ECO_STEP=extract ECO_IN=$$input FINAL_PASS=$$pass $(OPENROAD) flow/final_eco.tcl || exit 1; \
+	      for mode in $(FINAL_SIZE_MODES); do \
+	        ECO_STEP=size ECO_IN=$$input ECO_MODE=$$mode FINAL_PASS=$$pass $(OPENROAD) flow/final_eco.tcl || exit 1; \
+	      done; \
+	      ECO_STEP=measure ECO_IN=$$input FINAL_PASS=$$pass $(OPENROAD) flow/final_eco.tcl || exit 1; \
+	      ECO_STEP=edit ECO_IN=$$input ECO_OUT=$$output FINAL_PASS=$$pass $(OPENROAD) flow/final_eco.tcl || exit 1; \
+	      input=$$output; \
+	    done'
 
 finish: final-eco
 	@$(STAGE) finish $(FLOW_DIR)/final.odb flow/finish.tcl flow/settings.tcl $(KIT) $(SDC_FILES) $(FLOW_DIR)/final_eco.odb -- \

@@ -37,6 +37,15 @@ set step     $::env(ECO_STEP)
 set eco_in   $::env(ECO_IN)
 set_thread_count $::env(THREADS)
 
+# The first pass sizes, buffers and moves cells and adds output hold cells.
+# The second pass reads the extraction of the first pass's routed result and
+# sizes cells and adds output hold cells again, because rerouting in the
+# first pass can move the wires that a slack rests on.
+set pass $::env(FINAL_PASS)
+if {$pass ni {first second}} {
+  error "final eco: FINAL_PASS is $pass, not first or second"
+}
+
 set spef $flow_dir/$eco_in.spef
 
 if {$step eq "extract"} {
@@ -219,14 +228,14 @@ proc read_sizes {file} {
 }
 
 # Sessions that read the extraction
-proc read_extracted {corner} {
+proc read_extracted {corner {mode func}} {
   read_libs $corner
   read_db $::flow_dir/$::eco_in.odb
   rename_instance_named_nets
   source $::platform_dir/setRC.tcl
   set_dont_use $::dont_use_cells
   set ::clock_tree_built 1
-  read_sdc [dict get $::env(MODE_SDCS) func]
+  read_sdc [dict get $::env(MODE_SDCS) $mode]
   source constraints/data_slew.tcl
   set_propagated_clock [all_clocks]
   return [read_corner_spef $::spef $corner]
@@ -237,11 +246,21 @@ proc read_extracted {corner} {
 # trial that brings it to the target, or else the one that raises it most,
 # without lowering the chip's worst slack; an endpoint that no trial raises
 # is left.
+# One session for each mode, func first, and the shift session starts from
+# the func sizes. Shift setup paths end mostly at scan-enable pins behind
+# the fanout tree of scan_en, which the timing ECO sizes on estimated wires.
 if {$step eq "size"} {
-  set scaled [read_extracted slow]
+  set mode $::env(ECO_MODE)
+  set scaled [read_extracted slow $mode]
   set_false_path -to [all_outputs]
-  report_worst_slack -max -digits 3
   set sizes {}
+  if {$mode ne "func"} {
+    set sizes [read_sizes $core_size_file]
+    foreach {name master} $sizes {
+      set_master $name $master
+    }
+  }
+  report_worst_slack -max -digits 3
   set left  {}
   set refused {}
   while {[llength $sizes] / 2 < $core_size_limit} {
@@ -300,7 +319,8 @@ if {$step eq "size"} {
       continue
     }
     lappend sizes $name $larger
-    puts [format "final eco: %s %s to %s, %s %.3f to %.3f ns" $name $master $larger $endpoint $slack $best_slack]
+    puts [format "final eco: %s %s %s to %s, %s %.3f to %.3f ns" $mode $name $master $larger $endpoint $slack \
+      $best_slack]
   }
   report_worst_slack -max -digits 3
   write_sizes $core_size_file $sizes
@@ -436,7 +456,11 @@ set block [ord::get_db_block]
 # corner (_49502_/Y at 340 fF), each with at least 0.69 ns of slow setup
 # through it, so the same halfway buffer serves them.
 set slew_nets {}
-foreach {check limit} {max_slew slew max_capacitance capacitance} {
+set slew_checks {max_slew slew max_capacitance capacitance}
+if {$pass eq "second"} {
+  set slew_checks {}
+}
+foreach {check limit} $slew_checks {
   set report $flow_dir/${eco_in}_$check.rpt
   report_check_types -$check -violators -digits 3 > $report
   set file [open $report r]
@@ -623,6 +647,9 @@ foreach net $buffered {
 # slow hold keeps room for it moves (m2 had +0.20 ns, m0 +0.03 ns).
 set launch_ports {m2}
 set launch_room  0.20
+if {$pass eq "second"} {
+  set launch_ports {}
+}
 set moved_ports  {}
 report_worst_slack -min
 set hold_now [dict create]
@@ -712,7 +739,8 @@ foreach line [split [string trim [read $file]] \n] {
   }
 }
 close $file
-set hold_index 0
+set hold_index  0
+set hold_prefix [dict get {first final_hold second late_hold} $pass]
 foreach port $port_names {
   if {$port in $moved_ports} {
     continue
@@ -746,7 +774,7 @@ foreach port $port_names {
       }
     }
     $net setDoNotTouch 0
-    set name final_hold_$hold_index
+    set name ${hold_prefix}_$hold_index
     insert_buffer -net [$net getName] -buffer_cell $chosen -load_pins [get_pins $pin] \
       -location [list [microns $x] [microns $y]] -buffer_name $name -net_name ${name}_net
     lappend touched_nets $net
@@ -794,7 +822,9 @@ foreach net $touched_nets {
 puts "final eco: [llength $touched_nets] nets to route"
 
 global_route -end_incremental -congestion_report_file $flow_dir/final_eco_congestion.rpt
-detailed_route -output_drc $flow_dir/final_eco_violations.rpt -verbose 1
+if {[llength $touched_nets] > 0} {
+  detailed_route -output_drc $flow_dir/final_eco_violations.rpt -verbose 1
+}
 
 # Antennas
 set antenna_rounds 3
