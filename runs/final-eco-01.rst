@@ -51,7 +51,7 @@ second pass        +0.18, +0.11  +0.08, +0.05  +0.111             +0.43, +0.11  
 
 .. [*] sign-off's figures of run signoff-12 (setup).
 
-mbist read as func. No check of sign-off was run on the trial's databases, and typical was not read. The figures
+mbist gave the same figures as func. No check of sign-off was run on the trial's databases, and typical was not read. The figures
 rest on the trial's own extraction of each database, which equalled sign-off's on signoff-12's final database.
 
 Decision: the two-pass stage goes into run signoff-13, the layout of the two RTL changes after signoff-12, in place
