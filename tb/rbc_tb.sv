@@ -1186,8 +1186,8 @@ class rbc_bench;
     status_wait(STS_MAP_CLEARING, 1'b0, 20000.0, "map clear after the spare failed in a window");
     traffic_cmd(1'b0, region0_lba(2, 120), 1, "read after the spare failed in a window");
 
-    spare_failure_between_rebuilds();
     map_after_failure_change();
+    spare_failure_between_rebuilds();
   endtask
 
   // ==========================================================================
