@@ -96,6 +96,31 @@ set port_setup_target 0.10
 set port_size_limit   40
 set port_hold_keep    0.15
 
+# Output hold cells by slow hold gain, the eco stage's figures. A hold cell
+# of this stage on a path short of fast setup may step down to a cell of
+# less gain, as long as every pin of its port keeps port_hold_floor.
+set port_hold_steps {
+  sg13g2_buf_2          0.06
+  sg13g2_dlygate4sd1_1  0.28
+  sg13g2_dlygate4sd2_1  0.38
+}
+set port_hold_floor 0.05
+
+proc hold_cell {name} {
+  regexp {^(final|late)_hold_[0-9]+$} $name
+}
+
+proc smaller_hold_masters {master} {
+  set smaller {}
+  foreach {cell gain} $::port_hold_steps {
+    if {$cell eq $master} {
+      return [lreverse $smaller]
+    }
+    lappend smaller $cell
+  }
+  return {}
+}
+
 proc db_inst {name} {
   set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
   if {$inst eq "NULL"} {
@@ -383,11 +408,15 @@ if {$step eq "measure"} {
     set stages [path_stages $path]
     set trials {}
     foreach name $stages {
-      if {![sizable $name 1]} {
+      set master [get_property [get_cells $name] ref_name]
+      if {[hold_cell $name]} {
+        set options [smaller_hold_masters $master]
+      } elseif {[sizable $name 1]} {
+        set options [larger_masters $master]
+      } else {
         continue
       }
-      set master [get_property [get_cells $name] ref_name]
-      foreach larger [larger_masters $master] {
+      foreach larger $options {
         set_master $name $larger
         set trial [output_slack $target max]
         set trial_worst 1e9
@@ -561,7 +590,7 @@ foreach {name master} $port_sizes {
     if {abs($hold - [dict get $holds $pin]) > 1e-6} {
       lappend changed [lindex [split [string range $pin 6 end] _] 0]
     }
-    if {$hold < min([dict get $holds $pin], $port_hold_keep)} {
+    if {$hold < min([dict get $holds $pin], [expr {[hold_cell $name] ? $port_hold_floor : $port_hold_keep}])} {
       set short [format "%s at %.3f ns" $pin $hold]
     }
   }
@@ -709,18 +738,15 @@ foreach port $launch_ports {
 
 # A pin short of the target gets the smallest cell whose slow hold gain
 # covers the shortfall and 0.03 ns more, beside the driver of its pad pin,
-# so that the pins sharing that driver keep their wire. The gains are the
-# eco stage's; a cell may cost the pin at most its fast setup above the
-# floor, at the eco stage's ratio of 2.3 between slow hold gained and fast
-# setup lost. A moved launch inverter's port is not judged here.
-set port_hold_target 0.10
-set port_setup_floor 0.08
-set port_ratio       2.3
-set port_hold_steps {
-  sg13g2_buf_2          0.06
-  sg13g2_dlygate4sd1_1  0.28
-  sg13g2_dlygate4sd2_1  0.38
-}
+# so that the pins sharing that driver keep their wire. A cell may cost the
+# pin at most its fast setup above the floor, at the eco stage's ratio of
+# 2.3 between slow hold gained and fast setup lost on a data pin, and 1.0
+# on an enable pin, whose pad input loads a delay cell more at the fast
+# corner. A moved launch inverter's port is not judged here.
+set port_hold_target  0.10
+set port_setup_floor  0.08
+set port_ratio        2.3
+set port_ratio_enable 1.0
 # A port whose sizes were not all kept is judged on its fast setup before
 # the sizes.
 set fast_setup [dict create]
@@ -753,7 +779,8 @@ foreach port $port_names {
     if {![dict exists $fast_setup $pin]} {
       error "final eco: no fast setup for $pin"
     }
-    set allowed [expr {([dict get $fast_setup $pin] - $port_setup_floor) * $port_ratio}]
+    set ratio [expr {[string match */c2p_en $pin] ? $port_ratio_enable : $port_ratio}]
+    set allowed [expr {([dict get $fast_setup $pin] - $port_setup_floor) * $ratio}]
     set chosen ""
     foreach {cell gain} $port_hold_steps {
       if {$gain <= $allowed && ($chosen eq "" || $chosen_gain < $port_hold_target - $slack + 0.03)} {
