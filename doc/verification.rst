@@ -504,8 +504,7 @@ Figure                       Run              Source                            
 -----------
 
 The sign-off mutant check draws 30 mutants over all modules and 20 more in control logic, and reruns the bench for
-each. Its results for the bench of this document are listed in the following table (run signoff-05 and a mutants-only
-run on the signoff-06 database). In runs signoff-03 and signoff-06 the check also set survivor 23 aside by its rule (a
+each. Its results for the bench of this document are listed in the following table (run signoff-13). In runs signoff-03 and signoff-06 the check also set survivor 23 aside by its rule (a
 change that shows only at a RAM's idle pins, in unused reads or in scan mode) and drew one more mutant, which the
 bench caught, so 26 of 30 met the bar there. The analysis that sets a survivor aside runs under a CPU limit of 23 s.
 Run alone from its command file (``mutants/proofs/spread23.log.cmd``) without that limit, it proved survivor 23
@@ -516,7 +515,7 @@ and in three mutants-only runs. The bar is therefore listed as a miss in the sig
 Draw            Caught    Equivalent  Bar     Result
 ==============  ========  ==========  ======  =========
 All modules     25 of 30  1 replaced  26      missed
-Control logic   17 of 20  2 replaced  14      met
+Control logic   17 of 20  none        14      met
 ==============  ========  ==========  ======  =========
 
 The survivors of the draw over all modules are listed in the following table with the reason why no run at the pins
@@ -567,6 +566,9 @@ Recovery plan of a lost write inverted                Member lost in a write's r
 ``u_stage_m3``: port A compare of MBIST stuck off     Faults planted in the SRAM models (mbist_faults)
 ``arbiter``: usage not reset                          A scrub must start an operation within 20 us in the first
                                                       accounting window after ``rst_n`` (sweep_share)
+``u_step_write``: buffer routing of the recompute     A sector written through a replanned write is read again with
+plan stuck off                                        its data member failed, so it is rebuilt from the other data
+                                                      member and parity (member_errors)
 ====================================================  ===============================================================
 
 5.2 Coverage
