@@ -64,6 +64,7 @@ utilization over the core (cells and SRAMs).
 | route-02 | 1530.72 x 2143.26 | cts-05's clock tree stage through routing, postroute (RSZ-0074 in mbist, then passed by the fallback) and the port ECO, RTL of c5c2b07, eight threads | -0.00 (func, postroute, extracted) | - | -0.09 (postroute, before the port ECO) | 0 | router 0 | m0 launch registers 0.702 ns after the io mean after the port ECO | [route-02](route-02.rst) |
 | signoff-12 | 1530.72 x 2143.26 | layout of the eight changes after release 1.2: release 1.3 flow of e636dc8 on the RTL of 222bdd2 from an empty build folder (ten threads), restarted at repair, clock tree and port ECO; SIGNOFF FAIL on slack alone (host_data[6] slow output hold -0.038 ns, shift setup -0.125 ns at scan_en to m3's launch registers); clocks 45 of 45, drc and lvs pass | +0.169 (func and mbist, slow); shift -0.125 | - | -0.038 (host_data[6], slow); core +0.048 (fast) | 0 | router 0, kit deck 0 | 989,383, 53.6%; power 232.1 mW | [signoff-12](signoff-12.rst), [picture](signoff-12.png) |
 | final-eco-01 | 1530.72 x 2143.26 | final ECO trial on signoff-12's timing ECO database (flow of 5650136, outside the build): sizes in func and shift, then a second pass on the extraction of the first; own STA in every mode at slow and fast | +0.18 (func, slow), shift +0.43 | - | +0.05 (fast); port output hold +0.111 (slow), was -0.038 | - | - | host_data[6] -0.031 after the first pass, a delay cell in the second; m3 launch SCE +0.012 to +0.548 by one buf_2 | [final-eco-01](final-eco-01.rst) |
+| signoff-13 first build | 1530.72 x 2143.26 | flow of c3f5d6a from an empty build folder, final ECO of 5650136 (restarted once at that stage, FINAL_PASS unset by the running make); SIGNOFF FAIL on one item, fast output setup at m2_data[0] -0.031 ns (func and mbist), with shift setup and port output hold met; drc stopped unfinished | +0.258 (func, slow), -0.031 (port output, fast) | - | port output hold met (slow) | 0 | router 0 | delay cells on nine pad enable pins cost up to 0.26 ns of fast setup | [final-eco-02](final-eco-02.rst), [signoff-13](signoff-13.rst) |
 | final-eco-02 | 1530.72 x 2143.26 | second pass of the final ECO of df5b571 (hold cells may step down) on the first pass's database of the first build of signoff-13, outside the build; own STA in every mode at slow and fast | +0.26 (func, slow), shift +0.30 | - | +0.04 (shift, fast); port output hold +0.080 (slow) | - | - | nine enable-pin delay cells swapped to buf_2: m2_data[0] enable fast setup -0.031 to +0.141; fast setup +0.10 worst | [final-eco-02](final-eco-02.rst) |
 | signoff-13 | 1530.72 x 2143.26 | layout of the region record and slot decode changes: flow of df5b571 from an empty build folder (ten threads), the final ECO stage and those after it run again in a copy of the folder after record final-eco-02; SIGNOFF OPEN (only the three pending rows), slack 63 of 63, clocks 45 of 45, drc and lvs pass; own checks and views-check pass | +0.258 (func, slow), +0.092 (fast), shift +0.300 | 0.000 | +0.039 (shift, fast); port outputs +0.083 (slow) | 0 | router 0, drc 0 | 983,686, 53.4%; power 231.9 mW | [signoff-13](signoff-13.rst) |
 
