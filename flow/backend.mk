@@ -35,7 +35,7 @@ repair: cts
 	    cp $(FLOW_DIR)/$$input.odb $(FLOW_DIR)/repair.odb'
 
 grt: repair
-	@$(STAGE) grt $(FLOW_DIR)/grt.odb flow/grt.tcl flow/settings.tcl $(KIT) $(SDC_FILES) \
+	@$(STAGE) grt $(FLOW_DIR)/grt.odb flow/grt.tcl flow/diodes.tcl flow/settings.tcl $(KIT) $(SDC_FILES) \
 	  $(FLOW_DIR)/repair.odb -- $(OPENROAD) flow/grt.tcl
 
 # Detailed routing takes most of the run, so it has a thread count of its own.
@@ -132,7 +132,7 @@ FINAL_SIZE_MODES := func shift
 .PHONY: final-eco
 
 final-eco: timing-eco
-	@$(STAGE) final_eco $(FLOW_DIR)/final_eco.odb flow/final_eco.tcl flow/settings.tcl $(KIT) $(SDC_FILES) \
+	@$(STAGE) final_eco $(FLOW_DIR)/final_eco.odb flow/final_eco.tcl flow/diodes.tcl flow/settings.tcl $(KIT) $(SDC_FILES) \
 	  $(FLOW_DIR)/timing_eco.odb -- \
 	  sh -c 'input=timing_eco; \
 	    for pass in first second; do \

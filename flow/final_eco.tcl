@@ -811,6 +811,11 @@ foreach port $port_names {
   }
 }
 
+# Diodes where the repairs since global routing split a net at an SRAM pin
+source flow/diodes.tcl
+place_block_diodes [dict get {first final_diode second late_diode} $pass]
+global_connect
+
 # ----------------------------------------------------------------------------
 # Placement and routing of the changes
 # ----------------------------------------------------------------------------

@@ -34,6 +34,16 @@ dict for {layer adjustment} $grt_adjustments {
 }
 
 # ----------------------------------------------------------------------------
+# Diodes at the SRAM pins
+# ----------------------------------------------------------------------------
+
+source flow/diodes.tcl
+place_block_diodes block_diode
+global_connect
+detailed_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
 
