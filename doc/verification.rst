@@ -167,6 +167,26 @@ Gate level, random start       Random, from ``+sram_seed`` and the simulator's s
 Gate level, all-ones start     All ones, kept as the worst case of stale contents
 =============================  ==================================================================================
 
+1.7 Timed host commands
+-----------------------
+
+One test needs a read to register in a given core cycle. The chip's command table offers each entry for issue once in
+nine core cycles, and a ``CONTROL`` write reaches the core through its own FIFO, so the cycle in which a command and a
+``CONTROL`` write sent back to back take effect depends on the phases of the host clock, ``io_clk`` and ``core_clk``.
+A host packet can therefore be held back to a given edge of the host clock, with the token kept meanwhile. The bench
+chooses that edge from the clock periods and the counts listed in the following table, which were measured in
+simulation. A change of the host link, the configuration path, the sweep start or the issue scan can move them, and the
+test then misses the cycle without failing, so the mutant of section 5.1 is to be run again after such a change.
+
+===========================================================  ==========================================
+Step                                                         Count
+===========================================================  ==========================================
+From the command's first byte to the reference clock edge    20 host clock cycles
+From the reference edge to the ``io_clk`` edge taken         The 4th ``io_clk`` edge after it
+From that ``io_clk`` edge to the start of the map clear      5 core cycles
+Issue slot of table entry 1 after the release of ``rst_n``   Core cycle 6, and every 9th cycle after it
+===========================================================  ==========================================
+
 2. Checks
 =========
 
@@ -249,7 +269,10 @@ Stripe order           A read of the other chunk of an older write's stripe, whi
 Map decision           A read waiting behind an older read on its stripe follows the map as it stands when the read
                        starts: rebuilt from the survivors after a rebuild start cleared the map, read from the
                        spare after its region's last window set the bit. A read waiting for a member's port when
-                       ``MEMBER_MAP`` marks that member failed is rebuilt from the other two
+                       ``MEMBER_MAP`` marks that member failed is rebuilt from the other two. A read of the failed
+                       member's data in a rebuilt region, whose issue slot lies a core cycle before, in or a core
+                       cycle after the cycle in which a rebuild start clears the map, is rebuilt from the
+                       survivors while a write holds them and the spare (section 1.7)
 Host port reset        No packet of a command open at the reset's ``CFG_RESP`` arrives afterwards, and no member
                        write reaches a sector whose ``WDATA`` never left the host
 Error after data       A read whose link chip sends data and then an error status returns the sector rebuilt
@@ -321,6 +344,9 @@ not reset                                                         ``rst_n`` fall
 Region record kept through a spare failure with    degraded       ``RDATA`` of the read after the resumed rebuild
 the sweep idle (RTL before the mend)                              differs from the model, and m3 is read instead of
                                                                   m0 and m1
+Map clear in the cycle of a read's registration    degraded       The read registered with the clear is served by
+lost (mutant)                                                     the spare. m3 is read at 0x0003fffe, and m0 and m1
+                                                                  there 4 times instead of 5
 =================================================  =============  ==================================================
 
 3. Runs
@@ -351,20 +377,22 @@ Run                Covers                                                      C
                    back). Alert mask. Twenty-four configuration packets in
                    three consecutive holds of eight, answered in order with
                    the registers' values and no protocol error
-``degraded``       ``MEMBER_MAP`` port fields held while a command is open.    R3, S3, C7,  997 us  3.6 s
+``degraded``       ``MEMBER_MAP`` port fields held while a command is open.    R3, S3, C7,  1.2 ms  10.4 s
                    Members swapped between ports. A read waiting for m1 when   C9, C10
                    member 1 is marked failed. Every read and write case of
                    section 5.2 with member 1 failed, and D = F with members 0
                    and 2. A write behind a running rebuild also writes the
                    spare, which serves it once the region is complete. Reads
                    waiting behind an older read across a rebuild start and
-                   across their region's last window. A spare write error
-                   from a host write and from a rebuild window stops the
-                   rebuild and clears the map while the host write completes.
-                   Region 0 rebuilt for one member and the spare swapped in,
-                   then another member failed, once by ``MEMBER_MAP`` and
-                   once by a write error: its data in region 0 comes from the
-                   other data member and parity
+                   across their region's last window. Reads registering a
+                   core cycle before, in and after the cycle of a rebuild
+                   start's map clear, behind a write that holds their
+                   members. A spare write error from a host write and from a
+                   rebuild window stops the rebuild and clears the map while
+                   the host write completes. Region 0 rebuilt for one member
+                   and the spare swapped in, then another member failed, once
+                   by ``MEMBER_MAP`` and once by a write error: its data in
+                   region 0 comes from the other data member and parity
 ``scrub``          Scrub with one corrupted member sector: traffic (three      none         299 us  1.9 s
                    reads a window, no writes), ``MISMATCH_COUNT``, ``_LAST``,
                    flags, alert, mask, no rebuild-complete bit. A scrub
@@ -447,11 +475,14 @@ Run                Covers                                                      C
                    on average (``FIGURE rebuild_window_ns``)
 =================  ==========================================================  ===========  ======  =====
 
-The runs take 27 s to 43 s together as sign-off counts them, depending on the load of the machine. The cases are the
-findings of the Pennant-RBC Design Review, section 1. The R cases come from the first review and the S cases from the
-second, and the C cases are the counterexamples of the Pennant-RBC Protocol Models, section 6. Cases whose stimulus
-needs control finer than the pins give are driven in a nearby form. The member replies that the models delay are held
-back by the link chip, and long commands are shortened. Each C case is placed as listed in the following table.
+The runs take 27 s to 43 s together as sign-off counts them, depending on the load of the machine. The degraded row is
+the measurement of record bench-02, on a machine shared with other jobs, where the runs took 57 s to 58 s together
+before its reads around a rebuild start's clear were added and 61 s to 69 s after. The other rows come from the
+development machine. The cases are the findings of the Pennant-RBC Design Review, section 1. The R cases come from the
+first review and the S cases from the second, and the C cases are the counterexamples of the Pennant-RBC Protocol
+Models, section 6. Cases whose stimulus needs control finer than the pins give are driven in a nearby form. The member
+replies that the models delay are held back by the link chip, and long commands are shortened. Each C case is placed
+as listed in the following table.
 
 ======  ===============  ===================================================================================
 Case    Where            Form
@@ -472,9 +503,10 @@ C8      ordering         A write and a read of chunk 0 of stripe 0 queued when w
 C9      degraded         Spare write error from a host write during a rebuild, and from a rebuild window
 C10     degraded         A read of the failed member's data held behind an older read on its stripe while a
                          rebuild start clears the map, and while its region's last window sets the bit
-C11     model B          The cycle of registration against the cycle of the map update cannot be set from the
+C11     model B          The cycle of registration against the cycle of a map bit set cannot be set from the
                          pins. The workload run reads the failed member while region 0 completes and accepts
-                         either source, then checks that the spare serves it
+                         either source, then checks that the spare serves it. The cycle of a rebuild start's
+                         clear can be set (section 1.7), and degraded registers a read in it
 C12     ordering         Table full, window 0 entering behind an older read of stripe 0, a new command for
                          stripe 0 taking the freed slot while the window waits for m1
 C13     ordering         As C2, with a scrub window of stripe 1 entering behind the older command
@@ -569,23 +601,29 @@ Recovery plan of a lost write inverted                Member lost in a write's r
 ``u_step_write``: buffer routing of the recompute     A sector written through a replanned write is read again with
 plan stuck off                                        its data member failed, so it is rebuilt from the other data
                                                       member and parity (member_errors)
+``step_engine``: map update in the cycle of a         A read of the failed member's data in a rebuilt region
+step's registration lost (the assignment of           registers in the cycle of a rebuild start's clear, and a core
+``update_at_start`` removed)                          cycle before and after it, while a write holds its members. It
+                                                      must be rebuilt from the survivors (degraded)
 ====================================================  ===============================================================
 
 5.2 Coverage
 ------------
 
-The sign-off coverage check counts the RTL lines and branches reached by all runs together. Its results are listed in
-the following table.
+The sign-off coverage check counts the RTL lines and branches reached by all runs together. Its results in a
+coverage-only run on the bench of record bench-02 are listed in the following table. The same run on the bench before
+that record reached 2,451 lines and 1,074 branches. The reads around a rebuild start's clear reach two places that
+the earlier bench missed, a map update during a lookup and a decision taken from an update recorded at registration.
 
 ==========  ==================  ==========  ======
 Measure     Covered             Share       Bar
 ==========  ==================  ==========  ======
-Lines       2,331 of 2,371      98.3%       90%
-Branches    1,003 of 1,023      98.0%       90%
+Lines       2,454 of 2,494      98.4%       90%
+Branches    1,076 of 1,109      97.0%       90%
 ==========  ==================  ==========  ======
 
-The places not reached are listed in the following table with the reason. The first two rows cannot be reached by a
-functional run at the pins, and an exclusion with that reason is proposed for each. The others are reachable in
+The places not reached are listed in the following table with the reason. The first row cannot be reached by a
+functional run at the pins, and an exclusion with that reason is proposed for it. The others are reachable in
 principle but need a timing that the pins do not set.
 
 =============================================  ===================================================================
@@ -593,8 +631,6 @@ Place                                          Reason
 =============================================  ===================================================================
 ``reset_sync``: the ``test_mode`` arm          ``test_mode`` is low in every functional run. Scan is simulated
                                                separately
-``step_engine`` lines 418 and 579: a map       A map update in one of the three cycles of a lookup. The cycle is
-update during the lookup                       not set from the pins, and model B covers it (C11)
 ``cfg_regs``: two engines marking a member in  Two member failures in the same core cycle
 one cycle, and the sweep marking first
 ``cmd_table``: intake, status and drop hold    A host port reset or a full status path in the one cycle that

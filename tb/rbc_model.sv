@@ -118,11 +118,13 @@ package rbc_model;
     realtime  seen_at;
     int       tag;
     bit       started;
+    realtime  not_before;
 
     function new();
       seen_at = 0.0;
       tag = -1;
       started = 1'b0;
+      not_before = 0.0;
     endfunction
 
     function void put32(bit [31:0] value);
@@ -218,6 +220,8 @@ package rbc_model;
     bit        held_drive;
     real       quiet_min;
     real       quiet_max;
+    real       period_ns;
+    realtime   edge_at;
 
     function new();
       noise = 1'b0;
@@ -242,6 +246,8 @@ package rbc_model;
       held_drive = 1'b0;
       quiet_min = 1.0e9;
       quiet_max = 0.0;
+      period_ns = 10.0;
+      edge_at = 0.0;
     endfunction
 
     function string summary();
@@ -281,6 +287,11 @@ package rbc_model;
   real      io_duty     = 0.5;
   real      core_period_ns = 7.299;
   bit       alert_level = 1'b0;
+
+  // First rising edges of core_clk and io_clk, and the io_clk period
+  localparam real CORE_START_NS = 0.9;
+  localparam real IO_START_NS   = 2.3;
+  localparam real IO_PERIOD_NS  = 10.0;
 
   // --------------------------------------------------------------------------
   // Data patterns

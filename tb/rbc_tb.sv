@@ -987,6 +987,133 @@ class rbc_bench;
     traffic_cmd(1'b0, lba, 1, "read of the sector whose spare write failed");
   endtask
 
+  // Edges of core_clk from the release of rst_n up to a time
+  static function int core_cycle(realtime at);
+    return int'($floor((at - CORE_START_NS) / core_period_ns) -
+                $floor((released_at - CORE_START_NS) / core_period_ns));
+  endfunction
+
+  // The command table offers each entry for issue once in nine core cycles,
+  // entry 1 six cycles after the release of rst_n and every nine after that.
+  // A CONTROL write that follows a command in one hold starts its map clear
+  // five core cycles after the fourth io_clk edge past the command's
+  // twentieth host clock edge. Both counts were measured in simulation. The
+  // edge returned, 1.5 us ahead or more, starts the command so that the
+  // clear falls in the given cycle of the scan. Edges that bring two chip
+  // clocks within 0.1 ns of each other are skipped, as the order of such
+  // edges is not defined.
+  static function realtime scan_edge(int scan_cycle);
+    real     period;
+    realtime start_at;
+    realtime io_edge;
+    real     io_phase;
+    real     core_phase;
+    period = links[HOST_LINK].period_ns;
+    start_at = links[HOST_LINK].edge_at;
+    while (start_at < $realtime + 1500.0)
+      start_at += period;
+    repeat (40) begin
+      io_phase = (start_at + 20.0 * period - IO_START_NS) / IO_PERIOD_NS;
+      io_edge = IO_START_NS + IO_PERIOD_NS * ($floor(io_phase) + 4.0);
+      core_phase = (io_edge - CORE_START_NS) / core_period_ns;
+      if (io_phase - $floor(io_phase) > 0.01 && $ceil(io_phase) - io_phase > 0.01 &&
+          core_phase - $floor(core_phase) > 0.015 && $ceil(core_phase) - core_phase > 0.015 &&
+          (core_cycle(io_edge) + 5) % 9 == scan_cycle)
+        return start_at;
+      start_at += period;
+    end
+    fail($sformatf("no host clock edge puts a map clear in scan cycle %0d", scan_cycle));
+    return start_at;
+  endfunction
+
+  // A sweep register written while the sweep runs keeps its value, so each
+  // write is checked in its answer
+  static task sweep_settings(bit [31:0] mode, bit [31:0] position, bit [31:0] last, bit start);
+    cfg_request request[$];
+    bit [31:0] want[3];
+    want = '{mode, position, last};
+    request.push_back(cfg_send(1'b1, REG_SWEEP_MODE, mode));
+    request.push_back(cfg_send(1'b1, REG_SWEEP_POS, position));
+    request.push_back(cfg_send(1'b1, REG_SWEEP_END, last));
+    if (start)
+      request.push_back(cfg_send(1'b1, REG_CONTROL, 32'h1 << CTL_SWEEP_START));
+    foreach (request[i]) begin
+      wait_cfg(request[i], "sweep settings");
+      if (i < 3 && request[i].value != want[i])
+        fail($sformatf("setup: sweep register 0x%02h reads 0x%08h after writing 0x%08h",
+                       request[i].addr, request[i].value, want[i]));
+    end
+  endtask
+
+  // Member 2 failed, region 0 rebuilt. A write with its data on member 2
+  // holds both survivors and the spare while the host sends a read of member
+  // 2's data in region 0 and a rebuild start, whose map clear falls a core
+  // cycle before, in, and a core cycle after the read's issue slot. The read
+  // waits for its members until the write is done, so it is rebuilt from the
+  // survivors every time. The write takes table entry 0 and the read entry 1.
+  // SWEEP_END 0 ends each start after its clear, and region 0's last window
+  // sets the bit again for the next start.
+  static task read_at_rebuild_start();
+    string     when[3] = '{"a core cycle before", "in", "a core cycle after"};
+    lba_t      write_lba;
+    lba_t      read_lba;
+    bit [31:0] last_window;
+    bit [31:0] mlba;
+    host_command write;
+    rbc_packet command;
+    cfg_request start;
+    realtime   command_at;
+    realtime   since;
+    string     plan[$];
+
+    write_lba = host_lba(2044, 0, 90);
+    read_lba = host_lba(2047, 0, 126);
+    last_window = 32'(WINDOWS_PER_REGION - 1);
+    mlba = member_lba(write_lba);
+    settle();
+    traffic.delete();
+    for (int late = -1; late <= 1; late++) begin
+      phase($sformatf("a rebuild start clears the map %s a read's issue slot", when[late + 1]));
+      since = $realtime;
+      if (late > -1) begin
+        status_wait(STS_SWEEP_BUSY, 1'b0, 20000.0, "rebuild start with SWEEP_END 0");
+        sweep_settings(32'h3, last_window, last_window + 1, 1'b1);
+        plan_window(1'b1, last_window, plan);
+        while (first_mcmd(spare_port, 1'b1, {last_window[30:0], 1'b0}, since) < 0.0)
+          #(50.0);
+      end
+
+      // The write takes the spare once the window has written it
+      write = issue(OP_WRITE, write_lba, 1);
+      plan_command(1'b1, write_lba, 1, plan);
+      while (first_mcmd(member_port[other_member(write_lba)], 1'b0, mlba, since) < 0.0)
+        #(50.0);
+      region_done[0] = 1'b1;
+      sweep_settings(32'h1, 32'h0, 32'h0, 1'b0);
+      while (first_mcmd(spare_port, 1'b1, mlba, since) < 0.0)
+        #(20.0);
+
+      // Read and rebuild start in one hold
+      command_at = scan_edge((6 + late + 9) % 9);
+      void'(issue(OP_READ, read_lba, 1));
+      command = links[HOST_LINK].normal_q[links[HOST_LINK].normal_q.size() - 1];
+      command.not_before = command_at - 1.0;
+      start = cfg_send(1'b1, REG_CONTROL, 32'h1 << CTL_SWEEP_START);
+      region_done.delete();
+      plan_command(1'b0, read_lba, 1, plan);
+      while (!command.started)
+        #(1.0);
+      if ($realtime > command_at + 10.0)
+        fail("setup: the read's command left after its host clock edge");
+      wait_cfg(start, "rebuild start");
+      wait_command(write);
+    end
+    wait_all();
+    status_wait(STS_SWEEP_BUSY, 1'b0, 20000.0, "rebuild start with SWEEP_END 0");
+    settle();
+    void'(compare_traffic(plan, "reads with a rebuild start's map clear around their issue slot"));
+  endtask
+
   static task test_degraded();
     bit [31:0] value;
     realtime deadline;
@@ -1144,6 +1271,7 @@ class rbc_bench;
     plan = '{op_text(1, 1'b0, member_lba(older)), op_text(3, 1'b0, member_lba(lba))};
     void'(compare_traffic_range(plan, low, low + 128, "read waiting while its region completes"));
     cfg_set(REG_TIMEOUT, 32'd8);
+    read_at_rebuild_start();
 
     // A failed spare write stops the rebuild and clears the map; the host
     // write still completes, as the members hold its data.
@@ -2642,6 +2770,7 @@ module rbc_port_end #(
 
   initial begin
     links[PORT] = link;
+    link.period_ns = PERIOD_NS;
     trace = $test$plusargs("trace");
     if (HOST)
       name = "host";
@@ -2724,6 +2853,12 @@ module rbc_port_end #(
     return turn_packet();
   endfunction
 
+  // A packet held back to a given time keeps the token until then
+  function automatic bit packet_due();
+    return link.urgent_q.size() != 0 || link.normal_q.size() == 0 ||
+           link.normal_q[0].not_before <= $realtime;
+  endfunction
+
   always @(posedge fwd_clk) begin : transmit
     logic       next_on;
     logic [7:0] next_data;
@@ -2743,6 +2878,7 @@ module rbc_port_end #(
     ended = 1'b0;
     launching = null;
     epoch = tx_epoch;
+    link.edge_at = $realtime;
     if (!HOST && actions.size() != 0)
       run_actions();
     if (link.stale_request) begin
@@ -2791,7 +2927,7 @@ module rbc_port_end #(
       next_data = link.noise ? 8'($urandom) : 8'h00;
       if (gap_left > 0)
         gap_left--;
-      else if (edges_since(token_ref) >= packet_at) begin
+      else if (edges_since(token_ref) >= packet_at && packet_due()) begin
         current = pick_packet();
         current_index = 0;
         current_turn = (current.b.size() == 1 && current.b[0] == PKT_TURN);
@@ -3802,7 +3938,7 @@ module rbc_tb;
     high_ps = int'(core_period * 500.0);
     low_ps = int'(core_period * 1000.0) - high_ps;
     rbc_model::core_period_ns = (high_ps + low_ps) / 1000.0;
-    #(0.9);
+    #(CORE_START_NS);
     forever begin
       if (core_clock_stopped)
         @(core_clock_restart);
@@ -3815,7 +3951,7 @@ module rbc_tb;
 
   initial begin : io_clock
     int high_ps;
-    #(2.3);
+    #(IO_START_NS);
     forever begin
       if (port_clocks_stopped)
         @(port_clocks_restart);

@@ -67,6 +67,7 @@ utilization over the core (cells and SRAMs).
 | signoff-13 first build | 1530.72 x 2143.26 | flow of c3f5d6a from an empty build folder, final ECO of 5650136 (restarted once at that stage, FINAL_PASS unset by the running make); SIGNOFF FAIL on one item, fast output setup at m2_data[0] -0.031 ns (func and mbist), with shift setup and port output hold met; drc stopped unfinished | +0.258 (func, slow), -0.031 (port output, fast) | - | port output hold met (slow) | 0 | router 0 | delay cells on nine pad enable pins cost up to 0.26 ns of fast setup | [final-eco-02](final-eco-02.rst), [signoff-13](signoff-13.rst) |
 | final-eco-02 | 1530.72 x 2143.26 | second pass of the final ECO of df5b571 (hold cells may step down) on the first pass's database of the first build of signoff-13, outside the build; own STA in every mode at slow and fast | +0.26 (func, slow), shift +0.30 | - | +0.04 (shift, fast); port output hold +0.080 (slow) | - | - | nine enable-pin delay cells swapped to buf_2: m2_data[0] enable fast setup -0.031 to +0.141; fast setup +0.10 worst | [final-eco-02](final-eco-02.rst) |
 | signoff-13 | 1530.72 x 2143.26 | layout of the region record and slot decode changes: flow of df5b571 from an empty build folder (ten threads), the final ECO stage and those after it run again in a copy of the folder after record final-eco-02; SIGNOFF OPEN (only the three pending rows), slack 63 of 63, clocks 45 of 45, drc and lvs pass; own checks and views-check pass | +0.258 (func, slow), +0.092 (fast), shift +0.300 | 0.000 | +0.039 (shift, fast); port outputs +0.083 (slow) | 0 | router 0, drc 0 | 983,686, 53.4%; power 231.9 mW | [signoff-13](signoff-13.rst) |
+| bench-02 | - | sign-off's bench check before and after the degraded run's reads around a rebuild start's map clear, RTL of 073a68e: 12 of 12 runs pass; a copy with `update_at_start` undriven fails degraded alone (one read served by m3); coverage 2,451 to 2,454 of 2,494 lines | - | - | - | - | - | rtl_simulation_s 56.7 to 58.0 s before, 61.5 to 68.6 s after; degraded 1,100.6 to 1,226.6 us simulated | [bench-02](bench-02.rst) |
 
 The RTL changed between runs: 42,818 cells at place-02, 43,564 at place-03,
 43,393 at place-04, 36,713 at place-05 and place-06, 37,043 at place-07 and
