@@ -120,3 +120,64 @@ check-switch-case:
 	for case in $(SWITCH_CASES); do \
 	  SWITCH_WORK=$(SWITCH_WORK) tests/switch/run_switch.sh --case $$case || exit 1; \
 	done
+
+# ----------------------------------------------------------------------------
+# Strict antenna check of the GDS
+# ----------------------------------------------------------------------------
+
+ANTENNA_GDS     ?= $(FLOW_DIR)/final.gds
+ANTENNA_TOP     ?= rbc_chip
+ANTENNA_WORK    ?= build/antenna
+ANTENNA_DECKS   ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_THREADS ?= 4
+ANTENNA_TIMEOUT ?= 5400
+ANTENNA_PYTHON  ?= $(or $(PYTHON_EXE),python3)
+ANTENNA_CASES   := $(wildcard tests/cases/antenna_*.py)
+
+.PHONY: check-antenna-strict check-antenna-strict-case
+
+# The kit deck excuses a gate once any layer joins a driver or diode to its
+# net. The strict copy drops that flag and counts a layer as zero only when
+# the net, as joined up to that layer, already holds a diffusion of more than
+# 0.16 um2. Each edit must match exactly once, so that a changed kit deck
+# stops the check instead of running it unchanged.
+#
+# KLayout reads a relative report path from the deck's folder and still exits
+# with 0 when it cannot write the report, so every path is absolute and the
+# log is searched for errors.
+check-antenna-strict:
+	@work=$(abspath $(ANTENNA_WORK)); deck=$$work/strict.drc; \
+	report=$$work/antenna.lyrdb; log=$$work/klayout.log; \
+	fail() { echo "antenna strict FAIL: $$1"; exit 1; }; \
+	mkdir -p $$work && rm -f $$deck $$report $$log || fail "cannot clear $$work"; \
+	test -s "$(ANTENNA_GDS)" || fail "no GDS $(ANTENNA_GDS)"; \
+	test -f "$(ANTENNA_DECKS)/antenna.drc" || fail "no kit deck $(ANTENNA_DECKS)/antenna.drc"; \
+	command -v $(KLAYOUT) > /dev/null || fail "$(KLAYOUT) is not installed"; \
+	\
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	    -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" \
+	    $(ANTENNA_DECKS)/antenna.drc > $$deck || fail "cannot write $$deck"; \
+	for edit in "put('has_diode', 0)" '{ "d" => diode, var =>' 'area(d) > 0.16 ? 0 : area(#{var})' \
+	            "script_dir = '$(ANTENNA_DECKS)'"; do \
+	  found=$$(grep -cF -- "$$edit" $$deck); \
+	  test "$$found" = 1 || fail "the kit deck changed, $$found matches of $$edit"; \
+	done; \
+	\
+	start=$$(date +%s); \
+	timeout --kill-after=60 $(ANTENNA_TIMEOUT) $(KLAYOUT) -b -r $$deck -rd input=$(abspath $(ANTENNA_GDS)) \
+	  -rd topcell=$(ANTENNA_TOP) -rd report=$$report -rd threads=$(ANTENNA_THREADS) > $$log 2>&1; \
+	status=$$?; elapsed=$$(( $$(date +%s) - start )); \
+	echo "antenna strict: $(ANTENNA_GDS) top $(ANTENNA_TOP), klayout $$elapsed s, log $$log"; \
+	test $$status -ne 124 -a $$elapsed -lt $(ANTENNA_TIMEOUT) || fail "klayout timed out after $(ANTENNA_TIMEOUT) s"; \
+	error=$$(grep -m 1 '^ERROR' $$log); \
+	test $$status -eq 0 || fail "klayout exit status $$status, $${error:-no error line}, see $$log"; \
+	test -z "$$error" || fail "klayout $$error, see $$log"; \
+	python3 scripts/antenna_strict.py $$report --top $(ANTENNA_TOP)
+
+# Each case script writes a GDS that must fail, and with --clean one that
+# must pass.
+check-antenna-strict-case:
+	@test -n "$(ANTENNA_CASES)" || { echo "no antenna cases"; exit 1; }; \
+	for case in $(ANTENNA_CASES); do \
+	  ANTENNA_WORK=$(ANTENNA_WORK) ANTENNA_PYTHON=$(ANTENNA_PYTHON) scripts/antenna_strict_case.sh $$case || exit 1; \
+	done
