@@ -5,7 +5,8 @@
 
 CI_DIR     := build/ci
 SIGNOFF    := signoff run signoff/rbc_chip.toml
-CI_CHECKS  := ci-signoff ci-flow ci-early ci-floorplan ci-floorplan-cases ci-power-sources ci-switch
+CI_CHECKS  := ci-signoff ci-flow ci-early ci-floorplan ci-floorplan-cases ci-power-sources ci-switch \
+              ci-antenna-cases
 
 .PHONY: ci $(CI_CHECKS)
 
@@ -53,3 +54,6 @@ ci-power-sources:
 
 ci-switch:
 	$(MAKE) --no-print-directory check-switch check-switch-case
+
+ci-antenna-cases:
+	$(MAKE) --no-print-directory check-antenna-strict-case

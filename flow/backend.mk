@@ -178,7 +178,8 @@ include flow/views.mk
 # measure. Every one runs, and the target fails if any failed. SIGNOFF_ARGS
 # passes options such as --record.
 OWN_CHECKS   := check-floorplan-final check-floorplan-final-cases check-scan-shift check-four-state \
-                check-map-decision check-mbist-faults check-power-sources check-switch
+                check-map-decision check-mbist-faults check-power-sources check-switch \
+                check-antenna-strict
 SIGNOFF_ARGS ?=
 
 signoff: fill views
