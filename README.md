@@ -20,6 +20,11 @@ area 983,686 um2, die 6,653,064 um2). The project's own checks pass on the finis
 passes (netlist, each corner's SPEF against sign-off's extraction, the timing models within 5 ps and
 the written SDCs). The chip is not signed off, since SIGNOFF PASS needs the three open rows closed.
 
+The flow of commit b5a526a and later places a diode beside every SRAM input and every cell input that an SRAM output
+drives, after a strict reading of the kit's antenna deck on the GDS of signoff-13's flow found seven SRAM input nets
+over the ratio. The layout of that flow has not finished at this commit, so the figures below are signoff-13's, whose
+GDS has not been read by the strict antenna check (`check-antenna-strict`).
+
 Release 1.2 (run signoff-09, commit ee12f0d, record `runs/release-1.2.rst`) is the last release. It ended SIGNOFF OPEN
 with the same three pending rows, on the RTL before the ten changes of section 3. Timing is flat, since the chip has
 one level.
@@ -96,6 +101,16 @@ Known weaknesses, none of them failing a check of its own:
   same port within about 50 ns of its release may not reach the port's io side.
 - The bench's final comparison of member contents leaves out every sector written on a member before it was marked
   failed, also after the mark is cleared, so a wrong sector written there shows only if a test reads it.
+- The bench's host far end sends its first packet on the fourth host clock edge after `rst_n` rises, not after the
+  700 quiet cycles that the Interface Specification (section 3.3) requires of a host. A probe with the release moved
+  3.3 ns later (one of four windows of 0.75 to 1.8 ns between releases at 197 and 317 ns) put the packet's first byte into the host
+  port's reset, and the first `CFG_RD` was never answered, as the specification allows. The bench is not mended,
+  because the `resets` run's check of the map clear after reset rests on that early host. In the same probe the host
+  port's receive FIFO took the capture flop's reset value as a `P_frame` low that never appeared at the pins, which a
+  host that keeps the quiet time never meets.
+- The degraded run's reads around a rebuild start's map clear are aimed at exact core cycles from latencies measured
+  on the present RTL (host link, configuration path, sweep start, issue scan). A change of those latencies can move
+  them off the cycle without a failure, so the `update_at_start` mutant must be run again after such a change.
 - The random host traffic of the workload and sweep-share runs changes between builds of the same sources, so their
   figures (`bench_host_latency_ns_*`, `bench_sweep_pct_*`) move by up to a third between runs without a design change.
 - The port output windows are narrow at both ends: output setup keeps +0.092 ns at the fast corner (`m2_data[5]`) and output hold +0.083 ns at the slow corner (`m2_frame`). Each is one side of a window that the forwarded
@@ -165,8 +180,9 @@ which runs `signoff run signoff/rbc_chip.toml --only lock,design,bench,mutants,c
 placement (`make place`, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro
 or an unconnected supply), `signoff run --early` on the placed database in all three modes, the floorplan and scan
 target check with its bad-input cases, the power feed points against the sign-off configuration
-(`check-power-sources`), and the stage clock switch's unit simulation with its failing case (`check-switch`,
-`check-switch-case`). `.ci/run` calls it.
+(`check-power-sources`), the stage clock switch's unit simulation with its failing case (`check-switch`,
+`check-switch-case`), and the strict antenna check's case (`check-antenna-strict-case`, a long Metal3 wire on an
+inverter's input that must fail and a short one that must pass). `.ci/run` calls it.
 
     make signoff
 
@@ -175,9 +191,12 @@ them, and then the project's own checks: the floorplan, utilization and scan cha
 (`check-floorplan-final`, with its cases on a spoiled copy of that database, `check-floorplan-final-cases`), the scan
 shift simulation through every chain of the final netlist (`check-scan-shift`), the four-state reset simulation
 (`check-four-state`), the map-decision bound (`check-map-decision`), the planted SRAM faults (`check-mbist-faults`),
-the power feed points (`check-power-sources`) and the stage clock switch (`check-switch`). Each own check has
-bad-input cases (`check-cases`, `check-scan-shift-case`, `check-four-state-case`, `check-map-decision-case`,
-`check-mbist-faults-case`, `check-switch-case`). `make views-check` then compares the hand-off views with sign-off's
+the power feed points (`check-power-sources`), the stage clock switch (`check-switch`) and the antenna rules on the
+final GDS with the SRAMs' own metal and gates (`check-antenna-strict`, which derives a strict copy of the kit's
+KLayout antenna deck at run time, in which a driver or diode counts only from the metal that joins it, and tolerates a
+ratio up to 1.1 times the limit). Each own check has bad-input cases (`check-cases`, `check-scan-shift-case`,
+`check-four-state-case`, `check-map-decision-case`, `check-mbist-faults-case`, `check-switch-case`,
+`check-antenna-strict-case`). `make views-check` then compares the hand-off views with sign-off's
 extraction and the chip's own timing. The flow takes about two hours and forty minutes to the views on the present machine (15 cores) with `THREADS=10 DRT_THREADS=10` (record `signoff-13`), and the sign-off run of about 45 minutes comes on top. It runs outside CI. The own checks
 depend on the finished database through make, so they must be run with the thread counts of the build, or make builds
 the flow again. `FLOW_DIR` names the build folder (default `build/flow`), `THREADS` the thread count of every OpenROAD
@@ -185,12 +204,14 @@ stage and `DRT_THREADS` that of detailed routing. A stage's hash includes its co
 always be driven with the same thread counts. `make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
 
 Other targets: `make synth`, `floorplan`, `scan`, `pdn`, `place`, `timing`, `check-floorplan`, `model`,
-`model-faults`, the back-end stages `cts`, `repair`, `grt`, `drt`, `eco` (forwarded-clock delay and port hold on the
+`model-faults`, the back-end stages `cts`, `repair`, `grt` (a diode beside every SRAM input and every cell input that an SRAM
+output drives, then global route and antenna repair), `drt`, `eco` (forwarded-clock delay and port hold on the
 routed chip), `postroute` (slew, capacitance, setup and hold repair, one mode at a time, on the sign-off extraction),
 `port-eco` (launch taps, forwarded-clock delay and clock pin slew, measured on the sign-off extraction at three
 corners), `timing-eco` (two more repair rounds over every mode), `final-eco` (drive sizes in func and shift, launch
 inverters, slew and capacitance buffers and output hold cells on the extracted chip, then sizes and output hold cells
-again on the extraction of that result), `finish`, `gds` (seal ring and merge), `fill`, `views`, `reports` (timing
+again on the extraction of that result, each pass with diodes wherever a repair has left an SRAM pin's net without
+one), `finish`, `gds` (seal ring and merge), `fill`, `views`, `reports` (timing
 reports of each mode and corner), `timing-excerpts`, and `slack` (the flow's slack by mode and corner). Each flow
 stage saves a database under `FLOW_DIR` and is redone only when the content of its inputs or its command changes.
 `python3 scripts/added_cells.py` tabulates the cells that each stage added.
@@ -205,6 +226,6 @@ stage saves a database under `FLOW_DIR` and is redone only when the content of i
 | `constraints/` | SDC for `func`, `shift` and `mbist` |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `signoff/` | Sign-off configuration, locked limits, pending list |
-| `scripts/`, `tests/` | Own checks (floorplan and scan targets, power feed points, scan shift, four-state reset, map decision, MBIST faults, stage clock switch), their benches and bad inputs in `tests/cases/` |
+| `scripts/`, `tests/` | Own checks (floorplan and scan targets, power feed points, scan shift, four-state reset, map decision, MBIST faults, stage clock switch, strict antenna rules on the GDS), their benches and bad inputs in `tests/cases/` |
 | `doc/` | Plan, interface specification, integration notes, constraints, protocol models, verification, design review |
 | `runs/` | Run table, run records (this layout in `signoff-13.rst`, release 1.2 in `release-1.2.rst`, release 1.1 in `release-1.1.rst`, release 1.0 in `release-1.0.rst`, `scan-1.0.rst`, `mbist-1.0.rst`), layout pictures, timing excerpts (`timing-signoff-13/`, `timing-release/`) and the sign-off figures of run signoff-13 (`signoff.csv`) |
