@@ -147,8 +147,16 @@ final-eco: timing-eco
 	      input=$$output; \
 	    done'
 
-finish: final-eco
-	@$(STAGE) finish $(FLOW_DIR)/final.odb flow/finish.tcl flow/settings.tcl $(KIT) $(SDC_FILES) $(FLOW_DIR)/final_eco.odb -- \
+# A launch register's own clock buffer from the port ECO goes again, since
+# its delay puts the register outside the port group's skew window.
+.PHONY: skew-eco
+
+skew-eco: final-eco
+	@$(STAGE) skew_eco $(FLOW_DIR)/skew_eco.odb flow/skew_eco.tcl flow/settings.tcl $(KIT) $(FLOW_DIR)/final_eco.odb -- \
+	  $(OPENROAD) flow/skew_eco.tcl
+
+finish: skew-eco
+	@$(STAGE) finish $(FLOW_DIR)/final.odb flow/finish.tcl flow/settings.tcl $(KIT) $(SDC_FILES) $(FLOW_DIR)/skew_eco.odb -- \
 	  $(OPENROAD) flow/finish.tcl
 
 # The kit's seal ring script runs as it is. It wants the kit's name in PDK
