@@ -155,8 +155,24 @@ skew-eco: final-eco
 	@$(STAGE) skew_eco $(FLOW_DIR)/skew_eco.odb flow/skew_eco.tcl flow/settings.tcl $(KIT) $(FLOW_DIR)/final_eco.odb -- \
 	  $(OPENROAD) flow/skew_eco.tcl
 
-finish: skew-eco
-	@$(STAGE) finish $(FLOW_DIR)/final.odb flow/finish.tcl flow/settings.tcl $(KIT) $(SDC_FILES) $(FLOW_DIR)/skew_eco.odb -- \
+# Slew at SRAM inputs on the extraction of the skew ECO's database: readings
+# at the slow and fast corners in func and mbist, one to a session, then the
+# edit.
+.PHONY: slew-eco
+
+slew-eco: skew-eco
+	@$(STAGE) slew_eco $(FLOW_DIR)/slew_eco.odb flow/slew_eco.tcl flow/settings.tcl $(KIT) $(SDC_FILES) \
+	  $(FLOW_DIR)/skew_eco.odb -- \
+	  sh -c 'ECO_STEP=extract $(OPENROAD) flow/slew_eco.tcl || exit 1; \
+	    for corner in slow fast; do \
+	      for mode in func mbist; do \
+	        ECO_STEP=measure CORNER=$$corner ECO_MODE=$$mode $(OPENROAD) flow/slew_eco.tcl || exit 1; \
+	      done; \
+	    done; \
+	    ECO_STEP=edit $(OPENROAD) flow/slew_eco.tcl'
+
+finish: slew-eco
+	@$(STAGE) finish $(FLOW_DIR)/final.odb flow/finish.tcl flow/settings.tcl $(KIT) $(SDC_FILES) $(FLOW_DIR)/slew_eco.odb -- \
 	  $(OPENROAD) flow/finish.tcl
 
 # The kit's seal ring script runs as it is. It wants the kit's name in PDK

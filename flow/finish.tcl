@@ -10,7 +10,7 @@ set flow_dir $::env(FLOW_DIR)
 set_thread_count $::env(THREADS)
 
 read_libs slow
-read_db $flow_dir/skew_eco.odb
+read_db $flow_dir/slew_eco.odb
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------

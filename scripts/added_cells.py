@@ -10,7 +10,7 @@ import re
 import subprocess
 import sys
 
-STAGES = ["place", "cts", "repair", "grt", "drt", "eco", "postroute", "port_eco", "timing_eco", "final_eco", "skew_eco", "final"]
+STAGES = ["place", "cts", "repair", "grt", "drt", "eco", "postroute", "port_eco", "timing_eco", "final_eco", "skew_eco", "slew_eco", "final"]
 
 # Name patterns, first match wins
 KINDS = [
