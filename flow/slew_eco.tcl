@@ -13,6 +13,7 @@
 # and mode to a session, then edit.
 
 source flow/kit.tcl
+source flow/checks.tcl
 source flow/settings.tcl
 
 set flow_dir $::env(FLOW_DIR)
