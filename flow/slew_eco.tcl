@@ -166,6 +166,10 @@ dict for {pin slew} $over {
 set touched_nets {}
 set changed_cells {}
 set index 0
+set old_names [dict create]
+foreach inst [$block getInsts] {
+  dict set old_names [$inst getName] 1
+}
 foreach net $nets {
   set driver ""
   set pins {}
@@ -213,7 +217,6 @@ foreach net $nets {
     insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 \
       -location [list [microns [expr {($x0 + $x1) / 2}]] [microns [expr {($y0 + $y1) / 2}]]] \
       -buffer_name $name -net_name ${name}_net
-    lappend changed_cells [$block findInst $name]
     incr index
     puts [format "slew eco: %s buffered halfway, slow setup %.3f ns" [$net getName] $setup_min]
   } else {
@@ -223,7 +226,13 @@ foreach net $nets {
   $net setDoNotTouch $held
 }
 
-# Only the changed cells move.
+# Only the changed cells move. The buffers take a number after their given
+# name, so they are found as the cells that were not there before.
+foreach inst [$block getInsts] {
+  if {![dict exists $old_names [$inst getName]]} {
+    lappend changed_cells $inst
+  }
+}
 set locked {}
 foreach inst [$block getInsts] {
   if {$inst ni $changed_cells && [$inst getPlacementStatus] eq "PLACED"} {
