@@ -22,8 +22,11 @@ the written SDCs). The chip is not signed off, since SIGNOFF PASS needs the thre
 
 The flow of commit b5a526a and later places a diode beside every SRAM input and every cell input that an SRAM output
 drives, after a strict reading of the kit's antenna deck on the GDS of signoff-13's flow found seven SRAM input nets
-over the ratio. The layout of that flow has not finished at this commit, so the figures below are signoff-13's, whose
-GDS has not been read by the strict antenna check (`check-antenna-strict`).
+over the ratio, and the flow of 7a6cbbf adds two ECO stages on the routed chip (skew and SRAM input slew). Their
+layout, run signoff-14 (record `runs/signoff-14.rst`), was still in sign-off at this commit, so the figures below are
+signoff-13's, whose GDS has not been read by the strict antenna check (`check-antenna-strict`). The first build of
+signoff-14 ended SIGNOFF FAIL on one port register's clock skew and on 26 SRAM input slews, which the two ECO stages
+address, and its strict antenna check passed with no marker.
 
 Release 1.2 (run signoff-09, commit ee12f0d, record `runs/release-1.2.rst`) is the last release. It ended SIGNOFF OPEN
 with the same three pending rows, on the RTL before the ten changes of section 3. Timing is flat, since the chip has
