@@ -87,9 +87,13 @@ along its wire where they keep 0.40 ns of slow setup::
 Its first two attempts stopped: the stage lacked a shared procedure (``microns``), and then the halfway buffer, which
 takes a number after its given name, stayed locked through legalization (DPL-0033). Both are mended in 7a6cbbf.
 
-SIGNOFF_TABLE
+The third build's sign-off had passed lock, design, size, structure, placement, antenna, bench, grid, equiv,
+parasitics, slack (63 of 63), corners, crossings, macros and coverage, with electrical open on the pending pad pin
+capacitance alone, when this record was written. Its other groups were still running.
 
 Own checks
 ----------
 
-OWN_TABLE
+The strict antenna check passed the first build's GDS with no marker (1,579 s) and the second build's (2,199 s).
+The other own checks passed on the first and second builds' databases. Those of the third build were still running
+when this record was written.
