@@ -88,12 +88,12 @@ Its first two attempts stopped: the stage lacked a shared procedure (``microns``
 takes a number after its given name, stayed locked through legalization (DPL-0033). Both are mended in 7a6cbbf.
 
 The third build's sign-off had passed lock, design, size, structure, placement, antenna, bench, grid, equiv,
-parasitics, slack (63 of 63), corners, crossings, macros and coverage, with electrical open on the pending pad pin
-capacitance alone, when this record was written. Its other groups were still running.
+parasitics, slack (63 of 63), corners, crossings, macros, coverage, clocks (45 of 45), exceptions, constrained, sdc,
+gatesim, power, ir, rtl and lvs, with electrical, routing and mutants open on the three pending rows alone, when this
+record was written. Its drc was still running.
 
 Own checks
 ----------
 
-The strict antenna check passed the first build's GDS with no marker (1,579 s) and the second build's (2,199 s).
-The other own checks passed on the first and second builds' databases. Those of the third build were still running
-when this record was written.
+The strict antenna check read 0 markers on the GDS of each build (1,579 s, 2,199 s and 1,832 s). The other own
+checks, views-check and the scan shift cases passed, or failed as they must, on each build's database.

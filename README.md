@@ -26,7 +26,9 @@ over the ratio, and the flow of 7a6cbbf adds two ECO stages on the routed chip (
 layout, run signoff-14 (record `runs/signoff-14.rst`), was still in sign-off at this commit, so the figures below are
 signoff-13's, whose GDS has not been read by the strict antenna check (`check-antenna-strict`). The first build of
 signoff-14 ended SIGNOFF FAIL on one port register's clock skew and on 26 SRAM input slews, which the two ECO stages
-address, and its strict antenna check passed with no marker.
+address. In its third build every sign-off group but drc, still running at this commit, passed or was open on the
+three pending rows alone (slack 63 of 63, clocks 45 of 45, electrical open on the pad pin capacitance only, lvs and
+rtl pass), and the strict antenna check read no marker on the GDS of each of the three builds.
 
 Release 1.2 (run signoff-09, commit ee12f0d, record `runs/release-1.2.rst`) is the last release. It ended SIGNOFF OPEN
 with the same three pending rows, on the RTL before the ten changes of section 3. Timing is flat, since the chip has
@@ -81,7 +83,7 @@ Open, each with its figure and cause in `signoff/pending` (the attempts on each 
   bidirectional or tri-state pad of the kit is characterized above 10 pF. No core pin is over its limit.
 - Routing: `top_layer` counts the port of every signal pad, whose pin is its bond pad on TopMetal2, as a signal net
   above Metal5. This is a fault of the command (a `tool:` row), tried again in every full sign-off run since
-  release 1.1, signoff-13 included, with the same 61 items each time. The own check `check-floorplan-final`
+  release 1.1, signoff-14 included, with the same 61 items each time. The own check `check-floorplan-final`
   (routing-layers) stands in and finds no routed signal wire above Metal5.
 - The mutant bar over all modules: 25 of 30 against 26 (release 1.2 had the same figure). Survivor 23 (the second stage
   of the host command FIFO's read-pointer synchronizer without reset) changes no pin, but sign-off sets a survivor
@@ -116,14 +118,25 @@ Known weaknesses, none of them failing a check of its own:
   them off the cycle without a failure, so the `update_at_start` mutant must be run again after such a change.
 - The random host traffic of the workload and sweep-share runs changes between builds of the same sources, so their
   figures (`bench_host_latency_ns_*`, `bench_sweep_pct_*`) move by up to a third between runs without a design change.
-- The port output windows are narrow at both ends: output setup keeps +0.092 ns at the fast corner (`m2_data[5]`) and output hold +0.083 ns at the slow corner (`m2_frame`). Each is one side of a window that the forwarded
+- The port output windows are narrow at both ends: output setup keeps +0.150 ns at the fast corner (`m0_data[1]`) and output hold +0.120 ns at the slow corner (`host_data[6]`) in the third build of signoff-14. Each is one side of a window that the forwarded
   clock's delay cells cannot widen, and the final ECO stage trades one side against the other on measured figures.
 - The timing ECO stage repairs shift mode on estimated wires, and routing its repairs left up to 2.2 ns of shift
-  recovery at the launch registers' reset pins in signoff-13's first build, which the final ECO stage's shift sizing
-  then closed (record `signoff-13`). The final ECO stage's second pass measures the first pass's routing, but its own
+  recovery at the launch registers' reset pins in signoff-13's first build and 1.25 ns in signoff-14, which the final
+  ECO stage's shift sizing then closed (records `signoff-13` and `signoff-14`). The final ECO stage's second pass measures the first pass's routing, but its own
   few cells are not measured again before sign-off.
 - The final ECO stage checks the fast hold of its shift sizes in func mode, where `scan_en` is constant; sign-off
   checks shift hold.
+- The final ECO stage adds its diodes after its own slew reading in each pass. The slew ECO stage reads the result,
+  but only at SRAM inputs, and its own changes (five sizes and one buffer in signoff-14) are not measured again
+  before sign-off.
+- A diode counts as beside its pin within 60 um of a macro input or 20 um of a cell input. Where legalization puts
+  it farther, the final ECO stage adds another, so some pins carry two diodes (4,219 diodes in signoff-14 for 2,950
+  pins). The strict antenna check of the GDS is the measure of the result.
+- The port ECO stage still gives a clock pin over 0.12 ns of slew at the typical corner a buffer of its own when the
+  leaves nearby are full, and the skew ECO stage then removes it again where the register is a launch register, so
+  such a pin keeps its slew (0.133 ns on the host's `launch_frame_oe` in signoff-14, under the 0.15 ns limit).
+- The bench's runs take 52 s together on the machine of signoff-14 under load, over the 40 s that sign-off advises,
+  which makes its gate-level and mutant checks slow.
 - The mutant check's figure depends on the machine: where sign-off's analysis of survivor 23 finishes within its CPU
   limit, the check catches one more mutant. On the present machine it has not finished in any run since record
   `mutants-01`.
@@ -200,7 +213,7 @@ KLayout antenna deck at run time, in which a driver or diode counts only from th
 ratio up to 1.1 times the limit). Each own check has bad-input cases (`check-cases`, `check-scan-shift-case`,
 `check-four-state-case`, `check-map-decision-case`, `check-mbist-faults-case`, `check-switch-case`,
 `check-antenna-strict-case`). `make views-check` then compares the hand-off views with sign-off's
-extraction and the chip's own timing. The flow takes about two hours and forty minutes to the views on the present machine (15 cores) with `THREADS=10 DRT_THREADS=10` (record `signoff-13`), and the sign-off run of about 45 minutes comes on top. It runs outside CI. The own checks
+extraction and the chip's own timing. The flow took about two hours and forty minutes to the views on the present machine (15 cores) with `THREADS=10 DRT_THREADS=10` in signoff-13, and about five hours in signoff-14 on the same machine while it also ran other work (record `signoff-14`). The sign-off run of about 45 minutes to 75 minutes comes on top. It runs outside CI. The own checks
 depend on the finished database through make, so they must be run with the thread counts of the build, or make builds
 the flow again. `FLOW_DIR` names the build folder (default `build/flow`), `THREADS` the thread count of every OpenROAD
 stage and `DRT_THREADS` that of detailed routing. A stage's hash includes its command line, so a build folder must
@@ -214,7 +227,8 @@ routed chip), `postroute` (slew, capacitance, setup and hold repair, one mode at
 corners), `timing-eco` (two more repair rounds over every mode), `final-eco` (drive sizes in func and shift, launch
 inverters, slew and capacitance buffers and output hold cells on the extracted chip, then sizes and output hold cells
 again on the extraction of that result, each pass with diodes wherever a repair has left an SRAM pin's net without
-one), `finish`, `gds` (seal ring and merge), `fill`, `views`, `reports` (timing
+one), `skew-eco` (a launch register's own clock buffer from the port ECO removed), `slew-eco` (drivers of SRAM inputs
+over their slew limit on the extraction sized up where fast hold allows, or buffered halfway where slow setup allows), `finish`, `gds` (seal ring and merge), `fill`, `views`, `reports` (timing
 reports of each mode and corner), `timing-excerpts`, and `slack` (the flow's slack by mode and corner). Each flow
 stage saves a database under `FLOW_DIR` and is redone only when the content of its inputs or its command changes.
 `python3 scripts/added_cells.py` tabulates the cells that each stage added.
@@ -231,4 +245,4 @@ stage saves a database under `FLOW_DIR` and is redone only when the content of i
 | `signoff/` | Sign-off configuration, locked limits, pending list |
 | `scripts/`, `tests/` | Own checks (floorplan and scan targets, power feed points, scan shift, four-state reset, map decision, MBIST faults, stage clock switch, strict antenna rules on the GDS), their benches and bad inputs in `tests/cases/` |
 | `doc/` | Plan, interface specification, integration notes, constraints, protocol models, verification, design review |
-| `runs/` | Run table, run records (this layout in `signoff-13.rst`, release 1.2 in `release-1.2.rst`, release 1.1 in `release-1.1.rst`, release 1.0 in `release-1.0.rst`, `scan-1.0.rst`, `mbist-1.0.rst`), layout pictures, timing excerpts (`timing-signoff-13/`, `timing-release/`) and the sign-off figures of run signoff-13 (`signoff.csv`) |
+| `runs/` | Run table, run records (this layout in `signoff-14.rst`, the one before in `signoff-13.rst`, release 1.2 in `release-1.2.rst`, release 1.1 in `release-1.1.rst`, release 1.0 in `release-1.0.rst`, `scan-1.0.rst`, `mbist-1.0.rst`), layout pictures, timing excerpts (`timing-signoff-14/`, `timing-signoff-13/`, `timing-release/`) and the sign-off figures of run signoff-14 (`signoff.csv`) |
