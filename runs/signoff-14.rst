@@ -96,4 +96,5 @@ Own checks
 ----------
 
 The strict antenna check read 0 markers on the GDS of each build (1,579 s, 2,199 s and 1,832 s). The other own
-checks, views-check and the scan shift cases passed, or failed as they must, on each build's database.
+checks and views-check passed on each build's database, and the scan shift cases, run on the third build's database
+alone, failed as they must.
