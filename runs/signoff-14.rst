@@ -87,14 +87,84 @@ along its wire where they keep 0.40 ns of slow setup::
 Its first two attempts stopped: the stage lacked a shared procedure (``microns``), and then the halfway buffer, which
 takes a number after its given name, stayed locked through legalization (DPL-0033). Both are mended in 7a6cbbf.
 
-The third build's sign-off had passed lock, design, size, structure, placement, antenna, bench, grid, equiv,
-parasitics, slack (63 of 63), corners, crossings, macros, coverage, clocks (45 of 45), exceptions, constrained, sdc,
-gatesim, power, ir, rtl and lvs, with electrical, routing and mutants open on the three pending rows alone, when this
-record was written. Its drc was still running.
+The third build's sign-off (signoff 1.6d) read the finished database, its GDS and the synthesized netlist. Its verdict
+was SIGNOFF OPEN, with only the three pending rows open.
+
+===========  ======  ==========================================================================================
+Group        Result  Items
+===========  ======  ==========================================================================================
+lock         PASS    3 of 3
+design       PASS    14 of 14
+size         PASS    2 of 2
+structure    PASS    7 of 7
+placement    PASS    3 of 3
+antenna      PASS    1 of 1
+bench        PASS    21 of 21
+grid         PASS    11 of 11
+parasitics   PASS    3 of 3
+electrical   OPEN    19 of 28, the 45 bidirectional pad pins at 10.28 to 10.29 pF (pending row); no SRAM input over its slew limit
+corners      PASS    15 of 15
+slack        PASS    63 of 63
+equiv        PASS    6 of 6
+crossings    PASS    18 of 18
+macros       PASS    15 of 15
+coverage     PASS    3 of 3, 98.4% lines, 97.0% branches
+exceptions   PASS    3 of 3
+clocks       PASS    45 of 45
+constrained  PASS    26 of 26
+sdc          PASS    38 of 38
+gatesim      PASS    24 of 24
+power        PASS    9 of 9
+routing      OPEN    5 of 6, ``top_layer`` on the 61 bond-pad ports (pending row, ``tool:``)
+ir           PASS    2 of 2, 0.44% (5.30 mV, VDD); VSS 0.39% (4.68 mV)
+mutants      OPEN    1 of 2, 25 of 30 caught (pending row); 17 of 20 in control logic
+rtl          PASS    6 of 6
+lvs          PASS    27 of 27
+drc          PASS    3 of 3, no marker of the kit's decks
+goals        PASS    7 of 7, power 231.9 mW (at most 240), clock trees 24.1 mW (35), cells 1,004,065 um2, die 6,653,064 um2
+===========  ======  ==========================================================================================
+
+Worst slack by mode and corner (sign-off's ``report.json``; signoff-13 in the last column), in ns:
+
+=====  ===============  ===============  ===============  ============================
+Mode   Slow setup,      Typical setup,   Fast setup,      signoff-13 (slow, typ, fast
+       hold             hold             hold             setup)
+=====  ===============  ===============  ===============  ============================
+func   +0.217, +0.120   +0.331, +0.125   +0.150, +0.047   +0.258, +0.209, +0.092
+mbist  +0.217, +0.120   +0.331, +0.125   +0.150, +0.047   +0.249, +0.209, +0.092
+shift  +0.284, +0.202   +2.162, +0.109   +2.240, +0.047   +0.300, +2.261, +2.398
+=====  ===============  ===============  ===============  ============================
+
+Port outputs (from sign-off's timing tables): setup +0.150 ns at worst (fast, ``m0_data[1]``), hold +0.120 ns at
+worst (slow, ``host_data[6]``), against +0.092 and +0.083 ns in signoff-13. Clocks: io_clk launch registers within 0.431 ns of the mean (mbist, slow, `u_port_host.launch_frame_oe$_DFF_PN0_`); receive registers within 0.061 ns; shift core_clk 1.355 ns against 1.5 ns, clock pin slew
+130 ps at typical. Cells: 38,176 after synthesis, 57,008 placed, 1,004,065 um2, 54.1%.
 
 Own checks
 ----------
 
-The strict antenna check read 0 markers on the GDS of each build (1,579 s, 2,199 s and 1,832 s). The other own
-checks and views-check passed on each build's database, and the scan shift cases, run on the third build's database
-alone, failed as they must.
+The own checks ran on the third build's database and GDS in its clone, with the build's thread counts, beside the
+sign-off run, and all pass.
+
+========================  ======================================================================================
+Check                     Result
+========================  ======================================================================================
+floorplan (final)         PASS: utilization 54.1%, aspect 1.400, keep-out 229.61 um, 73 pads, 9 macros, pin
+                          channels 40 um, 8 scan chains of 1,031 to 1,032 flops, signals up to Metal5
+routed cases              both fail as expected (lockup on another clock, signal on TopMetal1)
+scan shift                PASS: 1,904 shift cycles without X through every chain of the final netlist
+scan shift cases          both fail as expected
+four-state reset          PASS on the RTL and the final netlist, functional and test mode
+map decision              PASS
+MBIST faults              PASS: every planted fault found in its macro and port
+power feed points         PASS
+stage clock switch        PASS, 4 seeds
+strict antenna            PASS: 0 markers on the final GDS (1,832 s); 0 on the first build's (1,579 s) and the
+                          second build's (2,199 s)
+views-check               PASS: netlist equals final.v, each corner's SPEF equals sign-off's, 24 timing model items
+                          within 0.005 ns at each corner, and each written SDC times the slow corner as the
+                          committed one does
+========================  ======================================================================================
+
+The bad-input cases of the four-state, map decision and MBIST fault checks read only the RTL and their benches, which
+this run does not change, and were not run again; the switch and strict antenna cases ran in CI. The timing excerpts
+of this database are in ``runs/timing-signoff-14/`` (``make timing-excerpts``).

@@ -1,4 +1,4 @@
-# Pennant-RBC, run signoff-13 (built from commit df5b571)
+# Pennant-RBC, run signoff-14 (built from commit 7a6cbbf)
 
 Pennant-RBC is the scrub and rebuild engine of a stand-alone SATA RAID-5 bridge, built as one flat IHP SG13G2 chip
 with its pad ring (73 bonded pads, 100-lead QFP). It sits between a host-side SATA link chip and four drive-side link
@@ -6,29 +6,21 @@ chips on 8-bit half-duplex 100 MHz ports, maps host sectors onto three RAID-5 me
 rebuilds a failed member onto the hot spare in the background, scrubs parity, and serves reads of unrebuilt regions
 by reconstruction. The core runs at 137 MHz (7.299 ns) with nine SRAM macros, memory BIST and eight scan chains.
 
-![Final database of run signoff-13 (pads, SRAMs, keep-out and standard-cell area)](runs/signoff-13.png)
+![Final database of run signoff-14 (pads, SRAMs, keep-out and standard-cell area)](runs/signoff-14.png)
 
-Run signoff-13 is the layout of the RTL after the two changes at the end of section 3, made from an empty build folder
-by the flow of commit df5b571 (record `runs/signoff-13.rst`; the final ECO stage and the stages after it were run a
-second time in a copy of the build folder after that stage's rule for enable-pin hold cells changed).
+Run signoff-14 is the layout of the RTL of signoff-13 with an antenna diode beside every SRAM input and every cell
+input that an SRAM output drives (record `runs/signoff-14.rst`). Its first build came from an empty build folder by
+the flow of commit b5a526a. The skew ECO stage (23af74e) and the slew ECO stage (7a6cbbf) then ran in copies of that
+build folder, each after the stages before it were found up to date, and the figures are those of the last build.
 `make signoff` ended **SIGNOFF OPEN**: every check passes except the three that `signoff/pending` lists with their
 figures and causes, the pad pin capacitance (10.29 pF against the pads' 10 pF tables), sign-off's `top_layer` (a
 fault of the command) and the mutant bar (25 of 30 against 26). Slack passes all 63 items in the three modes at the
 three corners, with port outputs at -1.0 ns minimum output delay, and so do clocks, drc, lvs, equiv, crossings,
-gatesim, ir and the goals (power 231.9 mW on the workload against at most 240, clock trees 24.1 mW against 35, cell
-area 983,686 um2, die 6,653,064 um2). The project's own checks pass on the finished database, and `make views-check`
-passes (netlist, each corner's SPEF against sign-off's extraction, the timing models within 5 ps and
-the written SDCs). The chip is not signed off, since SIGNOFF PASS needs the three open rows closed.
-
-The flow of commit b5a526a and later places a diode beside every SRAM input and every cell input that an SRAM output
-drives, after a strict reading of the kit's antenna deck on the GDS of signoff-13's flow found seven SRAM input nets
-over the ratio, and the flow of 7a6cbbf adds two ECO stages on the routed chip (skew and SRAM input slew). Their
-layout, run signoff-14 (record `runs/signoff-14.rst`), was still in sign-off at this commit, so the figures below are
-signoff-13's, whose GDS has not been read by the strict antenna check (`check-antenna-strict`). The first build of
-signoff-14 ended SIGNOFF FAIL on one port register's clock skew and on 26 SRAM input slews, which the two ECO stages
-address. In its third build every sign-off group but drc, still running at this commit, passed or was open on the
-three pending rows alone (slack 63 of 63, clocks 45 of 45, electrical open on the pad pin capacitance only, lvs and
-rtl pass), and the strict antenna check read no marker on the GDS of each of the three builds.
+gatesim, ir and the goals (power 231.9 mW on the workload against at most 240, clock trees 24.1 mW against 35,
+cell area 1,004,065 um2, die 6,653,064 um2). The project's own checks pass on the finished database, the strict
+antenna check of the GDS among them (0 markers on the final GDS, 1,832 s), and `make views-check` passes (netlist, each corner's SPEF against
+sign-off's extraction, the timing models within 5 ps and the written SDCs). The chip is not signed off, since SIGNOFF
+PASS needs the three open rows closed.
 
 Release 1.2 (run signoff-09, commit ee12f0d, record `runs/release-1.2.rst`) is the last release. It ended SIGNOFF OPEN
 with the same three pending rows, on the RTL before the ten changes of section 3. Timing is flat, since the chip has
@@ -37,37 +29,37 @@ one level.
 ## 1. Targets and Results
 
 The specification's targets and the measured figures are listed in the following table. Figures come from run
-signoff-13 (commit df5b571, record `runs/signoff-13.rst`) unless another run is named. The last column gives release
+signoff-14 (commit 7a6cbbf, record `runs/signoff-14.rst`) unless another run is named. The last column gives release
 1.2 (run signoff-09).
 
-| Target | Specification | Measured, signoff-13 | State | Release 1.2, signoff-09 |
+| Target | Specification | Measured, signoff-14 | State | Release 1.2, signoff-09 |
 |---|---|---|---|---|
-| Core clock, setup, 5% OCV, all modes | 137 MHz (7.299 ns), slack >= 0 | func +0.258 ns (slow), +0.209 ns (typical), +0.092 ns (fast, `m2_data[5]`); mbist +0.249, +0.209, +0.092 ns; shift +0.300, +2.261, +2.398 ns | closed | func and mbist +0.139, +0.248, +0.030 ns; shift +0.386, +2.036, +2.197 ns |
-| Hold, slow and fast corners, all modes | slack >= 0 | +0.039 ns worst (shift, fast); func +0.051 ns (slow), +0.053 ns (fast); mbist +0.083 ns (slow) | closed | +0.052 ns worst (fast), +0.079 ns (slow) |
-| Port outputs | 4.5 / -1.0 ns into 10 pF | setup +0.092 ns at worst (fast, `m2_data[5]`); hold +0.083 ns at worst (slow, `m2_frame`) | closed | setup +0.030 ns (fast, `host_data[4]`), hold +0.103 ns (slow, `m2_data[1]`) |
-| Port register skew | within 0.5 ns of the mean (with macros) | io_clk launch registers within 0.277 ns of the mean (mbist, slow, `launch_frame_oe` of the host port); receive registers within 0.054 ns; shift core_clk 1.417 ns against 1.5 ns | closed | 0.393 ns (m0, mbist, slow); shift 1.274 ns |
-| Clock pin slew | 150 ps at typical | 106 ps worst | closed | 97 ps worst |
-| Slew, capacitance, fanout | Liberty and SDC limits | slew and fanout met; capacitance over on the 45 bidirectional pad pins (10.28 to 10.29 pF against their 10 pF tables) | open | the same |
+| Core clock, setup, 5% OCV, all modes | 137 MHz (7.299 ns), slack >= 0 | func +0.217 ns (slow), +0.331 ns (typical), +0.150 ns (fast, `m0_data[1]`); mbist +0.217, +0.331, +0.150 ns; shift +0.284, +2.162, +2.240 ns | closed | func and mbist +0.139, +0.248, +0.030 ns; shift +0.386, +2.036, +2.197 ns |
+| Hold, slow and fast corners, all modes | slack >= 0 | +0.047 ns worst (fast, every mode, `u_stage_m0` SRAM `A_DIN[9]`); func and mbist +0.120 ns (slow); shift +0.202 ns (slow) | closed | +0.052 ns worst (fast), +0.079 ns (slow) |
+| Port outputs | 4.5 / -1.0 ns into 10 pF | setup +0.150 ns at worst (fast, `m0_data[1]`); hold +0.120 ns at worst (slow, `host_data[6]`) | closed | setup +0.030 ns (fast, `host_data[4]`), hold +0.103 ns (slow, `m2_data[1]`) |
+| Port register skew | within 0.5 ns of the mean (with macros) | io_clk launch registers within 0.431 ns of the mean (mbist, slow, `u_port_host.launch_frame_oe$_DFF_PN0_`); receive registers within 0.061 ns; shift core_clk 1.355 ns against 1.5 ns | closed | 0.393 ns (m0, mbist, slow); shift 1.274 ns |
+| Clock pin slew | 150 ps at typical | 130 ps worst | closed | 97 ps worst |
+| Slew, capacitance, fanout | Liberty and SDC limits | slew and fanout met (the 26 SRAM input slews over the limit in the first build were sized by the slew ECO stage); capacitance over on the 45 bidirectional pad pins (10.28 to 10.29 pF against their 10 pF tables) | open | the same |
 | Map decision | within 5 core cycles | 4 cycles on every step (`make check-map-decision`) | closed | 4 cycles |
 | XOR of a rebuilt window | at most 512 cycles | 259 cycles (`FIGURE xor_window_cycles`) | closed | 259 cycles |
 | Rebuild windows in ping-pong | the next window's survivor reads run while the previous window drains to the spare | 13.4 us a window with link chips that answer in their next hold (`FIGURE rebuild_window_ns`), limited by the ports | closed | about 25 us a window (one window at a time) |
 | MBIST March pass over nine macros | at most 30,000 cycles | 5,130 cycles (bench); planted faults found in every macro and port (`make check-mbist-faults`) | closed | 5,130 cycles |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 21 of 21 bench items; 98.3% lines, 96.8% branches; 25 of 30 and 17 of 20 mutants | open (25 of 30) | 21 of 21; 98.3%, 98.0%; 25 of 30 and 17 of 20 |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 21 of 21 bench items; 98.4% lines, 97.0% branches; 25 of 30 and 17 of 20 mutants | open (25 of 30) | 21 of 21; 98.3%, 98.0%; 25 of 30 and 17 of 20 |
 | Equivalence, gate simulation, crossings, structure, clocks | pass | all pass (crossings 18 of 18, gatesim 24 of 24, clocks 45 of 45) | closed | all pass |
 | RTL match, LVS, DRC | pass, no marker of the kit's decks | rtl 6 of 6, LVS 27 of 27, DRC 3 of 3 with no marker | closed | all pass |
-| Core utilization | 53% | 53.4% on the finished chip (cells 983,686 um2, SRAMs 769,757 um2) | closed | 53.8% |
+| Core utilization | 53% | 54.1% on the finished chip (cells 1,004,065 um2 with 4,219 antenna diodes, SRAMs 769,757 um2) | closed | 53.8% |
 | Core aspect and die | height 1.4 x width; die at most 6,730,000 um2 | core 1,530.72 x 2,143.26 um (1.400), die 2,291 x 2,904 um (6,653,064 um2) | closed | core 1,541.76 x 2,158.38 um, die 6,719,538 um2 |
 | Scan | 8 chains within 10% | 8 chains of 1,031 to 1,032 flops (0.1% apart); every chain shifts on the final netlist (`make check-scan-shift`, 1,904 shift cycles) | closed | 8 chains of 1,008 to 1,009 flops |
-| Static IR drop | 3% per rail | 0.44% (5.27 mV) | closed | 0.62% (7.49 mV, VSS) |
+| Static IR drop | 3% per rail | 0.44% (5.30 mV, VDD); VSS 0.39% (4.68 mV) | closed | 0.62% (7.49 mV, VSS) |
 | Power | estimate | 231.9 mW on the workload, 164.2 mW of it in the pads and 24.1 mW in the clock trees | - | 256.7 mW, 164.1 mW pads, 49.7 mW clock trees |
 | Keep-out | square of 15% of core width, south-west | 229.61 um, no cells, macros or signal wires (own check) | closed | 231.26 um, clean |
-| Routing on Metal1 to Metal5, antennas | clean | no router marker, antenna group passes; sign-off's `top_layer` counts the 61 pad ports on the bond pads again | closed (`top_layer` a fault of the command) | same |
+| Routing on Metal1 to Metal5, antennas | clean | no router marker, antenna group passes; the strict antenna check of the GDS with the SRAMs' own metal and gates (`check-antenna-strict`) finds no marker; sign-off's `top_layer` counts the 61 pad ports on the bond pads again | closed (`top_layer` a fault of the command) | antenna group passes; strict check not run |
 
 ## 2. What Is Closed and What Is Open
 
 Closed: the interface specification, the plan, two Murphi protocol models (`make model`), the full-size RTL, the
 self-checking bench with its reference model, the constraints for `func`, `shift` and `mbist`, the flow from RTL to
-a filled GDS with its seal ring, the hand-off views (`make views`) and reports (`make reports`). In run signoff-13
+a filled GDS with its seal ring, the hand-off views (`make views`) and reports (`make reports`). In run signoff-14
 the checks lock, design, size, structure, placement, antenna, bench, grid, parasitics, corners, slack, equiv,
 crossings, macros, coverage, exceptions, clocks, constrained, sdc, gatesim, power, ir, rtl, lvs, drc and goals pass.
 The project's own checks pass on its finished database: floorplan and utilization with their routed cases, scan
@@ -118,7 +110,7 @@ Known weaknesses, none of them failing a check of its own:
   them off the cycle without a failure, so the `update_at_start` mutant must be run again after such a change.
 - The random host traffic of the workload and sweep-share runs changes between builds of the same sources, so their
   figures (`bench_host_latency_ns_*`, `bench_sweep_pct_*`) move by up to a third between runs without a design change.
-- The port output windows are narrow at both ends: output setup keeps +0.150 ns at the fast corner (`m0_data[1]`) and output hold +0.120 ns at the slow corner (`host_data[6]`) in the third build of signoff-14. Each is one side of a window that the forwarded
+- The port output windows are narrow at both ends: output setup keeps +0.150 ns at the fast corner (`m0_data[1]`) and output hold +0.120 ns at the slow corner (`host_data[6]`) in signoff-14. Each is one side of a window that the forwarded
   clock's delay cells cannot widen, and the final ECO stage trades one side against the other on measured figures.
 - The timing ECO stage repairs shift mode on estimated wires, and routing its repairs left up to 2.2 ns of shift
   recovery at the launch registers' reset pins in signoff-13's first build and 1.25 ns in signoff-14, which the final

@@ -70,7 +70,7 @@ utilization over the core (cells and SRAMs).
 | bench-02 | - | sign-off's bench check before and after the degraded run's reads around a rebuild start's map clear, RTL of 073a68e: 12 of 12 runs pass; a copy with `update_at_start` undriven fails degraded alone (one read served by m3); coverage 2,451 to 2,454 of 2,494 lines | - | - | - | - | - | rtl_simulation_s 56.7 to 58.0 s before, 61.5 to 68.6 s after; degraded 1,100.6 to 1,226.6 us simulated | [bench-02](bench-02.rst) |
 | signoff-14 first build | 1530.72 x 2143.26 | flow of b5a526a from an empty build folder (ten threads), a diode beside every SRAM input and every cell input that an SRAM output drives (4,219 diodes in all); SIGNOFF FAIL on clocks (host `launch_frame_oe` 0.603 ns after the io_clk port registers' mean, slow) and electrical (26 SRAM input slews up to 0.680 ns against 0.595); drc and lvs pass; strict antenna check of the GDS: 0 markers; own checks and views-check pass | +0.217 (func, slow), +0.113 (fast), shift +0.298 | 0.000 | +0.047 (fast); port outputs +0.145 (slow) | 0 | router 0, drc 0 | 1,004,062, 54.1%; power 231.9 mW | [signoff-14](signoff-14.rst) |
 | signoff-14 second build | 1530.72 x 2143.26 | skew ECO stage of 23af74e in a copy of the first build's folder: the port ECO's clock buffer on `launch_frame_oe` removed; clocks 45 of 45, electrical as the first build; sign-off stopped during drc; strict antenna check: 0 markers; own checks pass | - | - | - | - | - | - | [signoff-14](signoff-14.rst) |
-| signoff-14 | 1530.72 x 2143.26 | slew ECO stage of 7a6cbbf in a copy of the second build's folder (five drivers sized, one buffer): sign-off still running at this commit: every group but drc passed or is open on the three pending rows alone (slack 63 of 63, clocks 45 of 45, lvs 27 of 27, no SRAM input over its slew limit); strict antenna check: 0 markers; own checks and views-check pass | +0.217 (func, slow), +0.150 (fast), shift +0.284 | 0.000 | +0.047 (fast); port outputs +0.120 (slow) | 0 | router 0, drc running | 1,004,065, 54.1% | [signoff-14](signoff-14.rst) |
+| signoff-14 | 1530.72 x 2143.26 | slew ECO stage of 7a6cbbf in a copy of the second build's folder (five drivers sized, one buffer): SIGNOFF OPEN (only the three pending rows), slack 63 of 63, clocks 45 of 45, no SRAM input over its slew limit, drc and lvs pass; strict antenna check: 0 markers; own checks and views-check pass | +0.217 (func, slow), +0.150 (fast), shift +0.284 | 0.000 | +0.047 (fast); port outputs +0.120 (slow) | 0 | router 0, drc 0 | 1,004,065, 54.1%; power 231.9 mW | [signoff-14](signoff-14.rst) |
 
 The RTL changed between runs: 42,818 cells at place-02, 43,564 at place-03,
 43,393 at place-04, 36,713 at place-05 and place-06, 37,043 at place-07 and
